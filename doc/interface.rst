@@ -1,0 +1,379 @@
+.. ===========================================================================
+.. interface.rst : ports, registers and transfer rules
+.. ===========================================================================
+
+===================================
+lzs_decomp Interface Specification
+===================================
+
+1. Overview
+===========
+
+``lzs_decomp`` accepts compressed packets of up to 16 contexts on a 64-bit
+ingress stream and delivers their decompressed bytes on a 64-bit egress stream.
+Each context keeps a 2 KB LZS history that persists across its packets. The
+block is configured and observed through an APB3 slave on its own clock. This
+document defines everything that is visible at the ports and registers, with
+the outcome wherever two requests can meet on one address or resource.
+
+The block parameters are listed in the following table.
+
+============== ======= ==================================================
+Parameter      Value   Meaning
+============== ======= ==================================================
+NUM_ENGINES    4       decompression engines
+CTX_CREDITS    3       ingress beat slots (credits) per context
+SCAN_CHAINS    8       scan chains (0 to 6 on ``clk``, 7 on ``pclk``)
+============== ======= ==================================================
+
+2. Ports
+========
+
+All ports except the clocks, the resets and the static test controls are
+synchronous to the clock named in the table. Pins are placed on the edges in
+the order of this table, bits in ascending order, from south to north on the
+west and east edges and from west to east on the south edge.
+
+========================= ===== ===== ===== ====== ====================================================
+Port                      Dir   Width Clock Edge   Function
+========================= ===== ===== ===== ====== ====================================================
+``in_valid``              in    1     clk   west   ingress beat valid
+``in_ready``              out   1     clk   west   ingress ready, low only in reset
+``in_data``               in    64    clk   west   compressed bytes, byte 0 in bits 7:0, first on the wire
+``in_ctx``                in    4     clk   west   context of the beat
+``in_sop``                in    1     clk   west   first beat of a packet
+``in_eop``                in    1     clk   west   last beat of a packet
+``in_bytes``              in    4     clk   west   valid bytes in the beat, 1 to 8, read only with ``in_eop``
+``in_stateless``          in    1     clk   west   reserved, read only with ``in_sop``, tie low
+``in_credit_valid``       out   1     clk   west   returns one credit
+``in_credit_ctx``         out   4     clk   west   context of the returned credit
+``out_valid``             out   1     clk   east   egress beat valid
+``out_ready``             in    1     clk   east   egress ready
+``out_data``              out   64    clk   east   decompressed bytes, byte 0 in bits 7:0
+``out_ctx``               out   4     clk   east   context of the beat
+``out_sop``               out   1     clk   east   first beat of a packet
+``out_eop``               out   1     clk   east   last beat of a packet
+``out_bytes``             out   4     clk   east   valid bytes in the beat, 0 to 8
+``out_error``             out   1     clk   east   with ``out_eop``: the packet ended in error
+``apb_psel``              in    1     pclk  south  APB3 select
+``apb_penable``           in    1     pclk  south  APB3 enable
+``apb_pwrite``            in    1     pclk  south  APB3 write
+``apb_paddr``             in    12    pclk  south  APB3 byte address, bits 1:0 ignored
+``apb_pwdata``            in    32    pclk  south  APB3 write data
+``apb_prdata``            out   32    pclk  south  APB3 read data
+``apb_pready``            out   1     pclk  south  APB3 ready
+``apb_pslverr``           out   1     pclk  south  APB3 error
+``apb_irq``               out   1     pclk  south  level interrupt, active high
+``scan_mode``             in    1     none  south  test mode, 0 in functional use
+``scan_en``               in    1     none  south  scan shift enable, 0 in functional use
+``scan_in``               in    8     mixed south  scan chain inputs
+``scan_out``              out   8     mixed south  scan chain outputs
+``clk``                   in    1     \-    south  core clock, 900 MHz
+``rst_n``                 in    1     \-    south  core reset, active low, asserted asynchronously
+``pclk``                  in    1     \-    south  APB clock, 200 MHz, asynchronous to ``clk``
+``presetn``               in    1     \-    south  APB reset, active low, asserted asynchronously
+========================= ===== ===== ===== ====== ====================================================
+
+3. Compressed Data Format
+=========================
+
+3.1 Tokens
+----------
+
+Each packet is an LZS stream with a 2 KB window. Bits are taken most
+significant first from each byte, and bytes in order of arrival. The tokens
+are listed in the following table.
+
+=================== ============================================= ===========================
+Token               Bits                                          Meaning
+=================== ============================================= ===========================
+literal             ``0`` b7..b0                                  one byte
+match, short offset ``1 1`` o6..o0, length code                   offset 1 to 127
+match, long offset  ``1 0`` o10..o0, length code                  offset 1 to 2047
+end marker          ``1 1 0000000``                               end of a block
+=================== ============================================= ===========================
+
+The length code is ``00`` (2), ``01`` (3), ``10`` (4), ``1100`` (5),
+``1101`` (6), ``1110`` (7), or ``1111`` followed by nibbles. A nibble N below
+15 ends the code with length 8 + N plus 15 for every earlier nibble of 15. So
+``1111 0000`` is 8, ``1111 1111 0000`` is 23, and ``1111 1111 1111 0011`` is 41.
+
+After an end marker the remaining bits of its byte are padding and are ignored.
+Decoding continues with the next byte if the packet holds more data.
+
+3.2 History and offsets
+-----------------------
+
+Each context owns a history of 2048 bytes with an 11-bit write pointer and a
+full flag. Every output byte is written at the pointer, which then advances
+modulo 2048, and the full flag is set when the pointer wraps. After ``rst_n``
+and after a context reset the pointer is 0 and full is clear. A match of
+offset D copies bytes starting D bytes behind the pointer, one byte at a time,
+so a match may overlap its own output (offset 1 repeats the last byte). The
+fill level is 2048 when full is set, else the pointer. A match whose offset is
+above the fill level is a decode error, and so is a long offset of 0.
+
+3.3 End of a packet
+-------------------
+
+A packet ends well only if its last token is an end marker and its data ends at
+the byte boundary that follows that marker. Otherwise it ends with a decode
+error: an offset error, a token cut off by the end of the data, or data that
+ends without an end marker. On a decode error the packet's output is exactly
+the bytes of every complete token before the failing one, and these bytes stay
+in the history. A match whose length code is cut off gives no bytes, however
+long its length had grown. A match may be at most 65,535 bytes long, and a
+longer length code is a decode error at the nibble that passes that length.
+
+4. Ingress
+==========
+
+4.1 Handshake
+-------------
+
+A beat is transferred on a rising ``clk`` edge with ``in_valid`` and
+``in_ready`` both high. ``in_ready`` is low while the core is in reset and for
+the cycles of the reset tree after ``rst_n`` rises (section 7), and high
+otherwise. The block never holds back a beat in any other case, because
+credits pace the traffic.
+
+Beats of different packets and contexts may be interleaved freely. Within a
+context, beats must arrive in packet order. Every beat but a packet's last
+carries 8 bytes. The last beat carries ``in_bytes`` bytes in its low bytes,
+and its upper bytes are ignored.
+
+4.2 Credits
+-----------
+
+Each context owns CTX_CREDITS beat slots in the ingress queue. The upstream
+keeps one credit counter per context. Its counters are reset by ``rst_n`` to
+CTX_CREDITS, and the block sends no credits after reset. The upstream may send
+a beat of context c only while its counter for c is above zero, and decrements
+it for each beat sent. A pulse of ``in_credit_valid`` returns one credit for
+context ``in_credit_ctx``.
+
+A credit falls due when its beat leaves the context's queue for an engine,
+bypasses the queue, or is dropped by the framing check or the discard rule.
+Due credits are counted per context and returned one per cycle, round-robin
+over the contexts. A beat that arrives while all the context's slots are full
+was sent without a credit. It is dropped, counted in ``CNT_OVERFLOW``, raises
+``IRQ_STATUS.OVERFLOW``, and returns no credit.
+
+The upstream should answer a credit within 14 cycles, measured from
+``in_credit_valid`` to the beat at ``in_valid``. The credit loop is then about
+16 cycles, and three slots keep one engine fed at one beat per 5.3 cycles
+against the 7.1 that decoding needs (section 8).
+
+4.3 Framing
+-----------
+
+Beats are checked at the head of their context's queue. A packet is in
+progress from its SOP beat until its EOP beat has been taken, or until it ends
+early. The outcomes are listed in the following table.
+
+============================================== ===========================================================
+Case                                           Outcome
+============================================== ===========================================================
+beat without ``in_sop``, no packet in progress dropped, credit returned, ``CNT_FRAMING`` +1, IRQ FRAMING
+``in_sop`` beat while a packet is in progress  that packet ends with ``out_error`` (``CNT_FRAMING`` +1,
+                                               IRQ FRAMING), then the new packet waits for assignment
+``in_eop`` beat with ``in_bytes`` 0 or above 8 the beat's bytes are not decoded and the packet ends with
+                                               ``out_error`` as if its data had ended before that beat,
+                                               ``CNT_FRAMING`` +1, IRQ FRAMING
+``in_sop`` beat with ``in_stateless`` set      the packet is rejected: its beats are dropped through EOP,
+                                               it ends with ``out_error`` and no bytes, ``CNT_FRAMING`` +1,
+                                               IRQ FRAMING, and no history moves
+beats of a packet that ended early             dropped through its EOP beat, or until the next SOP beat
+============================================== ===========================================================
+
+A single beat with both ``in_sop`` and ``in_eop`` is a whole packet.
+
+4.4 Packet assignment and order
+-------------------------------
+
+A packet is assigned to an engine when its SOP beat is at the head of its
+context's queue, the context has no packet in progress, and the context's
+previous packet has fully left the egress port. The engine that already holds
+the context's history is used when it is idle. Otherwise an idle engine is
+taken, one without a history first, else the one whose history was used least
+recently, and its history is exchanged with the context's history in the
+context store (at most 140 cycles). Packets of one context therefore leave in
+the order in which they arrived, and packets of different contexts may
+overtake each other.
+
+5. Egress
+=========
+
+A beat is transferred on a rising ``clk`` edge with ``out_valid`` and
+``out_ready`` both high. While ``out_valid`` is high and ``out_ready`` low,
+every egress output holds its value.
+
+Each packet produces one or more beats, the first with ``out_sop`` and the
+last with ``out_eop``. A beat carries ``out_bytes`` bytes in its low bytes
+(upper bytes are zero). A beat may carry fewer than 8 bytes anywhere in a
+packet. A beat with ``out_bytes`` 0 occurs only with ``out_eop``, so a packet
+that has no output, or whose last byte left in an earlier beat, ends with an
+empty beat. ``out_error`` is high only with ``out_eop`` and marks a packet
+that ended in a decode error, a framing error, a rejection, a flush or a
+context reset. Beat boundaries are chosen by the engine, and only the byte
+stream of a packet is specified. An engine sends a beat when it holds 8 bytes,
+when the first bytes of a match arrive, when no new byte arrives in a cycle,
+and at the end of the packet.
+
+Without back-pressure or contention, the first bytes of a match leave the
+egress port at most 6 cycles after the cycle in which the beat that completes
+its token is taken at the ingress port (cycle 0), provided the engine has
+decoded every earlier token of the packet by then. This holds once the packet
+is assigned, and for a packet's SOP beat when the context's history is in an
+idle engine.
+
+Packets of one context leave in arrival order. Beats of packets of different
+contexts are interleaved.
+
+6. Registers
+============
+
+6.1 Access rules
+----------------
+
+Registers are 32 bits wide at word addresses. A write to a read-only register
+is ignored, a read of a write-only field returns 0, and an access to an
+address not in the map completes with ``apb_pslverr`` and reads 0. Reserved
+bits read 0 and ignore writes. Every access completes with ``apb_pready`` high
+in its access phase (no wait states), except while ``presetn`` is low, when
+``apb_pready`` is low and no access completes.
+
+Registers marked "core" reach the ``clk`` domain. While the core is in reset,
+an access to a core register completes at once with ``apb_pslverr`` and reads
+0, and a write to it is ignored.
+
+6.2 Register map
+----------------
+
+The registers are listed in the following table.
+
+======= =============== ===== ===== =========================================================
+Offset  Name            Type  Side  Function
+======= =============== ===== ===== =========================================================
+0x000   ID              RO    APB   0x4C5A_4401
+0x004   CONFIG          RO    APB   [3:0] NUM_ENGINES, [7:4] CTX_CREDITS, [12:8] contexts (16)
+0x010   CMD             RW    core  [3:0] CTX, [9:8] OP (1 flush, 2 context reset)
+0x014   STATUS          RO    APB   [0] CMD_BUSY, [1] SNAP_BUSY, [2] CORE_RESET
+0x018   SNAP            WO    core  write with bit 0 set: copy the counters
+0x020   CNT_DECODE      RO    core  packets ended by a decode error
+0x024   CNT_FRAMING     RO    core  framing errors (section 4.3)
+0x028   CNT_OVERFLOW    RO    core  beats dropped for lack of a credit
+0x02C   CNT_FLUSH       RO    core  packets ended by a flush or a context reset
+0x030   CNT_PACKETS     RO    core  packets whose EOP beat has left the egress port
+0x040   IRQ_STATUS      W1C   APB   [0] DECODE, [1] FRAMING, [2] OVERFLOW, [3] CMD_DONE
+0x044   IRQ_ENABLE      RW    APB   enables of IRQ_STATUS bits
+======= =============== ===== ===== =========================================================
+
+``apb_irq`` is high while any bit of ``IRQ_STATUS`` AND ``IRQ_ENABLE`` is set.
+
+6.3 Commands
+------------
+
+A write of ``CMD`` with OP 1 or 2 sets ``STATUS.CMD_BUSY`` and sends the
+command to the core. ``CMD_BUSY`` clears, and ``IRQ_STATUS.CMD_DONE`` is set,
+once the core has taken the command and the handshake has returned to idle. A
+write of ``CMD`` while ``CMD_BUSY`` is set completes with ``apb_pslverr`` and
+is ignored. A write with OP 0 or 3 is ignored. Reading ``CMD`` returns the
+last command written.
+
+Flush (OP 1) of context c ends c's packet in progress, if any, at once. The
+packet's output ends with an ``out_error`` beat, the engine is released, and
+the packet's remaining beats are dropped through its EOP beat, or until the
+next SOP beat, with their credits returned. A flush of a context with no
+packet in progress has no effect on data. Packets queued behind the flushed
+one are not affected. The history keeps exactly the bytes that the flushed
+packet delivered at the egress port, so the number of bytes that a flushed
+packet delivers is free but its bytes are a prefix of its decoded stream.
+
+Context reset (OP 2) of context c does what a flush does, and in addition c's
+next packet starts from an empty history, wherever c's history is held when the
+command is taken (in the store, in an idle engine, in an engine that is still
+decoding, or in a swap).
+
+Commands take effect in the core in the order written. ``CNT_FLUSH``
+counts every packet ended by a command.
+
+6.4 Counters
+------------
+
+The five counters are 32 bits, count in the core domain, wrap, and clear only
+on a core reset. A write of ``SNAP`` with bit 0 set sets ``STATUS.SNAP_BUSY``
+and copies all five counters at one core cycle into the APB-side counter
+registers, which are what a read returns. ``SNAP_BUSY`` clears once the copy is
+visible. A write of ``SNAP`` while ``SNAP_BUSY`` is set completes with
+``apb_pslverr`` and is ignored. A core reset clears the APB-side copies.
+
+Up to NUM_ENGINES + 2 events can occur in one core cycle, and each is counted.
+``CNT_DECODE`` counts packets ended by decode errors, including an EOP beat
+with no end marker. ``CNT_FRAMING`` counts the cases of section 4.3.
+
+6.5 Interrupt
+-------------
+
+``IRQ_STATUS`` bits 0 to 2 are set by events of the core, which are gathered in
+the core and sent to the APB side by a handshake, so a bit can be set up to
+about 10 ``pclk`` cycles after its event. Bit 3 is set by the APB side. Writing
+1 to a bit clears it. When a set and a clear meet in one cycle, the bit stays
+set.
+
+7. Clocks and Resets
+====================
+
+7.1 Resets
+----------
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain, followed by a registered distribution tree of
+two stages. The minimum lengths are listed in the following table.
+
+========== ====================================================== ================================
+Reset      Minimum low time                                       Clears
+========== ====================================================== ================================
+``rst_n``  16 ``clk`` cycles and 4 ``pclk`` cycles, with both run  the whole core domain, the APB
+                                                                  side's command, snapshot and
+                                                                  core-status registers
+``presetn`` 4 ``pclk`` cycles and 4 ``clk`` cycles, with both run  the APB domain
+========== ====================================================== ================================
+
+After ``rst_n`` rises, ``in_ready`` rises within 5 ``clk`` cycles, and a beat
+may be sent in the first cycle in which it is high. An APB access may start in
+the first ``pclk`` cycle after ``presetn`` rises.
+
+7.2 A reset of one domain alone
+-------------------------------
+
+A core reset alone clears all contexts, histories, queues, engines and
+counters. While it lasts, ``in_ready``, ``out_valid`` and ``in_credit_valid``
+are low, and APB accesses to core registers complete with ``apb_pslverr``.
+``STATUS.CORE_RESET`` reads 1 from within 3 ``pclk`` cycles of the assertion
+until 3 ``pclk`` cycles after the release. The APB side's pending command and
+snapshot are cancelled, and no command runs because of the reset. A beat that
+the upstream had in flight is lost, and the upstream restarts with
+CTX_CREDITS credits per context.
+
+An APB reset alone clears the APB registers and leaves the core decompressing.
+A command or snapshot in progress is abandoned by the APB side, and no command
+runs twice or unasked. Interrupt events gathered in the core are kept and are
+sent after the reset.
+
+7.3 Test modes
+--------------
+
+In functional use ``scan_mode`` and ``scan_en`` are 0. In scan shift both are
+1, both clocks run at up to 100 MHz from their ports, every clock gate is open,
+and the reset synchronizers are bypassed from the reset ports. The chains are
+described in the integration notes.
+
+8. Performance
+==============
+
+Each engine decodes one token per cycle. For back-to-back 576-byte all-literal
+packets, each from a different context, with the upstream answering credits in
+14 cycles, the block sustains at least 3.1 tokens per cycle over the four
+engines. An exchange of histories takes at most 140 cycles and runs one at a
+time.
