@@ -162,7 +162,8 @@ was sent without a credit. It is dropped, counted in ``CNT_OVERFLOW``, raises
 The upstream should answer a credit within 14 cycles, measured from
 ``in_credit_valid`` to the beat at ``in_valid``. The credit loop is then about
 16 cycles, and three slots keep one engine fed at one beat per 5.3 cycles
-against the 7.1 that decoding needs (section 8).
+against the 7.1 that decoding needs at 9 bits per literal token and 64 bits
+per beat.
 
 4.3 Framing
 -----------
@@ -179,7 +180,8 @@ beat without ``in_sop``, no packet in progress dropped, credit returned, ``CNT_F
                                                IRQ FRAMING), then the new packet waits for assignment
 ``in_eop`` beat with ``in_bytes`` 0 or above 8 the beat's bytes are not decoded and the packet ends with
                                                ``out_error`` as if its data had ended before that beat,
-                                               ``CNT_FRAMING`` +1, IRQ FRAMING
+                                               ``CNT_FRAMING`` +1, IRQ FRAMING, not counted as a
+                                               decode error
 ``in_sop`` beat with ``in_stateless`` set      the packet is rejected: its beats are dropped through EOP,
                                                it ends with ``out_error`` and no bytes, ``CNT_FRAMING`` +1,
                                                IRQ FRAMING, and no history moves
@@ -240,8 +242,8 @@ Registers are 32 bits wide at word addresses. A write to a read-only register
 is ignored, a read of a write-only field returns 0, and an access to an
 address not in the map completes with ``apb_pslverr`` and reads 0. Reserved
 bits read 0 and ignore writes. Every access completes with ``apb_pready`` high
-in its access phase (no wait states), except while ``presetn`` is low, when
-``apb_pready`` is low and no access completes.
+in its access phase (no wait states), except while the APB side is in reset
+(section 7.1), when ``apb_pready`` is low and no access completes.
 
 Registers marked "core" reach the ``clk`` domain. While the core is in reset,
 an access to a core register completes at once with ``apb_pslverr`` and reads
@@ -308,7 +310,8 @@ registers, which are what a read returns. ``SNAP_BUSY`` clears once the copy is
 visible. A write of ``SNAP`` while ``SNAP_BUSY`` is set completes with
 ``apb_pslverr`` and is ignored. A core reset clears the APB-side copies.
 
-Up to NUM_ENGINES + 2 events can occur in one core cycle, and each is counted.
+Several events can occur in one core cycle, one in each engine and one of each
+other kind, and each is counted.
 ``CNT_DECODE`` counts packets ended by decode errors, including an EOP beat
 with no end marker. ``CNT_FRAMING`` counts the cases of section 4.3.
 
@@ -317,7 +320,7 @@ with no end marker. ``CNT_FRAMING`` counts the cases of section 4.3.
 
 ``IRQ_STATUS`` bits 0 to 2 are set by events of the core, which are gathered in
 the core and sent to the APB side by a handshake, so a bit can be set up to
-about 10 ``pclk`` cycles after its event. Bit 3 is set by the APB side. Writing
+16 ``pclk`` cycles after its event. Bit 3 is set by the APB side. Writing
 1 to a bit clears it. When a set and a clear meet in one cycle, the bit stays
 set.
 
@@ -331,25 +334,31 @@ Each reset is asserted asynchronously and released through a two-flop
 synchronizer in its own domain, followed by a registered distribution tree of
 two stages. The minimum lengths are listed in the following table.
 
-========== ====================================================== ================================
-Reset      Minimum low time                                       Clears
-========== ====================================================== ================================
-``rst_n``  16 ``clk`` cycles and 4 ``pclk`` cycles, with both run  the whole core domain, the APB
-                                                                  side's command, snapshot and
-                                                                  core-status registers
-``presetn`` 4 ``pclk`` cycles and 4 ``clk`` cycles, with both run  the APB domain
-========== ====================================================== ================================
+=========== ========================================== ==========================================
+Reset       Minimum low time, with both clocks running  Clears
+=========== ========================================== ==========================================
+``rst_n``   16 ``clk`` cycles and 4 ``pclk`` cycles     the whole core domain, and the APB side's
+                                                        command, snapshot and core-status registers
+``presetn`` 4 ``pclk`` cycles and 4 ``clk`` cycles      the APB domain
+=========== ========================================== ==========================================
+
+The ``rst_n`` length covers the synchronizer and the tree (4 ``clk`` edges),
+the ``pclk`` synchronizer that brings the core reset to the APB side, and the
+return of both handshakes to idle, with margin for a ``clk`` that starts late.
 
 After ``rst_n`` rises, ``in_ready`` rises within 5 ``clk`` cycles, and a beat
 may be sent in the first cycle in which it is high. An APB access may start in
-the first ``pclk`` cycle after ``presetn`` rises.
+the first ``pclk`` cycle after ``presetn`` rises. It waits with ``apb_pready``
+low until the APB side leaves reset, at most 5 ``pclk`` cycles after the
+rise.
 
 7.2 A reset of one domain alone
 -------------------------------
 
 A core reset alone clears all contexts, histories, queues, engines and
-counters. While it lasts, ``in_ready``, ``out_valid`` and ``in_credit_valid``
-are low, and APB accesses to core registers complete with ``apb_pslverr``.
+counters. From the third ``clk`` edge after ``rst_n`` falls until the end of
+the reset, ``in_ready``, ``out_valid`` and ``in_credit_valid`` are low, and APB
+accesses to core registers complete with ``apb_pslverr``.
 ``STATUS.CORE_RESET`` reads 1 from within 3 ``pclk`` cycles of the assertion
 until 3 ``pclk`` cycles after the release. The APB side's pending command and
 snapshot are cancelled, and no command runs because of the reset. A beat that

@@ -80,8 +80,12 @@ hist_full[e]       1     live full flag of engine e
 ev_decode[e]       1     pulse: a packet ended with a decode error
 ================== ===== ===================================================================
 
-A beat may arrive in the same cycle as its packet's ``asg_valid``. The engine
-drops any beat that it receives while it has no packet in decode. After
+A beat may arrive in the same cycle as its packet's ``asg_valid``. A packet
+is the engine's from ``asg_valid`` until ``done``, including the wait for
+``swap_done``, during which its beats fill the input FIFO. The engine drops any
+beat that it receives while it has no packet. A packet that ends because of
+``beat_bad`` does not pulse ``ev_decode``, because the dispatcher counts it as
+a framing error. After
 ``done[e]`` the dispatcher drops the rest of the packet if its EOP beat has not
 yet been sent to the engine. ``hist_wptr`` and ``hist_full`` are stable while
 the engine is idle, and the dispatcher copies them into the context table of

@@ -1,0 +1,257 @@
+.. ===========================================================================
+.. design_review.rst : faults found in the plan and their cover
+.. ===========================================================================
+
+=========================
+lzs_decomp Design Review
+=========================
+
+1. Findings
+===========
+
+The plan was reviewed before design work, and each fault that the review could
+show with a failing case was fixed in the plan. Findings 1 to 10 and the minor
+findings 11.1 to 11.8 are those of the design review of the plan. Findings 12
+to 15 were found by a second reading of the plan. Bench runs are named
+``test=NAME``. ``make model`` runs the messages model and the dispatcher
+pipeline model of the context protocol. Flow runs are named by their stage and
+report, and a run that has not been made yet is marked planned.
+
+The status of each finding is one of: open, covered by a run and passing, or
+covered by a run and failing. The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 26 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - 1
+     - **Phantom command after a reset of one domain.** With toggle
+       handshakes, an APB reset alone returns the request to 0 while the
+       acknowledge stays 1, and the core takes the difference as a new command
+       read from the cleared command register. A core reset alone makes the
+       core repeat the last command.
+     - serious
+     - Four-phase handshakes. A core reset also clears the APB side's request
+       and command registers. Each reset lasts long enough for the other
+       domain's synchronizers.
+     - ``test=reset_core``, ``test=reset_apb``, ``test=reset_both``, each
+       reset in every cycle of a command and of a snapshot handshake
+     - open
+   * - 2
+     - **Broken framing hangs a context or an engine.** A non-SOP beat at the
+       head of an idle context's queue never leaves, and its credit is never
+       returned. A packet that loses its EOP beat holds its engine, and four
+       such packets stop the block.
+     - serious
+     - Framing check at the queue head: a stray beat is dropped and counted,
+       a new SOP ends the open packet with ``out_error``, an EOP beat without
+       an end marker ends it with ``out_error``. The rest of a packet that
+       ended early is dropped with its credits returned (by the dispatcher
+       since finding 13). A beat sent without a credit is dropped and counted.
+     - ``test=framing``, each case on several contexts, then traffic on all
+       16 contexts with every credit returned, and ``make model``
+     - open
+   * - 3
+     - **Egress cannot carry partial or empty beats.** If only the last beat
+       may be short, a 2-byte match followed by literals waits for a full
+       beat and leaves in cycle 12. A packet of only an end marker, or with an
+       error at its first token, has no byte to carry ``out_eop``, so its
+       context never drains.
+     - serious
+     - An egress beat may carry fewer than 8 bytes anywhere, and 0 bytes with
+       ``out_eop``. The packer sends a match's first bytes at once.
+     - ``test=latency``, and ``test=framing`` with empty packets and first-token
+       errors
+     - open
+   * - 4
+     - **A packet's first beat misses the latency bound.** The SOP beat passes
+       the queue and a 4-cycle assignment, so a match in it leaves in cycle
+       10, and about cycle 142 after an exchange.
+     - serious
+     - The bound counts from the end of assignment and of any exchange. A
+       context whose history is in an idle engine is assigned in the cycle
+       its SOP beat arrives, through the bypass.
+     - ``test=latency``, with matches in the SOP beat of a resident context
+     - open
+   * - 5
+     - **Forwarding covers one output cycle, the SRAM write lags two.** In
+       "ababab" the match of offset 2 reads 'a' at the edge where it is
+       written, while the output register holds only 'b'. A match of offset
+       16 and length 32 copies 8 stale bytes.
+     - serious
+     - Every source byte that the SRAMs cannot return at the read's edge is
+       forwarded from the last two output cycles. The SRAM model returns old
+       data at a same-edge read and write.
+     - ``test=hazards`` ("ababab", "abcabc", offset 16 length 32, offset 9
+       after an 8-byte match), and ``test=random`` with short offsets
+     - open
+   * - 6
+     - **The history's write position is lost after 2 KB.** After 2,304
+       bytes the newest byte is at position 255, but a fill level saturated at
+       2048 puts it at 2047 after a restore. A match of offset 1 then copies
+       the wrong byte, and later writes overwrite live data. A fill level
+       taken at assignment flags every match of a first packet.
+     - serious
+     - An 11-bit write pointer and a full flag per context, updated with each
+       output chunk, and the offset check against the running value.
+     - ``test=hazards``, with contexts past 2 KB exchanged out and back and
+       offsets across the wrap, and first packets that reach only their own
+       output
+     - open
+   * - 7
+     - **The stateless ECO cannot see its sideband bit.** The bit comes with
+       the SOP beat, which can wait hundreds of cycles in its queue. Dropped at
+       the port, it would cost the ECO some 33 queue flops and 60 multiplexers
+       in the dispatcher, far beyond 300 cells.
+     - serious
+     - The base revision carries the bit with every queued SOP beat to
+       assignment and rejects such a packet with an empty error beat.
+     - ``test=framing`` (rejection in the base revision), and the stateless
+       revision's bench, planned
+     - open
+   * - 8
+     - **A skipped restore leaves another context's bytes readable.** A
+       stateless packet of context 3 on an engine that held context 9 keeps a
+       fill level of 2048, so the next stateful packet of context 3 there
+       copies context 9's plaintext.
+     - serious
+     - A stateless packet starts from an empty history (pointer 0, not full),
+       so the offset check flags reaches before its start, and the history
+       saved after it is its own.
+     - the stateless revision's bench with that sequence, planned
+     - open
+   * - 9
+     - **The engines do not fit in the south band.** Under a full-width store
+       row 84 um tall the south band is 47 um. The engines alone fill it to
+       75%, 81% with the history channels, while the north band's gaps sit at
+       24%.
+     - serious
+     - All other logic goes into the north band's gaps. The specification
+       gives each region's density, and no region may exceed 70% at trial
+       placement. A 2 x 2 block of store banks was rejected, because ASAP7
+       macros cannot rotate.
+     - trial placement, density report per region and congestion map
+     - open
+   * - 10
+     - **Hold cells at the SRAM inputs are not budgeted.** The views need
+       50 ps of hold, and a scan flop launches in about 31 ps at FF. Each of
+       the 2,216 SRAM inputs lacks about 27 ps plus uncertainty, which the
+       platform's cell list fills with 3 to 5 buffers (6,650 to 11,080
+       cells).
+     - serious
+     - The hold cells ``HB1xp67`` to ``HB4xp67`` are allowed for hold repair.
+       One per SRAM input is counted in the cell budget and in the channel
+       widths.
+     - hold at FF after the clock tree, with the hold cells counted per SRAM,
+       planned
+     - open
+   * - 11.1
+     - The 950 ps logic budget of a single-cycle path left out setup and the
+       clock-path derate.
+     - minor
+     - The budget is about 920 ps, and about 760 ps after an SRAM access.
+     - setup at SS after routing, planned
+     - open
+   * - 11.2
+     - Sign-off adds the macro power assumptions to the views' clock-pin
+       power, so the SRAMs draw about 72 mW rather than 24 mW, and the
+       history row is the densest load.
+     - minor
+     - SRAM clocks are gated per access, and the grid over the history row is
+       denser.
+     - static IR drop of the routed block, planned
+     - open
+   * - 11.3
+     - Sign-off's ``utilisation_pct`` counts the macros and reads about 77%
+       for the planned 52%.
+     - minor
+     - The project's own script measures utilization without the macros.
+     - trial placement, density report per region
+     - open
+   * - 11.4
+     - Port registers spread over four engines break the skew rule for port
+       registers.
+     - minor
+     - One ingress register at the west edge and one egress register at the
+       east edge.
+     - ``test=latency``, and port register skew at sign-off, planned
+     - open
+   * - 11.5
+     - The reset synchronizer's flop has no scan pins, so it cannot join a
+       chain.
+     - minor
+     - Both stages of each reset synchronizer stay out of scan and are
+       bypassed in ``scan_mode``.
+     - scan shift simulation through every chain, planned
+     - open
+   * - 11.6
+     - The upstream's credit counters must be reset with the block.
+     - minor
+     - They are reset by ``rst_n``, as the integration notes state.
+     - ``test=reset_core``, ``test=reset_both``
+     - open
+   * - 11.7
+     - ``scan_en`` also feeds the ``pclk`` chain and gates.
+     - minor
+     - ``scan_en`` is timed against both clocks in ``shift``.
+     - ``shift`` mode timing at sign-off, planned
+     - open
+   * - 11.8
+     - Two credits can fall due in one cycle, and one would be lost.
+     - minor
+     - Due credits are counted per context and returned round-robin.
+     - ``test=framing``, ``test=random``
+     - open
+   * - 12
+     - **Initial credits are lost when the upstream leaves reset later.** The
+       block returns each context's credits just after its own reset. An
+       upstream still in reset misses them and never sends that context's
+       beats.
+     - serious
+     - The block sends no initial credits, and the upstream's counters reset
+       to ``CTX_CREDITS`` with ``rst_n``.
+     - ``test=reset_core``, ``test=reset_both``, with the upstream released
+       after the block, and ``make model``
+     - open
+   * - 13
+     - **A flush cannot free an engine whose packet has stalled.** After an
+       early end the engine discards the rest of the packet and stays busy
+       until its EOP beat. If the upstream stops in mid-packet on four
+       contexts, every engine is held, and no flush releases one.
+     - serious
+     - A flush or early end frees the engine at once. A discard flag per
+       context drops the rest of the packet through EOP, or until the next
+       SOP.
+     - ``test=framing`` and ``test=apb``, with four stalled packets, a flush
+       and then traffic on other contexts, and ``make model``
+     - open
+   * - 14
+     - **A context reset misses or loses to the engine's live pointer.** A
+       reset that clears only the table entry misses a history held in an
+       idle engine, which the next packet reuses without a reload, and a save
+       in flight writes the old pointer back after it. The next packet can
+       then copy bytes that the reset should have dropped.
+     - serious
+     - The reset marks the context. Its next assignment loads an empty history
+       wherever the history is, and the mark wins over the live pointer, a
+       save in flight and the table entry.
+     - ``test=apb``, with a context reset while the history is in the store,
+       in an idle engine, in a decoding engine and in an exchange, and the
+       dispatcher pipeline model (``make model``)
+     - open
+   * - 15
+     - **Two credits do not sustain 3.1 tokens per cycle.** With a 14-cycle
+       upstream response the credit loop is about 16 cycles. Two credits give
+       one beat per 8 cycles against the 7.1 that one engine needs, and the
+       workload reaches about 3.04 tokens per cycle.
+     - serious
+     - ``CTX_CREDITS`` is 3, which gives one beat per 5.3 cycles.
+     - ``test=workload``, ``FIGURE tokens_per_cycle`` of at least 3.1 with the
+       upstream answering in 14 cycles
+     - open

@@ -1,0 +1,624 @@
+.. ===========================================================================
+.. specification.rst : block specification, floorplan and clocking
+.. ===========================================================================
+
+==============================
+lzs_decomp Block Specification
+==============================
+
+1. Design
+=========
+
+``lzs_decomp`` decompresses stateful LZS traffic (2 KB window) for 16 contexts
+of an access router and VPN gateway SoC. One instance is built per chip, in
+ASAP7. Compressed beats enter on the west edge and are assigned packet by
+packet to one of four engines. Each engine decodes one token per cycle against
+its own working copy of one context's history, held in two 128x64 register
+files. The histories of all 16 contexts persist across packets in a context
+store of four 256x256 SRAMs, and a swap sequencer exchanges histories between
+the engines and the store. Decompressed beats leave on the east edge, in order
+within each context.
+
+The block is built and signed off as one flat level of about 50,000 placed
+cells and 12 SRAMs. The engine count is the parameter ``NUM_ENGINES``. Three
+engines cannot sustain the workload of section 6.1, so 4 is planned, and 5 is
+taken instead if it comes nearer to 50,000 placed cells at the trial netlist.
+The history SRAM count follows it, two per engine.
+
+The ports and registers are specified in the *lzs_decomp Interface
+Specification*, and the units, their interfaces and the pipeline of a match in
+the *lzs_decomp Microarchitecture*. A figure that rests on the abstract,
+typical-only SRAM views is an estimate.
+
+The main figures are listed in the following table.
+
+==================== ==========================================================
+Item                 Value
+==================== ==========================================================
+core clock           900 MHz (1.111 ns) at SS, 0.63 V, 100 C
+APB clock            200 MHz, asynchronous to the core clock
+engines, credits     ``NUM_ENGINES`` = 4, ``CTX_CREDITS`` = 3 per context
+sustained rate       at least 3.1 tokens per cycle (section 6.1)
+match latency        6 cycles from ingress port to egress port
+history exchange     at most 140 cycles, one at a time
+SRAMs                8 ``fakeregfile_128x64``, 4 ``fakeram7_256x256``
+placed cells         about 50,000 (estimate)
+core                 about 197 x 131 um at 52% utilization (estimate)
+routing              M1 to M7 for signals and clocks, M8 and M9 for power
+==================== ==========================================================
+
+2. Units and Pipeline
+=====================
+
+2.1 Units
+---------
+
+The units, their planned cell counts and their floorplan regions are listed in
+the following table. The counts are estimates before synthesis, and the split
+of the engine shell is this document's. Scan, the clock tree, repair buffers
+and one hold cell per SRAM input (2,216) are expected to bring the total of
+about 43,500 cells to about 50,000 placed cells.
+
+============================ ========= ============= ===============================
+Unit                         Instances Planned cells Region (section 5)
+============================ ========= ============= ===============================
+``ingress_dispatch``         1         7,000         west gap of the north band
+``bit_parser``               4         2,000 each    engine column
+``copy_engine``              4         3,000 each    engine column, aligner in the
+                                                     history channel
+``lzs_engine`` input, packer 4         1,500 each    engine column
+``lzs_engine`` output FIFO   4         1,000 each    east gap of the north band
+``history_bank``             8         wrapper       history row
+``swap_sequencer``           1         3,000         middle gap and store channels
+``context_bank``             4         wrapper       store row
+``egress_merge``             1         2,000         east gap of the north band
+``apb_regs``                 1         1,500         south centre
+``reset_sync``               3         wrapper       south centre
+============================ ========= ============= ===============================
+
+The third ``reset_sync`` brings ``rst_n`` into the ``pclk`` domain, because the
+APB side must clear its handshake registers and refuse core registers while
+the core is in reset.
+
+2.2 Pipeline
+------------
+
+A match passes the six-cycle pipeline of the microarchitecture document
+(section 4.3), from the single ingress register at the west edge to the single
+egress register at the east edge, and no register may be added on it. Two of
+its cycles carry a long wire. Cycle 1 runs from the west gap to the farthest
+engine's parser, and cycle 5 from the farthest engine's packer to the east gap,
+each more than 200 um.
+
+Two paths must close in one cycle. The token-boundary loop (window shift,
+length decode, bit-pointer add) cannot be pipelined, because each token's
+position depends on the one before it. The history read path (SRAM access,
+wire, even/odd swap, byte aligner, forwarding multiplexer) ends in the copy
+output register in the cycle after the read. Their budgets are derived in
+section 6.3.
+
+3. Context Protocol
+===================
+
+3.1 Context table
+-----------------
+
+The dispatcher keeps one entry for each context, with the fields listed in the
+following table, beside a queue of ``CTX_CREDITS`` beat slots per context. A
+slot holds 71 bits (data, byte count, SOP, EOP and the reserved stateless bit).
+
+============ ==== ==============================================================
+Field        Bits Meaning
+============ ==== ==============================================================
+location     3    owner of the history: the store, or engine 0 to 4
+wptr         11   history write pointer, valid while the store owns the history
+full         1    history full flag, valid while the store owns the history
+busy         1    a packet is assigned and its engine has not ended it
+drain        1    set at assignment, cleared when that packet's EOP beat leaves
+                  the egress port
+discard      1    drop the context's beats through the next EOP beat, or until
+                  the next SOP beat
+reset        1    a context reset is pending for the next assignment
+due          2    credits due to the upstream, 0 to 3
+============ ==== ==============================================================
+
+Each engine has an owner context with a valid flag, and a recency rank. While
+an engine owns a history, its live pointer and full flag (``hist_wptr``,
+``hist_full``) are the only true copy. They are written into the old owner's
+entry at the assignment that evicts the history. After ``rst_n`` the store owns
+every history with an empty pointer, and no engine holds one. The SRAM
+contents are not cleared, and the pointers make them unreachable. Two credits
+can fall due in one cycle, so the due count is kept per context and credits
+are returned one per cycle, round-robin over the contexts.
+
+3.2 Assignment
+--------------
+
+A context's next packet is assigned when its SOP beat is at the head of the
+queue, the context is not busy and its drain flag is clear. An idle engine that
+owns the context's history is taken without an exchange. When the queue is
+empty, such a packet is assigned in the cycle its SOP beat arrives. Otherwise
+the dispatcher takes an idle engine with no history, else the idle engine whose
+history was used least recently, and queues an exchange with the swap
+sequencer. The engine then waits for ``swap_done`` before it decodes, and its
+input FIFO takes the packet's first beats meanwhile.
+
+3.3 History ownership and exchanges
+-----------------------------------
+
+A history has exactly one owner, the store or one engine. The swap sequencer
+serves its requests in order, one at a time, so the save of a history always
+completes before any restore of it. An exchange reads one pair (an even and an
+odd word, 128 bits) of the old history in each cycle and writes the same pair
+of the new history a fixed number of cycles later. Two pairs form one 256-bit
+store word, so the store sees one save write and one restore read every two
+cycles. When both contexts live in one bank, the bank alternates read and
+write, so a bank conflict cannot occur. An exchange without a save takes the
+same time.
+
+3.4 Ending a packet early
+-------------------------
+
+A packet ends early on a decode error, a framing error, a flush or a context
+reset. The engine then ends its output with an ``out_error`` beat and reports
+``done`` at once, and may take another context's packet while its output FIFO
+drains. Unless the packet's EOP beat has already gone to the engine, the
+dispatcher sets the context's discard flag, and the context's beats are dropped
+at the head of its queue with their credits returned. The flag clears with the
+dropped EOP beat, or at the next SOP beat, which starts a new packet.
+
+A context reset does what a flush does and also sets the context's reset flag.
+The next assignment of the context clears the flag and loads an empty history
+(pointer 0, full clear) into the chosen engine, wherever the old history was.
+The flag wins over every other source of the pointer: the live pointer of an
+idle engine that owns the history, the write-back of a save in flight, and the
+table entry itself. The old bytes stay in the SRAMs, and the offset check turns
+every reach into them into a decode error.
+
+In the base revision a packet whose SOP beat carries the reserved stateless
+bit is rejected. It waits for its turn like any packet, takes any idle engine
+without an exchange, and ends at once with an empty ``out_error`` beat. The
+engine keeps its history and its owner. The rest of the packet is dropped by
+the discard rule.
+
+3.5 Decisions
+-------------
+
+The decisions taken in this project are listed with their reasons in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Decision
+     - Reason
+   * - ``CTX_CREDITS`` is 3 rather than 2.
+     - With a 14-cycle upstream response the credit loop is about 16 cycles
+       (beat at the port in cycle 14, in the ingress register in cycle 15,
+       its credit back at the port in cycle 16). Two credits give one beat per
+       8 cycles against the 7.1 that one engine needs at 9 bits per token. With
+       6 beats buffered during the exchange, the other 76 of a packet arrive
+       at that rate, and the workload falls to 4 x 576 / 758 = 3.04 tokens per
+       cycle. Three credits give one beat per 5.3 cycles.
+   * - The block sends no initial credits, and the upstream's counters reset
+       to ``CTX_CREDITS`` with ``rst_n``.
+     - Credits pulsed while a later-released upstream is still in reset are
+       lost, and the context then starves.
+   * - A flush or an early end frees the engine at once, and a discard flag
+       per context drops the rest of the packet.
+     - An engine that discarded the rest itself stayed busy until the EOP
+       beat came. Four stalled packets would then hold every engine, and no
+       flush could free one.
+   * - A context reset marks the context, and its next assignment starts
+       from an empty history wherever the history is held.
+     - Clearing the table entry alone misses a history that an idle engine
+       owns, and loses to a save in flight that writes the old pointer back.
+   * - A stateless packet takes an idle engine without an exchange and ends
+       with an empty error beat.
+     - The base revision must carry the bit to assignment, so that the
+       stateless revision stays small (section 9), and must not move a
+       history for a packet that it does not decode.
+
+3.6 Protocol models
+-------------------
+
+The protocol is model-checked in Murphi (rumur) by ``make model``, outside CI.
+The messages model holds 2 engines, 3 contexts and 1 store bank, and covers
+credits, framing, assignment, exchanges, flush, context reset, the discard
+flag, the stateless rejection and the egress drain. A message that a state does
+not expect is an error. The pipeline model follows the dispatcher cycle by
+cycle, because the context table is read in one stage and written in a later
+one, with only the stalls and bypasses stated here. Both check single ownership
+of each history, the pointer that travels with it, order within a context, the
+return of every credit, and freedom from deadlock. The messages model leaves
+out overflow drops, bad byte counts, the counters and interrupt, and the cycle
+timing that the pipeline model covers, and it stands for a history's bytes by
+a version number per context. A model that runs longer than five minutes is
+cut down, and what it then leaves out is stated here.
+
+4. Memories
+===========
+
+The SRAMs are the kit's abstract macros, whose properties are listed in the
+following table. Their Liberty views hold one typical corner (0.7 V, 25 C), so
+every figure that rests on them is an estimate, and sign-off derates them by
+10%.
+
+===================== =============================== ===============================
+Property              History bank                    Context bank
+===================== =============================== ===============================
+kit macro             ``fakeregfile_128x64``          ``fakeram7_256x256``
+count                 2 per engine, 8 in all          4
+organization          128 x 64, 1R1W, bit mask        256 x 256, 1RW, no mask
+size                  8.36 x 33.6 um                  33.25 x 84.0 um
+read access           218 ps (240 ps derated)         218 ps (240 ps derated)
+setup, hold           50 ps, 50 ps                    50 ps, 50 ps
+signal pins           210, west edge, M4, 0.144 um    523, west edge, M4, 0.144 um
+inputs needing hold   144                             266
+clock gates           one per port (read, write)      one
+clock-pin energy      1.345 pJ per edge, two pins     1.345 pJ per edge, one pin
+IR assumption         1.5 mW                          3 mW
+===================== =============================== ===============================
+
+The kit's Verilog view of ``fakeregfile_128x64`` has single-port pins that
+its LEF does not have, so the project simulates both macros with models of its
+own, written with the LEF's pin names. Read data is valid one cycle after the
+read and held until the next one, and a word that is read and written at the
+same edge returns its old data. The copy engine's forwarding relies on that.
+Each SRAM clock is gated per port in its wrapper and opened only for an access,
+because the views charge their clock-pin energy on every edge (section 6.7).
+
+A scan flop launches in about 31 ps at FF against the views' 50 ps of hold,
+so each SRAM input lacks about 27 ps plus the 8 ps of hold uncertainty. One
+``HB4xp67`` (about 30 to 40 ps at FF) covers it. The platform bars the hold
+cells ``HB1xp67`` to ``HB4xp67`` by default, and the flow allows them for hold
+repair. One hold cell per SRAM input except the clocks (2,216) is counted in
+the cell budget and in the channel widths (section 6.5).
+
+5. Floorplan
+============
+
+5.1 Outline and bands
+---------------------
+
+The core is a rectangle of about 197 x 131 um (1.5:1), wide side east-west. It
+is split into a north band 84 um tall, which holds the context store, and a
+south band 47 um tall, which holds the engines. Macros keep their gate
+direction (N, FN, S, FS), because ASAP7 allows no 90-degree rotation. Macros
+sit flush with the core edge where they meet it, because short rows beside a
+macro get no tap.
+
+The design review of the plan found that the engines alone would fill the
+south band to about 75%. Every other unit is therefore placed in the gaps of
+the north band: the ingress register, queues and dispatcher, the swap
+sequencer, the egress merger and the engines' output FIFOs. Only the APB
+registers stay in the south band beside the engines, near their pins. A 2 x 2
+block of store banks was rejected, because it needs rotated macros.
+
+5.2 Macro placement
+-------------------
+
+The context banks S0 to S3 form a row flush with the north edge, as two
+mirrored pairs (S0 FN with S1 N, S2 FN with S3 N) whose pin edges face a
+shared channel. The two history banks of each engine form a mirrored pair (even
+bank FN, odd bank N) at the top of the south band, against the store row and
+centred on the engine's column, with their pin edges facing one channel.
+
+The regions of the core, west to east, are listed in the following table. Their
+densities are derived in section 6.4.
+
+=================== ================= ====================================================
+Region              Size (um)         Contents
+=================== ================= ====================================================
+west gap            28 x 84           ingress register, queues, framing, credits, context
+                                      table, assignment
+store channel 1     6 x 84            store write staging, read select, hold cells (S0, S1)
+middle gap          6 x 84            swap sequencer control and history staging
+store channel 2     6 x 84            store write staging, read select, hold cells (S2, S3)
+east gap            18 x 84           egress merger and register, engines' output FIFOs
+history channels    10 x 33.6, four   hold cells, history port multiplexer, aligner
+engine columns      49.25 x 47, four  input FIFO, parser, copy engine, packer
+south centre        within the band   APB registers, crossings, reset synchronizers
+=================== ================= ====================================================
+
+The store row fills 133 um of the 197 um width. Its two channels and three
+gaps take the remaining 64 um.
+
+5.3 Pins
+--------
+
+Ingress pins are on the west edge, egress pins on the east edge, and the APB,
+interrupt, scan, clock and reset pins on the south edge, in the order of the
+interface specification's port table (section 2). The clock and reset pins
+close that order on the south edge. The APB and scan pins are therefore placed
+west of the centre, so that ``clk``, ``rst_n``, ``pclk`` and ``presetn`` lie at
+the south centre, where the clock trunk starts.
+
+5.4 Channels and blockages
+--------------------------
+
+Soft blockages keep ordinary logic out of the macro channels. The channels hold
+only the cells that serve the macro pins (hold cells, store staging and read
+select, the history port multiplexer and the aligner). Their widths are derived
+in section 6.5 and are checked on the trial placement's congestion map.
+
+Space is kept for the stateless revision beside each copy engine's offset check
+and beside the swap sequencer's control in the middle gap. No region may exceed
+70% density at trial placement, including that space.
+
+5.5 Power grid
+--------------
+
+M1 and M2 carry the standard-cell rails. M5 and M6 straps run over the standard
+cells, M7 straps only where M6 must reach M8, and an M8/M9 mesh covers the
+whole die, fed from the M9 block pins. Macros join the grid through M5 and M6
+macro grids on their M4 power pins. The straps over the history row are set
+closer than elsewhere, because that row carries the densest load of the die
+(section 6.7).
+
+6. Budgets
+==========
+
+6.1 Throughput
+--------------
+
+The workload is back-to-back 576-byte all-literal packets, each from a
+different context. One packet is 577 tokens with its end marker, 5,193 bits,
+650 bytes or 82 beats. The cycles that one engine spends on one packet are
+listed in the following table.
+
+============================================ ======
+Step                                         Cycles
+============================================ ======
+decode, one token per cycle                  577
+pipeline drain to the last history write     6
+assignment and start of the exchange         4
+exchange (section 6.2)                       132
+total                                        719
+============================================ ======
+
+Four engines give 4 x 576 / 719 = 3.20 tokens per cycle, against the target of
+3.1. The swap sequencer is busy 4 x 132 = 528 of every 719 cycles, so once the
+engines are out of step an exchange waits only in the first round.
+
+The credit loop of a context is the upstream's response plus 2 cycles, 16
+cycles at the specified 14. Three credits give one beat per 5.3 cycles, and an
+engine needs one beat per 7.1 cycles (64 bits per beat at 9 bits per token),
+so decoding is not starved.
+
+6.2 Exchange and latency
+------------------------
+
+An exchange reads the 128 pairs of the old history in 128 cycles, and the
+pipeline through the history read, the store staging and the history write
+adds 4. It takes 132 cycles against the limit of 140. The first bytes of a
+match leave 6 cycles after the beat that completes its token is taken (section
+2.2), counted for a packet's first beat from the end of its assignment and of
+any exchange.
+
+6.3 Single-cycle paths
+----------------------
+
+The logic budget of the two single-cycle paths at SS is derived in the
+following table. The flop figures are those of ``SDFHx1`` (LVT, SS) at a
+short clock slew.
+
+============================================ ============= ================
+Item (ps)                                    Flop to flop  SRAM read path
+============================================ ============= ================
+clock period                                 1,111         1,111
+setup uncertainty                            -33           -33
+launch (clock to output, or access x 1.1)    -70           -240
+setup of the capturing flop                  -30           -30
+clock-path derate beyond the common point    -10           -10
+left before the 5% data-path derate          968           798
+left for logic and wire                      about 920     about 760
+============================================ ============= ================
+
+The token-boundary loop must fit in about 920 ps. The history read path must
+fit its wire, even/odd swap, aligner and forwarding multiplexer in about
+760 ps, which is why the aligner sits in and under the history channel.
+
+6.4 Die size and region densities
+---------------------------------
+
+The estimate is 6,500 um2 of placed cells (taps included, fill excluded) and
+13,420 um2 of macros. Utilization is defined as the cell area over the core
+area less the macro footprints. At 52% the core is 13,420 + 6,500 / 0.52 =
+25,920 um2, about 197 x 131 um at 1.5:1. Sign-off's ``utilisation_pct`` counts
+the macros too and reads (6,500 + 13,420) / 25,807 = 77% for the same core, so
+the project's own script measures the 52%.
+
+The estimated density of each region is listed in the following table. Its
+area is the region's core area less the macros. The cell area of each unit is
+its share of the planned cells, with the hold cells
+(``HB4xp67``, 2,216 in all) placed in the channels of their macros.
+
+================== =========== =========== =======
+Region             Area (um2)  Cells (um2) Density
+================== =========== =========== =======
+west gap           2,352       1,010       43%
+store channels     1,008       310         31%
+middle gap         504         230         46%
+east gap           1,512       860         57%
+history channels   1,344       360         27%
+south band rows    5,668       3,730       66%
+whole core         12,388      6,500       52%
+================== =========== =========== =======
+
+The south band rows are the tightest region. The estimate of 6,500 um2
+predates the third credit slot, which adds 16 beat slots of 71 bits (about
+1,140 scan flops, some 450 um2 with their select logic) to the west gap. That
+raises the west gap to about 62% and the core to about 56%, so the outline,
+which is fixed from the trial netlist, would grow to about 200 x 134 um. The
+trial placement's figures replace these estimates and are recorded in the run
+records.
+
+6.5 Channel widths
+------------------
+
+Both macros have their signal pins on the west edge, on M4 at 0.144 um, which
+is every third M4 track. A mirrored pair therefore has 13.9 pins per um of
+channel length. Nets that run along a channel use the vertical layers M3 (36 nm
+pitch, 27.8 tracks per um) and M5 (48 nm pitch, 20.8 tracks per um). Half of M3
+is left to cell pins and local nets, and the straps take a fifth of M5, which
+leaves about 30 usable tracks per um. The derivation is listed in the following
+table.
+
+================== ============ ============ ================= ===========
+Channel            Signal pins  Busiest cut  Cell row length   Width (um)
+================== ============ ============ ================= ===========
+history, per pair  2 x 210      about 300    about 0.9 um      10
+store, per pair    2 x 523      about 30     about 4 um        6
+================== ============ ============ ================= ===========
+
+In a history channel the read data pins lie at the south end, then the write
+data, the addresses and the byte masks. At the busiest cut the copy engine's
+write data, addresses, enables and byte masks run south (176, each mask byte
+fanned out beside its pins), and 128 read or write data nets of the swap
+sequencer run north. About 300 nets need 10 um. The 288 hold cells take about
+0.9 um of each cell row beside the pins, under those routes.
+
+In a store channel the swap sequencer's buses arrive over the macros on M6 at
+the height of each bit's pin, so only about 30 control and clock nets run
+along it, and cells set the width. Facing pins of one bit lie at the same
+height, and each 0.27 um row meets about 1.9 bits on each side. In the write
+data section a row holds two ``HB4xp67`` (0.378 um) and one shared staging
+flop (``SDFHx1``, 1.35 um) per bit, about 4 um, which needs 6 um at 70% fill.
+
+6.6 Clock tree
+--------------
+
+The clock enters at the south centre and is built as a balanced trunk to the
+four engine columns and the north band, with leaf clusters below it. The
+farthest sink, at a corner of the north band, is about 230 um from the clock
+pin. A buffer stage takes about 50 ps at SS (``BUFx4`` at 20 to 40 ps of slew
+into 10 to 20 fF), so six stages from the pin to a leaf give about 300 ps.
+
+At SS the insertion delay is limited to 350 ps (target 300 ps) and the skew to
+80 ps (target 60 ps). The insertion limit comes from the packet buffer and
+IPsec engine beside the block, which trade unretimed buses on this clock and
+whose trees run 330 to 350 ps.
+
+The SRAM clock pins hang on the register tree behind their gates, balanced
+with the flops around them. Clock gates are placed per engine and per large
+register group at the leaf level. Trunks are routed on M5 to M7 with double
+width and double spacing. Each interface's port registers form one leaf
+cluster at its edge, as sign-off's skew rule for port registers needs.
+
+6.7 Power and IR drop
+---------------------
+
+The static IR drop is limited to 3% per rail, all of it the block's own,
+because the block is one flat level. Sign-off adds the macro assumptions (3 mW
+per context bank, 1.5 mW per history bank) to the abstract views' clock-pin
+power, 1.345 pJ per edge or about 2.4 mW per free-running pin at 900 MHz. The
+macro loads are listed in the following table.
+
+=================== ========== ============== ============= =================
+Macro               Assumption Clock pins     Total, free   Per 1,000 um2
+=================== ========== ============== ============= =================
+history bank (8)    1.5 mW     2 x 2.4 mW     6.3 mW        22 mW
+context bank (4)    3 mW       1 x 2.4 mW     5.4 mW        1.9 mW
+all 12 macros       24 mW      48 mW          72 mW
+=================== ========== ============== ============= =================
+
+The history row carries about ten times the load density of the store row,
+so its clocks are gated per access and the grid over it is denser. These are
+estimates on abstract models, and the logic's own power comes from the
+workload run on the final netlist.
+
+7. Clocks and Resets
+====================
+
+7.1 Clocks and modes
+--------------------
+
+The core clock ``clk`` runs at 900 MHz and the APB clock ``pclk`` at 200 MHz,
+asynchronous to it. In the ``func`` mode ``scan_mode`` and ``scan_en`` are 0.
+In the ``shift`` mode both are 1, both clocks run at 100 MHz from their ports,
+every clock gate is open, and ``scan_en`` is timed against both clocks.
+
+Commands cross from the APB side to the core, and counter snapshots and
+interrupt events from the core to the APB side, on four-phase request and
+acknowledge handshakes with two-flop synchronizers (``bit_sync``). A request
+that falls because its sender was reset causes no action. Crossing paths are
+bounded by ``set_max_delay -ignore_clock_latency`` of 1.0 ns with
+``set_false_path -hold``.
+
+7.2 Resets
+----------
+
+Every flop has a synchronous reset or none, because no ASAP7 scan flop has an
+asynchronous one. Each reset is asserted asynchronously at its synchronizer,
+released two clock edges after its port rises, and then distributed by a
+registered tree of two stages. The units therefore enter reset two edges after
+the port falls and leave it four edges after the port rises. ``in_ready``,
+``out_valid`` and ``in_credit_valid`` must be low for the whole time that
+``rst_n`` is low, so they must be forced low from the core synchronizer's
+output, which falls with the port.
+
+The minimum lengths of the interface specification (section 7.1) are
+explained in the following table. Both clocks must run during a reset.
+
+=========== ===================== ==================================================
+Reset       Minimum low time      Made up of
+=========== ===================== ==================================================
+``rst_n``   16 ``clk`` cycles and four ``clk`` edges for the core's synchronizer
+            4 ``pclk`` cycles     and tree, and four ``pclk`` edges for the APB
+                                  side's own synchronizer of ``rst_n`` and its
+                                  tree, so that the APB side's request is low
+                                  before the core's synchronizer of it is released
+``presetn`` 4 ``pclk`` cycles and four ``pclk`` edges for the APB side's
+            4 ``clk`` cycles      synchronizer and tree, and the core's two-flop
+                                  synchronizer, which must see the request fall
+=========== ===================== ==================================================
+
+The 16 ``clk`` cycles for ``rst_n`` are the interface specification's figure
+and exceed the four edges of the core's own path.
+
+A core reset alone also clears the APB side's command, snapshot and
+core-status registers, and an APB reset alone leaves the core decompressing.
+In neither case does a command run twice or unasked. The interface
+specification (section 7.2) gives the behaviour at the ports.
+
+8. Test Modes
+=============
+
+Scan replaces every flop except both stages of each reset synchronizer, because
+``DFFASRHQNx1`` has no scan pins. In ``scan_mode`` each synchronizer's output
+is bypassed from its reset port, so the resets are controlled from the pins.
+The platform bars the scan flops (``SDFH*``, ``SDFL*``) by default, and the
+flow allows them for scan insertion. Every scan flop of the kit has only an
+inverted output, so the chains invert at each flop.
+
+There are 8 chains (``SCAN_CHAINS``), stitched by location within each clock
+domain. Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``pclk``. In the
+RTL ``scan_out`` is tied low and ``scan_in`` is unread, and the flow stitches
+the chains. Clock gates take ``scan_en`` as their test enable, so they are open
+during shift. The SRAMs have no test logic of their own.
+
+9. Stateless Revision
+=====================
+
+A later revision adds stateless packets, in which the reserved ingress bit
+makes the engine start from an empty history instead of restoring the
+context's own. It is built as a functional ECO on the routed base, with the
+macros, the clock tree and the placement frozen apart from up to 300 added or
+moved cells. New flops join existing clock leaves and scan chains.
+
+The base revision carries what the change needs, so that it stays at about 120
+gates and four flops. Every queue slot and the ingress register keep the
+stateless bit with the SOP beat until assignment. Assignment already has the
+rejection path to the engines and the load of an empty history that a context
+reset uses. Space is kept beside each copy engine's offset check and the swap
+sequencer's control (section 5.4).
+
+In the stateless revision the rejection is replaced. One flop per engine
+records the bit at assignment, the swap sequencer saves the engine's old
+history but skips the restore, and the engine starts from an empty history, so
+the existing offset check flags any offset that reaches before the packet's
+start. The history that the engine then holds belongs to that context alone.
+The revision is proven equivalent to its changed RTL and signed off again to
+the same limits, and both revisions ship.
