@@ -80,6 +80,14 @@ hist_full[e]       1     live full flag of engine e
 ev_decode[e]       1     pulse: a packet ended with a decode error
 ================== ===== ===================================================================
 
+``asg_valid`` leaves the dispatcher from a register, because it starts the
+engine's parser and copy engine in the same cycle. ``asg_load`` is low with
+``asg_reject``. An ``abort`` in the cycle of ``done`` or later is ignored by
+the engine, so the dispatcher lets ``done`` win. An aborted engine still waits
+for ``swap_done`` before its ``done``, because the swap sequencer owns the
+history banks from the assignment until then and its enables take priority on
+the bank ports.
+
 A beat may arrive in the same cycle as its packet's ``asg_valid``. A packet
 is the engine's from ``asg_valid`` until ``done``, including the wait for
 ``swap_done``, during which its beats fill the input FIFO. The engine drops any
@@ -189,7 +197,7 @@ token adds its nibble, with ``tok_more`` set while the nibble is 15. The parser
 detects the reserved long offset 0, truncated tokens, a missing end marker and
 ``beat_bad``, and sends an end-of-packet token with ``tok_error``. The copy
 engine detects an offset beyond the fill level, and a length above 65,535.
-It starts a match with ``tok_more`` only once the extension token without
+It too starts a match with ``tok_more`` only once the extension token without
 ``tok_more`` has arrived, so that a match whose length code is cut off by the
 end of the packet gives no bytes. With ``beat_bad`` the parser decodes none of
 that beat's bits, and the packet ends as if its data had ended before it.
@@ -197,9 +205,13 @@ that beat's bits, and the packet ends as if its data had ended before it.
 The parser takes beats from the engine's input FIFO (valid, ready, data,
 bytes, eop, bad), with a bypass, so that a beat taken at the ingress port in
 cycle 0 is in the parser's window at the end of cycle 1. It decodes one token
-per cycle from a 96-bit window, including the first nibble of an extended
-length. Every later nibble takes one cycle. After an end marker it moves its
-bit pointer to the next byte boundary of the packet.
+per cycle from a window of two 64-bit words (up to 84 valid bits), including
+the first nibble of an extended length. A match with an extended length is
+held in the token register until its last nibble has arrived, scanning up to
+five nibbles per cycle, and its extension tokens then follow one per cycle, so
+the latency bound of section 4.3 holds for matches with up to five nibbles in
+the beat that completes them. After an end marker it moves its bit pointer to
+the next byte boundary of the packet.
 
 4.2 Copy engine
 ---------------
@@ -208,9 +220,10 @@ The copy engine takes one token per cycle. A literal gives one output byte. A
 match gives chunks of up to 8 bytes, one per cycle, until its length is done.
 For each chunk it checks the offset against the fill level, reads the 8 source
 bytes as one even and one odd history word, and aligns them into its output
-register in the next cycle. Source bytes that were written in the last two
-output cycles, and bytes of the same chunk when the offset is below 8, come
-from the forwarding registers instead of the SRAMs. It writes each chunk into
+register in the next cycle. Source bytes of the two chunks issued just
+before, whose writes the SRAMs cannot return at the read's edge, are merged
+into the read words by byte lane from the pending write data, and a chunk
+whose offset is below 8 repeats its own first lanes. It writes each chunk into
 the history, one word in each bank with byte masks, and advances the pointer.
 An offset error ends the packet with a decode error. Everything that is written
 into the history is also delivered to the packer.
