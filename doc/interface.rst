@@ -122,8 +122,7 @@ error: an offset error, a token cut off by the end of the data, or data that
 ends without an end marker. On a decode error the packet's output is exactly
 the bytes of every complete token before the failing one, and these bytes stay
 in the history. A match whose length code is cut off gives no bytes, however
-long its length had grown. A match may be at most 65,535 bytes long, and a
-longer length code is a decode error at the nibble that passes that length.
+long its length had grown. The length of a match is not limited.
 
 4. Ingress
 ==========

@@ -196,10 +196,11 @@ first nibble of 15 gives length 23 with ``tok_more`` set, and each extension
 token adds its nibble, with ``tok_more`` set while the nibble is 15. The parser
 detects the reserved long offset 0, truncated tokens, a missing end marker and
 ``beat_bad``, and sends an end-of-packet token with ``tok_error``. The copy
-engine detects an offset beyond the fill level, and a length above 65,535.
-It too starts a match with ``tok_more`` only once the extension token without
-``tok_more`` has arrived, so that a match whose length code is cut off by the
-end of the packet gives no bytes. With ``beat_bad`` the parser decodes none of
+engine detects an offset beyond the fill level. Because the parser releases a
+match with an extended length only once its last nibble has arrived, a match
+whose length code is cut off by the end of the packet gives no bytes, and the
+copy engine can start every match at once and add the extension nibbles while
+it copies. With ``beat_bad`` the parser decodes none of
 that beat's bits, and the packet ends as if its data had ended before it.
 
 The parser takes beats from the engine's input FIFO (valid, ready, data,

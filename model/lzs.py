@@ -7,13 +7,12 @@ import bisect
 
 WINDOW = 2048
 CONTEXTS = 16
-MAX_LENGTH = 65535
 MAX_OFFSET = 2047
 SHORT_LIMIT = 127
 
 # Error kinds, with the codes used in the case files. The kind is for
 # diagnosis only, because the block reports a single error flag per packet.
-KINDS = ("none", "offset", "reserved", "truncated", "no_end", "stateless", "length")
+KINDS = ("none", "offset", "reserved", "truncated", "no_end", "stateless")
 KIND_CODE = {name: code for code, name in enumerate(KINDS)}
 
 # Tokens are tuples: ("lit", byte), ("match", offset, length, wide) and
@@ -153,8 +152,6 @@ def read_token(reader):
     while nibble == 15:
         nibble = reader.read(4)
         length += nibble
-        if length > MAX_LENGTH:
-            return ("too_long",)
     return ("match", offset, length, wide)
 
 
@@ -236,8 +233,6 @@ class Decoder:
             if token[0] == "end":
                 ended = True
                 continue
-            if token[0] == "too_long":
-                return bytes(out), True, "length"
             ended = False
             if token[0] == "lit":
                 self._put(ctx, token[1], out)

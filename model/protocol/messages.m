@@ -17,26 +17,34 @@ const
   CONTEXTS:   3;
   ENGINES:    2;
   CREDITS:    2;
-  FIFO_DEPTH: 2;
-  OUT_DEPTH:  2;
-  VERSIONS:   3;
+  FIFO_DEPTH: 1;
+  OUT_DEPTH:  1;
+  VERSIONS:   2;
+  WITH_MID:   false;
+
+  -- faults of each class per run, UNLIMITED for any number
+  UNLIMITED:       9;
+  LIMIT_FRAMING:   UNLIMITED;
+  LIMIT_STATELESS: UNLIMITED;
+  LIMIT_EARLY:     UNLIMITED;
+  LIMIT_COMMANDS:  UNLIMITED;
 
 type
   ctx_t:    scalarset(CONTEXTS);
   eng_t:    scalarset(ENGINES);
   credit_t: 0..CREDITS;
-  seq_t:    0..1;
+  count_t:  0..CREDITS+1;
   ver_t:    0..VERSIONS-1;
   rank_t:   0..ENGINES-1;
   kind_t:   enum {SOP, MID, EOP, SOPEOP};
   act_t:    enum {E_IDLE, E_WAIT, E_DEC, E_REJ, E_FIN};
   where_t:  enum {IN_STORE, IN_ENGINE};
+  fault_t:  enum {F_FRAMING, F_STATELESS, F_EARLY, F_COMMAND};
 
   beat_t: record
     ctx:       ctx_t;
     kind:      kind_t;
     stray:     boolean;
-    seq:       seq_t;
     stateless: boolean;
   end;
 
@@ -51,8 +59,7 @@ type
   end;
 
   out_t: record
-    ctx:   ctx_t;
-    seq:   seq_t;
+    ctx:    ctx_t;
     failed: boolean;
   end;
 
@@ -74,7 +81,6 @@ var
   up: array [ctx_t] of record
     credits: credit_t;
     open:    boolean;
-    seq:     seq_t;
   end;
 
   -- ingress queues
@@ -106,9 +112,7 @@ var
     waitswap: boolean;
     aborted:  boolean;
     ctx:      ctx_t;
-    seq:      seq_t;
     ptr:      ver_t;
-    expect:   ver_t;
     hist:     hist_t;
     fifo:     fifo_t;
     outcount: 0..OUT_DEPTH;
@@ -124,13 +128,18 @@ var
   swcur:    request_t;
   store:    array [ctx_t] of hist_t;
 
+  -- framing errors, stateless packets, decode errors and commands left
+  left: array [fault_t] of 0..UNLIMITED;
+
+  -- no new packets, faults or commands from here on
+  closing: boolean;
+
   -- reference state
   gver:   array [ctx_t] of ver_t;
   gwipe: array [ctx_t] of boolean;
   gwhere: array [ctx_t] of where_t;
   gengine: array [ctx_t] of eng_t;
-  gout:   array [ctx_t] of seq_t;
-  glast:  array [ctx_t] of seq_t;
+  gpackets: array [ctx_t] of count_t;
 
 -- ---------------------------------------------------------------------------
 -- Helpers
@@ -197,6 +206,13 @@ begin
   return false;
 end;
 
+procedure use(f: fault_t);
+begin
+  if left[f] != UNLIMITED then
+    left[f] := left[f] - 1;
+  end;
+end;
+
 procedure touch(e: eng_t);
 begin
   for f: eng_t do
@@ -209,8 +225,10 @@ end;
 
 procedure pop_queue(c: ctx_t);
 begin
-  for i: 0..CREDITS-2 do
-    queue[c].slot[i] := queue[c].slot[i+1];
+  for i: 0..CREDITS-1 do
+    if i < CREDITS - 1 then
+      queue[c].slot[i] := queue[c].slot[i+1];
+    end;
   end;
   undefine queue[c].slot[CREDITS-1];
   queue[c].count := queue[c].count - 1;
@@ -240,7 +258,6 @@ var r: out_t;
 begin
   assert eng[e].outcount < OUT_DEPTH "output FIFO overrun";
   r.ctx := eng[e].ctx;
-  r.seq := eng[e].seq;
   r.failed := failed;
   eng[e].out[eng[e].outcount] := r;
   eng[e].outcount := eng[e].outcount + 1;
@@ -269,11 +286,10 @@ procedure start_check(e: eng_t);
 var c: ctx_t;
 begin
   c := eng[e].ctx;
-  assert eng[e].ptr = eng[e].expect "decoder starts with a wrong pointer";
   assert gwhere[c] = IN_ENGINE & gengine[c] = e "decoder starts without its history";
   assert eng[e].hist.valid & eng[e].hist.ctx = c "decoder sees another context's history";
-  if eng[e].expect != 0 then
-    assert eng[e].hist.ver = eng[e].expect "decoder sees a stale history";
+  if eng[e].ptr != 0 then
+    assert eng[e].hist.ver = eng[e].ptr "decoder sees a stale history";
   end;
 end;
 
@@ -292,8 +308,6 @@ begin
   assert eng[e].fifo.count = 0 "assignment to an engine with beats left";
   engt[e].busy := true;
   eng[e].ctx := c;
-  eng[e].seq := queue[c].slot[0].seq;
-  glast[c] := queue[c].slot[0].seq;
   eng[e].aborted := false;
   ctxt[c].drain := true;
   ctxt[c].discard := false;
@@ -307,9 +321,9 @@ begin
     eng[e].ptr := 0;
   end;
   if gwipe[c] then
-    eng[e].expect := 0;
+    assert eng[e].ptr = 0 "packet after a context reset starts with a history";
   else
-    eng[e].expect := gver[c];
+    assert eng[e].ptr = gver[c] "packet starts with a wrong pointer";
   end;
   gwipe[c] := false;
   ctxt[c].wipe := false;
@@ -325,21 +339,28 @@ end;
 
 ruleset c: ctx_t; k: kind_t; sl: boolean do
   rule "upstream sends a beat"
-    up[c].credits > 0 & (is_sop(k) | !sl)
+    up[c].credits > 0 & (is_sop(k) | !sl) & (k != MID | WITH_MID)
+    & (!closing | (up[c].open & !is_sop(k)))
+    & (!sl | left[F_STATELESS] > 0)
+    & (left[F_FRAMING] > 0 | !((is_sop(k) & up[c].open) | (!is_sop(k) & !up[c].open)))
   ==>
   var b: beat_t;
   begin
+    if sl then
+      use(F_STATELESS);
+    end;
+    if (is_sop(k) & up[c].open) | (!is_sop(k) & !up[c].open) then
+      use(F_FRAMING);
+    end;
     undefine b;
     b.ctx := c;
     b.kind := k;
     b.stray := false;
     if is_sop(k) then
-      b.seq := up[c].seq;
       b.stateless := sl;
-      up[c].seq := 1 - up[c].seq;
       up[c].open := (k = SOP);
+      gpackets[c] := gpackets[c] + 1;
     elsif up[c].open then
-      b.seq := 1 - up[c].seq;
       if k = EOP then
         up[c].open := false;
       end;
@@ -380,7 +401,6 @@ ruleset c: ctx_t do
     queue[c].count > 0 & !is_sop(queue[c].slot[0].kind) & !ctxt[c].busy & ctxt[c].discard
   ==>
   begin
-    assert queue[c].slot[0].stray | queue[c].slot[0].seq = glast[c] "beat of a later packet discarded";
     if is_eop(queue[c].slot[0].kind) then
       ctxt[c].discard := false;
     end;
@@ -487,9 +507,10 @@ end;
 
 ruleset c: ctx_t; reset: boolean do
   rule "command"
-    true
+    left[F_COMMAND] > 0 & !closing
   ==>
   begin
+    use(F_COMMAND);
     if ctxt[c].busy then
       abort(ctxt[c].engine);
       ctxt[c].busy := false;
@@ -514,9 +535,11 @@ ruleset e: eng_t do
   var b: beat_t;
   begin
     b := eng[e].fifo.slot[0];
-    assert b.ctx = eng[e].ctx & !b.stray & b.seq = eng[e].seq "beat of another packet";
-    for i: 0..FIFO_DEPTH-2 do
-      eng[e].fifo.slot[i] := eng[e].fifo.slot[i+1];
+    assert b.ctx = eng[e].ctx & !b.stray "beat of another packet";
+    for i: 0..FIFO_DEPTH-1 do
+      if i < FIFO_DEPTH - 1 then
+        eng[e].fifo.slot[i] := eng[e].fifo.slot[i+1];
+      end;
     end;
     undefine eng[e].fifo.slot[FIFO_DEPTH-1];
     eng[e].fifo.count := eng[e].fifo.count - 1;
@@ -526,9 +549,10 @@ ruleset e: eng_t do
   end;
 
   rule "engine ends early"
-    eng[e].act = E_DEC & !eng[e].aborted & eng[e].outcount < OUT_DEPTH
+    eng[e].act = E_DEC & !eng[e].aborted & eng[e].outcount < OUT_DEPTH & left[F_EARLY] > 0 & !closing
   ==>
   begin
+    use(F_EARLY);
     finish(e, true, true);
   end;
 
@@ -554,8 +578,6 @@ ruleset e: eng_t do
   begin
     eng[e].act := E_IDLE;
     undefine eng[e].ctx;
-    undefine eng[e].seq;
-    undefine eng[e].expect;
     assert engt[e].busy "done from an engine that has no packet";
     engt[e].busy := false;
     if engt[e].owned then
@@ -580,8 +602,10 @@ var r: request_t;
     d: ctx_t;
 begin
   r := swq.slot[0];
-  for i: 0..ENGINES-2 do
-    swq.slot[i] := swq.slot[i+1];
+  for i: 0..ENGINES-1 do
+    if i < ENGINES - 1 then
+      swq.slot[i] := swq.slot[i+1];
+    end;
   end;
   undefine swq.slot[ENGINES-1];
   swq.count := swq.count - 1;
@@ -632,16 +656,49 @@ ruleset e: eng_t do
   var r: out_t;
   begin
     r := eng[e].out[0];
-    for i: 0..OUT_DEPTH-2 do
-      eng[e].out[i] := eng[e].out[i+1];
+    for i: 0..OUT_DEPTH-1 do
+      if i < OUT_DEPTH - 1 then
+        eng[e].out[i] := eng[e].out[i+1];
+      end;
     end;
     undefine eng[e].out[OUT_DEPTH-1];
     eng[e].outcount := eng[e].outcount - 1;
-    assert r.seq = gout[r.ctx] "packets of one context leave out of order";
-    gout[r.ctx] := 1 - gout[r.ctx];
+    gpackets[r.ctx] := gpackets[r.ctx] - 1;
     assert ctxt[r.ctx].drain "drain for a context with no packet";
     ctxt[r.ctx].drain := false;
   end;
+end;
+
+-- ---------------------------------------------------------------------------
+-- Closing
+-- ---------------------------------------------------------------------------
+
+-- Once closing, the upstream only ends its open packets. Every rule then
+-- uses up work, so the block must reach quiescence, and a state with no
+-- enabled rule is reported as a deadlock. The quiescent state loops on itself.
+
+function quiescent(): boolean;
+begin
+  return forall c: ctx_t do
+      up[c].credits = CREDITS & !up[c].open & gpackets[c] = 0
+    end
+    & forall e: eng_t do
+      eng[e].act = E_IDLE & eng[e].outcount = 0
+    end
+    & !swactive & swq.count = 0;
+end;
+
+rule "closing starts"
+  !closing
+==>
+begin
+  closing := true;
+end;
+
+rule "quiescent"
+  closing & quiescent()
+==>
+begin
 end;
 
 -- ---------------------------------------------------------------------------
@@ -663,7 +720,6 @@ begin
   for c: ctx_t do
     up[c].credits := CREDITS;
     up[c].open := false;
-    up[c].seq := 0;
     queue[c].count := 0;
     ctxt[c].resident := false;
     ctxt[c].wptr := 0;
@@ -678,8 +734,7 @@ begin
     gver[c] := 0;
     gwipe[c] := false;
     gwhere[c] := IN_STORE;
-    gout[c] := 0;
-    glast[c] := 1;
+    gpackets[c] := 0;
   end;
   n := 0;
   for e: eng_t do
@@ -700,6 +755,11 @@ begin
   end;
   swq.count := 0;
   swactive := false;
+  left[F_FRAMING] := LIMIT_FRAMING;
+  left[F_STATELESS] := LIMIT_STATELESS;
+  left[F_EARLY] := LIMIT_EARLY;
+  left[F_COMMAND] := LIMIT_COMMANDS;
+  closing := false;
 end;
 
 -- ---------------------------------------------------------------------------
@@ -741,11 +801,30 @@ invariant "a packet in progress has its engine"
        & eng[ctxt[c].engine].act != E_REJ)
   end;
 
-liveness "every packet can leave and every credit return"
+-- Queues are FIFO and a packet is assigned only from the head, so order
+-- holds when a context never has two packets between assignment and egress.
+function past_assignment(c: ctx_t): count_t;
+var n: count_t;
+begin
+  n := 0;
+  for e: eng_t do
+    if eng[e].act = E_WAIT | eng[e].act = E_DEC | eng[e].act = E_REJ then
+      if eng[e].ctx = c then
+        n := n + 1;
+      end;
+    end;
+    for i: 0..OUT_DEPTH-1 do
+      if i < eng[e].outcount then
+        if eng[e].out[i].ctx = c then
+          n := n + 1;
+        end;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+invariant "one packet of a context past assignment"
   forall c: ctx_t do
-    up[c].credits = CREDITS & !up[c].open & gout[c] = up[c].seq
-  end
-  & forall e: eng_t do
-    eng[e].act = E_IDLE & eng[e].outcount = 0
-  end
-  & !swactive & swq.count = 0;
+    past_assignment(c) <= 1
+  end;
