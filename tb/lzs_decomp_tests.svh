@@ -1,0 +1,1450 @@
+// ============================================================================
+// lzs_decomp_tests.svh : test sequences of the lzs_decomp testbench
+// ============================================================================
+
+    localparam string CASES = "tests/cases/";
+
+    // ==========================================================================
+    // Common steps
+    // ==========================================================================
+
+    // Queues one case file (packets and context resets) with the model's
+    // results attached.
+    task queue_case_file(input string name, input bit check_decoder);
+      case_record stimulus[$];
+      case_record expected[$];
+      int index = 0;
+      int packets;
+      int misses;
+
+      if (check_decoder) begin
+        misses = check_case_pair({CASES, name, ".pkt"}, {CASES, name, ".exp"}, packets);
+        if (misses != 0)
+          fail($sformatf("reference decoder against %s.exp: %0d misses", name, misses));
+      end
+      if (read_case_file({CASES, name, ".pkt"}, stimulus) < 0 || read_case_file({CASES, name, ".exp"}, expected) < 0) begin
+        fail($sformatf("cannot read case file %s", name));
+        stimulus.delete();
+      end
+
+      foreach (stimulus[i]) begin
+        exp_packet packet;
+        if (stimulus[i].tag == "C") begin
+          queue_command(stimulus[i].ctx, OP_RESET);
+          continue;
+        end
+        packet = send_packet(stimulus[i].ctx, stimulus[i].data, stimulus[i].stateless != 0);
+        if (index < expected.size() && stimulus[i].stateless == 0) begin
+          packet.file_known = 1;
+          packet.file_error = expected[index].error != 0;
+          packet.file_out = expected[index].data;
+        end
+        if (stimulus[i].stateless != 0)
+          tally_framing++;
+        index++;
+      end
+      $display("%s: %0d packets queued", name, index);
+    endtask
+
+    task run_case_file(input string name, input bit check_decoder, input bit counters = 1);
+      queue_case_file(name, check_decoder);
+      wait_traffic(name, 400000);
+      wait_credits(name);
+      if (counters)
+        check_counters(name);
+    endtask
+
+    // core reset at its minimum length, then wait until both ports work again
+    task fresh_core();
+      clk_wait(2);
+      core_reset_pulse(core_reset_minimum());
+      wait_in_ready();
+      wait_core_status_clear();
+    endtask
+
+    // STATUS.CORE_RESET must drop within 3 pclk cycles of the release; one
+    // more cycle is allowed for the read itself
+    task wait_core_status_clear();
+      logic [31:0] rdata;
+      forever begin
+        apb_read(ADDR_STATUS, rdata);
+        if (rdata[2] == 0)
+          break;
+        if (rst_n === 1'b1 && pcycle - core_release_pcycle > 5) begin
+          fail($sformatf("STATUS.CORE_RESET still set %0d pclk cycles after the core reset", pcycle - core_release_pcycle));
+          break;
+        end
+      end
+    endtask
+
+    function void traffic_mix(int ready, int burst, int idle, int response_low, int response_high);
+      ready_percent = ready;
+      ready_burst = burst;
+      idle_percent = idle;
+      response_min = response_low;
+      response_max = response_high;
+      random_pick = 1;
+    endfunction
+
+    function void quiet_mix();
+      ready_force = 0;
+      ready_percent = 100;
+      ready_burst = 0;
+      idle_percent = 0;
+      response_min = 14;
+      response_max = 14;
+      random_pick = 0;
+    endfunction
+
+    // random traffic of a few rounds over all contexts
+    function void queue_random_rounds(int rounds, int heavy_contexts, int heavy_low, int heavy_high,
+                                                 int light_low, int light_high);
+      for (int round = 0; round < rounds; round++)
+        for (int c = 0; c < CONTEXTS; c++) begin
+          int target = c < heavy_contexts ? rng.range(heavy_low, heavy_high) : rng.range(light_low, light_high);
+          void'(send_packet(c, random_stream(c, target)));
+        end
+    endfunction
+
+    function void sync_generators();
+      for (int c = 0; c < CONTEXTS; c++)
+        gen_sync(c);
+    endfunction
+
+    // ==========================================================================
+    // workload: sustained throughput
+    // ==========================================================================
+
+    task test_workload();
+      exp_packet packets[$];
+      case_record file_records[$];
+      int unsigned state = 32'h4C5A_5344;
+      bit have_file;
+      int file_packets;
+      longint start;
+      longint finish;
+      real rate;
+
+      watchdog_ns = 120000.0;
+      quiet_mix();
+      have_file = read_case_file({CASES, "workload.pkt"}, file_records) >= 256;
+      if (!have_file)
+        fail("cannot read workload.pkt");
+      if (check_case_pair({CASES, "workload.pkt"}, {CASES, "workload.exp"}, file_packets) != 0)
+        fail("reference decoder against workload.exp: misses");
+
+      for (int i = 0; i < 256; i++) begin
+        lzs_writer writer = new;
+        bytes_t data;
+        for (int j = 0; j < 576; j++) begin
+          state = state ^ (state << 13);
+          state = state ^ (state >> 17);
+          state = state ^ (state << 5);
+          writer.literal(state[7:0]);
+        end
+        writer.end_marker(0);
+        data = writer.to_bytes(0);
+        if (data.size() != 650)
+          fail($sformatf("workload packet %0d is %0d bytes", i, data.size()));
+        if (have_file && !same_bytes(data, file_records[i].data))
+          fail($sformatf("workload packet %0d differs from workload.pkt", i));
+        packets.push_back(send_packet(i % CONTEXTS, data));
+      end
+
+      wait_traffic("workload", 100000);
+
+      // Throughput over packet completions: from the end of the last of
+      // packets 0 to 63 to the end of the last of packets 64 to 255. A window
+      // that opens when the first beat of packet 64 is taken also holds that
+      // beat's wait in its queue, three rounds of four packets, because the
+      // source sends on every credit.
+      start = 0;
+      for (int i = 0; i < 64; i++)
+        if (packets[i].eop_cycle > start)
+          start = packets[i].eop_cycle;
+      finish = 0;
+      for (int i = 64; i < 256; i++)
+        if (packets[i].eop_cycle > finish)
+          finish = packets[i].eop_cycle;
+      if (start <= 0 || finish <= start) begin
+        fail("workload: no measurement window");
+      end else begin
+        rate = 577.0 * 192.0 / real'(finish - start);
+        $display("workload: packets 64 to 255 ended within %0d cycles", finish - start);
+        $display("workload: from the first beat of packet 64, %0d cycles, %0.2f tokens per cycle",
+                 finish - packets[64].first_taken, 577.0 * 192.0 / real'(finish - packets[64].first_taken));
+        if ($test$plusargs("workload_detail"))
+          for (int i = 60; i < 100; i++)
+            $display("workload: packet %0d context %0d first beat %0d last beat %0d end %0d", i, packets[i].ctx,
+                     packets[i].first_taken, packets[i].last_taken, packets[i].eop_cycle);
+        $display("FIGURE tokens_per_cycle %0.2f", rate);
+        if (rate < 3.1)
+          fail($sformatf("workload: %0.3f tokens per cycle, below 3.1", rate));
+      end
+      wait_credits("workload");
+      check_counters("workload");
+    endtask
+
+    // ==========================================================================
+    // latency: port to port cycles of a match
+    // ==========================================================================
+
+
+    // a match token of at least minimum bits: (bits, length, wide)
+    function void probe_form(int minimum, int choice, output int bits, output int length, output bit wide);
+      int options_bits[$];
+      int options_length[$];
+      bit options_wide[$];
+      int extra;
+      for (int form = 0; form < 40; form++) begin
+        // short: 11, 13, 17, 21 ...; wide: 15, 17, 21, 25 ...
+        int short_bits;
+        int wide_bits;
+        int short_length;
+        int wide_length;
+        case (form % 20)
+          0: begin short_bits = 11; short_length = rng.range(2, 4); end
+          1: begin short_bits = 13; short_length = rng.range(5, 7); end
+          default: begin
+            extra = form % 20 - 2;
+            short_bits = 17 + 4 * extra;
+            short_length = 8 + 15 * extra + rng.range(0, 14);
+          end
+        endcase
+        wide_bits = short_bits + 4;
+        wide_length = short_length;
+        if (form < 20 && short_bits >= minimum) begin
+          options_bits.push_back(short_bits);
+          options_length.push_back(short_length);
+          options_wide.push_back(0);
+        end
+        if (form >= 20 && wide_bits >= minimum) begin
+          options_bits.push_back(wide_bits);
+          options_length.push_back(wide_length);
+          options_wide.push_back(1);
+        end
+      end
+      // smallest first
+      for (int i = 0; i < options_bits.size(); i++)
+        for (int j = i + 1; j < options_bits.size(); j++)
+          if (options_bits[j] < options_bits[i]) begin
+            int b = options_bits[i];
+            int l = options_length[i];
+            bit w = options_wide[i];
+            options_bits[i] = options_bits[j];
+            options_length[i] = options_length[j];
+            options_wide[i] = options_wide[j];
+            options_bits[j] = b;
+            options_length[j] = l;
+            options_wide[j] = w;
+          end
+      if (choice >= options_bits.size())
+        choice = options_bits.size() - 1;
+      bits = options_bits[choice];
+      length = options_length[choice];
+      wide = options_wide[choice];
+    endfunction
+
+    // filler of exactly count bits from literals (9) and short matches (11, 13)
+    function bit filler(lzs_writer writer, int count, int fill);
+      for (int z = 0; z * 13 <= count; z++)
+        for (int y = 0; y * 11 + z * 13 <= count; y++) begin
+          int rest = count - 11 * y - 13 * z;
+          if (rest % 9 == 0) begin
+            int x = rest / 9;
+            int kinds[$];
+            for (int i = 0; i < x; i++)
+              kinds.push_back(0);
+            for (int i = 0; i < y; i++)
+              kinds.push_back(1);
+            for (int i = 0; i < z; i++)
+              kinds.push_back(2);
+            kinds.shuffle();
+            foreach (kinds[i]) begin
+              int available = fill + writer.produced;
+              if (kinds[i] == 0)
+                writer.literal(8'(rng.next()));
+              else
+                writer.match(rng.range(1, available < 100 ? available : 100), kinds[i] == 1 ? 2 : 5, 0);
+            end
+            return 1;
+          end
+        end
+      return 0;
+    endfunction
+
+    int latency_worst = 0;
+    int latency_count = 0;
+
+    // Sends a packet beat by beat: before each probe beat every earlier beat has
+    // been taken and the egress has been quiet, so the engine has decoded every
+    // earlier token.
+    task run_probe_packet(int c, bytes_t data, latency_probe probes[$]);
+      exp_packet packet = new_packet(c, data);
+      beat_item beats[$];
+      int gates[$];
+      bit probe_beat[int];
+
+      packet.track = 1;
+      make_beats(packet, data, 0, beats);
+      foreach (probes[i])
+        probe_beat[probes[i].beat] = 1;
+      foreach (beats[i]) begin
+        gates.push_back(new_gate());
+        beats[i].gate = gates[i];
+        up_queue[c].push_back(beats[i]);
+      end
+      expect_queue[c].push_back(packet);
+
+      foreach (beats[i]) begin
+        if (probe_beat.exists(i) && i > 0) begin
+          int waited = 0;
+          while (beats[i - 1].taken_cycle < 0 && waited < 2000) begin
+            clk_wait(1);
+            waited++;
+          end
+          while ((cycle - beats[i - 1].taken_cycle < 30 || cycle - rx_last_cycle[c] < 30) && waited < 4000) begin
+            clk_wait(1);
+            waited++;
+          end
+        end
+        gate_open[gates[i]] = 1;
+      end
+      wait_packet(packet, "latency packet", 20000);
+
+      foreach (probes[i]) begin
+        latency_probe probe = probes[i];
+        if (probe.out_index >= packet.byte_cycle.size()) begin
+          fail($sformatf("latency: probe at bit %0d produced no output", probe.position));
+          continue;
+        end
+        probe.latency = packet.byte_cycle[probe.out_index] - beats[probe.beat].taken_cycle;
+        latency_count++;
+        if (probe.latency > latency_worst)
+          latency_worst = int'(probe.latency);
+        $display("latency: beat %0d bit %2d, %2d-bit match offset %4d length %4d%s: %0d cycles", probe.beat,
+                 probe.position, probe.bits, probe.offset, probe.length, probe.wide ? " (11-bit offset)" : "",
+                 probe.latency);
+        if (probe.latency > 6)
+          fail($sformatf("latency: match ending at bit %0d of beat %0d took %0d cycles", probe.position, probe.beat,
+                         probe.latency));
+      end
+    endtask
+
+    task test_latency();
+      int offsets[$] = '{1, 2, 3, 5, 7, 8, 9, 12, 15, 16, 17, 31, 64, 100, 127, 128, 200, 500, 1000, 1500};
+      int c = 0;
+
+      watchdog_ns = 200000.0;
+      quiet_mix();
+
+      // history of 1600 bytes
+      for (int i = 0; i < 4; i++) begin
+        lzs_writer warm = new;
+        for (int j = 0; j < 400; j++)
+          warm.literal(8'(rng.next()));
+        warm.end_marker(0);
+        void'(send_packet(c, warm.to_bytes(0)));
+      end
+      wait_traffic("latency warm-up", 20000);
+
+      // a match ending at every bit of a beat, as the first token the beat completes
+      for (int round = 0; round < 2; round++) begin
+        lzs_writer writer = new;
+        latency_probe probes[$];
+        int fill = ref_hist[c].fill();
+        for (int position = 0; position < 64; position++) begin
+          latency_probe probe = new;
+          int beat;
+          int start;
+          probe_form(position + 1, round, probe.bits, probe.length, probe.wide);
+          probe.position = position;
+          probe.offset = offsets[(position + 7 * round) % offsets.size()];
+          if (!probe.wide && probe.offset > 127)
+            probe.offset = 100;
+          // first beat whose filler fits
+          beat = writer.size() / 64 + 1;
+          forever begin
+            start = 64 * beat + position + 1 - probe.bits;
+            if (start - writer.size() >= 0) begin
+              lzs_writer trial = new;
+              if (filler(trial, start - writer.size(), fill + writer.produced))
+                break;
+            end
+            beat++;
+          end
+          void'(filler(writer, start - writer.size(), fill));
+          probe.beat = beat;
+          probe.out_index = writer.produced;
+          writer.match(probe.offset, probe.length, probe.wide);
+          probes.push_back(probe);
+        end
+        writer.end_marker(0);
+        run_probe_packet(c, writer.to_bytes(0), probes);
+      end
+
+      // a match at the start of the SOP beat, history in an idle engine
+      for (int i = 0; i < 10; i++) begin
+        lzs_writer writer = new;
+        latency_probe probes[$];
+        latency_probe probe = new;
+        int context_index = i < 5 ? 0 : 3;
+        if (i == 5) begin
+          lzs_writer warm = new;
+          for (int j = 0; j < 300; j++)
+            warm.literal(8'(rng.next()));
+          warm.end_marker(0);
+          void'(send_packet(context_index, warm.to_bytes(0)));
+          wait_traffic("latency warm-up", 20000);
+        end
+        probe_form(11 + 2 * (i % 5), 0, probe.bits, probe.length, probe.wide);
+        probe.offset = offsets[(3 * i) % offsets.size()];
+        if (!probe.wide && probe.offset > 127)
+          probe.offset = 64;
+        if (probe.offset > ref_hist[context_index].fill())
+          probe.offset = 1;
+        probe.position = probe.bits - 1;
+        probe.beat = 0;
+        probe.out_index = 0;
+        writer.match(probe.offset, probe.length, probe.wide);
+        for (int j = 0; j < 20; j++)
+          writer.literal(8'(rng.next()));
+        writer.end_marker(0);
+        probes.push_back(probe);
+        clk_wait(40);
+        run_probe_packet(context_index, writer.to_bytes(0), probes);
+      end
+      $display("latency: %0d matches, worst %0d cycles", latency_count, latency_worst);
+      wait_credits("latency");
+
+      // first packets of every context from the model's cases, with back-pressure
+      fresh_core();
+      traffic_mix(70, 12, 5, 1, 14);
+      garbage_sideband = 1;
+      run_case_file("first", 1);
+      fresh_core();
+      run_case_file("literals", 1);
+    endtask
+
+    // ==========================================================================
+    // hazards: forwarding, overlap, long lengths, end markers
+    // ==========================================================================
+
+    function void literals_into(lzs_writer writer, int count);
+      for (int i = 0; i < count; i++)
+        writer.literal(8'(rng.next()));
+    endfunction
+
+    task queue_hazards(int c, int shift);
+      lzs_writer writer;
+      int lengths[$] = '{22, 23, 24, 37, 38, 52, 53, 255, 256, 2047, 2048, 2049, 3000};
+
+      // "ababab" and "abcabc"
+      writer = new;
+      literals_into(writer, shift);
+      writer.literal(8'h61);
+      writer.literal(8'h62);
+      writer.match(2, 4, 0);
+      writer.end_marker(0);
+      void'(send_packet(c, writer.to_bytes(0)));
+      writer = new;
+      literals_into(writer, shift);
+      writer.literal(8'h61);
+      writer.literal(8'h62);
+      writer.literal(8'h63);
+      writer.match(3, 3, 0);
+      writer.match(3, 9, 0);
+      writer.end_marker(0);
+      void'(send_packet(c, writer.to_bytes(0)));
+
+      // offset 16 length 32, offset 9 after an 8-byte match
+      writer = new;
+      literals_into(writer, shift + 16);
+      writer.match(16, 32, 0);
+      writer.match(8, 8, 0);
+      foreach (lengths[i])
+        if (i < 4) begin
+          writer.match(9, i == 0 ? 2 : 8 * i, 0);
+          writer.match(8, 8, 0);
+        end
+      writer.match(9, 9, 0);
+      writer.match(16, 16, 0);
+      writer.match(17, 8, 0);
+      writer.end_marker(0);
+      void'(send_packet(c, writer.to_bytes(0)));
+
+      // offset 1 runs
+      writer = new;
+      literals_into(writer, shift + 1);
+      writer.match(1, 100, 0);
+      writer.match(1, 777, 0);
+      writer.literal(8'hA5);
+      writer.match(1, 9, 0);
+      writer.match(2, 2, 0);
+      writer.match(1, 2, 1);
+      writer.end_marker(0);
+      void'(send_packet(c, writer.to_bytes(0)));
+
+      // long extended lengths at offsets 1, 5, 64 and 250, then 2047
+      writer = new;
+      literals_into(writer, 300);
+      foreach (lengths[i])
+        writer.match(i % 4 == 0 ? 1 : (i % 4 == 1 ? 5 : (i % 4 == 2 ? 64 : 250)), lengths[i], i % 4 == 3);
+      writer.match(2047, 40, 1);
+      writer.end_marker(0);
+      void'(send_packet(c, writer.to_bytes(0)));
+
+      // end markers mid-packet, at every bit of a byte, with padding
+      writer = new;
+      for (int i = 0; i < 8; i++) begin
+        literals_into(writer, i);
+        writer.match(rng.range(1, 8), rng.range(2, 12), 0);
+        writer.end_marker(rng.range(0, 127));
+      end
+      writer.end_marker(8'h7F);
+      writer.literal(8'h7A);
+      writer.end_marker(0);
+      void'(send_packet(c, writer.to_bytes(0)));
+
+      // back-to-back short offsets
+      writer = new;
+      literals_into(writer, 24 + shift);
+      for (int i = 0; i < 40; i++)
+        writer.match(rng.range(1, 17), rng.range(2, 24), 0);
+      writer.end_marker(0);
+      void'(send_packet(c, writer.to_bytes(0)));
+    endtask
+
+    task test_hazards();
+      string names[$] = '{"literals", "offsets", "lengths", "marker", "hazards", "first", "wrap", "corrupt",
+                          "empty", "stateless", "context_reset", "random", "workload"};
+      watchdog_ns = 400000.0;
+
+      // the reference decoder against every result of the model
+      foreach (names[i]) begin
+        int packets;
+        int misses = check_case_pair({CASES, names[i], ".pkt"}, {CASES, names[i], ".exp"}, packets);
+        if (misses != 0)
+          fail($sformatf("reference decoder against %s.exp: %0d misses", names[i], misses));
+        else
+          $display("reference decoder agrees with %s.exp on %0d packets", names[i], packets);
+      end
+
+      garbage_sideband = 1;
+      traffic_mix(75, 16, 5, 1, 14);
+      for (int c = 0; c < CONTEXTS; c++)
+        queue_hazards(c, c % 8);
+      wait_traffic("hazards", 200000);
+      wait_credits("hazards");
+      check_counters("hazards");
+
+      fresh_core();
+      run_case_file("hazards", 0);
+      fresh_core();
+      run_case_file("marker", 0);
+      fresh_core();
+      run_case_file("lengths", 0);
+      fresh_core();
+      run_case_file("offsets", 0);
+    endtask
+
+    // ==========================================================================
+    // random: all contexts, short offsets, histories past 2 KB
+    // ==========================================================================
+
+    task test_random();
+      watchdog_ns = 400000.0;
+      garbage_sideband = 1;
+
+      // the source leaves reset 12 cycles after the block
+      up_release_delay = 12;
+      fresh_core();
+      up_release_delay = 0;
+
+      traffic_mix(75, 20, 10, 1, 14);
+      mix_literal = 35;
+      mix_short = 55;
+      mix_far = 0;
+      mix_long = 4;
+      mix_marker = 2;
+      mix_alphabet = 16;
+      queue_random_rounds(6, 6, 400, 900, 10, 250);
+      wait_traffic("random", 300000);
+
+      // offsets across the wrap
+      mix_short = 30;
+      mix_far = 70;
+      mix_alphabet = 256;
+      sync_generators();
+      queue_random_rounds(3, 6, 150, 400, 10, 120);
+      wait_traffic("random wrap", 200000);
+      $display("random: %0d matches reach back across the history wrap", wrap_matches);
+      wait_credits("random");
+      check_counters("random");
+
+      fresh_core();
+      run_case_file(seed % 2 == 1 ? "wrap" : "random", 1);
+    endtask
+
+    // ==========================================================================
+    // framing: stray beats, cut packets, bad lengths, overflow, errors
+    // ==========================================================================
+
+    function beat_item loose_beat(bit uncredited);
+      beat_item item = new;
+      item.data = {rng.next(), rng.next()};
+      item.nbytes = 8;
+      item.uncredited = uncredited;
+      return item;
+    endfunction
+
+    task test_framing();
+      lzs_writer writer;
+      exp_packet packet;
+      exp_packet errored;
+      bytes_t data;
+      beat_item beats[$];
+      logic [31:0] rdata;
+
+      watchdog_ns = 400000.0;
+      garbage_sideband = 1;
+
+      // model cases with decode errors, each from reset
+      traffic_mix(80, 10, 5, 1, 14);
+      run_case_file("corrupt", 1);
+      fresh_core();
+      run_case_file("empty", 1);
+      fresh_core();
+      quiet_mix();
+
+      // stray beat, then a good packet
+      up_queue[1].push_back(loose_beat(0));
+      tally_framing++;
+      void'(send_packet(1, random_stream(1, 100)));
+
+      // SOP while a packet is in progress: the first packet is cut
+      data = literal_stream(30);
+      packet = new_packet(2, data);
+      make_beats(packet, data, 0, beats);
+      packet.data.delete();
+      for (int i = 0; i < 16; i++)
+        packet.data.push_back(beats[i / 8].data[8 * (i % 8) +: 8]);
+      packet.may_cut = 1;
+      packet.must_error = 1;
+      packet.framing_end = 1;
+      up_queue[2].push_back(beats[0]);
+      up_queue[2].push_back(beats[1]);
+      expect_queue[2].push_back(packet);
+      tally_framing++;
+      void'(send_packet(2, random_stream(2, 80, 1)));
+      beats.delete();
+
+      // EOP beat with in_bytes 0, 9 and 15: decoded as if the data ended before it
+      for (int i = 0; i < 3; i++) begin
+        int c = 3 + i;
+        data = random_stream(c, 30, 1);
+        packet = new_packet(c, data);
+        make_beats(packet, data, 0, beats);
+        packet.data.delete();
+        for (int j = 0; j < beats.size() - 1; j++)
+          for (int k = 0; k < 8; k++)
+            packet.data.push_back(beats[j].data[8 * k +: 8]);
+        beats[beats.size() - 1].nbytes = i == 0 ? 0 : (i == 1 ? 9 : 15);
+        packet.force_error = 1;
+        packet.framing_end = 1;
+        foreach (beats[j])
+          up_queue[c].push_back(beats[j]);
+        expect_queue[c].push_back(packet);
+        tally_framing++;
+        beats.delete();
+        gen_clear(c);
+        void'(send_packet(c, random_stream(c, 40, 1)));
+      end
+
+      // empty packets
+      writer = new;
+      writer.end_marker(0);
+      void'(send_packet(7, writer.to_bytes(0)));
+      writer = new;
+      writer.end_marker(8'h55);
+      writer.end_marker(0);
+      void'(send_packet(7, writer.to_bytes(0)));
+
+      // errors at the first token
+      writer = new;
+      writer.match(1, 3, 0);
+      writer.end_marker(0);
+      void'(send_packet(8, writer.to_bytes(0)));
+      writer = new;
+      writer.match(0, 3, 1);
+      writer.end_marker(0);
+      void'(send_packet(8, writer.to_bytes(0)));
+      data.delete();
+      data.push_back(8'h80);
+      void'(send_packet(9, data));
+
+      // offset error in the first beat, then four beats that are dropped
+      writer = new;
+      literals_into(writer, 3);
+      writer.match(9, 4, 0);
+      literals_into(writer, 30);
+      writer.end_marker(0);
+      void'(send_packet(10, writer.to_bytes(0)));
+      gen_clear(10);
+      void'(send_packet(10, random_stream(10, 50, 1)));
+
+      // no end marker, and a token cut by the end of the data
+      writer = new;
+      literals_into(writer, 8);
+      void'(send_packet(12, writer.to_bytes(0)));
+      writer = new;
+      literals_into(writer, 5);
+      writer.match(2, 30, 0);
+      data = writer.to_bytes(0);
+      void'(data.pop_back());
+      void'(send_packet(13, data));
+
+      // stateless SOP is rejected and leaves the history alone
+      void'(send_packet(14, random_stream(14, 200)));
+      void'(send_packet(14, random_stream(14, 100), 1));
+      tally_framing++;
+      gen_sync(14);
+      wait_traffic("framing part 1", 50000);
+      gen_sync(14);
+      void'(send_packet(14, random_stream(14, 100)));
+      wait_traffic("framing part 2", 20000);
+
+      // an early end discards up to the next SOP, which is no framing error
+      writer = new;
+      writer.match(5, 4, 0);
+      literals_into(writer, 20);
+      writer.end_marker(0);
+      data = writer.to_bytes(0);
+      errored = new_packet(11, data);
+      make_beats(errored, data, 0, beats);
+      up_queue[11].push_back(beats[0]);
+      up_queue[11].push_back(beats[1]);
+      expect_queue[11].push_back(errored);
+      errored.data.delete();
+      for (int i = 0; i < 16; i++)
+        errored.data.push_back(beats[i / 8].data[8 * (i % 8) +: 8]);
+      beats.delete();
+      wait_packet(errored, "early end");
+      void'(send_packet(11, random_stream(11, 60, 1)));
+      wait_traffic("framing part 3", 20000);
+
+      // beats without credit: egress stopped, so the queue of context 6 fills
+      ready_force = 1;
+      ready_forced_value = 0;
+      writer = new;
+      literals_into(writer, 5);
+      writer.end_marker(0);
+      gen_clear(6);
+      void'(send_packet(6, writer.to_bytes(0)));
+      writer = new;
+      literals_into(writer, 18);
+      writer.end_marker(0);
+      void'(send_packet(6, writer.to_bytes(0)));
+      up_queue[6].push_back(loose_beat(1));
+      up_queue[6].push_back(loose_beat(1));
+      tally_overflow += 2;
+      while (up_queue[6].size() != 0 && cycle < 1000000)
+        clk_wait(1);
+      clk_wait(60);
+      ready_force = 0;
+      wait_traffic("overflow", 20000);
+
+      // clean traffic on every context
+      sync_generators();
+      traffic_mix(80, 10, 5, 1, 14);
+      mix_alphabet = 64;
+      queue_random_rounds(2, 0, 0, 0, 20, 200);
+      wait_traffic("framing clean", 100000);
+      wait_credits("framing");
+      check_counters("framing");
+      apb_read(ADDR_IRQ_STATUS, rdata);
+      if (rdata !== 32'h7)
+        fail($sformatf("framing: IRQ_STATUS reads %08h, expected 00000007", rdata));
+    endtask
+
+    // ==========================================================================
+    // apb: registers, commands, interrupt
+    // ==========================================================================
+
+    // waits until the packet has sent bytes out, so it is surely in an engine
+    task wait_started(int c, input string what);
+      int waited = 0;
+      while (!(rx_active[c] && rx_bytes[c].size() > 0) && waited < 3000) begin
+        clk_wait(1);
+        waited++;
+      end
+      if (waited >= 3000)
+        fail($sformatf("%s: context %0d produced no output", what, c));
+    endtask
+
+    // With the egress stopped: the packet's first beat waits at the port, and
+    // a swap before it (up to 140 cycles) has long ended.
+    task wait_parked(int c);
+      int waited = 0;
+      while (!(out_valid === 1'b1 && out_ctx == 4'(c)) && waited < 2000) begin
+        clk_wait(1);
+        waited++;
+      end
+      if (waited >= 2000)
+        fail($sformatf("context %0d: no output at the stopped egress", c));
+      clk_wait(60);
+    endtask
+
+    function bytes_t literal_stream(int count);
+      lzs_writer writer = new;
+      for (int i = 0; i < count; i++)
+        writer.literal(8'(rng.next()));
+      writer.end_marker(0);
+      return writer.to_bytes(0);
+    endfunction
+
+    function bytes_t reserved_offset_stream();
+      lzs_writer writer = new;
+      writer.literal(8'h11);
+      writer.match(0, 3, 1);
+      writer.end_marker(0);
+      return writer.to_bytes(0);
+    endfunction
+
+    // probe of a history that must be empty: three literals and a match of offset 5
+    function exp_packet probe_cleared(int c);
+      lzs_writer writer = new;
+      literals_into(writer, 3);
+      writer.match(5, 4, 0);
+      writer.end_marker(0);
+      return send_packet(c, writer.to_bytes(0));
+    endfunction
+
+    task test_registers();
+      logic [31:0] rdata;
+      logic [11:0] unmapped[$] = '{12'h008, 12'h00C, 12'h01C, 12'h034, 12'h038, 12'h03C, 12'h048, 12'h100, 12'hFFC};
+
+      apb_check(ADDR_ID, ID_VALUE, "ID");
+      apb_check(12'h003, ID_VALUE, "ID at byte address 3");
+      apb_check(ADDR_CONFIG, CONFIG_VALUE, "CONFIG");
+      apb_write(ADDR_ID, 32'hFFFF_FFFF);
+      apb_write(ADDR_CONFIG, 32'h0);
+      apb_check(ADDR_ID, ID_VALUE, "ID after a write");
+      apb_check(ADDR_CONFIG, CONFIG_VALUE, "CONFIG after a write");
+      apb_check(ADDR_STATUS, 32'h0, "STATUS when idle");
+      apb_check(ADDR_CMD, 32'h0, "CMD after reset");
+      apb_check(ADDR_SNAP, 32'h0, "SNAP read");
+      for (int i = 0; i < 5; i++)
+        apb_check(ADDR_CNT_DECODE + 12'(4 * i), 32'h0, "counter before a snapshot");
+      apb_check(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after reset");
+      apb_check(ADDR_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after reset");
+      apb_write(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF);
+      apb_check(ADDR_IRQ_ENABLE, 32'hF, "IRQ_ENABLE reserved bits");
+      apb_write(ADDR_IRQ_ENABLE, 32'h0);
+      apb_write(ADDR_CMD, 32'hFFFF_FD0F);
+      wait_status_clear(32'h1, "CMD_BUSY");
+      apb_check(ADDR_CMD, 32'h0000_010F, "CMD reserved bits");
+      apb_write(ADDR_IRQ_STATUS, 32'hF);
+      foreach (unmapped[i]) begin
+        apb_read(unmapped[i], rdata, 1);
+        apb_write(unmapped[i], 32'hFFFF_FFFF, 1);
+      end
+      if (apb_irq !== 1'b0)
+        fail("apb_irq high with nothing enabled");
+    endtask
+
+    task test_apb();
+      exp_packet packet;
+      exp_packet held[$];
+      exp_packet queued;
+      exp_packet behind;
+      int gates[$];
+      int gate;
+      logic [31:0] rdata;
+      bit error;
+      bit completed;
+
+      watchdog_ns = 400000.0;
+      garbage_sideband = 1;
+      quiet_mix();
+      test_registers();
+
+      // history on every context
+      for (int c = 0; c < CONTEXTS; c++)
+        void'(send_packet(c, random_stream(c, 300)));
+      wait_traffic("apb warm-up", 50000);
+
+      // flush of a packet in progress; the history keeps what was delivered
+      packet = send_stalled(2, stall_stream(2, 400), 2, gate);
+      wait_started(2, "flush in progress");
+      wait_quiet(2, 20);
+      packet.may_cut = 1;
+      packet.must_error = 1;
+      packet.by_command = 1;
+      command(OP_FLUSH, 2);
+      apb_check(ADDR_CMD, 32'h0000_0102, "CMD readback");
+      wait_packet(packet, "flush in progress");
+      gate_open[gate] = 1;
+      wait_traffic("flush in progress", 20000);
+      gen_sync(2);
+      void'(send_packet(2, random_stream(2, 200)));
+      wait_traffic("after flush", 20000);
+
+      // four stalled packets hold every engine; a packet of context 11 and one
+      // behind it are queued; flushes must free the engines
+      for (int c = 3; c < 7; c++) begin
+        packet = send_stalled(c, stall_stream(c, 600), 2, gate);
+        packet.may_cut = 1;
+        packet.must_error = 1;
+        packet.by_command = 1;
+        held.push_back(packet);
+        gates.push_back(gate);
+        wait_started(c, "stalled packet");
+      end
+      for (int c = 7; c < 11; c++)
+        void'(send_packet(c, random_stream(c, 100)));
+      queued = send_packet(11, literal_stream(8));
+      queued.may_cut = 1;
+      queued.by_command = 1;
+      behind = send_packet(11, literal_stream(3));
+      packet = send_packet(12, literal_stream(8));
+      packet.may_cut = 1;
+      packet.by_command = 1;
+      packet.reset_after = 1;
+      packet.reset_before_ok = 1;
+      void'(send_packet(12, literal_stream(3)));
+      clk_wait(200);
+      command(OP_FLUSH, 11);
+      command(OP_RESET, 12);
+      for (int i = 0; i < 4; i++)
+        command(OP_FLUSH, 3 + i);
+      foreach (held[i])
+        wait_packet(held[i], "flush of a stalled packet");
+      foreach (gates[i])
+        gate_open[gates[i]] = 1;
+      wait_traffic("four stalled packets", 50000);
+      // context 12 may hold 0, 3 or 11 bytes now, so its next packet reaches
+      // only into its own output
+      for (int c = 3; c < 13; c++) begin
+        gen_sync(c);
+        void'(send_packet(c, random_stream(c, 150, c == 12)));
+      end
+      wait_traffic("after the stalled packets", 50000);
+
+      // contexts 0 and 1 in turn; contexts 14 and 15 are in the store
+      for (int c = 0; c < 2; c++) begin
+        gen_sync(c);
+        void'(send_packet(c, random_stream(c, 100)));
+        wait_traffic("engine order", 20000);
+      end
+
+      // flush and context reset during a restore: the SOP starts a swap
+      packet = send_stalled(15, stall_stream(15, 300), 1, gate);
+      packet.may_cut = 1;
+      packet.must_error = 1;
+      packet.by_command = 1;
+      wait_taken(packet, "flush in a swap");
+      command(OP_FLUSH, 15);
+      wait_packet(packet, "flush in a swap");
+      gate_open[gate] = 1;
+      wait_traffic("flush in a swap", 20000);
+      gen_sync(15);
+      void'(send_packet(15, random_stream(15, 200)));
+      wait_traffic("after a flush in a swap", 20000);
+
+      gen_sync(14);
+      packet = send_stalled(14, stall_stream(14, 300), 1, gate);
+      packet.may_cut = 1;
+      packet.must_error = 1;
+      packet.by_command = 1;
+      packet.reset_after = 1;
+      wait_taken(packet, "context reset in a swap");
+      command(OP_RESET, 14);
+      wait_packet(packet, "context reset in a swap");
+      gate_open[gate] = 1;
+      wait_traffic("context reset in a swap", 20000);
+      void'(probe_cleared(14));
+      wait_traffic("probe after a context reset in a swap", 20000);
+
+      // context reset of the history being saved: engines hold 0, 1, 15, 14 with
+      // 0 least recently used, so a packet of context 7 evicts context 0
+      packet = send_packet(7, random_stream(7, 50));
+      wait_taken(packet, "context reset of a saved history");
+      command(OP_RESET, 0);
+      wait_traffic("context reset of a saved history", 20000);
+      gen_clear(0);
+      ref_hist[0].clear();
+      void'(probe_cleared(0));
+      wait_traffic("probe after a context reset of a saved history", 20000);
+
+      // flush and context reset while a finished packet drains
+      ready_force = 1;
+      ready_forced_value = 0;
+      gen_sync(1);
+      packet = send_packet(1, random_stream(1, 12));
+      wait_parked(1);
+      command(OP_FLUSH, 1);
+      ready_force = 0;
+      wait_traffic("flush while draining", 20000);
+      ready_force = 1;
+      gen_sync(1);
+      packet = send_packet(1, random_stream(1, 12));
+      packet.reset_after = 1;
+      wait_parked(1);
+      command(OP_RESET, 1);
+      ready_force = 0;
+      wait_traffic("context reset while draining", 20000);
+      void'(probe_cleared(1));
+      wait_traffic("probe after a context reset while draining", 20000);
+
+      // context reset of a history in an idle engine and of one in the store
+      gen_sync(13);
+      void'(send_packet(13, random_stream(13, 100)));
+      wait_traffic("context 13", 20000);
+      command(OP_RESET, 13);
+      ref_hist[13].clear();
+      void'(probe_cleared(13));
+      command(OP_RESET, 4);
+      ref_hist[4].clear();
+      void'(probe_cleared(4));
+      wait_traffic("probes after context resets", 20000);
+
+      // context reset of a packet in progress
+      gen_sync(5);
+      packet = send_stalled(5, stall_stream(5, 400), 2, gate);
+      packet.may_cut = 1;
+      packet.must_error = 1;
+      packet.by_command = 1;
+      packet.reset_after = 1;
+      wait_started(5, "context reset in progress");
+      command(OP_RESET, 5);
+      wait_packet(packet, "context reset in progress");
+      gate_open[gate] = 1;
+      wait_traffic("context reset in progress", 20000);
+      void'(probe_cleared(5));
+      wait_traffic("probe after a context reset in progress", 20000);
+
+      // a command while one is busy is refused; OP 0 and 3 are ignored
+      gen_sync(6);
+      gen_sync(8);
+      packet = send_stalled(6, stall_stream(6, 300), 2, gate);
+      packet.may_cut = 1;
+      packet.must_error = 1;
+      packet.by_command = 1;
+      gates.delete();
+      gates.push_back(gate);
+      behind = send_stalled(8, stall_stream(8, 300), 2, gate);
+      gates.push_back(gate);
+      wait_started(6, "busy command");
+      wait_started(8, "busy command");
+      apb_write(ADDR_IRQ_STATUS, 32'hF);
+      apb_write(ADDR_CMD, 32'h0000_0106);
+      apb_write(ADDR_CMD, 32'h0000_0108, 1);
+      wait_status_clear(32'h1, "CMD_BUSY");
+      apb_check(ADDR_CMD, 32'h0000_0106, "CMD after a refused write");
+      wait_packet(packet, "busy command");
+      apb_write(ADDR_IRQ_STATUS, 32'hF);
+      apb_write(ADDR_CMD, 32'h0000_0008);
+      apb_check(ADDR_STATUS, 32'h0, "STATUS after OP 0");
+      apb_write(ADDR_CMD, 32'h0000_0308);
+      apb_check(ADDR_STATUS, 32'h0, "STATUS after OP 3");
+      pclk_wait(40);
+      apb_read(ADDR_IRQ_STATUS, rdata);
+      if (rdata[3])
+        fail("CMD_DONE set by an ignored command");
+      if (behind.done)
+        fail("a refused or ignored command ended a packet of context 8");
+      foreach (gates[i])
+        gate_open[gates[i]] = 1;
+      wait_traffic("busy command", 20000);
+
+      // stateless SOP is rejected, history unchanged
+      gen_sync(10);
+      packet = send_packet(10, random_stream(10, 100), 1);
+      tally_framing++;
+      gen_sync(10);
+      wait_traffic("stateless", 20000);
+      gen_sync(10);
+      void'(send_packet(10, random_stream(10, 100)));
+      wait_traffic("after stateless", 20000);
+      wait_credits("apb commands");
+
+      // snapshot while busy, counters
+      apb_write(ADDR_SNAP, 32'h1);
+      apb_write(ADDR_SNAP, 32'h1, 1);
+      wait_status_clear(32'h2, "SNAP_BUSY");
+      apb_write(ADDR_SNAP, 32'h0);
+      apb_check(ADDR_STATUS, 32'h0, "STATUS after SNAP with bit 0 clear");
+      check_counters("apb commands");
+
+      // interrupt: one event of each kind but overflow
+      apb_write(ADDR_IRQ_STATUS, 32'hF);
+      apb_check(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after W1C of every bit");
+      command(OP_FLUSH, 3);
+      void'(send_packet(3, reserved_offset_stream()));
+      void'(send_packet(4, random_stream(4, 20), 1));
+      tally_framing++;
+      wait_traffic("interrupt events", 20000);
+      pclk_wait(20);
+      apb_read(ADDR_IRQ_STATUS, rdata);
+      if (rdata !== 32'hB)
+        fail($sformatf("IRQ_STATUS reads %08h, expected 0000000B", rdata));
+      for (int i = 0; i < 4; i++) begin
+        apb_write(ADDR_IRQ_ENABLE, 32'(1 << i));
+        pclk_wait(1);
+        if (apb_irq !== rdata[i])
+          fail($sformatf("apb_irq is %0d with IRQ_STATUS %08h and enable bit %0d", apb_irq, rdata, i));
+      end
+      apb_write(ADDR_IRQ_ENABLE, 32'hF);
+      apb_write(ADDR_IRQ_STATUS, 32'h1);
+      apb_check(ADDR_IRQ_STATUS, 32'hA, "IRQ_STATUS after W1C of bit 0");
+      apb_write(ADDR_IRQ_STATUS, 32'hA);
+      apb_check(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after W1C of bits 1 and 3");
+      pclk_wait(1);
+      if (apb_irq !== 1'b0)
+        fail("apb_irq stays high after W1C");
+      command(OP_FLUSH, 3);
+      pclk_wait(1);
+      if (apb_irq !== 1'b1)
+        fail("apb_irq low after CMD_DONE with its enable set");
+      apb_write(ADDR_IRQ_STATUS, 32'h8);
+      apb_write(ADDR_IRQ_ENABLE, 32'h0);
+      check_counters("apb interrupt");
+
+      // model cases, each from reset
+      fresh_core();
+      run_case_file("context_reset", 1);
+      fresh_core();
+      run_case_file("stateless", 1);
+    endtask
+
+    // ==========================================================================
+    // Resets
+    // ==========================================================================
+
+    bit error_unused;
+    bit completed_unused;
+    int trials_flushed = 0;
+    int trials_written = 0;
+
+    localparam int RESET_CORE = 1;
+    localparam int RESET_APB  = 2;
+    localparam int RESET_BOTH = 3;
+
+    // state of the current command trial
+    exp_packet trial_first;
+    exp_packet trial_second;
+    int        trial_first_gate;
+    int        trial_second_gate;
+    bit        trial_watch;
+
+    // Starts the second packet of the context as soon as the first one ends.
+    task trial_follow(int c);
+      while (trial_watch) begin
+        if (trial_first != null && trial_first.done && trial_second == null) begin
+          gate_open[trial_first_gate] = 1;
+          gen_sync(c);
+          trial_second = send_stalled(c, stall_stream(c, 300), 2, trial_second_gate);
+        end
+        clk_wait(1);
+      end
+    endtask
+
+    task apply_reset(int which, real length_ns);
+      if (which == RESET_CORE) begin
+        core_reset_pulse(length_ns);
+      end else if (which == RESET_APB) begin
+        apb_reset_assert();
+        #(length_ns);
+        presetn = 1;
+      end else begin
+        core_reset_assert();
+        apb_reset_assert();
+        #(length_ns);
+        core_reset_release();
+        presetn = 1;
+      end
+    endtask
+
+    // One trial of a command handshake cut by a reset that starts delay_ns after
+    // the CMD write begins. A flush may run once or not at all, and never later.
+    task command_trial(int which, int c, real delay_ns);
+      exp_packet first;
+      int first_gate;
+      real length_ns = which == RESET_APB ? apb_reset_minimum() : core_reset_minimum();
+      logic [31:0] rdata;
+      bit error;
+      bit completed;
+      bit first_ended;
+
+      gen_sync(c);
+      first = send_stalled(c, stall_stream(c, 300), 2, first_gate);
+      first.may_cut = 1;
+      first.must_error = 1;
+      first.by_command = 1;
+      wait_started(c, "command trial");
+      trial_first = first;
+      trial_first_gate = first_gate;
+      trial_second = null;
+      trial_watch = which == RESET_APB;
+      fork
+        if (which == RESET_APB)
+          trial_follow(c);
+      join_none
+
+      @(negedge pclk);
+      fork
+        apb_transfer(1, ADDR_CMD, 32'(OP_FLUSH << 8 | c), rdata, error, completed);
+        begin
+          #(delay_ns);
+          apply_reset(which, length_ns);
+        end
+      join
+
+      if (completed && !error)
+        trials_written++;
+
+      // an access in the first pclk cycle after presetn rises
+      if (which != RESET_CORE)
+        apb_read_now(ADDR_ID, ID_VALUE, "ID just after the APB reset");
+
+      if (which == RESET_APB) begin
+        clk_wait(300);
+        trial_watch = 0;
+        apb_check(ADDR_STATUS, 32'h0, "STATUS after an APB reset in a command");
+        first_ended = first.done;
+        if (first_ended)
+          trials_flushed++;
+        if (!first_ended) begin
+          first.may_cut = 0;
+          first.must_error = 0;
+          gate_open[first_gate] = 1;
+        end else if (trial_second != null) begin
+          if (trial_second.done)
+            fail($sformatf("a flush ran twice: the packet after the flushed one on context %0d ended early", c));
+          gate_open[trial_second_gate] = 1;
+        end
+        gate_open[first_gate] = 1;
+        wait_traffic("command trial", 20000);
+      end else begin
+        // everything was cleared: the next packet starts at once and must not be flushed
+        exp_packet second;
+        int second_gate;
+        lzs_writer writer = new;
+        literals_into(writer, 3);
+        writer.match(2, 3, 0);
+        for (int i = 0; i < 40; i++) begin
+          if (rng.chance(50))
+            writer.literal(8'(rng.next()));
+          else
+            writer.match(rng.range(1, 3), rng.range(2, 9), 0);
+        end
+        writer.end_marker(0);
+        if (first.done)
+          trials_flushed++;
+        second = send_stalled(c, writer.to_bytes(0), 1, second_gate);
+        wait_core_status_clear();
+        apb_check(ADDR_CMD, 32'h0, "CMD after a core reset");
+        clk_wait(300);
+        if (second.done)
+          fail($sformatf("a command ran after a core reset: the packet on context %0d ended early", c));
+        apb_check(ADDR_STATUS, 32'h0, "STATUS after a core reset in a command");
+        gate_open[second_gate] = 1;
+        wait_traffic("command trial", 20000);
+      end
+    endtask
+
+    // One trial of a snapshot handshake cut by a reset. The APB-side copies
+    // read 0 afterwards until the next snapshot, which must work.
+    task snapshot_trial(int which, real delay_ns);
+      real length_ns = which == RESET_APB ? apb_reset_minimum() : core_reset_minimum();
+      logic [31:0] rdata;
+      bit error;
+      bit completed;
+
+      @(negedge pclk);
+      fork
+        apb_transfer(1, ADDR_SNAP, 32'h1, rdata, error, completed);
+        begin
+          #(delay_ns);
+          apply_reset(which, length_ns);
+        end
+      join
+      if (which != RESET_CORE)
+        apb_read_now(ADDR_ID, ID_VALUE, "ID just after the APB reset");
+      if (which != RESET_APB)
+        wait_core_status_clear();
+      for (int i = 0; i < 5; i++)
+        apb_check(ADDR_CNT_DECODE + 12'(4 * i), 32'h0, "counter copy just after a reset in a snapshot");
+      pclk_wait(40);
+      apb_check(ADDR_STATUS, 32'h0, "STATUS after a reset in a snapshot");
+      apb_check(ADDR_CNT_PACKETS, 32'h0, "CNT_PACKETS copy 40 cycles after a reset in a snapshot");
+    endtask
+
+    // mid-traffic reset of one domain or both
+    task reset_in_traffic(int which);
+      logic [31:0] rdata;
+      exp_packet first;
+
+      sync_generators();
+      traffic_mix(75, 10, 5, 1, 14);
+      queue_random_rounds(2, 4, 200, 500, 20, 150);
+      clk_wait(1500);
+
+      if (which == RESET_APB) begin
+        // the core keeps going; an access four edges into the reset never completes
+        apb_reset_assert();
+        fork
+          begin
+            pclk_wait(4);
+            apb_transfer(0, ADDR_ID, 0, rdata, error_unused, completed_unused);
+          end
+          begin
+            #(2.0 * apb_reset_minimum());
+          end
+        join
+        presetn = 1;
+        if (completed_unused)
+          fail("an APB access completed while presetn was low");
+        apb_read_now(ADDR_ID, ID_VALUE, "ID just after the APB reset");
+        apb_check(ADDR_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after the APB reset");
+        wait_traffic("traffic across an APB reset", 200000);
+        wait_credits("traffic across an APB reset");
+        check_counters("traffic across an APB reset");
+      end else begin
+        reset_core_in_traffic(which);
+      end
+    endtask
+
+    task reset_core_in_traffic(int which);
+      logic [31:0] rdata;
+      exp_packet first;
+
+      // core reset: STATUS.CORE_RESET and core registers during it
+      if (which == RESET_CORE) begin
+        fork
+          apply_reset(which, 10.0 * core_reset_minimum());
+          begin
+            pclk_wait(4);
+            apb_read(ADDR_STATUS, rdata);
+            if (!rdata[2])
+              fail("STATUS.CORE_RESET clear during a core reset");
+            apb_read(ADDR_CNT_PACKETS, rdata, 1);
+            apb_write(ADDR_CMD, 32'h0000_0101, 1);
+            apb_write(ADDR_SNAP, 32'h1, 1);
+          end
+        join
+      end else begin
+        apply_reset(which, core_reset_minimum());
+        apb_read_now(ADDR_ID, ID_VALUE, "ID just after both resets");
+      end
+      // the first beat as soon as in_ready is high: histories are empty
+      first = probe_cleared(0);
+      wait_core_status_clear();
+      apb_check(ADDR_CMD, 32'h0, "CMD after a core reset");
+      wait_traffic("after a reset in traffic", 20000);
+      sync_generators();
+      queue_random_rounds(1, 0, 0, 0, 20, 150);
+      wait_traffic("after a reset in traffic", 50000);
+      wait_credits("after a reset in traffic");
+      check_counters("after a reset in traffic");
+    endtask
+
+    // APB reset while a decode error is reported: the event reaches IRQ_STATUS after it
+    task interrupt_across_reset();
+      logic [31:0] rdata;
+      exp_packet packet;
+      apb_write(ADDR_IRQ_STATUS, 32'hF);
+      apb_reset_assert();
+      packet = send_packet(CONTEXTS - 1, reserved_offset_stream());
+      wait_packet(packet, "interrupt across an APB reset");
+      clk_wait(20);
+      @(negedge pclk);
+      presetn = 1;
+      pclk_wait(30);
+      apb_read(ADDR_IRQ_STATUS, rdata);
+      if (!rdata[0])
+        fail($sformatf("decode error during an APB reset lost: IRQ_STATUS %08h", rdata));
+    endtask
+
+    task reset_sweeps(int which);
+      real step = period_ns;
+      int trials = 48;
+      logic [31:0] rdata;
+
+      // command handshake
+      for (int i = 0; i < trials; i++)
+        command_trial(which, i % CONTEXTS, step * real'(i));
+      $display("command trials: CMD write completed in %0d of %0d, flush ran in %0d", trials_written, trials,
+               trials_flushed);
+      wait_credits("command trials");
+
+      // snapshot handshake, with counts in the core
+      if (which != RESET_CORE) begin
+        sync_generators();
+        queue_random_rounds(1, 0, 0, 0, 10, 60);
+        wait_traffic("snapshot trials", 50000);
+      end
+      for (int i = 0; i < trials; i++)
+        snapshot_trial(which, step * real'(i));
+      if (which != RESET_APB)
+        clear_tallies();
+      check_counters("after the snapshot trials");
+    endtask
+
+    task test_reset_core();
+      watchdog_ns = 500000.0;
+      garbage_sideband = 1;
+      quiet_mix();
+      apb_check(ADDR_ID, ID_VALUE, "ID after power-on");
+      reset_in_traffic(RESET_CORE);
+      quiet_mix();
+      reset_sweeps(RESET_CORE);
+    endtask
+
+    task test_reset_apb();
+      watchdog_ns = 500000.0;
+      garbage_sideband = 1;
+      quiet_mix();
+      apb_check(ADDR_ID, ID_VALUE, "ID after power-on");
+      reset_in_traffic(RESET_APB);
+      quiet_mix();
+      interrupt_across_reset();
+      reset_sweeps(RESET_APB);
+    endtask
+
+    task test_reset_both();
+      logic [31:0] rdata;
+      watchdog_ns = 500000.0;
+      garbage_sideband = 1;
+      quiet_mix();
+      apb_check(ADDR_ID, ID_VALUE, "ID after power-on");
+      reset_in_traffic(RESET_BOTH);
+      quiet_mix();
+
+      // overlapping resets: APB reset inside a core reset, and the reverse
+      core_reset_assert();
+      #(core_reset_minimum() / 4.0);
+      apb_reset_assert();
+      #(apb_reset_minimum());
+      presetn = 1;
+      apb_read_now(ADDR_ID, ID_VALUE, "ID after overlapping resets");
+      #(core_reset_minimum());
+      core_reset_release();
+      wait_in_ready();
+      wait_core_status_clear();
+      apb_reset_assert();
+      #(apb_reset_minimum() / 2.0);
+      core_reset_pulse(core_reset_minimum());
+      #(apb_reset_minimum());
+      presetn = 1;
+      apb_read_now(ADDR_ID, ID_VALUE, "ID after overlapping resets");
+      wait_in_ready();
+      wait_core_status_clear();
+      sync_generators();
+      queue_random_rounds(1, 0, 0, 0, 20, 100);
+      wait_traffic("after overlapping resets", 50000);
+      check_counters("after overlapping resets");
+
+      reset_sweeps(RESET_BOTH);
+    endtask
