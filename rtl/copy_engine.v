@@ -69,7 +69,6 @@ module copy_engine (
   reg  [10:0]                       copy_offset;
   reg  [15:0]                       copy_remaining;
   reg                               extend_pending;
-  reg                               extend_offset_error;
 
   reg  [10:0]                       write_pointer;
   reg                               history_full;
@@ -105,6 +104,7 @@ module copy_engine (
   assign head_error  = head_entry[18];
   assign head_more   = head_entry[19];
 
+  wire        live;
   wire        run;
   wire        take_token;
   wire        head_is_literal;
@@ -112,7 +112,8 @@ module copy_engine (
   wire        head_is_extend;
   wire        head_is_end;
 
-  assign run             = ~dropping & ~cp_stall & ~start & ~flush;
+  assign live            = ~dropping & ~start & ~flush;
+  assign run             = live & ~cp_stall;
   assign take_token      = run & ~copy_active & head_valid;
   assign head_is_literal = (head_kind == KIND_LITERAL);
   assign head_is_match   = (head_kind == KIND_MATCH);
@@ -124,22 +125,26 @@ module copy_engine (
 
   assign offset_error = (head_value == 11'd0) | (~history_full & (head_value > write_pointer));
 
-  // length extensions
-  // A match that waits for its last nibble keeps its length less 8 in
-  // copy_remaining. The length passes 65,535 when that remainder passes
-  // 65,527, which needs the upper eleven bits set and the low five bits plus
-  // the nibble at 24 or more.
+  // match in progress and its length extensions
+  wire        remaining_long;
+  wire        remaining_zero;
+  wire        remaining_room;
   wire        extend_take;
-  wire [5:0]  extend_low_sum;
-  wire        length_overflow;
-  wire        extend_error;
-  wire [15:0] extend_sum;
+  wire        extend_cut;
+  wire        copy_chunk;
 
-  assign extend_take     = head_is_extend & extend_pending;
-  assign extend_low_sum  = {1'b0, copy_remaining[4:0]} + {1'b0, head_length};
-  assign length_overflow = (&copy_remaining[15:5]) & (extend_low_sum >= 6'd24);
-  assign extend_error    = length_overflow | (~head_more & extend_offset_error);
-  assign extend_sum      = copy_remaining + {11'd0, head_length};
+  assign remaining_long = (copy_remaining > 16'd8);
+  assign remaining_zero = (copy_remaining == 16'd0);
+
+  // Extensions are taken through a stall, so the count can grow by 15 a
+  // cycle. Within 15 of its top they wait in the queue instead, and the full
+  // queue then holds tok_ready low.
+  assign remaining_room = ~(&copy_remaining[15:4]);
+  assign extend_take    = live & copy_active & extend_pending & head_valid & head_is_extend & remaining_room;
+
+  // an end before the last extension ends the match at once
+  assign extend_cut     = run & copy_active & extend_pending & head_valid & head_is_end;
+  assign copy_chunk     = run & copy_active & ~remaining_zero & ~extend_cut;
 
   // source of the chunk
   wire [10:0] issue_offset;
@@ -154,17 +159,16 @@ module copy_engine (
   wire [3:0]  issue_count;
 
   assign issue_offset       = copy_active ? copy_offset : (head_is_match ? head_value : copy_offset);
-  assign issue_check_error  = take_token & ((head_is_match & ~head_more & offset_error) | (extend_take & extend_error));
-  assign issue_copy         = (run & copy_active) | (take_token & ~head_more & ((head_is_match & ~offset_error) | (extend_take & ~extend_error)));
+  assign issue_check_error  = take_token & head_is_match & offset_error;
+  assign issue_copy         = copy_chunk | (take_token & head_is_match & ~offset_error);
   assign issue_literal      = take_token & head_is_literal;
   assign select_literal     = ~copy_active & head_is_literal;
-  assign issue_end          = (take_token & head_is_end) | issue_check_error;
+  assign issue_end          = (take_token & head_is_end) | issue_check_error | extend_cut;
   assign issue              = issue_copy | issue_literal | issue_end;
 
   // Counts and lane selects use select_literal, which leaves out the stall,
-  // because they are only loaded with an issue. The first chunk of an
-  // extended match is always a full one.
-  assign issue_long        = copy_active ? (copy_remaining > 16'd8) : (head_is_extend | (head_length > 5'd8));
+  // because they are only loaded with an issue.
+  assign issue_long        = copy_active ? remaining_long : (head_length > 5'd8);
   assign issue_short_count = copy_active ? copy_remaining[3:0] : head_length[3:0];
   assign issue_count       = select_literal ? 4'd1 : (issue_long ? 4'd8 : issue_short_count);
 
@@ -237,21 +241,15 @@ module copy_engine (
   // Control state
   // ==========================================================================
 
+  wire        head_taken;
   wire        bypass_taken;
   wire        queue_push;
   wire        queue_pop;
-  wire        copy_load;
-  wire [15:0] copy_left;
 
-  assign bypass_taken = take_token & queue_empty;
-  assign queue_pop    = take_token & ~queue_empty;
+  assign head_taken   = take_token | extend_take | extend_cut;
+  assign bypass_taken = head_taken & queue_empty;
+  assign queue_pop    = head_taken & ~queue_empty;
   assign queue_push   = tok_valid & tok_ready & ~dropping & ~start & ~flush & ~bypass_taken;
-  assign copy_load    = (run & copy_active) | (take_token & (head_is_match | head_is_extend));
-  // The remainder is read only after a full chunk that left bytes over, so
-  // subtracting 8 is enough and keeps the stall out of this path.
-  assign copy_left    = copy_active    ? copy_remaining - 16'd8 :
-                        head_is_extend ? extend_sum :
-                                         {11'd0, head_length - 5'd8};
 
   // token queue, head in slot 0
   wire [2:0] push_slot;
@@ -294,40 +292,48 @@ module copy_engine (
     end
   end
 
-  // match in progress
+  // match state
+  // The parser sends extensions right behind their match, so any other
+  // token but an end closes the length code rather than waiting forever.
+  wire        match_start;
+  wire        match_long;
+  wire        close_length;
+  wire        pending_next;
+  wire        empty_next;
+  wire [15:0] chunk_left;
+  wire [15:0] copy_left;
+
+  assign match_start  = take_token & head_is_match;
+  assign match_long   = (head_length > 5'd8) | head_more;
+  assign close_length = head_valid & ~head_kind[1];
+  assign pending_next = extend_take ? head_more : (extend_pending & ~close_length);
+  assign empty_next   = (copy_chunk ? ~remaining_long : remaining_zero) & ~(extend_take & (head_length != 5'd0));
+  assign chunk_left   = copy_chunk ? (remaining_long ? copy_remaining - 16'd8 : 16'd0) : copy_remaining;
+  assign copy_left    = copy_active ? chunk_left + (extend_take ? {11'd0, head_length} : 16'd0) :
+                        (head_length > 5'd8) ? {11'd0, head_length - 5'd8} :
+                                               16'd0;
+
   always @(posedge clk) begin
     if (!rst_n) begin
-      copy_active <= 1'b0;
+      copy_active    <= 1'b0;
+      extend_pending <= 1'b0;
     end else if (start | flush) begin
-      copy_active <= 1'b0;
-    end else if (issue_copy) begin
-      copy_active <= issue_long;
+      copy_active    <= 1'b0;
+      extend_pending <= 1'b0;
+    end else if (match_start) begin
+      copy_active    <= ~offset_error & match_long;
+      extend_pending <= head_more;
+    end else if (copy_active) begin
+      copy_active    <= ~extend_cut & ~(empty_next & ~pending_next);
+      extend_pending <= pending_next;
     end
   end
 
   always @(posedge clk) begin
-    if (copy_load) begin
+    if (copy_active | match_start) begin
       copy_offset    <= issue_offset;
       copy_remaining <= copy_left;
     end
-  end
-
-  // match waiting for its last length nibble
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      extend_pending <= 1'b0;
-    end else if (start | flush) begin
-      extend_pending <= 1'b0;
-    end else if (take_token) begin
-      extend_pending <= head_more & (head_is_match | extend_take);
-    end
-  end
-
-  // An offset error of an extended match waits for its last nibble, because
-  // a length code cut off by the end of the packet takes the end's status.
-  always @(posedge clk) begin
-    if (take_token & head_is_match)
-      extend_offset_error <= offset_error;
   end
 
   // history pointer and fill

@@ -174,9 +174,8 @@ module copy_engine_tb;
   // Reference history and packet
   // ==========================================================================
 
-  localparam MAX_TOKENS = 16384;
-  localparam MAX_BYTES  = 81920;
-  localparam MAX_LENGTH = 65535;
+  localparam MAX_TOKENS = 32768;
+  localparam MAX_BYTES  = 262144;
 
   reg  [7:0]  committed [0:2047];
   reg  [10:0] committed_pointer;
@@ -197,6 +196,7 @@ module copy_engine_tb;
   reg  [7:0]  expected [0:MAX_BYTES-1];
   integer     byte_token [0:MAX_BYTES-1];
   integer     expected_total;
+  integer     optional_from;
   reg         expected_failed;
   reg         expected_error;
   reg         expected_offset_error;
@@ -214,6 +214,7 @@ module copy_engine_tb;
       scratch_full = committed_full;
       token_total = 0;
       expected_total = 0;
+      optional_from = -1;
       expected_failed = 1'b0;
       expected_error = 1'b0;
       expected_offset_error = 1'b0;
@@ -288,11 +289,12 @@ module copy_engine_tb;
     end
   endtask
 
-  // Match token, then length extensions as the parser sends them. The bytes
-  // and the offset check count only once the last extension is in. A length
-  // above the limit ends the packet as the copy engine's own error.
+  // Match token, then length extensions as the parser sends them. Each byte
+  // belongs to the token that brings the length up to it, and the offset
+  // counts at the match token.
   task add_match(input integer offset, input integer length);
     integer left;
+    integer part;
     reg     first;
     begin
       if (offset < 0 || offset > 2047) begin
@@ -301,36 +303,39 @@ module copy_engine_tb;
       end
       first = (token_total == 0);
       last_offset = offset;
-      if (length <= 22) begin
-        push_token(2'd1, 8'd0, offset, length, 1'b0, 1'b0);
-      end else begin
-        push_token(2'd1, 8'd0, offset, 5'd23, 1'b1, 1'b0);
-        left = length - 23;
-        while (left >= 15) begin
-          push_token(2'd2, 8'd0, 11'd0, 5'd15, 1'b1, 1'b0);
-          left = left - 15;
-        end
-        push_token(2'd2, 8'd0, 11'd0, left, 1'b0, 1'b0);
-      end
-      if (length > MAX_LENGTH || offset == 0 || offset > fill_level(0)) begin
+      push_token(2'd1, 8'd0, offset, (length <= 22) ? length : 5'd23, length > 22, 1'b0);
+      if (offset == 0 || offset > fill_level(0)) begin
         check_failure;
-      end else begin
-        if (first && !expected_failed) begin
-          first_reads = 1'b1;
-          first_token_done = token_total - 1;
-        end
-        copy_bytes(offset, length);
+      end else if (first && !expected_failed) begin
+        first_reads = 1'b1;
+        first_token_done = token_total - 1;
+      end
+      copy_bytes(offset, (length <= 22) ? length : 23);
+      left = length - 23;
+      while (left >= 0) begin
+        part = (left >= 15) ? 15 : left;
+        push_token(2'd2, 8'd0, 11'd0, part, left >= 15, 1'b0);
+        copy_bytes(offset, part);
+        left = left - 15;
       end
     end
   endtask
 
-  // extended match whose length code the end of the packet cuts off
-  task add_cut_match(input integer offset, input integer extensions);
+  // Extended match whose extensions stop with tok_more still set. Its bytes
+  // so far may appear as a prefix when an end token follows.
+  task add_open_match(input integer offset, input integer extensions, input optional);
     integer k;
     begin
+      if (optional && optional_from < 0)
+        optional_from = expected_total;
       push_token(2'd1, 8'd0, offset, 5'd23, 1'b1, 1'b0);
-      for (k = 0; k < extensions; k = k + 1)
+      if (offset == 0 || offset > fill_level(0))
+        check_failure;
+      copy_bytes(offset, 23);
+      for (k = 0; k < extensions; k = k + 1) begin
         push_token(2'd2, 8'd0, 11'd0, 5'd15, 1'b1, 1'b0);
+        copy_bytes(offset, 15);
+      end
     end
   endtask
 
@@ -352,6 +357,14 @@ module copy_engine_tb;
   reg     driving;
   reg     first_token;
 
+  // cp_stall in long bursts, each held stall_hold more cycles
+  reg     stall_burst = 1'b0;
+  reg     stall_level = 1'b0;
+  integer stall_hold = 0;
+  integer burst_first = 0;
+  integer burst_minimum = 100;
+  integer burst_spread = 1500;
+
   always @(posedge clk) begin
     if (tok_valid & tok_ready)
       token_index = token_index + 1;
@@ -369,7 +382,22 @@ module copy_engine_tb;
       tok_literal <= 8'hxx;
       tok_offset <= 11'hxxx;
     end
-    cp_stall <= (pick(100) < stall_percent);
+    if (stall_burst) begin
+      if (stall_hold > 0) begin
+        stall_hold = stall_hold - 1;
+      end else begin
+        stall_level = !stall_level;
+        if (stall_level && burst_first > 0) begin
+          stall_hold = burst_first;
+          burst_first = 0;
+        end else begin
+          stall_hold = stall_level ? burst_minimum + pick(burst_spread) : 100 + pick(1000);
+        end
+      end
+      cp_stall <= stall_level;
+    end else begin
+      cp_stall <= (pick(100) < stall_percent);
+    end
   end
 
   // Gated SRAM clocks in Verilator see a change made by an initial block at
@@ -418,26 +446,55 @@ module copy_engine_tb;
   integer tokens_seen;
   integer tokens_seen_1;
   integer tokens_seen_2;
+  integer end_taken_cycle;
+  integer match_taken_cycle;
+  integer end_cycle;
+  integer extension_wait;
+  integer extension_wait_longest;
+  integer data_cycle_first;
+  integer data_cycle_last;
+  integer data_beats;
 
   always @(posedge clk) begin : monitor
     integer k;
     reg [7:0] value;
     cycle = cycle + 1;
 
-    // The token that completes the first match of a packet issues its read
-    // in its own cycle, unless a stall has queued tokens before it.
+    // The first match of a packet issues its read in its match token's
+    // cycle, with or without extensions, unless a stall has queued it.
     if (first_pending && tok_valid && cp_stall)
       first_clean = 1'b0;
     if (first_pending && tok_valid && tok_ready && tokens_seen == first_token_done) begin
       first_pending = 1'b0;
       if (first_reads && first_clean && !flush && !hr_en)
-        fail("first match did not read in its last token cycle");
+        fail("first match did not read in its token cycle");
     end
 
-    // A byte leaves at the earliest two cycles after the token that
-    // completes it was taken, so no match starts before its last extension.
+    // A byte leaves at the earliest two cycles after the token that brings
+    // the match length up to it was taken.
     if (tok_valid && tok_ready)
       tokens_seen = tokens_seen + 1;
+    if (tok_valid && tok_ready && tok_kind == 2'd3)
+      end_taken_cycle = cycle;
+    if (tok_valid && tok_ready && tok_kind == 2'd1)
+      match_taken_cycle = cycle;
+
+    // longest wait of an extension token
+    if (tok_valid && !tok_ready && tok_kind == 2'd2) begin
+      extension_wait = extension_wait + 1;
+      if (extension_wait > extension_wait_longest)
+        extension_wait_longest = extension_wait;
+    end else begin
+      extension_wait = 0;
+    end
+
+    // beats of one packet in consecutive cycles
+    if (cp_valid && rst_n && cp_count != 4'd0) begin
+      if (data_cycle_first < 0)
+        data_cycle_first = cycle;
+      data_cycle_last = cycle;
+      data_beats = data_beats + 1;
+    end
 
     if (cp_valid && stall_2 && rst_n)
       fail("chunk issued while cp_stall was high");
@@ -473,9 +530,10 @@ module copy_engine_tb;
       end
       if (cp_end) begin
         ends_seen = ends_seen + 1;
+        end_cycle = cycle;
         if (ends_seen > 1)
           fail("second end in one packet");
-        if (delivered != expected_total)
+        if (delivered < (optional_from < 0 ? expected_total : optional_from))
           fail("end before the last byte");
         if (cp_error !== expected_error)
           fail("end error flag");
@@ -525,6 +583,14 @@ module copy_engine_tb;
       tokens_seen_2 = 0;
       first_pending = 1'b1;
       first_clean = 1'b1;
+      end_taken_cycle = -1;
+      match_taken_cycle = -1;
+      end_cycle = -1;
+      extension_wait = 0;
+      extension_wait_longest = 0;
+      data_cycle_first = -1;
+      data_cycle_last = -1;
+      data_beats = 0;
       @(posedge clk);
       driving = 1'b1;
       waited = 0;
@@ -543,7 +609,7 @@ module copy_engine_tb;
       wait_cycles(6);
       if (flush_after < 0 && ends_seen != 1)
         fail("packet without end");
-      if (flush_after < 0 && delivered != expected_total)
+      if (flush_after < 0 && delivered < (optional_from < 0 ? expected_total : optional_from))
         fail("short packet");
       check_pointer;
     end
@@ -634,12 +700,7 @@ module copy_engine_tb;
           add_match(fill_level(0) + 1 + pick(4), 2 + pick(30));
         end
       end
-      if (pick(8) == 0) begin
-        add_cut_match(1 + pick(2047), pick(20));
-        add_end(1'b1);
-      end else begin
-        add_end(pick(20) == 0);
-      end
+      add_end(pick(20) == 0);
     end
   endtask
 
@@ -794,31 +855,53 @@ module copy_engine_tb;
       run_packet(flush_point);
     end
 
-    // Extended matches cut off by the end of the packet give no bytes. The
-    // end's own status holds, even for an offset beyond the fill level.
+    // An end token among the extensions ends the match at once. The bytes
+    // already copied stay, and the end's own status holds.
+    saved_stall = stall_percent;
+    saved_gap = gap_percent;
+    stall_percent = 0;
+    gap_percent = 0;
     load_history(11'd200, 1'b0);
     begin_packet;
     add_text("cut", 3);
-    add_cut_match(3, 0);
+    add_open_match(3, 20, 1'b1);
     add_end(1'b1);
     run_packet(-1);
+    if (end_cycle - end_taken_cycle != 2)
+      fail("end among extensions did not leave at once");
+    if (delivered >= expected_total)
+      fail("end among extensions left the whole match");
+    stall_percent = saved_stall;
+    gap_percent = saved_gap;
     begin_packet;
     add_match(50, 40);
-    add_cut_match(7, 1);
-    add_end(1'b1);
+    add_open_match(7, 1 + pick(40), 1'b1);
+    add_end(1'b0);
     run_packet(-1);
+
+    // The offset of an extended match is checked at its match token, and
+    // the packet ends there.
+    stall_percent = 0;
+    gap_percent = 0;
     begin_packet;
-    add_literal("k");
-    add_cut_match(60, 400);
-    add_end(1'b1);
+    add_match(2000, 23 + 15 * 30 + 3);
+    add_end(1'b0);
     run_packet(-1);
-    begin_packet;
-    add_cut_match(2000, 30);
-    add_end(1'b1);
-    run_packet(-1);
+    if (end_cycle - match_taken_cycle != 2)
+      fail("offset error of an extended match did not end at its token");
+    stall_percent = saved_stall;
+    gap_percent = saved_gap;
     begin_packet;
     add_literal("e");
-    add_cut_match(1500, 5);
+    add_open_match(1500, 5, 1'b0);
+    add_end(1'b1);
+    run_packet(-1);
+
+    // extensions that stop without a last nibble, closed by a literal
+    begin_packet;
+    add_literal("o");
+    add_open_match(2, 3, 1'b0);
+    add_literal("p");
     add_end(1'b0);
     run_packet(-1);
     begin_packet;
@@ -827,20 +910,25 @@ module copy_engine_tb;
     add_end(1'b0);
     run_packet(-1);
 
-    // an extended first match reads in the cycle of its last extension
-    saved_stall = stall_percent;
+    // An extended match reads in its match token's cycle, and its chunks
+    // follow in consecutive cycles while its extensions arrive.
     stall_percent = 0;
+    gap_percent = 0;
     for (k = 0; k < 4; k = k + 1) begin
       begin_packet;
       add_match(1 + pick(100), 23 + 15 * k + pick(15));
       add_literal("f");
       add_end(1'b0);
       run_packet(-1);
+      if (data_cycle_first - match_taken_cycle != 2)
+        fail("extended match did not start with its token");
+      if (data_cycle_last - data_cycle_first + 1 != data_beats)
+        fail("extended match left a gap between chunks");
     end
     stall_percent = saved_stall;
+    gap_percent = saved_gap;
 
     // many extensions with gaps between the tokens
-    saved_gap = gap_percent;
     gap_percent = 75;
     for (packet = 0; packet < 8; packet = packet + 1) begin
       begin_packet;
@@ -848,40 +936,65 @@ module copy_engine_tb;
       add_match(1 + pick(scratch_full ? 2047 : fill_level(0)), 300 + pick(3000));
       add_literal(8'h61 + pick(4));
       add_match(1 + pick(40), 23 + pick(200));
-      if (packet % 2 == 1) begin
-        add_cut_match(1 + pick(40), pick(300));
-        add_end(1'b1);
-      end else begin
-        add_end(1'b0);
-      end
+      add_end(1'b0);
       run_packet(-1);
     end
+    begin_packet;
+    add_match(1 + pick(scratch_full ? 2047 : fill_level(0)), 60000 + pick(10000));
+    add_end(1'b0);
+    run_packet(-1);
     gap_percent = saved_gap;
 
-    // lengths at and just above the limit, passed by the last nibble or by
-    // a nibble of 15 with more to come
+    // lengths around 65,535 are ordinary matches
     begin_packet;
     add_text("limit", 5);
-    add_match(5, MAX_LENGTH);
+    add_match(5, 65535);
     add_literal("!");
     add_end(1'b0);
     run_packet(-1);
     begin_packet;
     add_literal("a");
-    add_match(3, MAX_LENGTH + 1);
+    add_match(3, 65536);
     add_literal("b");
     add_end(1'b0);
     run_packet(-1);
     begin_packet;
     add_literal("c");
-    add_match(1, MAX_LENGTH - 1);
-    add_match(2, MAX_LENGTH + 10);
+    add_match(1, 65534);
+    add_match(2, 65545);
     add_end(1'b0);
     run_packet(-1);
     begin_packet;
-    add_match(700, MAX_LENGTH + 1);
+    add_match(700, 65536);
     add_end(1'b0);
     run_packet(-1);
+
+    // Very long matches while cp_stall is held for long stretches. The
+    // first burst begins after the match has started and lasts until the
+    // count is full, so its extensions must wait. Without gaps the count
+    // grows by 7 a cycle before the burst and by 15 during it, so the 15
+    // start points reach the top from every value modulo 15.
+    stall_burst = 1'b1;
+    for (packet = 0; packet < 18; packet = packet + 1) begin
+      gap_percent = (packet < 15) ? 0 : 50;
+      stall_level = 1'b0;
+      stall_hold = 40 + packet;
+      burst_first = (packet < 15) ? 5000 : 10500;
+      burst_minimum = (packet < 15) ? 20 : 100;
+      burst_spread = (packet < 15) ? 200 : 1500;
+      begin_packet;
+      add_match(1 + pick(scratch_full ? 2047 : fill_level(0)), 66000 + pick(4000));
+      if (packet >= 15) begin
+        add_literal(8'h61 + pick(4));
+        add_match(1 + pick(2047), 20000 + pick(50000));
+      end
+      add_end(1'b0);
+      run_packet(-1);
+      if (extension_wait_longest < 100)
+        fail("extensions never waited for a full count");
+    end
+    stall_burst = 1'b0;
+    gap_percent = saved_gap;
 
     // a fresh history after a flush
     load_history(11'd0, 1'b0);
