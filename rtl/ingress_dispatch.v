@@ -190,68 +190,68 @@ module ingress_dispatch #(
   // ==========================================================================
 
   // ingress register
-  reg                   ready_flop;
-  reg                   ireg_valid;
-  reg  [3:0]            ireg_ctx;
-  reg  [ENTRY-1:0]      ireg_entry;
+  reg                             ready_flop;
+  reg                             ireg_valid;
+  reg  [3:0]                      ireg_ctx;
+  reg  [ENTRY-1:0]                ireg_entry;
 
   // queues
   reg  [ENTRY*DEPTH*CONTEXTS-1:0] queue_slots;
-  reg  [CW*CONTEXTS-1:0] queue_count;
-  reg  [PW*CONTEXTS-1:0] queue_read;
-  reg  [PW*CONTEXTS-1:0] queue_write;
+  reg  [CW*CONTEXTS-1:0]          queue_count;
+  reg  [PW*CONTEXTS-1:0]          queue_read;
+  reg  [PW*CONTEXTS-1:0]          queue_write;
 
   // context table
-  reg  [3*CONTEXTS-1:0]  packet_state;
-  reg  [CONTEXTS-1:0]    busy;
-  reg  [CONTEXTS-1:0]    drain;
-  reg  [NE*CONTEXTS-1:0] packet_engine;
-  reg  [CONTEXTS-1:0]    clear_pending;
-  reg  [11*CONTEXTS-1:0] table_wptr;
-  reg  [CONTEXTS-1:0]    table_full;
+  reg  [3*CONTEXTS-1:0]           packet_state;
+  reg  [CONTEXTS-1:0]             busy;
+  reg  [CONTEXTS-1:0]             drain;
+  reg  [NE*CONTEXTS-1:0]          packet_engine;
+  reg  [CONTEXTS-1:0]             clear_pending;
+  reg  [11*CONTEXTS-1:0]          table_wptr;
+  reg  [CONTEXTS-1:0]             table_full;
 
   // engine table
-  reg  [NE-1:0]          idle;
-  reg  [NE-1:0]          owner_valid;
-  reg  [4*NE-1:0]        owner_ctx;
-  reg  [NE-1:0]          ending;
-  wire [NE*NE-1:0]       older;
+  reg  [NE-1:0]                   idle;
+  reg  [NE-1:0]                   owner_valid;
+  reg  [4*NE-1:0]                 owner_ctx;
+  reg  [NE-1:0]                   ending;
+  wire [NE*NE-1:0]                older;
 
-  // arbiters
-  reg  [15:0]            beat_above;
-  reg  [15:0]            assign_above;
-  reg  [15:0]            credit_above;
-  reg  [2*CONTEXTS-1:0]  credit_due;
+  // arbiters and credits
+  reg  [15:0]                     beat_above;
+  reg  [15:0]                     assign_above;
+  reg  [15:0]                     credit_above;
+  reg  [CW*CONTEXTS-1:0]          credit_due;
 
   // per context
-  wire [CONTEXTS-1:0]    queue_empty;
-  wire [CONTEXTS-1:0]    ireg_hit;
-  wire [CONTEXTS-1:0]    head_sop;
-  wire [CONTEXTS-1:0]    head_eop;
-  wire [CONTEXTS-1:0]    head_stateless;
-  wire [CONTEXTS-1:0]    head_bad;
-  wire [DEPTH*CONTEXTS-1:0] read_hot;
-  wire [NE*CONTEXTS-1:0] location;
-  wire [CONTEXTS-1:0]    location_idle;
-  wire [CONTEXTS-1:0]    location_store;
-  wire [CONTEXTS-1:0]    engine_ready;
-  wire [CONTEXTS-1:0]    action;
-  wire [CONTEXTS-1:0]    action_send;
-  wire [CONTEXTS-1:0]    action_drop;
-  wire [CONTEXTS-1:0]    action_abort;
-  wire [CONTEXTS-1:0]    action_framing;
-  wire [CONTEXTS-1:0]    fast_ok;
-  wire [CONTEXTS-1:0]    candidate;
-  wire [CONTEXTS-1:0]    command_hit;
-  wire [CONTEXTS-1:0]    reset_hit;
-  wire [CONTEXTS-1:0]    done_hit;
-  wire [CONTEXTS-1:0]    ending_hit;
-  wire [CONTEXTS-1:0]    command_abort;
-  wire [CONTEXTS-1:0]    assign_hit;
-  wire [CONTEXTS-1:0]    evict_hit;
+  wire [CONTEXTS-1:0]             queue_empty;
+  wire [CONTEXTS-1:0]             ireg_hit;
+  wire [CONTEXTS-1:0]             head_sop;
+  wire [CONTEXTS-1:0]             head_eop;
+  wire [CONTEXTS-1:0]             head_stateless;
+  wire [CONTEXTS-1:0]             head_bad;
+  wire [DEPTH*CONTEXTS-1:0]       read_hot;
+  wire [NE*CONTEXTS-1:0]          location;
+  wire [CONTEXTS-1:0]             location_idle;
+  wire [CONTEXTS-1:0]             location_store;
+  wire [CONTEXTS-1:0]             engine_ready;
+  wire [CONTEXTS-1:0]             action;
+  wire [CONTEXTS-1:0]             action_send;
+  wire [CONTEXTS-1:0]             action_drop;
+  wire [CONTEXTS-1:0]             action_abort;
+  wire [CONTEXTS-1:0]             action_framing;
+  wire [CONTEXTS-1:0]             fast_ok;
+  wire [CONTEXTS-1:0]             candidate;
+  wire [CONTEXTS-1:0]             command_hit;
+  wire [CONTEXTS-1:0]             reset_hit;
+  wire [CONTEXTS-1:0]             done_hit;
+  wire [CONTEXTS-1:0]             ending_hit;
+  wire [CONTEXTS-1:0]             command_abort;
+  wire [CONTEXTS-1:0]             assign_hit;
+  wire [CONTEXTS-1:0]             evict_hit;
 
-  wire [15:0]            winner;
-  wire [15:0]            assign_pick;
+  wire [15:0]                     winner;
+  wire [15:0]                     assign_pick;
 
   assign in_ready = ready_flop;
 
@@ -306,11 +306,20 @@ module ingress_dispatch #(
     end
   end
 
+  // flags reset, so that the beat bus carries no unknown flag after reset
   always @(posedge clk) begin
-    if (in_valid) begin
-      ireg_ctx   <= in_ctx;
-      ireg_entry <= {in_sop & in_stateless, in_eop, in_sop, port_bytes, in_data};
+    if (!rst_n) begin
+      ireg_ctx                     <= 4'd0;
+      ireg_entry[ENTRY-1:E_BYTES]  <= {(ENTRY-E_BYTES){1'b0}};
+    end else if (in_valid) begin
+      ireg_ctx                     <= in_ctx;
+      ireg_entry[ENTRY-1:E_BYTES]  <= {in_sop & in_stateless, in_eop, in_sop, port_bytes};
     end
+  end
+
+  always @(posedge clk) begin
+    if (in_valid)
+      ireg_entry[63:0] <= in_data;
   end
 
   // ==========================================================================
@@ -710,16 +719,20 @@ module ingress_dispatch #(
   // Commands, done and drain
   // ==========================================================================
 
+  wire [CONTEXTS-1:0] packet_open;
+
   generate
     for (c = 0; c < CONTEXTS; c = c + 1) begin : g_events
+      assign packet_open[c]   = (packet_state[3*c +: 3] == P_SEND) | (packet_state[3*c +: 3] == P_RUN);
       assign command_hit[c]   = command_valid & (cmd_ctx == c);
       assign reset_hit[c]     = command_reset & (cmd_ctx == c);
       assign done_hit[c]      = busy[c] & |(packet_engine[NE*c +: NE] & done);
       assign ending_hit[c]    = |(packet_engine[NE*c +: NE] & ending);
-      // A packet that already ends (reject, abort sent, done now) is not
-      // aborted again or counted as flushed.
-      assign command_abort[c] = command_hit[c] & busy[c] & ~ending_hit[c] & ~done_hit[c] &
-                                ~(winner[c] & action_abort[c]);
+      // A command ends only a packet in progress: one whose EOP beat has not
+      // yet gone to its engine. A packet that already ends (reject, abort
+      // sent, done now) is not aborted again or counted as flushed.
+      assign command_abort[c] = command_hit[c] & busy[c] & packet_open[c] & ~ending_hit[c] &
+                                ~done_hit[c] & ~(winner[c] & action_abort[c]);
       assign assign_hit[c]    = (fast_fire & (in_ctx == c)) | (slow_fire & assign_pick[c]);
       assign evict_hit[c]     = |(evict_engine & location[NE*c +: NE]);
     end
@@ -743,7 +756,7 @@ module ingress_dispatch #(
       wire [PW-1:0] read;
       wire [PW-1:0] write;
 
-      assign state     = packet_state[3*c +: 3];
+      assign state      = packet_state[3*c +: 3];
       assign end_early  = busy[c] & (command_hit[c] | done_hit[c]);
       assign beat_event = winner[c] | bypass_hit[c];
 
@@ -773,11 +786,11 @@ module ingress_dispatch #(
 
       always @(posedge clk) begin
         if (!rst_n) begin
-          packet_state[3*c +: 3]   <= P_IDLE;
-          busy[c]                  <= 1'b0;
-          drain[c]                 <= 1'b0;
+          packet_state[3*c +: 3]    <= P_IDLE;
+          busy[c]                   <= 1'b0;
+          drain[c]                  <= 1'b0;
           packet_engine[NE*c +: NE] <= {NE{1'b0}};
-          clear_pending[c]         <= 1'b0;
+          clear_pending[c]          <= 1'b0;
         end else begin
           packet_state[3*c +: 3] <= state_next;
           if (assign_hit[c]) begin
@@ -861,11 +874,11 @@ module ingress_dispatch #(
 
       always @(posedge clk) begin
         if (!rst_n) begin
-          idle[e]              <= 1'b1;
-          owner_valid[e]       <= 1'b0;
-          owner_ctx[4*e +: 4]  <= 4'd0;
-          ending[e]            <= 1'b0;
-          abort[e]             <= 1'b0;
+          idle[e]             <= 1'b1;
+          owner_valid[e]      <= 1'b0;
+          owner_ctx[4*e +: 4] <= 4'd0;
+          ending[e]           <= 1'b0;
+          abort[e]            <= 1'b0;
         end else begin
           abort[e] <= abort_next[e];
           if (assign_engine[e])
@@ -908,26 +921,32 @@ module ingress_dispatch #(
   // ==========================================================================
 
   // A bypass and a head action can each free a beat in one cycle, so due
-  // credits are counted per context and returned one per cycle.
+  // credits are counted per context and returned one per cycle. The credit
+  // of a bypassed beat is returned at once when no other credit is due.
   wire [CONTEXTS-1:0] credit_waiting;
   wire [15:0]         credit_pick;
+  wire                credit_any;
+
+  assign credit_any = |credit_waiting;
 
   generate
     for (c = 0; c < CONTEXTS; c = c + 1) begin : g_credit
-      wire [1:0] due;
-      wire       freed;
+      wire [CW-1:0] due;
+      wire          freed;
 
-      assign due               = credit_due[2*c +: 2];
-      assign freed             = winner_consume[c] | bypass_hit[c];
-      assign credit_waiting[c] = due != 2'd0;
+      assign due               = credit_due[CW*c +: CW];
+      assign freed             = winner_consume[c] | (bypass_hit[c] & credit_any);
+      assign credit_waiting[c] = due != {CW{1'b0}};
 
+      // Only beats sent without a credit can take the count past
+      // CTX_CREDITS, and it saturates then.
       always @(posedge clk) begin
         if (!rst_n)
-          credit_due[2*c +: 2] <= 2'd0;
-        else if (freed & ~credit_pick[c] & (due != 2'd3))
-          credit_due[2*c +: 2] <= due + 2'd1;
+          credit_due[CW*c +: CW] <= {CW{1'b0}};
+        else if (freed & ~credit_pick[c] & (due != {CW{1'b1}}))
+          credit_due[CW*c +: CW] <= due + 1'b1;
         else if (~freed & credit_pick[c])
-          credit_due[2*c +: 2] <= due - 2'd1;
+          credit_due[CW*c +: CW] <= due - 1'b1;
       end
     end
   endgenerate
@@ -940,10 +959,12 @@ module ingress_dispatch #(
       in_credit_valid <= 1'b0;
       in_credit_ctx   <= 4'd0;
     end else begin
-      in_credit_valid <= |credit_waiting;
-      if (|credit_waiting) begin
+      in_credit_valid <= credit_any | bypass_go;
+      if (credit_any) begin
         credit_above  <= above_of(credit_pick);
         in_credit_ctx <= index16(credit_pick);
+      end else if (bypass_go) begin
+        in_credit_ctx <= ireg_ctx;
       end
     end
   end

@@ -18,12 +18,14 @@ UNIT_swap_sequencer_FILES  := rtl/swap_sequencer.v $(UNIT_MEM) $(UNIT_SIM)
 UNIT_swap_sequencer_RUNS   := +seed=1|+seed=2
 UNIT_memory_models_FILES   := $(UNIT_MEM) $(UNIT_SIM)
 UNIT_memory_models_RUNS    := +seed=1
+UNIT_ingress_dispatch_FILES := rtl/ingress_dispatch.v
+UNIT_ingress_dispatch_RUNS  := +test=latency|+test=framing|+test=commands|+test=random +seed=1|+test=random +seed=11 +contexts=5|+test=random +seed=21 +contexts=3
 UNIT_egress_merge_FILES    := rtl/egress_merge.v
 UNIT_egress_merge_RUNS     := +seed=1|+seed=2
 UNIT_apb_regs_FILES        := rtl/apb_regs.v rtl/core_regs.v rtl/bit_sync.v rtl/reset_sync.v
 UNIT_apb_regs_RUNS         := +verilator+rand+reset+2 +verilator+seed+1|+verilator+rand+reset+2 +verilator+seed+2
 
-UNIT_BENCHES := bit_parser copy_engine lzs_engine swap_sequencer memory_models egress_merge apb_regs
+UNIT_BENCHES := bit_parser copy_engine lzs_engine swap_sequencer memory_models ingress_dispatch egress_merge apb_regs
 
 .PHONY: unit $(addprefix unit-,$(UNIT_BENCHES))
 
