@@ -208,10 +208,13 @@ bytes, eop, bad), with a bypass, so that a beat taken at the ingress port in
 cycle 0 is in the parser's window at the end of cycle 1. It decodes one token
 per cycle from a window of two 64-bit words (up to 84 valid bits), including
 the first nibble of an extended length. A match with an extended length is
-held in the token register until its last nibble has arrived, scanning up to
-five nibbles per cycle, and its extension tokens then follow one per cycle, so
-the latency bound of section 4.3 holds for matches with up to five nibbles in
-the beat that completes them. After an end marker it moves its bit pointer to
+held in the token register until its last nibble has arrived. The parser
+checks for each bit position of its two-word window whether a chain of
+nibbles of 15 ends within the valid data, so a match whose chain ends in the
+window leaves in its decode cycle like a short one. A chain that runs across
+beats is released two cycles after its last beat enters, once the parser has
+caught up, and is scanned five nibbles per cycle. The extension tokens follow
+one per cycle after at most one idle cycle. After an end marker it moves its bit pointer to
 the next byte boundary of the packet.
 
 4.2 Copy engine

@@ -46,11 +46,15 @@ module bit_parser (
   reg         last_seen;
   reg         bad_seen;
 
-  // An extended match is held in the token register until its last length
-  // nibble has arrived, and its extension tokens are then replayed from a
-  // count, so that a packet cut inside the nibbles delivers nothing of it.
+  // An extended match leaves the token register only once its last length
+  // nibble is in the data, so that a packet cut inside the nibbles delivers
+  // nothing of it. Its nibbles are scanned and counted in every case, and the
+  // extension tokens are replayed from the count. A chain that already ends
+  // inside the window is released in its decode cycle, and its replay then
+  // runs while the scan goes on.
   reg         scanning;
   reg         emitting;
+  reg         released;
   reg  [15:0] nibble_count;
   reg  [2:0]  nibble_recent;
   reg  [3:0]  last_nibble;
@@ -69,6 +73,7 @@ module bit_parser (
 
   // The largest step comes first, so each stage is only as wide as the
   // steps after it need and the low pointer bits drive few loads.
+  wire [127:0] wide_window;
   wire [83:0]  window;
   wire [51:0]  step_32;
   wire [35:0]  step_16;
@@ -77,7 +82,9 @@ module bit_parser (
   wire [21:0]  step_2;
   wire [20:0]  field;
 
-  assign window  = head ? {slot1, slot0[63:44]} : {slot0, slot1[63:44]};
+  assign wide_window = head ? {slot1, slot0} : {slot0, slot1};
+  assign window      = wide_window[127:44];
+
   assign step_32 = pointer[5] ? window[51:0] : window[83:32];
   assign step_16 = pointer[4] ? step_32[35:0] : step_32[51:16];
   assign step_8  = pointer[3] ? step_16[27:0] : step_16[35:8];
@@ -271,6 +278,84 @@ module bit_parser (
                                       field[4:1];
 
   // ==========================================================================
+  // Length chain in the window
+  // ==========================================================================
+
+  // A chain is open at bit j when every whole nibble of the data at j, j + 4,
+  // j + 8 and on is 15, so its end has not arrived yet. The open flags depend
+  // on the window alone, and the pointer only selects two of them. They feed
+  // only the token valid bit and the release flag, never the pointer, head or
+  // fill registers, which keeps them out of the token loop.
+  wire [16:1]  fill_reach;
+  wire [127:0] open_4;
+  wire [127:0] open_8;
+  wire [127:0] open_16;
+  wire [127:0] open_32;
+  wire [127:0] open_64;
+  wire [80:0]  open_128;
+
+  genvar g;
+
+  generate
+    for (g = 1; g <= 16; g = g + 1) begin : g_reach
+      assign fill_reach[g] = fill >= g;
+    end
+
+    // open_N covers the nibbles in the N bits from j
+    for (g = 0; g < 128; g = g + 1) begin : g_chain
+      if (g <= 124) begin : g_nibble
+        assign open_4[g] = (&wide_window[127-g -: 4]) | ~fill_reach[(g + 11) / 8];
+      end else begin : g_beyond
+        assign open_4[g] = 1'b1;
+      end
+
+      if (g + 4 < 128) begin : g_8
+        assign open_8[g] = open_4[g] & open_4[g + 4];
+      end else begin : g_8_end
+        assign open_8[g] = open_4[g];
+      end
+
+      if (g + 8 < 128) begin : g_16
+        assign open_16[g] = open_8[g] & open_8[g + 8];
+      end else begin : g_16_end
+        assign open_16[g] = open_8[g];
+      end
+
+      if (g + 16 < 128) begin : g_32
+        assign open_32[g] = open_16[g] & open_16[g + 16];
+      end else begin : g_32_end
+        assign open_32[g] = open_16[g];
+      end
+
+      if (g + 32 < 128) begin : g_64
+        assign open_64[g] = open_32[g] & open_32[g + 32];
+      end else begin : g_64_end
+        assign open_64[g] = open_32[g];
+      end
+
+      if (g < 64) begin : g_128
+        assign open_128[g] = open_64[g] & open_64[g + 64];
+      end else if (g <= 80) begin : g_128_end
+        assign open_128[g] = open_64[g];
+      end
+    end
+  endgenerate
+
+  // flags at the pointer and after the first length nibble
+  // A long-form token that needs more nibbles ends with its first nibble of
+  // 15, so the chain after a token of either form is open at bit 17.
+  wire [63:0] open_here;
+  wire [63:0] open_after;
+  wire        chain_here;
+  wire        chain_ready;
+
+  assign open_here  = open_128[63:0];
+  assign open_after = open_128[80:17];
+
+  assign chain_here  = ~open_here[pointer];
+  assign chain_ready = ~open_after[pointer];
+
+  // ==========================================================================
   // Decode actions
   // ==========================================================================
 
@@ -282,9 +367,12 @@ module bit_parser (
   wire       take_marker;
   wire       take_token;
   wire       reserved_take;
+  wire       extended;
   wire       hold_match;
+  wire       hold_release;
   wire       scan_step;
   wire       scan_done;
+  wire       count_zero;
   wire       emit_step;
   wire       finish;
   wire       advance;
@@ -301,10 +389,13 @@ module bit_parser (
   assign take_marker   = decode_mode & pick_marker & token_fits;
   assign take_token    = decode_mode & slot_free & token_fits & ~pick_marker;
   assign reserved_take = take_token & reserved_hit;
-  assign hold_match    = take_token & (pick_short | pick_long) & match_more & ~reserved_hit;
+  assign extended      = take_token & (pick_short | pick_long) & match_more & ~reserved_hit;
+  assign hold_match    = extended & ~chain_ready;
+  assign hold_release  = scan_mode & ~released & chain_here;
   assign scan_step     = scan_mode & nibble_fits[0];
   assign scan_done     = scan_mode & scan_found;
-  assign emit_step     = active & emitting & slot_free;
+  assign count_zero    = (nibble_count == 16'd0) & (nibble_recent == 3'd0);
+  assign emit_step     = active & slot_free & (emitting | (scanning & released & ~count_zero));
   assign finish        = slot_free & last_seen & ((decode_mode & ~token_fits) | (scan_mode & ~nibble_fits[0]));
   assign advance       = take_marker | (take_token & ~reserved_hit) | scan_step;
   assign load_token    = take_token | finish | emit_step;
@@ -341,19 +432,20 @@ module bit_parser (
   wire        token_error_next;
   wire [4:0]  token_length_next;
   wire [15:0] count_total;
-  wire        count_zero;
+  wire        in_chain;
 
   assign count_total = nibble_count + {13'd0, nibble_recent};
-  assign count_zero  = count_total == 16'd0;
+  assign in_chain    = scanning | emitting;
 
+  // While the scan runs, only counted nibbles of 15 are replayed.
   assign token_kind_next = finish                    ? KIND_END :
-                           emitting                  ? KIND_EXTENSION :
+                           in_chain                  ? KIND_EXTENSION :
                            reserved_hit              ? KIND_END :
                            pick_literal              ? KIND_LITERAL :
                                                        KIND_MATCH;
 
-  assign token_more_next   = emitting ? ~count_zero : (match_more & ~reserved_hit);
-  assign token_length_next = emitting ? (count_zero ? {1'b0, last_nibble} : 5'd15) : match_length;
+  assign token_more_next   = in_chain ? ~count_zero : (match_more & ~reserved_hit);
+  assign token_length_next = in_chain ? (count_zero ? {1'b0, last_nibble} : 5'd15) : match_length;
 
   // A clean end needs an end marker last and no bit left after its padding.
   assign token_error_next = finish ? ~(data_empty & ended & ~bad_seen) : reserved_hit;
@@ -427,11 +519,13 @@ module bit_parser (
     if (!rst_n) begin
       scanning <= 1'b0;
       emitting <= 1'b0;
+      released <= 1'b0;
     end else if (start | flush | finish) begin
       scanning <= 1'b0;
       emitting <= 1'b0;
+      released <= 1'b0;
     end else begin
-      if (hold_match)
+      if (extended)
         scanning <= 1'b1;
       else if (scan_done)
         scanning <= 1'b0;
@@ -440,6 +534,13 @@ module bit_parser (
         emitting <= 1'b1;
       else if (emit_step & count_zero)
         emitting <= 1'b0;
+
+      if (extended)
+        released <= chain_ready;
+      else if (hold_release)
+        released <= 1'b1;
+      else if (~in_chain)
+        released <= 1'b0;
     end
   end
 
@@ -464,18 +565,18 @@ module bit_parser (
       token_valid <= 1'b0;
     else if (start | flush)
       token_valid <= 1'b0;
-    else if ((load_token & ~hold_match) | scan_done)
+    else if ((load_token & ~hold_match) | hold_release)
       token_valid <= 1'b1;
     else if (tok_ready)
       token_valid <= 1'b0;
   end
 
   // The fields load whenever the register is free, because only the valid
-  // bit may wait for the end of the decode. A held match stays put while
-  // its nibbles are scanned, unless the data ends first.
+  // bit may wait for the end of the decode. A held match stays put until
+  // it is released, unless the data ends first.
   wire token_open;
 
-  assign token_open = slot_free & (~scanning | (last_seen & ~nibble_fits[0]));
+  assign token_open = slot_free & (~scanning | released | (last_seen & ~nibble_fits[0]));
 
   always @(posedge clk) begin
     if (token_open) begin

@@ -342,6 +342,14 @@ module bit_parser_tb;
   longint last_token_cycle;
   longint start_cycle;
 
+  // A probe beat is held back until every token before the probe token has
+  // been taken and the parser has had time to settle.
+  int     probe_beat;
+  int     probe_token;
+  int     settle;
+  longint beat_cycle[$];
+  longint token_cycle[$];
+
   function automatic bit same_token(input token_t got, input token_t want);
     if (got.kind != want.kind)
       return 1'b0;
@@ -382,6 +390,9 @@ module bit_parser_tb;
     run_cycles = 0;
     first_token_cycle = -1;
     last_token_cycle = -1;
+    settle = 0;
+    beat_cycle.delete();
+    token_cycle.delete();
 
     while (!done) begin
       @(negedge clk);
@@ -389,7 +400,10 @@ module bit_parser_tb;
       flush = flush_after != 0 && run_cycles == flush_after;
 
       // present the next beat
-      if (beat_index < beats && delay == 0 && ($urandom_range(99) >= valid_gap_pct || beat_index == 0)) begin
+      if (probe_beat >= 0 && token_index >= probe_token)
+        settle++;
+      if (beat_index < beats && delay == 0 && ($urandom_range(99) >= valid_gap_pct || beat_index == 0) &&
+          !(beat_index == probe_beat && settle < 24)) begin
         pb_valid = 1'b1;
         pb_eop   = beat_index == beats - 1;
         pb_bad   = bad_end && beat_index == beats - 1;
@@ -426,8 +440,10 @@ module bit_parser_tb;
         return;
       end
 
-      if (pb_valid && pb_ready)
+      if (pb_valid && pb_ready) begin
         beat_index++;
+        beat_cycle.push_back(cycle);
+      end
 
       if (tok_valid && tok_ready) begin
         got.kind    = tok_kind;
@@ -439,6 +455,7 @@ module bit_parser_tb;
         if (first_token_cycle < 0)
           first_token_cycle = cycle;
         last_token_cycle = cycle;
+        token_cycle.push_back(cycle);
         tokens_seen++;
         if (token_index >= expected.size()) begin
           $display("ERROR %s: extra token %s", name, show(got));
@@ -525,6 +542,8 @@ module bit_parser_tb;
     first_beat_delay = 0;
     flush_after = 0;
     bad_end = 1'b0;
+    probe_beat = -1;
+    probe_token = -1;
   endfunction
 
   function automatic void random_knobs();
@@ -533,7 +552,117 @@ module bit_parser_tb;
     first_beat_delay = $urandom_range(3) == 0 ? $urandom_range(5) : 0;
     flush_after = 0;
     bad_end = 1'b0;
+    probe_beat = -1;
+    probe_token = -1;
   endfunction
+
+  // literals and short matches (9, 11 and 13 bits) that fill exactly count bits
+  function automatic bit filler_mix(input int count, output int literals, output int shorts, output int mediums);
+    for (int z = 0; 13 * z <= count; z++)
+      for (int y = 0; 11 * y + 13 * z <= count; y++)
+        if ((count - 11 * y - 13 * z) % 9 == 0) begin
+          literals = (count - 11 * y - 13 * z) / 9;
+          shorts = y;
+          mediums = z;
+          return 1'b1;
+        end
+    return 1'b0;
+  endfunction
+
+  function automatic void write_filler(input int count);
+    int literals;
+    int shorts;
+    int mediums;
+    int kinds[$];
+    void'(filler_mix(count, literals, shorts, mediums));
+    for (int i = 0; i < literals; i++)
+      kinds.push_back(0);
+    for (int i = 0; i < shorts; i++)
+      kinds.push_back(1);
+    for (int i = 0; i < mediums; i++)
+      kinds.push_back(2);
+    kinds.shuffle();
+    foreach (kinds[i])
+      if (kinds[i] == 0)
+        write_literal($urandom_range(255));
+      else if (kinds[i] == 1)
+        write_match($urandom_range(127, 1), $urandom_range(4, 2), 1'b0);
+      else
+        write_match($urandom_range(127, 1), $urandom_range(7, 5), 1'b0);
+  endfunction
+
+  // An extended match whose last bit is bit position of a beat, as the first
+  // token that beat completes: its match token must be taken two cycles after
+  // the beat, and its extension tokens right after it.
+  int latency_worst;
+
+  task automatic extended_latency(input int position, input int bits, input bit wide);
+    int extra;
+    int length;
+    int beat;
+    int first;
+    int token;
+    int latency;
+    string name;
+
+    extra = (bits - (wide ? 21 : 17)) / 4;
+    length = 23 + 15 * (extra - 1) + $urandom_range(14);
+    if (wide)
+      name = $sformatf("extended latency bit %0d, %0d bits, long offset", position, bits);
+    else
+      name = $sformatf("extended latency bit %0d, %0d bits", position, bits);
+
+    // first beat whose filler fits
+    beat = 1;
+    forever begin
+      int literals;
+      int shorts;
+      int mediums;
+      first = 64 * beat + position + 1 - bits;
+      if (first >= 0 && filler_mix(first, literals, shorts, mediums))
+        break;
+      beat++;
+    end
+
+    default_knobs();
+    new_stream();
+    write_filler(first);
+    token = made.size();
+    write_match(wide ? $urandom_range(2047, 1) : $urandom_range(127, 1), length, wide);
+    for (int i = 0; i < 12; i++)
+      write_literal($urandom_range(255));
+    write_marker();
+    data_bytes = stream_to_bytes();
+    self_check(name, data_bytes);
+    probe_beat = beat;
+    probe_token = token;
+    run_packet(name, data_bytes);
+
+    if (token + extra >= token_cycle.size() || beat >= beat_cycle.size()) begin
+      $display("ERROR %s: probe tokens missing", name);
+      errors++;
+      return;
+    end
+    latency = token_cycle[token] - beat_cycle[beat];
+    if (latency > latency_worst)
+      latency_worst = latency;
+    if (latency != 2) begin
+      $display("ERROR %s: match token %0d cycles after its last beat", name, latency);
+      errors++;
+    end
+    // the first extension may wait one cycle for the count, then one per cycle
+    if (token_cycle[token + 1] - token_cycle[token] > 2) begin
+      $display("ERROR %s: first extension token %0d cycles after the match token", name,
+               token_cycle[token + 1] - token_cycle[token]);
+      errors++;
+    end
+    for (int i = 2; i <= extra; i++)
+      if (token_cycle[token + i] != token_cycle[token + i - 1] + 1) begin
+        $display("ERROR %s: extension token %0d taken %0d cycles after the one before", name, i,
+                 token_cycle[token + i] - token_cycle[token + i - 1]);
+        errors++;
+      end
+  endtask
 
   // ==========================================================================
   // Tests
@@ -576,6 +705,32 @@ module bit_parser_tb;
     first_beat_delay = 0;
     valid_gap_pct = 0;
     run_packet("straddle", data_bytes);
+
+    // Extended matches at every bit of a beat: the shortest form of each
+    // offset width, the longest that starts in the beat before, and two that
+    // start further back, so that they are held until their last beat.
+    latency_worst = 0;
+    for (int position = 0; position < 64; position++)
+      for (int wide = 0; wide < 2; wide++) begin
+        int base;
+        int bits;
+        base = wide ? 21 : 17;
+        bits = base + 4;
+        while (bits < position + 1)
+          bits = bits + 4;
+        extended_latency(position, bits, wide);
+        bits = base + 4;
+        while (bits + 4 <= position + 65)
+          bits = bits + 4;
+        extended_latency(position, bits, wide);
+        while (bits <= position + 65)
+          bits = bits + 4;
+        extended_latency(position, bits, wide);
+        while (bits <= position + 257)
+          bits = bits + 4;
+        extended_latency(position, bits, wide);
+      end
+    $display("extended latency: worst %0d cycles from the last beat to the match token", latency_worst);
 
     // throughput: all literals, one token per cycle
     default_knobs();
@@ -668,6 +823,21 @@ module bit_parser_tb;
     for (cut = 1; cut <= data_bytes; cut++) begin
       random_knobs();
       run_packet("nibble cut", cut);
+    end
+
+    // chains of up to 27 nibbles cut at every byte
+    for (int extra = 1; extra <= 27; extra += 2) begin
+      new_stream();
+      for (int i = 0; i < extra % 8; i++)
+        write_literal(i);
+      write_match(9, 23 + 15 * (extra - 1) + extra % 15, extra % 4 == 1);
+      write_literal(8'h21);
+      write_marker();
+      data_bytes = stream_to_bytes();
+      for (cut = 1; cut <= data_bytes; cut++) begin
+        random_knobs();
+        run_packet("chain cut", cut);
+      end
     end
 
     // bad EOP beat after whole beats
