@@ -168,8 +168,11 @@ per beat.
 -----------
 
 Beats are checked at the head of their context's queue. A packet is in
-progress from its SOP beat until its EOP beat has been taken, or until it ends
-early. The outcomes are listed in the following table.
+progress from its assignment until its EOP beat has gone to its engine, or
+until it ends early. A packet whose SOP beat waits unassigned at the head of
+its queue is not yet in progress. A packet ended early by framing keeps in
+the history exactly the bytes that it delivered at the egress port, as for a
+flush (section 6.3). The outcomes are listed in the following table.
 
 ============================================== ===========================================================
 Case                                           Outcome
@@ -238,11 +241,12 @@ contexts are interleaved.
 ----------------
 
 Registers are 32 bits wide at word addresses. A write to a read-only register
-is ignored, a read of a write-only field returns 0, and an access to an
+is ignored without ``apb_pslverr``, a read of a write-only field returns 0, and an access to an
 address not in the map completes with ``apb_pslverr`` and reads 0. Reserved
 bits read 0 and ignore writes. Every access completes with ``apb_pready`` high
-in its access phase (no wait states), except while the APB side is in reset
-(section 7.1), when ``apb_pready`` is low and no access completes.
+in its access phase (no wait states), except while the APB side is in reset,
+from the third ``pclk`` edge after ``presetn`` falls until the release of
+section 7.1, when ``apb_pready`` is low and no access completes.
 
 Registers marked "core" reach the ``clk`` domain. While the core is in reset,
 an access to a core register completes at once with ``apb_pslverr`` and reads
@@ -307,7 +311,8 @@ on a core reset. A write of ``SNAP`` with bit 0 set sets ``STATUS.SNAP_BUSY``
 and copies all five counters at one core cycle into the APB-side counter
 registers, which are what a read returns. ``SNAP_BUSY`` clears once the copy is
 visible. A write of ``SNAP`` while ``SNAP_BUSY`` is set completes with
-``apb_pslverr`` and is ignored. A core reset clears the APB-side copies.
+``apb_pslverr`` and is ignored. A core reset and an APB reset clear the
+APB-side copies.
 
 Several events can occur in one core cycle, one in each engine and one of each
 other kind, and each is counted.
