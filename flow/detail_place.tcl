@@ -1,0 +1,44 @@
+# ============================================================================
+# detail_place.tcl : electrical repair and legal placement
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+read_db $build/global_place.odb
+prepare_design
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+set_channel_blockages hard
+estimate_parasitics -placement
+
+# The functional constraints hold scan_en by case analysis, which keeps repair
+# off its net. It is released for repair so that the enable gets its tree.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# Setup only; hold waits for the clock tree. SLVT swaps count against the
+# specification's 28% share, which the placement report gives.
+repair_timing -setup -setup_margin 0
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+
+# Cells that global placement left in a pin channel can be 80 um from the
+# nearest free row, beyond the default reach of the legalizer.
+detailed_placement -max_displacement {100 100}
+optimize_mirroring
+set_channel_blockages soft
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+write_db $build/place.odb

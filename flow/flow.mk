@@ -1,0 +1,124 @@
+# ============================================================================
+# flow.mk : synthesis, floorplan, scan, power grid and placement
+# ============================================================================
+
+FLOW_BUILD    ?= build/flow
+FLOW_THREADS  ?= 8
+FLOW_VERILOG  ?= $(sort $(wildcard rtl/*.v))
+
+FLOW_ORFS     := $(abspath $(FLOW_BUILD))/orfs
+FLOW_YOSYS    := $(FLOW_ORFS)/results/asap7/lzs_decomp/base/1_2_yosys.v
+FLOW_NETLIST  := $(FLOW_BUILD)/1_synth.v
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
+FLOW_OPENROAD := openroad -exit -no_init -no_splash -threads $(FLOW_THREADS)
+
+# Floorplan targets, shared with the floorplan check
+FLOW_SDC                   ?= constraints/func.sdc
+FLOW_UTILIZATION           ?= 0.52
+FLOW_UTILIZATION_TOLERANCE ?= 0.03
+FLOW_HALO                  ?= 0.54
+FLOW_PLACE_DENSITY         ?= 0.68
+FLOW_COMMON                := flow/setup.tcl $(FLOW_SDC)
+
+# The database that the checks and the early sign-off read
+FLOW_PLACED ?= $(FLOW_BUILD)/place.odb
+
+export FLOW_BUILD FLOW_NETLIST FLOW_DONT_USE FLOW_SDC FLOW_UTILIZATION \
+       FLOW_UTILIZATION_TOLERANCE FLOW_HALO FLOW_PLACE_DENSITY
+
+.PHONY: synth floorplan scan pdn place place-report check-floorplan check-floorplan-selftest flow-ci early
+
+# ----------------------------------------------------------------------------
+# Synthesis (ORFS with the project's own script)
+# ----------------------------------------------------------------------------
+
+synth: $(FLOW_NETLIST)
+
+$(FLOW_NETLIST): $(FLOW_VERILOG) flow/config.mk flow/synth.tcl constraints/func.sdc
+	rm -f $(FLOW_YOSYS)
+	mkdir -p $(FLOW_BUILD)/reports
+	TMPDIR=/tmp $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+	  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_ORFS) \
+	  NUM_CORES=$(FLOW_THREADS) VERILOG_FILES="$(abspath $(FLOW_VERILOG))" \
+	  DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_YOSYS)
+	cp $(FLOW_YOSYS) $@
+	cp $(FLOW_ORFS)/reports/asap7/lzs_decomp/base/synth_stat.txt $(FLOW_BUILD)/reports/synth_stat.txt
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+floorplan: $(FLOW_BUILD)/floorplan.odb
+
+$(FLOW_BUILD)/floorplan.odb: $(FLOW_NETLIST) flow/floorplan.tcl $(FLOW_COMMON)
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/floorplan.log flow/floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+
+scan: $(FLOW_BUILD)/scan.odb
+
+$(FLOW_BUILD)/scan.odb: $(FLOW_BUILD)/floorplan.odb flow/scan.tcl $(FLOW_COMMON)
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/scan.log flow/scan.tcl
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+pdn: $(FLOW_BUILD)/pdn.odb
+
+$(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/scan.odb flow/pdn.tcl $(FLOW_COMMON)
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/pdn.log flow/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+place: $(FLOW_BUILD)/place.odb
+
+$(FLOW_BUILD)/global_place.odb: $(FLOW_BUILD)/pdn.odb flow/global_place.tcl $(FLOW_COMMON)
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/global_place.log flow/global_place.tcl
+
+$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/global_place.odb flow/detail_place.tcl $(FLOW_COMMON)
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/detail_place.log flow/detail_place.tcl
+
+# ----------------------------------------------------------------------------
+# Reports at placement: timing, region density, congestion
+# ----------------------------------------------------------------------------
+
+place-report: $(FLOW_BUILD)/place.odb
+	QT_QPA_PLATFORM=offscreen $(FLOW_OPENROAD) -log $(FLOW_BUILD)/report_place.log flow/report_place.tcl
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan check, with its self-test on a broken copy
+# ----------------------------------------------------------------------------
+
+check-floorplan: $(FLOW_PLACED) scripts/check_floorplan.tcl
+	FLOW_CHECK_DB=$(FLOW_PLACED) $(FLOW_OPENROAD) -log $(FLOW_BUILD)/check_floorplan.log \
+	  scripts/check_floorplan.tcl
+
+check-floorplan-selftest: $(FLOW_PLACED)
+	mkdir -p $(FLOW_BUILD)/selftest
+	FLOW_CHECK_SOURCE=$(FLOW_PLACED) FLOW_CHECK_DB=$(FLOW_BUILD)/selftest/broken.odb \
+	  $(FLOW_OPENROAD) scripts/break_floorplan.tcl
+	if FLOW_CHECK_DB=$(FLOW_BUILD)/selftest/broken.odb $(FLOW_OPENROAD) \
+	  scripts/check_floorplan.tcl > $(FLOW_BUILD)/selftest/check.log 2>&1; then \
+	  echo "check_floorplan passed a broken floorplan"; exit 1; fi
+	grep -q "FAIL pins: in_valid is on the east edge" $(FLOW_BUILD)/selftest/check.log
+	grep -q "FAIL pairs: history banks of engine 0" $(FLOW_BUILD)/selftest/check.log
+	@echo "check_floorplan failed on the broken floorplan, as it must"
+
+# ----------------------------------------------------------------------------
+# Continuous integration and early sign-off
+# ----------------------------------------------------------------------------
+
+# Synthesis through placement. The stages stop on a constraint that matches
+# nothing, an illegal macro, a supply pin off the grid or an unconstrained
+# endpoint. The floorplan check then reads the legal placement, because cells
+# that global placement leaves in a pin channel only move out when legalized.
+flow-ci: $(FLOW_BUILD)/place.odb
+	$(MAKE) --no-print-directory check-floorplan FLOW_PLACED=$(FLOW_BUILD)/place.odb
+
+early: $(FLOW_PLACED)
+	signoff run signoff/lzs_decomp.toml --early $(FLOW_PLACED)

@@ -1,0 +1,31 @@
+.. ===========================================================================
+.. runs.rst : implementation runs of lzs_decomp
+.. ===========================================================================
+
+====================
+lzs_decomp Run Table
+====================
+
+1. Runs
+=======
+
+Every run that decided something has its own record beside this table.
+Timing is at the slow corner (SS, 0.63 V, 100 C) with ideal clocks, 5% OCV and
+33 ps of setup uncertainty on the 1.111 ns clock. SRAM arcs rest on
+typical-only abstract views, so every slack through them is an estimate.
+Overflow is the global router's total after placement. Area and cell count
+are standard cells without taps.
+
+The runs are listed in the following table.
+
+===== ============ ============ ======= ======= ======= ======== ===== ========= ======== ======================
+Run   Netlist      Stage        WNS ps  TNS ps  Hold ps Overflow DRC   Area um2  Cells    Record
+===== ============ ============ ======= ======= ======= ======== ===== ========= ======== ======================
+R01   stand-in     power grid   \-      \-      \-      \-       \-    5,703     41,767   r01_stub_floorplan
+R02a  stand-in     placement    85.7    0       \-      \-       \-    \-        \-       r02_stub_placement
+R02b  stand-in     placement    80.4    0       -5.3    4,400    \-    6,515     40,563   r02_stub_placement
+===== ============ ============ ======= ======= ======= ======== ===== ========= ======== ======================
+
+R01 is the netlist as synthesized. The hold figure is with ideal clocks and
+says little before the clock tree. No run has reached detailed routing, so no
+DRC count exists yet.
