@@ -5,13 +5,13 @@
 -- Each rule is one message or one decision, taken atomically. The dispatcher
 -- follows the assignment and framing rules of the interface specification,
 -- sections 4.2 to 4.4 and 6.3. A message that arrives in a state which does
--- not expect it fails an assertion.
+-- not expect it fails an assertion. The LIMIT constants bound the faults of
+-- each class in one run, and check.sh sets them per run.
 --
--- Left out: the upstream never sends without a credit (overflow drops are
--- not modelled), beats carry no bytes (no bad in_bytes case), the counters
--- and interrupt, and the cycle timing of the dispatcher, which the pipeline
--- model covers. History data is a version number per context, and the
--- pointer is the same number.
+-- Left out: beats sent without a credit (overflow), bad in_bytes, middle
+-- beats (a packet is one or two beats), the counters and interrupt, and the
+-- cycle timing of the dispatcher, which the pipeline model covers. History
+-- data is the owning context and a version, and the pointer is the version.
 
 const
   CONTEXTS:   3;
@@ -20,14 +20,13 @@ const
   FIFO_DEPTH: 1;
   OUT_DEPTH:  1;
   VERSIONS:   2;
-  WITH_MID:   false;
 
   -- faults of each class per run, UNLIMITED for any number
   UNLIMITED:       9;
-  LIMIT_FRAMING:   UNLIMITED;
-  LIMIT_STATELESS: UNLIMITED;
-  LIMIT_EARLY:     UNLIMITED;
-  LIMIT_COMMANDS:  UNLIMITED;
+  LIMIT_FRAMING:   0;
+  LIMIT_STATELESS: 0;
+  LIMIT_EARLY:     0;
+  LIMIT_COMMANDS:  0;
 
 type
   ctx_t:    scalarset(CONTEXTS);
@@ -36,7 +35,7 @@ type
   count_t:  0..CREDITS+1;
   ver_t:    0..VERSIONS-1;
   rank_t:   0..ENGINES-1;
-  kind_t:   enum {SOP, MID, EOP, SOPEOP};
+  kind_t:   enum {SOP, EOP, SOPEOP};
   act_t:    enum {E_IDLE, E_WAIT, E_DEC, E_REJ, E_FIN};
   where_t:  enum {IN_STORE, IN_ENGINE};
   fault_t:  enum {F_FRAMING, F_STATELESS, F_EARLY, F_COMMAND};
@@ -339,7 +338,7 @@ end;
 
 ruleset c: ctx_t; k: kind_t; sl: boolean do
   rule "upstream sends a beat"
-    up[c].credits > 0 & (is_sop(k) | !sl) & (k != MID | WITH_MID)
+    up[c].credits > 0 & (is_sop(k) | !sl)
     & (!closing | (up[c].open & !is_sop(k)))
     & (!sl | left[F_STATELESS] > 0)
     & (left[F_FRAMING] > 0 | !((is_sop(k) & up[c].open) | (!is_sop(k) & !up[c].open)))

@@ -1,26 +1,30 @@
 -- ===========================================================================
--- pipeline.m : dispatcher context table, cycle by cycle
+-- pipeline.m : ingress_dispatch context table, cycle by cycle
 -- ===========================================================================
 
--- One "clock" rule is one cycle of ingress_dispatch. It reads every register
--- of the cycle, forms the combinational decisions, and then writes the next
--- values, as the RTL does:
+-- One "clock" rule is one cycle of ingress_dispatch. It reads the registers,
+-- forms the cycle's decisions as the RTL does, and writes the next values:
 --
---   P  port: the beat at in_* reads its context's entry (pre-read)
---   I  ingress register: queue bypass to an engine, else into the queue
---   S  select: one queue head picked, its action and engine chosen
---   X  execute: the picked action is done, or cancelled on a hazard
+--   port      the beat at in_* may be assigned at once (fast path) from the
+--             context table, and is captured in the ingress register
+--   ireg      a beat of an open packet with an empty queue bypasses to its
+--             engine, else it is pushed into its queue
+--   heads     one arbiter grants a head to send (into the stage register),
+--             drop, or abort its engine; one arbiter assigns a head SOP
+--   stage     the granted beat goes to its engine in the next cycle
+--   outputs   asg_*, abort and swap_* leave from registers
+--   copy      the evicted owner's pointer is copied one cycle after the
+--             eviction, from the engine
 --
--- Entries written at the end of a cycle are marked dirty for one cycle.
--- The I and X stages cancel a decision that rests on a dirty entry, except
--- the I stage's bypass of its own last beat (the same context again).
--- Engines, the swap sequencer and egress act between clock edges, and their
--- pulses (done, swap_done, drain_valid) are sampled at the next edge.
+-- Engines, the swap sequencer, egress, the upstream and the APB side act
+-- between clock edges. Their pulses and signals are taken at the next edge.
 --
--- Left out: overflow and bad in_bytes, the counters, the round-robin order
--- (any eligible head may be picked), and the credit return, which is
--- modelled as immediate (the messages model and the unit testbench cover
--- the due counters).
+-- Left out: overflow, bad in_bytes, the counters and events, and the credit
+-- return, which is immediate here (the messages model and the unit
+-- testbench cover the due counters). The round-robin arbiters may grant any
+-- request, and the first-index choice among engines without a history may
+-- take any of them. The stage register carries the beat that was granted;
+-- the RTL reads the slot again, which the next write to that slot follows.
 
 const
   CONTEXTS:   3;
@@ -29,6 +33,7 @@ const
   FIFO_DEPTH: 1;
   VERSIONS:   3;
 
+  MAX_PACKETS:     2;
   STALL_LIMIT:     4;
   UNLIMITED:       9;
   LIMIT_FRAMING:   0;
@@ -37,18 +42,17 @@ const
   LIMIT_COMMANDS:  0;
 
 type
-  ctx_t:    scalarset(CONTEXTS);
-  eng_t:    scalarset(ENGINES);
-  credit_t: 0..CREDITS;
-  count_t:  0..CREDITS+1;
-  ver_t:    0..VERSIONS-1;
-  rank_t:   0..ENGINES-1;
-  kind_t:   enum {SOP, EOP, SOPEOP};
-  act_t:    enum {E_IDLE, E_WAIT, E_DEC, E_REJ, E_FIN};
-  where_t:  enum {IN_STORE, IN_ENGINE};
-  fault_t:  enum {F_FRAMING, F_STATELESS, F_EARLY, F_COMMAND};
-  action_t: enum {A_NONE, A_ROUTE, A_DISCARD, A_STRAY, A_END, A_REJECT,
-                  A_RESIDENT, A_SWAP};
+  ctx_t:     scalarset(CONTEXTS);
+  eng_t:     scalarset(ENGINES);
+  credit_t:  0..CREDITS;
+  count_t:   0..CREDITS+1;
+  ver_t:     0..VERSIONS-1;
+  rank_t:    0..ENGINES-1;
+  kind_t:    enum {SOP, EOP, SOPEOP};
+  act_t:     enum {E_IDLE, E_WAIT, E_DEC, E_REJ, E_FIN};
+  where_t:   enum {IN_STORE, IN_ENGINE};
+  fault_t:   enum {F_FRAMING, F_STATELESS, F_EARLY, F_COMMAND};
+  pstate_t:  enum {P_IDLE, P_DISCARD, P_SEND, P_RUN, P_REJECT, P_DROP};
   beatsel_t: 0..5;
   cmdsel_t:  0..2;
 
@@ -78,65 +82,78 @@ type
   end;
 
 var
-  -- upstream
+  -- upstream and APB side, taken at the next edge
   credits: array [ctx_t] of credit_t;
   open:    array [ctx_t] of boolean;
+  port: record
+    valid: boolean;
+    beat:  beat_t;
+  end;
+  cmdreq: record
+    valid: boolean;
+    ctx:   ctx_t;
+    op:    cmdsel_t;
+  end;
 
-  -- context table and queues
+  -- ingress register and queues
+  ireg: record
+    valid: boolean;
+    beat:  beat_t;
+  end;
+  queue: array [ctx_t] of queue_t;
+
+  -- context table
   ctxt: array [ctx_t] of record
-    resident: boolean;
-    engine:   eng_t;
-    wptr:     ver_t;
-    busy:     boolean;
-    drain:    boolean;
-    discard:  boolean;
-    wipe:     boolean;
-    queue:    queue_t;
+    state:  pstate_t;
+    busy:   boolean;
+    drain:  boolean;
+    engine: eng_t;
+    wipe:   boolean;
+    wptr:   ver_t;
   end;
 
   -- engine table
   engt: array [eng_t] of record
-    busy:  boolean;
-    swap:  boolean;
-    owned: boolean;
-    owner: ctx_t;
-    rank:  rank_t;
+    idle:   boolean;
+    owned:  boolean;
+    owner:  ctx_t;
+    ending: boolean;
+    rank:   rank_t;
   end;
 
-  -- ingress register with its pre-read
-  ireg: record
+  -- stage register
+  stage: record
     valid:  boolean;
-    beat:   beat_t;
-    route:  boolean;
-    assign: boolean;
     engine: eng_t;
-    qempty: boolean;
+    beat:   beat_t;
   end;
 
-  -- what the ingress register did in the last cycle
-  last: record
-    valid:     boolean;
-    ctx:       ctx_t;
-    fast:      boolean;
-    assign:    boolean;
-    engine:    eng_t;
-    busyafter: boolean;
+  -- registered outputs
+  asg: record
+    valid:  boolean;
+    engine: eng_t;
+    ctx:    ctx_t;
+    reject: boolean;
+    load:   boolean;
+    wptr:   ver_t;
+    swap:   boolean;
   end;
+  abortreg: array [eng_t] of record
+    valid: boolean;
+    ctx:   ctx_t;
+  end;
+  swapreg: record
+    valid: boolean;
+    req:   request_t;
+  end;
+  swapvalidlast: boolean;
+  swapreadylast: boolean;
 
-  dirtyctx: array [ctx_t] of boolean;
-  dirtyeng: array [eng_t] of boolean;
-
-  -- execute stage register
-  xs: record
-    valid:   boolean;
-    ctx:     ctx_t;
-    action:  action_t;
-    engine:  eng_t;
-    beat:    beat_t;
-    save:    boolean;
-    savectx: ctx_t;
-    wptr:    ver_t;
-    load:    boolean;
+  -- pointer copy after an eviction
+  copy: record
+    valid:  boolean;
+    engine: eng_t;
+    ctx:    ctx_t;
   end;
 
   -- engines
@@ -169,6 +186,11 @@ var
   left:    array [fault_t] of 0..UNLIMITED;
   closing: boolean;
   stall:   0..STALL_LIMIT;
+
+  -- arbiter requests, a function of the state above, kept to keep the
+  -- clock rule's guards short
+  reqact:  array [ctx_t] of boolean;
+  reqcand: array [ctx_t] of boolean;
 
   -- reference state
   gver:     array [ctx_t] of ver_t;
@@ -206,42 +228,17 @@ begin
   end;
 end;
 
-function idle(e: eng_t): boolean;
-begin
-  return !engt[e].busy & !engt[e].swap;
-end;
-
 function ready(e: eng_t): boolean;
 begin
   return eng[e].fifo < FIFO_DEPTH;
 end;
 
-function victim(e: eng_t): boolean;
-begin
-  if !idle(e) then
-    return false;
-  end;
-  if !engt[e].owned then
-    return true;
-  end;
-  for f: eng_t do
-    if f != e & idle(f) then
-      if !engt[f].owned | engt[f].rank > engt[e].rank then
-        return false;
-      end;
-    end;
-  end;
-  return true;
-end;
-
-function any_idle(): boolean;
-begin
-  return exists e: eng_t do idle(e) end;
-end;
-
 function save_pending(c: ctx_t): boolean;
 begin
   if swactive & swcur.save & swcur.savectx = c then
+    return true;
+  end;
+  if swapreg.valid & swapreg.req.save & swapreg.req.savectx = c then
     return true;
   end;
   for i: 0..ENGINES-1 do
@@ -254,78 +251,51 @@ begin
   return false;
 end;
 
--- action of a queue head in the select stage, from this cycle's registers
-function head_action(c: ctx_t): action_t;
-var h: beat_t;
+-- history of c in an engine (location), and whether that engine is idle
+function located(c: ctx_t): boolean;
 begin
-  if ctxt[c].queue.count = 0 then
-    return A_NONE;
-  end;
-  if xs.valid & xs.ctx = c then
-    return A_NONE;
-  end;
-  h := ctxt[c].queue.slot[0];
-  if !is_sop(h.kind) then
-    if ctxt[c].busy then
-      if ready(ctxt[c].engine) then
-        return A_ROUTE;
-      end;
-      return A_NONE;
-    end;
-    if ctxt[c].discard then
-      return A_DISCARD;
-    end;
-    return A_STRAY;
-  end;
-  if ctxt[c].busy then
-    return A_END;
-  end;
-  if ctxt[c].drain then
-    return A_NONE;
-  end;
-  if h.stateless then
-    if any_idle() then
-      return A_REJECT;
-    end;
-    return A_NONE;
-  end;
-  if ctxt[c].resident then
-    if idle(ctxt[c].engine) & ready(ctxt[c].engine) then
-      return A_RESIDENT;
-    end;
-    return A_NONE;
-  end;
-  if any_idle() & swq.count < ENGINES then
-    return A_SWAP;
-  end;
-  return A_NONE;
+  return exists e: eng_t do engt[e].owned & engt[e].owner = c end;
 end;
 
--- engine an action needs, given the victim choice v
-function action_engine_ok(c: ctx_t; a: action_t; v: eng_t): boolean;
+function location(c: ctx_t): eng_t;
+var r: eng_t;
 begin
-  if a = A_SWAP then
-    return victim(v) & ready(v);
-  end;
-  if a = A_REJECT then
-    if ctxt[c].resident then
-      if idle(ctxt[c].engine) then
-        return v = ctxt[c].engine;
-      end;
+  undefine r;
+  for e: eng_t do
+    if engt[e].owned & engt[e].owner = c then
+      r := e;
     end;
-    return idle(v);
   end;
-  return true;
+  return r;
 end;
 
-function uses_engine(a: action_t): boolean;
+function location_idle(c: ctx_t): boolean;
 begin
-  return a = A_ROUTE | a = A_END | a = A_REJECT | a = A_RESIDENT | a = A_SWAP;
+  return exists e: eng_t do engt[e].owned & engt[e].owner = c & engt[e].idle end;
 end;
 
-function uses_bus(a: action_t): boolean;
+function any_idle(): boolean;
 begin
-  return a = A_ROUTE | a = A_REJECT | a = A_RESIDENT | a = A_SWAP;
+  return exists e: eng_t do engt[e].idle end;
+end;
+
+function any_unowned(): boolean;
+begin
+  return exists e: eng_t do engt[e].idle & !engt[e].owned end;
+end;
+
+-- victim: an idle engine without a history, else the least recently used
+function victim_ok(v: eng_t): boolean;
+begin
+  if !engt[v].idle then
+    return false;
+  end;
+  if any_unowned() then
+    return !engt[v].owned;
+  end;
+  return forall f: eng_t do
+      f = v | !engt[f].idle | engt[f].rank < engt[v].rank
+    end;
 end;
 
 procedure touch(e: eng_t);
@@ -338,46 +308,202 @@ begin
   engt[e].rank := 0;
 end;
 
-procedure pop_queue(c: ctx_t);
+-- ---------------------------------------------------------------------------
+-- Head of each context and its action
+-- ---------------------------------------------------------------------------
+
+function ireg_hit(c: ctx_t): boolean;
 begin
-  for i: 0..CREDITS-1 do
-    if i < CREDITS - 1 then
-      ctxt[c].queue.slot[i] := ctxt[c].queue.slot[i+1];
+  return ireg.valid & ireg.beat.ctx = c;
+end;
+
+function queue_empty(c: ctx_t): boolean;
+begin
+  return queue[c].count = 0;
+end;
+
+function head(c: ctx_t): beat_t;
+begin
+  if queue_empty(c) then
+    return ireg.beat;
+  end;
+  return queue[c].slot[0];
+end;
+
+function sendable(c: ctx_t): boolean;
+begin
+  if !ireg_hit(c) | !queue_empty(c) then
+    return false;
+  end;
+  return (ctxt[c].state = P_SEND & is_sop(ireg.beat.kind))
+         | (ctxt[c].state = P_RUN & !is_sop(ireg.beat.kind));
+end;
+
+function head_valid(c: ctx_t): boolean;
+begin
+  return !queue_empty(c) | (ireg_hit(c) & !sendable(c));
+end;
+
+-- engine of the context of the beat in the ingress register
+function ireg_engine_valid(): boolean;
+begin
+  if !ireg.valid then
+    return false;
+  end;
+  return !isundefined(ctxt[ireg.beat.ctx].engine);
+end;
+
+function safe_ready(e: eng_t): boolean;
+begin
+  if !ready(e) | eng[e].donereq then
+    return false;
+  end;
+  if stage.valid & stage.engine = e then
+    return false;
+  end;
+  if ireg_engine_valid() then
+    if ctxt[ireg.beat.ctx].engine = e then
+      return false;
     end;
   end;
-  undefine ctxt[c].queue.slot[CREDITS-1];
-  ctxt[c].queue.count := ctxt[c].queue.count - 1;
-  credits[c] := credits[c] + 1;
+  return true;
+end;
+
+function engine_ready(c: ctx_t): boolean;
+begin
+  if isundefined(ctxt[c].engine) then
+    return false;
+  end;
+  return safe_ready(ctxt[c].engine);
+end;
+
+function action_send(c: ctx_t): boolean;
+var h: beat_t;
+begin
+  h := head(c);
+  return (ctxt[c].state = P_SEND | (ctxt[c].state = P_RUN & !is_sop(h.kind)))
+         & engine_ready(c);
+end;
+
+function action_drop(c: ctx_t): boolean;
+var h: beat_t;
+begin
+  h := head(c);
+  return ((ctxt[c].state = P_IDLE | ctxt[c].state = P_DISCARD) & !is_sop(h.kind))
+         | ctxt[c].state = P_REJECT | ctxt[c].state = P_DROP;
+end;
+
+function action_abort(c: ctx_t): boolean;
+var h: beat_t;
+begin
+  h := head(c);
+  return ctxt[c].state = P_RUN & is_sop(h.kind);
+end;
+
+function action(c: ctx_t): boolean;
+begin
+  if !head_valid(c) then
+    return false;
+  end;
+  return action_send(c) | action_drop(c) | action_abort(c);
+end;
+
+function bypass_go(): boolean;
+var ok: boolean;
+begin
+  ok := exists c: ctx_t do sendable(c) end;
+  if !ok | stage.valid then
+    return false;
+  end;
+  return ready(ctxt[ireg.beat.ctx].engine);
+end;
+
+-- swap_ready is the request queue's room in the last cycle
+function swap_ok(): boolean;
+begin
+  return swapreadylast & !swapreg.valid & !swapvalidlast;
+end;
+
+function candidate(c: ctx_t): boolean;
+var h: beat_t;
+begin
+  if !head_valid(c) then
+    return false;
+  end;
+  h := head(c);
+  if !is_sop(h.kind) then
+    return false;
+  end;
+  if !(ctxt[c].state = P_IDLE | ctxt[c].state = P_DISCARD) | ctxt[c].busy | ctxt[c].drain then
+    return false;
+  end;
+  if h.stateless then
+    return any_idle();
+  end;
+  return location_idle(c) | (!located(c) & any_idle() & swap_ok());
+end;
+
+function fast_ok(c: ctx_t): boolean;
+begin
+  return !ctxt[c].busy & !ctxt[c].drain
+         & (ctxt[c].state = P_IDLE | ctxt[c].state = P_DISCARD)
+         & queue_empty(c) & !ireg_hit(c) & location_idle(c);
+end;
+
+procedure refresh();
+begin
+  for c: ctx_t do
+    reqact[c] := action(c);
+    reqcand[c] := candidate(c);
+  end;
+end;
+
+function any_action(): boolean;
+begin
+  return exists c: ctx_t do reqact[c] end;
+end;
+
+function any_candidate(): boolean;
+begin
+  return exists c: ctx_t do reqcand[c] end;
 end;
 
 -- ---------------------------------------------------------------------------
 -- Engine side of the dispatcher outputs
 -- ---------------------------------------------------------------------------
 
-procedure engine_beat(e: eng_t; b: beat_t);
+-- An engine that pulses done in this cycle has no packet at the edge and
+-- drops a beat sent to it.
+procedure engine_beat(e: eng_t; b: beat_t; donenow: boolean);
 begin
-  assert eng[e].act = E_WAIT | eng[e].act = E_DEC | eng[e].act = E_FIN "beat to an engine without a packet";
   assert ready(e) "beat to an engine that is not ready";
+  if eng[e].act = E_IDLE then
+    assert donenow "beat to an engine without a packet";
+    return;
+  end;
+  assert eng[e].act != E_REJ "beat to a rejecting engine";
+  assert b.ctx = eng[e].ctx & !b.stray "beat of another packet";
   if eng[e].act != E_FIN then
-    assert b.ctx = eng[e].ctx & !b.stray "beat of another packet";
     eng[e].fifobeat[eng[e].fifo] := b;
     eng[e].fifo := eng[e].fifo + 1;
   end;
 end;
 
-procedure engine_assign(e: eng_t; c: ctx_t; a: action_t; load: boolean; wptr: ver_t);
+procedure engine_assign(e: eng_t);
+var c: ctx_t;
 begin
+  c := asg.ctx;
   assert eng[e].act = E_IDLE & !eng[e].donereq "assignment to a busy engine";
   assert eng[e].fifo = 0 "assignment to an engine with beats left";
   eng[e].ctx := c;
   eng[e].aborted := false;
-  if a = A_REJECT then
+  if asg.reject then
     eng[e].act := E_REJ;
     eng[e].waitswap := false;
     return;
   end;
-  if load then
-    eng[e].ptr := wptr;
+  if asg.load then
+    eng[e].ptr := asg.wptr;
   end;
   if gwipe[c] then
     assert eng[e].ptr = 0 "packet after a context reset starts with a history";
@@ -385,7 +511,7 @@ begin
     assert eng[e].ptr = gver[c] "packet starts with a wrong pointer";
   end;
   gwipe[c] := false;
-  if a = A_SWAP then
+  if asg.swap then
     eng[e].act := E_WAIT;
     eng[e].waitswap := true;
   else
@@ -405,378 +531,232 @@ begin
   end;
 end;
 
-procedure engine_abort(e: eng_t);
+-- An abort reaches an engine one cycle after its decision, and is ignored
+-- once the engine has ended its packet or pulsed done.
+procedure engine_abort(e: eng_t; c: ctx_t);
 begin
-  assert eng[e].act = E_WAIT | eng[e].act = E_DEC | eng[e].act = E_FIN "abort to an engine without a packet";
-  if eng[e].act != E_FIN then
-    eng[e].aborted := true;
+  if eng[e].act = E_IDLE | eng[e].act = E_FIN then
+    return;
   end;
+  assert eng[e].ctx = c & eng[e].act != E_REJ "abort to another packet";
+  eng[e].aborted := true;
 end;
 
 -- ---------------------------------------------------------------------------
 -- Clock
 -- ---------------------------------------------------------------------------
 
--- beat selector: 0 none, 1 SOP, 2 EOP, 3 SOPEOP, 4 stateless SOP,
--- 5 stateless SOPEOP; command selector: 0 none, 1 flush, 2 context reset
+-- Registers are read first and written at the end, as at a clock edge.
+-- w is the head arbiter's grant and a the assignment arbiter's, v the
+-- engine taken among those without a history.
 
-procedure clock(bc: ctx_t; bsel: beatsel_t; cc: ctx_t; csel: cmdsel_t; pc: ctx_t; pick: boolean; v: eng_t);
+procedure clock(w: ctx_t; wgo: boolean; a: ctx_t; ago: boolean; v: eng_t);
 var
-  -- sampled inputs
-  done:      array [eng_t] of boolean;
-  sdone:     array [eng_t] of boolean;
-  drain:     boolean;
-  dctx:      ctx_t;
-  -- execute stage
-  xcommit:   boolean;
-  xbus:      boolean;
-  -- ingress stage
-  casea:     boolean;
-  caseb:     boolean;
-  fast:      boolean;
-  fastroute: boolean;
+  done:       array [eng_t] of boolean;
+  sdone:      array [eng_t] of boolean;
+  drain:      boolean;
+  dctx:       ctx_t;
+  copyptr:    ver_t;
+  -- cycle decisions
+  act:        array [ctx_t] of boolean;
+  send:       array [ctx_t] of boolean;
+  drop:       array [ctx_t] of boolean;
+  abrt:       array [ctx_t] of boolean;
+  heads:      array [ctx_t] of beat_t;
+  sendok:     array [ctx_t] of boolean;
+  bypass:     boolean;
+  bctx:       ctx_t;
+  slow:       boolean;
+  slowengine: eng_t;
+  slowreject: boolean;
+  slowswap:   boolean;
+  slowclear:  boolean;
+  fast:       boolean;
   fastengine: eng_t;
-  fctx:      ctx_t;
-  fbusy:     boolean;
-  -- select stage
-  sact:      action_t;
-  nx:        boolean;
-  nxs_ctx:   ctx_t;
-  nxs_act:   action_t;
-  nxs_eng:   eng_t;
-  nxs_beat:  beat_t;
-  nxs_save:  boolean;
-  nxs_sctx:  ctx_t;
-  nxs_wptr:  ver_t;
-  nxs_load:  boolean;
-  -- port stage
-  inb:       beat_t;
-  invalid:   boolean;
-  pr_route:  boolean;
-  pr_assign: boolean;
-  pr_engine: eng_t;
-  pr_qempty: boolean;
-  -- next dirty marks
-  ndctx:     array [ctx_t] of boolean;
-  ndeng:     array [eng_t] of boolean;
-  d:         ctx_t;
-  e:         eng_t;
-  b:         beat_t;
+  fastctx:    ctx_t;
+  fastclear:  boolean;
+  assignhit:  array [ctx_t] of boolean;
+  asgengine:  eng_t;
+  asgreject:  boolean;
+  evict:      boolean;
+  evictctx:   ctx_t;
+  cmdhit:     array [ctx_t] of boolean;
+  cmdabort:   array [ctx_t] of boolean;
+  resethit:   array [ctx_t] of boolean;
+  donehit:    array [ctx_t] of boolean;
+  endinghit:  array [ctx_t] of boolean;
+  abortnext:  array [eng_t] of boolean;
+  abortctx:   array [eng_t] of ctx_t;
+  pushed:     boolean;
+  st:         pstate_t;
+  after:      pstate_t;
+  endearly:   boolean;
+  e:          eng_t;
+  nstage:     boolean;
+  nstageeng:  eng_t;
+  nstagebeat: beat_t;
+  nasg:       boolean;
+  nswap:      boolean;
+  nswapreq:   request_t;
+  ncopy:      boolean;
+  ncopyeng:   eng_t;
+  ncopyctx:   ctx_t;
+  readynow:   boolean;
+  hb:         beat_t;
 begin
-  undefine fastengine;
-  undefine nxs_ctx;
-  undefine nxs_eng;
-  undefine nxs_beat;
-  undefine nxs_sctx;
-  undefine nxs_wptr;
-  undefine pr_engine;
   undefine dctx;
-  for c: ctx_t do
-    ndctx[c] := false;
-  end;
+  undefine copyptr;
+  undefine bctx;
+  undefine slowengine;
+  undefine fastengine;
+  undefine fastctx;
+  undefine asgengine;
+  undefine evictctx;
+  undefine nstageeng;
+  undefine nstagebeat;
+  undefine nswapreq;
+  undefine ncopyeng;
+  undefine ncopyctx;
+
+  -- inputs of this cycle
   for f: eng_t do
-    ndeng[f] := false;
     done[f] := eng[f].donereq;
     sdone[f] := swdone[f];
+    abortnext[f] := false;
+    undefine abortctx[f];
   end;
   drain := drainreq;
   if drain then
     dctx := drainctx;
   end;
-
-  -- X: commit or cancel the registered action
-  xcommit := false;
-  xbus := false;
-  if xs.valid then
-    xbus := uses_bus(xs.action);
-    xcommit := !dirtyctx[xs.ctx] & !(last.valid & last.fast & last.ctx = xs.ctx);
-    if uses_engine(xs.action) then
-      xcommit := xcommit & !dirtyeng[xs.engine] & !done[xs.engine]
-                 & !(last.valid & last.fast & last.assign & last.engine = xs.engine);
-    end;
-    if csel != 0 & cc = xs.ctx then
-      xcommit := false;
-    end;
-    if uses_bus(xs.action) then
-      if !ready(xs.engine) then
-        xcommit := false;
-      end;
-    end;
-    if xs.action = A_SWAP & swq.count = ENGINES then
-      xcommit := false;
-    end;
+  readynow := swq.count < ENGINES;
+  if copy.valid then
+    copyptr := eng[copy.engine].ptr;
   end;
 
-  -- I: queue bypass
+  -- head actions and the bypass
+  for c: ctx_t do
+    act[c] := action(c);
+    send[c] := false;
+    drop[c] := false;
+    abrt[c] := false;
+    if act[c] then
+      heads[c] := head(c);
+      send[c] := action_send(c);
+      drop[c] := action_drop(c);
+      abrt[c] := action_abort(c);
+    else
+      undefine heads[c];
+    end;
+    sendok[c] := sendable(c);
+  end;
+  bypass := bypass_go();
+  if bypass then
+    bctx := ireg.beat.ctx;
+  end;
+
+  -- assignment: queued heads first, then the beat at the port
+  slow := ago;
+  slowreject := false;
+  slowswap := false;
+  slowclear := false;
+  if slow then
+    if location_idle(a) then
+      slowengine := location(a);
+    else
+      slowengine := v;
+    end;
+    hb := head(a);
+    slowreject := hb.stateless;
+    slowswap := !hb.stateless & !location_idle(a);
+    slowclear := ctxt[a].wipe | (cmdreq.valid & cmdreq.op = 2 & cmdreq.ctx = a);
+  end;
   fast := false;
-  fastroute := false;
-  casea := false;
-  caseb := false;
-  if ireg.valid then
-    fctx := ireg.beat.ctx;
-    if ireg.route | ireg.assign then
-      casea := !dirtyctx[fctx] & !dirtyeng[ireg.engine]
-               & !(last.valid & last.ctx = fctx)
-               & !(last.valid & last.fast & last.assign & last.engine = ireg.engine);
-    end;
-    if last.valid & last.fast & last.ctx = fctx & last.busyafter then
-      caseb := !dirtyctx[fctx] & !dirtyeng[last.engine] & ireg.qempty
-               & !is_sop(ireg.beat.kind);
-    end;
-    if caseb then
-      fastengine := last.engine;
-      fastroute := true;
-    elsif casea then
-      fastengine := ireg.engine;
-      fastroute := ireg.route;
-    end;
-    if casea | caseb then
-      fast := ready(fastengine) & !done[fastengine] & !(csel != 0 & cc = fctx) & !xbus;
-    end;
-  end;
-
-  -- S: pick a queue head for the next cycle
-  nx := false;
-  if pick then
-    sact := head_action(pc);
-    assert sact != A_NONE "model: pick of an ineligible head";
-    nx := true;
-    nxs_ctx := pc;
-    nxs_act := sact;
-    nxs_beat := ctxt[pc].queue.slot[0];
-    nxs_save := false;
-    nxs_load := ctxt[pc].wipe;
-    if uses_engine(sact) then
-      if sact = A_SWAP | sact = A_REJECT then
-        nxs_eng := v;
-      else
-        nxs_eng := ctxt[pc].engine;
-      end;
-    end;
-    if sact = A_SWAP then
-      nxs_save := engt[v].owned;
-      if engt[v].owned then
-        nxs_sctx := engt[v].owner;
-      end;
-      if ctxt[pc].wipe then
-        nxs_wptr := 0;
-      else
-        nxs_wptr := ctxt[pc].wptr;
+  if port.valid & !slow then
+    if is_sop(port.beat.kind) & !port.beat.stateless then
+      if fast_ok(port.beat.ctx) then
+        fast := true;
+        fastctx := port.beat.ctx;
+        fastengine := location(fastctx);
+        fastclear := ctxt[fastctx].wipe | (cmdreq.valid & cmdreq.op = 2 & cmdreq.ctx = fastctx);
       end;
     end;
   end;
-
-  -- P: pre-read for the beat at the port
-  invalid := bsel != 0;
-  pr_route := false;
-  pr_assign := false;
-  pr_qempty := false;
-  if invalid then
-    undefine inb;
-    inb.ctx := bc;
-    inb.stray := false;
-    if bsel = 1 | bsel = 4 then
-      inb.kind := SOP;
-    elsif bsel = 2 then
-      inb.kind := EOP;
-    else
-      inb.kind := SOPEOP;
-    end;
-    if is_sop(inb.kind) then
-      inb.stateless := bsel >= 4;
-      if inb.stateless then
-        use(F_STATELESS);
-      end;
-      if open[bc] then
-        use(F_FRAMING);
-      end;
-      open[bc] := (inb.kind = SOP);
-      gpackets[bc] := gpackets[bc] + 1;
-    elsif open[bc] then
-      open[bc] := false;
-    else
-      inb.stray := true;
-      use(F_FRAMING);
-    end;
-    credits[bc] := credits[bc] - 1;
-    pr_qempty := ctxt[bc].queue.count = 0;
-    if ctxt[bc].resident then
-      pr_engine := ctxt[bc].engine;
-    end;
-    pr_route := ctxt[bc].busy & !is_sop(inb.kind) & pr_qempty;
-    pr_assign := !ctxt[bc].busy & is_sop(inb.kind) & !inb.stateless & !ctxt[bc].drain
-                 & ctxt[bc].resident & pr_qempty;
-    if pr_assign then
-      pr_assign := idle(ctxt[bc].engine);
+  nasg := slow | fast;
+  asgreject := slow & slowreject;
+  if slow then
+    asgengine := slowengine;
+  elsif fast then
+    asgengine := fastengine;
+  end;
+  evict := slow & slowswap;
+  for c: ctx_t do
+    assignhit[c] := (fast & fastctx = c) | (slow & a = c);
+  end;
+  if evict then
+    if engt[slowengine].owned then
+      evictctx := engt[slowengine].owner;
     end;
   end;
 
-  -- ===== register updates
-
-  -- X effects
-  if xcommit then
-    d := xs.ctx;
-    ndctx[d] := true;
-    switch xs.action
-    case A_ROUTE:
-      if is_eop(xs.beat.kind) then
-        ctxt[d].busy := false;
-      end;
-      pop_queue(d);
-      engine_beat(xs.engine, xs.beat);
-    case A_DISCARD:
-      if is_eop(xs.beat.kind) then
-        ctxt[d].discard := false;
-      end;
-      pop_queue(d);
-    case A_STRAY:
-      assert xs.beat.stray "beat of a live packet dropped as stray";
-      pop_queue(d);
-    case A_END:
-      engine_abort(xs.engine);
-      ctxt[d].busy := false;
-    case A_REJECT:
-      engine_assign(xs.engine, d, A_REJECT, false, 0);
-      engt[xs.engine].busy := true;
-      ndeng[xs.engine] := true;
-      ctxt[d].drain := true;
-      ctxt[d].discard := (xs.beat.kind = SOP);
-      pop_queue(d);
-    case A_RESIDENT:
-      e := xs.engine;
-      engine_assign(e, d, A_RESIDENT, xs.load, 0);
-      engt[e].busy := true;
-      ndeng[e] := true;
-      touch(e);
-      ctxt[d].busy := (xs.beat.kind = SOP);
-      ctxt[d].drain := true;
-      ctxt[d].discard := false;
-      ctxt[d].wipe := false;
-      pop_queue(d);
-      engine_beat(e, xs.beat);
-      start_check(e);
-    case A_SWAP:
-      e := xs.engine;
-      assert engt[e].owned = xs.save "model: victim owner changed";
-      if xs.save then
-        assert engt[e].owner = xs.savectx "model: victim owner changed";
-        ctxt[xs.savectx].resident := false;
-        undefine ctxt[xs.savectx].engine;
-        ctxt[xs.savectx].wptr := eng[e].ptr;
-        ndctx[xs.savectx] := true;
-      end;
-      swq.slot[swq.count].engine := e;
-      swq.slot[swq.count].save := xs.save;
-      if xs.save then
-        swq.slot[swq.count].savectx := xs.savectx;
-      end;
-      swq.slot[swq.count].loadctx := d;
-      swq.count := swq.count + 1;
-      engt[e].owned := true;
-      engt[e].owner := d;
-      engt[e].swap := true;
-      engt[e].busy := true;
-      ndeng[e] := true;
-      touch(e);
-      ctxt[d].resident := true;
-      ctxt[d].engine := e;
-      undefine ctxt[d].wptr;
-      engine_assign(e, d, A_SWAP, true, xs.wptr);
-      ctxt[d].busy := (xs.beat.kind = SOP);
-      ctxt[d].drain := true;
-      ctxt[d].discard := false;
-      ctxt[d].wipe := false;
-      pop_queue(d);
-      engine_beat(e, xs.beat);
-    else
-      assert false "model: unknown action";
+  -- commands and done
+  for c: ctx_t do
+    cmdhit[c] := cmdreq.valid & cmdreq.ctx = c;
+    resethit[c] := cmdhit[c] & cmdreq.op = 2;
+    donehit[c] := false;
+    endinghit[c] := false;
+    if ctxt[c].busy then
+      donehit[c] := done[ctxt[c].engine];
+      endinghit[c] := engt[ctxt[c].engine].ending;
+    end;
+    cmdabort[c] := cmdhit[c] & ctxt[c].busy
+                   & (ctxt[c].state = P_SEND | ctxt[c].state = P_RUN)
+                   & !endinghit[c] & !donehit[c] & !(wgo & w = c & abrt[c]);
+    if cmdabort[c] | (wgo & w = c & abrt[c]) then
+      abortnext[ctxt[c].engine] := true;
+      abortctx[ctxt[c].engine] := c;
     end;
   end;
 
-  -- I effects
-  if ireg.valid then
-    fbusy := false;
-    if fast then
-      e := fastengine;
-      if fastroute then
-        assert ctxt[fctx].busy & ctxt[fctx].resident & ctxt[fctx].engine = e "bypass to an engine without the packet";
-        fbusy := !is_eop(ireg.beat.kind);
-        ctxt[fctx].busy := fbusy;
-        engine_beat(e, ireg.beat);
-      else
-        assert !ctxt[fctx].busy & !ctxt[fctx].drain & ctxt[fctx].resident & ctxt[fctx].engine = e & idle(e) "bypass assignment against the table";
-        engine_assign(e, fctx, A_RESIDENT, ctxt[fctx].wipe, 0);
-        engt[e].busy := true;
-        touch(e);
-        fbusy := (ireg.beat.kind = SOP);
-        ctxt[fctx].busy := fbusy;
-        ctxt[fctx].drain := true;
-        ctxt[fctx].discard := false;
-        ctxt[fctx].wipe := false;
-        engine_beat(e, ireg.beat);
-        start_check(e);
-      end;
-      credits[fctx] := credits[fctx] + 1;
-    else
-      assert ctxt[fctx].queue.count < CREDITS "beat sent with a credit finds no slot";
-      ctxt[fctx].queue.slot[ctxt[fctx].queue.count] := ireg.beat;
-      ctxt[fctx].queue.count := ctxt[fctx].queue.count + 1;
-    end;
-    last.valid := true;
-    last.ctx := fctx;
-    last.fast := fast;
-    last.assign := fast & !fastroute;
-    if fast then
-      last.engine := fastengine;
-      last.busyafter := fbusy;
-    else
-      undefine last.engine;
-      undefine last.busyafter;
-    end;
-  else
-    undefine last;
-    last.valid := false;
-  end;
-
-  -- commands
-  if csel != 0 then
-    use(F_COMMAND);
-    ndctx[cc] := true;
-    if ctxt[cc].busy then
-      e := ctxt[cc].engine;
-      if !done[e] then
-        engine_abort(e);
-        ctxt[cc].busy := false;
-        ctxt[cc].discard := true;
-      end;
-    end;
-    if csel = 2 then
-      ctxt[cc].wipe := true;
-      gwipe[cc] := true;
+  -- stage register and beat bus
+  nstage := false;
+  if wgo then
+    if send[w] then
+      nstage := true;
+      nstageeng := ctxt[w].engine;
+      nstagebeat := heads[w];
     end;
   end;
 
-  -- done, swap_done and drain
+  -- ===== edge: registered outputs reach the engines and the swap queue
+
+  if asg.valid then
+    engine_assign(asg.engine);
+  end;
+  for f: eng_t do
+    if abortreg[f].valid then
+      engine_abort(f, abortreg[f].ctx);
+    end;
+  end;
+  if swapreg.valid then
+    assert swq.count < ENGINES "swap request to a full queue";
+    swq.slot[swq.count] := swapreg.req;
+    swq.count := swq.count + 1;
+  end;
+  if stage.valid then
+    engine_beat(stage.engine, stage.beat, done[stage.engine]);
+  elsif bypass then
+    engine_beat(ctxt[bctx].engine, ireg.beat, done[ctxt[bctx].engine]);
+  end;
   for f: eng_t do
     if done[f] then
-      assert engt[f].busy "done from an engine that has no packet";
-      engt[f].busy := false;
-      ndeng[f] := true;
+      assert eng[f].act = E_FIN & !eng[f].waitswap "model: done before the engine ended";
       eng[f].donereq := false;
       eng[f].act := E_IDLE;
       undefine eng[f].ctx;
-      if engt[f].owned then
-        d := engt[f].owner;
-        if ctxt[d].busy & ctxt[d].resident & ctxt[d].engine = f then
-          ctxt[d].busy := false;
-          ctxt[d].discard := true;
-          ndctx[d] := true;
-        end;
-      end;
     end;
     if sdone[f] then
-      assert engt[f].swap & eng[f].waitswap "swap_done to an engine that is not waiting";
-      engt[f].swap := false;
+      assert eng[f].waitswap "swap_done to an engine that is not waiting";
       swdone[f] := false;
       eng[f].waitswap := false;
       if eng[f].act = E_WAIT & !eng[f].aborted then
@@ -785,63 +765,249 @@ begin
       end;
     end;
   end;
+
+  -- ===== edge: context table
+
+  for c: ctx_t do
+    st := ctxt[c].state;
+    after := st;
+    if (wgo & w = c) | (bypass & bctx = c) then
+      hb := head(c);
+      if wgo & w = c then
+        assert act[c] "model: grant without a request";
+      end;
+      switch st
+      case P_DISCARD:
+        if is_eop(hb.kind) then
+          after := P_IDLE;
+        end;
+      case P_SEND:
+        if is_eop(hb.kind) then
+          after := P_IDLE;
+        else
+          after := P_RUN;
+        end;
+      case P_RUN:
+        if is_sop(hb.kind) | is_eop(hb.kind) then
+          after := P_IDLE;
+        end;
+      case P_REJECT, P_DROP:
+        if is_eop(hb.kind) then
+          after := P_IDLE;
+        else
+          after := P_DISCARD;
+        end;
+      case P_IDLE:
+        assert !is_sop(hb.kind) "model: SOP granted while idle";
+        assert hb.stray "beat of a live packet dropped as stray";
+      else
+      end;
+    end;
+    endearly := ctxt[c].busy & (cmdhit[c] | donehit[c]);
+    if endearly & after = P_RUN then
+      after := P_DISCARD;
+    end;
+    if endearly & after = P_SEND then
+      after := P_DROP;
+    end;
+    if assignhit[c] then
+      if asgreject then
+        after := P_REJECT;
+      else
+        after := P_SEND;
+      end;
+    end;
+
+    -- queue: pop on a grant that takes the beat, push what the ingress
+    -- register does not hand on
+    pushed := false;
+    if ireg_hit(c) then
+      if !(bypass & bctx = c) & !(wgo & w = c & (send[c] | drop[c]) & queue_empty(c)) then
+        pushed := true;
+      end;
+    end;
+    if wgo & w = c & (send[c] | drop[c]) then
+      if queue_empty(c) then
+        credits[c] := credits[c] + 1;
+      else
+        for i: 0..CREDITS-1 do
+          if i < CREDITS - 1 then
+            queue[c].slot[i] := queue[c].slot[i+1];
+          end;
+        end;
+        undefine queue[c].slot[CREDITS-1];
+        queue[c].count := queue[c].count - 1;
+        credits[c] := credits[c] + 1;
+      end;
+    end;
+    if bypass & bctx = c then
+      credits[c] := credits[c] + 1;
+    end;
+    if pushed then
+      assert queue[c].count < CREDITS "beat sent with a credit finds no slot";
+      queue[c].slot[queue[c].count] := ireg.beat;
+      queue[c].count := queue[c].count + 1;
+    end;
+
+    ctxt[c].state := after;
+    if assignhit[c] then
+      ctxt[c].busy := true;
+      ctxt[c].engine := asgengine;
+    elsif donehit[c] then
+      ctxt[c].busy := false;
+    end;
+    if assignhit[c] then
+      ctxt[c].drain := true;
+    elsif drain & dctx = c then
+      assert ctxt[c].drain "drain for a context with no packet";
+      ctxt[c].drain := false;
+    end;
+    if assignhit[c] & !asgreject then
+      ctxt[c].wipe := false;
+    elsif resethit[c] then
+      ctxt[c].wipe := true;
+      gwipe[c] := true;
+    end;
+    if copy.valid & copy.ctx = c then
+      ctxt[c].wptr := copyptr;
+    end;
+  end;
   if drain then
-    assert ctxt[dctx].drain "drain for a context with no packet";
-    ctxt[dctx].drain := false;
     drainreq := false;
     undefine drainctx;
   end;
-
-  -- pipeline registers
-  xs.valid := nx;
-  if nx then
-    xs.ctx := nxs_ctx;
-    xs.action := nxs_act;
-    if !isundefined(nxs_eng) then
-      xs.engine := nxs_eng;
+  -- a reset taken with the assignment of the same context applies to it
+  if cmdreq.valid & cmdreq.op = 2 & nasg & !asgreject then
+    if assignhit[cmdreq.ctx] then
+      gwipe[cmdreq.ctx] := true;
     end;
-    xs.beat := nxs_beat;
-    xs.save := nxs_save;
-    if !isundefined(nxs_sctx) then
-      xs.savectx := nxs_sctx;
-    end;
-    if !isundefined(nxs_wptr) then
-      xs.wptr := nxs_wptr;
-    end;
-    xs.load := nxs_load;
-  else
-    undefine xs;
-    xs.valid := false;
   end;
 
-  ireg.valid := invalid;
-  if invalid then
-    ireg.beat := inb;
-    ireg.route := pr_route;
-    ireg.assign := pr_assign;
-    if !isundefined(pr_engine) then
-      ireg.engine := pr_engine;
+  -- ===== edge: engine table
+
+  if nasg then
+    engt[asgengine].idle := false;
+    engt[asgengine].ending := asgreject;
+    if !asgreject then
+      touch(asgengine);
     end;
-    ireg.qempty := pr_qempty;
+  end;
+  for f: eng_t do
+    if done[f] & !(nasg & asgengine = f) then
+      engt[f].idle := true;
+    end;
+    if abortnext[f] & !(nasg & asgengine = f) then
+      engt[f].ending := true;
+    end;
+  end;
+  if evict then
+    engt[slowengine].owned := true;
+    engt[slowengine].owner := a;
+  end;
+
+  -- ===== edge: registers
+
+  nswap := evict;
+  if evict then
+    nswapreq.engine := slowengine;
+    nswapreq.save := !isundefined(evictctx);
+    if !isundefined(evictctx) then
+      nswapreq.savectx := evictctx;
+    end;
+    nswapreq.loadctx := a;
+  end;
+  ncopy := false;
+  if evict & !isundefined(evictctx) then
+    ncopy := true;
+    ncopyeng := slowengine;
+    ncopyctx := evictctx;
+  end;
+
+  swapvalidlast := swapreg.valid;
+  swapreadylast := readynow;
+  swapreg.valid := nswap;
+  if nswap then
+    swapreg.req := nswapreq;
+  else
+    undefine swapreg.req;
+  end;
+
+  asg.valid := nasg;
+  if nasg then
+    asg.engine := asgengine;
+    asg.reject := asgreject;
+    asg.swap := slow & slowswap;
+    if slow then
+      asg.ctx := a;
+      asg.load := !slowreject & (slowswap | slowclear);
+      if slowclear then
+        asg.wptr := 0;
+      else
+        asg.wptr := ctxt[a].wptr;
+      end;
+    else
+      asg.ctx := fastctx;
+      asg.load := fastclear;
+      asg.wptr := 0;
+    end;
+  else
+    undefine asg;
+    asg.valid := false;
+  end;
+
+  for f: eng_t do
+    abortreg[f].valid := abortnext[f];
+    if abortnext[f] then
+      abortreg[f].ctx := abortctx[f];
+    else
+      undefine abortreg[f].ctx;
+    end;
+  end;
+
+  stage.valid := nstage;
+  if nstage then
+    stage.engine := nstageeng;
+    stage.beat := nstagebeat;
+  else
+    undefine stage;
+    stage.valid := false;
+  end;
+
+  copy.valid := ncopy;
+  if ncopy then
+    copy.engine := ncopyeng;
+    copy.ctx := ncopyctx;
+  else
+    undefine copy;
+    copy.valid := false;
+  end;
+
+  ireg.valid := port.valid;
+  if port.valid then
+    ireg.beat := port.beat;
   else
     undefine ireg;
     ireg.valid := false;
   end;
+end;
 
+-- ---------------------------------------------------------------------------
+-- Upstream and APB side between clock edges
+-- ---------------------------------------------------------------------------
+
+function packets_in_block(): 0..CONTEXTS*(CREDITS+1);
+var n: 0..CONTEXTS*(CREDITS+1);
+begin
+  n := 0;
   for c: ctx_t do
-    dirtyctx[c] := ndctx[c];
+    n := n + gpackets[c];
   end;
-  for f: eng_t do
-    dirtyeng[f] := ndeng[f];
-  end;
+  return n;
 end;
 
 function beat_allowed(c: ctx_t; bsel: beatsel_t): boolean;
 begin
-  if bsel = 0 then
-    return true;
-  end;
-  if credits[c] = 0 then
+  if port.valid | credits[c] = 0 then
     return false;
   end;
   if closing then
@@ -850,15 +1016,66 @@ begin
   if bsel >= 4 & left[F_STATELESS] = 0 then
     return false;
   end;
+  if bsel != 2 & packets_in_block() >= MAX_PACKETS then
+    return false;
+  end;
   if (bsel = 2 & !open[c]) | (bsel != 2 & open[c]) then
     return left[F_FRAMING] > 0;
   end;
   return true;
 end;
 
-function any_head(): boolean;
-begin
-  return exists c: ctx_t do head_action(c) != A_NONE end;
+-- beat selector: 1 SOP, 2 EOP, 3 SOPEOP, 4 stateless SOP, 5 stateless SOPEOP
+ruleset c: ctx_t; bsel: beatsel_t do
+  rule "upstream drives a beat"
+    bsel != 0 & beat_allowed(c, bsel)
+  ==>
+  begin
+    stall := 0;
+    port.valid := true;
+    undefine port.beat;
+    port.beat.ctx := c;
+    port.beat.stray := false;
+    if bsel = 1 | bsel = 4 then
+      port.beat.kind := SOP;
+    elsif bsel = 2 then
+      port.beat.kind := EOP;
+    else
+      port.beat.kind := SOPEOP;
+    end;
+    if bsel != 2 then
+      port.beat.stateless := bsel >= 4;
+      if bsel >= 4 then
+        use(F_STATELESS);
+      end;
+      if open[c] then
+        use(F_FRAMING);
+      end;
+      open[c] := (bsel = 1 | bsel = 4);
+      gpackets[c] := gpackets[c] + 1;
+    elsif open[c] then
+      open[c] := false;
+    else
+      port.beat.stray := true;
+      use(F_FRAMING);
+    end;
+    credits[c] := credits[c] - 1;
+    refresh();
+  end;
+end;
+
+-- command selector: 1 flush, 2 context reset
+ruleset c: ctx_t; op: cmdsel_t do
+  rule "APB side drives a command"
+    op != 0 & !cmdreq.valid & left[F_COMMAND] > 0 & !closing
+  ==>
+  begin
+    use(F_COMMAND);
+    cmdreq.valid := true;
+    cmdreq.ctx := c;
+    cmdreq.op := op;
+    refresh();
+  end;
 end;
 
 -- ---------------------------------------------------------------------------
@@ -896,16 +1113,21 @@ begin
   return (eng[e].act = E_DEC | eng[e].act = E_WAIT) & eng[e].aborted & !eng[e].outvalid;
 end;
 
+-- done only after swap_done, as the engine specification requires
+function done_enabled(e: eng_t): boolean;
+begin
+  return eng[e].act = E_FIN & !eng[e].donereq & !eng[e].waitswap;
+end;
+
 function env_enabled(): boolean;
 begin
   return (exists e: eng_t do
-            decode_enabled(e) | abort_enabled(e)
+            decode_enabled(e) | abort_enabled(e) | done_enabled(e)
             | (eng[e].act = E_REJ & !eng[e].outvalid)
-            | (eng[e].act = E_FIN & !eng[e].donereq)
             | (eng[e].outvalid & !drainreq)
           end)
          | (!swactive & swq.count > 0) | swactive
-         | (exists c: ctx_t do open[c] & credits[c] > 0 end);
+         | (exists c: ctx_t do open[c] & credits[c] > 0 & !port.valid end);
 end;
 
 ruleset e: eng_t do
@@ -926,6 +1148,7 @@ ruleset e: eng_t do
     if is_eop(b.kind) then
       finish(e, true);
     end;
+    refresh();
   end;
 
   rule "engine ends early"
@@ -934,6 +1157,7 @@ ruleset e: eng_t do
   begin
     use(F_EARLY);
     finish(e, true);
+    refresh();
   end;
 
   rule "engine takes the abort"
@@ -942,6 +1166,7 @@ ruleset e: eng_t do
   begin
     stall := 0;
     finish(e, eng[e].act = E_DEC);
+    refresh();
   end;
 
   rule "engine rejects"
@@ -952,14 +1177,16 @@ ruleset e: eng_t do
     eng[e].outvalid := true;
     eng[e].outctx := eng[e].ctx;
     eng[e].act := E_FIN;
+    refresh();
   end;
 
   rule "engine raises done"
-    eng[e].act = E_FIN & !eng[e].donereq
+    done_enabled(e)
   ==>
   begin
     stall := 0;
     eng[e].donereq := true;
+    refresh();
   end;
 
   rule "packet leaves egress"
@@ -972,6 +1199,7 @@ ruleset e: eng_t do
     gpackets[eng[e].outctx] := gpackets[eng[e].outctx] - 1;
     eng[e].outvalid := false;
     undefine eng[e].outctx;
+    refresh();
   end;
 end;
 
@@ -1002,6 +1230,7 @@ begin
     gwhere[d] := IN_STORE;
     undefine gengine[d];
   end;
+  refresh();
 end;
 
 rule "swap restores and ends"
@@ -1021,10 +1250,11 @@ begin
   swdone[e] := true;
   swactive := false;
   undefine swcur;
+  refresh();
 end;
 
 -- ---------------------------------------------------------------------------
--- Clock rule and closing
+-- Clock rules and closing
 -- ---------------------------------------------------------------------------
 
 -- Once closing, the upstream only ends its open packets and no fault or
@@ -1035,36 +1265,45 @@ end;
 function quiescent(): boolean;
 begin
   return forall c: ctx_t do
-      credits[c] = CREDITS & !open[c] & gpackets[c] = 0 & ctxt[c].queue.count = 0
+      credits[c] = CREDITS & !open[c] & gpackets[c] = 0 & queue[c].count = 0
     end
     & forall e: eng_t do
-      eng[e].act = E_IDLE & !eng[e].outvalid & !swdone[e]
+      eng[e].act = E_IDLE & !eng[e].outvalid & !swdone[e] & !abortreg[e].valid
     end
-    & !swactive & swq.count = 0 & !drainreq & !ireg.valid & !xs.valid;
+    & !swactive & swq.count = 0 & !drainreq & !ireg.valid & !port.valid
+    & !stage.valid & !asg.valid & !swapreg.valid & !copy.valid;
 end;
 
-ruleset bc: ctx_t; bsel: beatsel_t; cc: ctx_t; csel: cmdsel_t; pc: ctx_t; pick: boolean; v: eng_t do
+procedure tick(w: ctx_t; wgo: boolean; a: ctx_t; ago: boolean; v: eng_t);
+var progress: boolean;
+begin
+  progress := port.valid | cmdreq.valid | ireg.valid | stage.valid | asg.valid
+              | swapreg.valid | copy.valid | drainreq | wgo | ago
+              | (exists e: eng_t do eng[e].donereq | swdone[e] | abortreg[e].valid end);
+  clock(w, wgo, a, ago, v);
+  undefine port;
+  port.valid := false;
+  undefine cmdreq;
+  cmdreq.valid := false;
+  if closing & !quiescent() & !progress & !env_enabled() then
+    assert stall < STALL_LIMIT "dispatcher stalls before every packet has left";
+    stall := stall + 1;
+  else
+    stall := 0;
+  end;
+end;
+
+-- The arbiters grant a request whenever there is one. v matters only when
+-- an engine without a history is taken.
+ruleset w: ctx_t; wgo: boolean; a: ctx_t; ago: boolean; v: eng_t do
   rule "clock"
-    beat_allowed(bc, bsel)
-    & (csel = 0 | (left[F_COMMAND] > 0 & !closing))
-    & (pick = any_head())
-    & (!pick | action_engine_ok(pc, head_action(pc), v))
-    & (!pick | head_action(pc) != A_NONE)
+    (wgo = any_action()) & (!wgo | reqact[w])
+    & (ago = any_candidate()) & (!ago | reqcand[a])
+    & (!ago | location_idle(a) | victim_ok(v))
   ==>
-  var progress: boolean;
   begin
-    progress := bsel != 0 | csel != 0 | ireg.valid | drainreq
-                | (exists e: eng_t do eng[e].donereq | swdone[e] end);
-    if xs.valid then
-      progress := true;
-    end;
-    clock(bc, bsel, cc, csel, pc, pick, v);
-    if closing & !quiescent() & !progress & !env_enabled() then
-      assert stall < STALL_LIMIT "dispatcher stalls before every packet has left";
-      stall := stall + 1;
-    else
-      stall := 0;
-    end;
+    tick(w, wgo, a, ago, v);
+    refresh();
   end;
 end;
 
@@ -1074,6 +1313,7 @@ rule "closing starts"
 begin
   closing := true;
   stall := 0;
+  refresh();
 end;
 
 -- ---------------------------------------------------------------------------
@@ -1085,9 +1325,14 @@ var n: rank_t;
 begin
   undefine ctxt;
   undefine engt;
+  undefine port;
+  undefine cmdreq;
   undefine ireg;
-  undefine last;
-  undefine xs;
+  undefine stage;
+  undefine asg;
+  undefine abortreg;
+  undefine swapreg;
+  undefine copy;
   undefine eng;
   undefine swq;
   undefine swcur;
@@ -1097,14 +1342,12 @@ begin
   for c: ctx_t do
     credits[c] := CREDITS;
     open[c] := false;
-    ctxt[c].resident := false;
-    ctxt[c].wptr := 0;
+    queue[c].count := 0;
+    ctxt[c].state := P_IDLE;
     ctxt[c].busy := false;
     ctxt[c].drain := false;
-    ctxt[c].discard := false;
     ctxt[c].wipe := false;
-    ctxt[c].queue.count := 0;
-    dirtyctx[c] := false;
+    ctxt[c].wptr := 0;
     store[c].valid := true;
     store[c].ctx := c;
     store[c].ver := 0;
@@ -1115,14 +1358,14 @@ begin
   end;
   n := 0;
   for e: eng_t do
-    engt[e].busy := false;
-    engt[e].swap := false;
+    engt[e].idle := true;
     engt[e].owned := false;
+    engt[e].ending := false;
     engt[e].rank := n;
     if n < ENGINES - 1 then
       n := n + 1;
     end;
-    dirtyeng[e] := false;
+    abortreg[e].valid := false;
     eng[e].act := E_IDLE;
     eng[e].waitswap := false;
     eng[e].aborted := false;
@@ -1133,9 +1376,15 @@ begin
     eng[e].outvalid := false;
     swdone[e] := false;
   end;
+  port.valid := false;
+  cmdreq.valid := false;
   ireg.valid := false;
-  last.valid := false;
-  xs.valid := false;
+  stage.valid := false;
+  asg.valid := false;
+  swapreg.valid := false;
+  swapvalidlast := false;
+  swapreadylast := false;
+  copy.valid := false;
   swq.count := 0;
   swactive := false;
   drainreq := false;
@@ -1145,40 +1394,34 @@ begin
   left[F_COMMAND] := LIMIT_COMMANDS;
   closing := false;
   stall := 0;
+  refresh();
 end;
 
 -- ---------------------------------------------------------------------------
 -- Properties
 -- ---------------------------------------------------------------------------
 
-invariant "context table and engine table agree"
+invariant "one engine holds each context's history"
   forall c: ctx_t do
-    ctxt[c].resident ->
-      (engt[ctxt[c].engine].owned & engt[ctxt[c].engine].owner = c)
-  end
-  & forall e: eng_t do
-    engt[e].owned -> (ctxt[engt[e].owner].resident & ctxt[engt[e].owner].engine = e)
+    forall e: eng_t do
+      forall f: eng_t do
+        (e != f & engt[e].owned & engt[f].owned) -> (engt[e].owner != c | engt[f].owner != c)
+      end
+    end
   end;
 
 invariant "a history is held where the dispatcher says"
   forall c: ctx_t do
-    (ctxt[c].resident & !engt[ctxt[c].engine].swap ->
-       gwhere[c] = IN_ENGINE & gengine[c] = ctxt[c].engine)
-    & (!ctxt[c].resident & gwhere[c] = IN_ENGINE -> save_pending(c))
+    (located(c) & !save_pending(c) & !(exists e: eng_t do eng[e].waitswap & engt[e].owned & engt[e].owner = c end)
+       & !(asg.valid & asg.swap & asg.ctx = c)
+       -> gwhere[c] = IN_ENGINE & gengine[c] = location(c))
+    & (!located(c) & gwhere[c] = IN_ENGINE -> save_pending(c))
   end;
 
 invariant "a history in an engine is that context's"
   forall c: ctx_t do
     gwhere[c] = IN_ENGINE ->
       (eng[gengine[c]].hist.valid & eng[gengine[c]].hist.ctx = c)
-  end;
-
-invariant "a packet in progress has its engine"
-  forall c: ctx_t do
-    ctxt[c].busy ->
-      (ctxt[c].resident & engt[ctxt[c].engine].busy
-       & eng[ctxt[c].engine].act != E_IDLE & eng[ctxt[c].engine].act != E_REJ
-       & eng[ctxt[c].engine].ctx = c)
   end;
 
 function past_assignment(c: ctx_t): count_t;
@@ -1202,9 +1445,16 @@ begin
       n := n + 1;
     end;
   end;
+  if asg.valid then
+    if asg.ctx = c then
+      n := n + 1;
+    end;
+  end;
   return n;
 end;
 
+-- Queues are FIFO and a packet is assigned only from the head, so order
+-- holds when a context never has two packets between assignment and egress.
 invariant "one packet of a context past assignment"
   forall c: ctx_t do
     past_assignment(c) <= 1
@@ -1212,6 +1462,7 @@ invariant "one packet of a context past assignment"
 
 invariant "every credit is held once"
   forall c: ctx_t do
-    credits[c] + ctxt[c].queue.count
-    + (ireg.valid & ireg.beat.ctx = c ? 1 : 0) = CREDITS
+    credits[c] + queue[c].count
+    + (ireg.valid & ireg.beat.ctx = c ? 1 : 0)
+    + (port.valid & port.beat.ctx = c ? 1 : 0) = CREDITS
   end;
