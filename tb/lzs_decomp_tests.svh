@@ -333,23 +333,27 @@
 
     task test_latency();
       int offsets[$] = '{1, 2, 3, 5, 7, 8, 9, 12, 15, 16, 17, 31, 64, 100, 127, 128, 200, 500, 1000, 1500};
-      int c = 0;
 
-      watchdog_ns = 200000.0;
+      watchdog_ns = 400000.0;
       quiet_mix();
 
-      // history of 1600 bytes
-      for (int i = 0; i < 4; i++) begin
-        lzs_writer warm = new;
-        for (int j = 0; j < 400; j++)
-          warm.literal(8'(rng.next()));
-        warm.end_marker(0);
-        void'(send_packet(c, warm.to_bytes(0)));
-      end
-      wait_traffic("latency warm-up", 20000);
+      // History of 1600 bytes in contexts 0 to 3. Each first packet takes an
+      // engine without a history, so every engine holds one of them and the
+      // probes below reach all four parsers.
+      for (int c = 0; c < 4; c++)
+        for (int i = 0; i < 4; i++) begin
+          lzs_writer warm = new;
+          for (int j = 0; j < 400; j++)
+            warm.literal(8'(rng.next()));
+          warm.end_marker(0);
+          void'(send_packet(c, warm.to_bytes(0)));
+        end
+      wait_traffic("latency warm-up", 40000);
 
       // a match ending at every bit of a beat, as the first token the beat completes
-      for (int round = 0; round < 2; round++) begin
+      for (int pass = 0; pass < 8; pass++) begin
+        int c = pass / 2;
+        int round = pass % 2;
         lzs_writer writer = new;
         latency_probe probes[$];
         int fill = ref_hist[c].fill();
@@ -359,7 +363,7 @@
           int start;
           probe_form(position + 1, round, probe.bits, probe.length, probe.wide);
           probe.position = position;
-          probe.offset = offsets[(position + 7 * round) % offsets.size()];
+          probe.offset = offsets[(position + 7 * round + 3 * c) % offsets.size()];
           if (!probe.wide && probe.offset > 127)
             probe.offset = 100;
           // first beat whose filler fits
@@ -383,20 +387,51 @@
         run_probe_packet(c, writer.to_bytes(0), probes);
       end
 
+      // A length code that ends in the first bits of a beat, followed by a
+      // match whose chain of 15 nibbles runs past the window. Only the first
+      // nibbles decide whether the first code is complete. A code that starts
+      // after bit 0 shares its beat with the end of the token before it, so
+      // only the one at bit 0 is timed.
+      for (int c = 0; c < 4; c++) begin
+        lzs_writer writer = new;
+        latency_probe probes[$];
+        int fill = ref_hist[c].fill();
+        for (int k = 0; k < 8; k++) begin
+          latency_probe probe = new;
+          int beat = writer.size() / 64 + 1;
+          int start;
+          forever begin
+            start = 64 * beat + k % 4;
+            if (start - writer.size() >= 0) begin
+              lzs_writer trial = new;
+              if (filler(trial, start - writer.size(), fill + writer.produced))
+                break;
+            end
+            beat++;
+          end
+          void'(filler(writer, start - writer.size(), fill));
+          probe.bits = 21;
+          probe.length = rng.range(23, 37);
+          probe.wide = 0;
+          probe.offset = rng.range(1, 100);
+          probe.position = k % 4 + 20;
+          probe.beat = beat;
+          probe.out_index = writer.produced;
+          writer.match(probe.offset, probe.length, 0);
+          writer.match(127, rng.range(300, 700), 0);
+          if (k % 4 == 0)
+            probes.push_back(probe);
+        end
+        writer.end_marker(0);
+        run_probe_packet(c, writer.to_bytes(0), probes);
+      end
+
       // a match at the start of the SOP beat, history in an idle engine
       for (int i = 0; i < 10; i++) begin
         lzs_writer writer = new;
         latency_probe probes[$];
         latency_probe probe = new;
-        int context_index = i < 5 ? 0 : 3;
-        if (i == 5) begin
-          lzs_writer warm = new;
-          for (int j = 0; j < 300; j++)
-            warm.literal(8'(rng.next()));
-          warm.end_marker(0);
-          void'(send_packet(context_index, warm.to_bytes(0)));
-          wait_traffic("latency warm-up", 20000);
-        end
+        int context_index = i % 4;
         probe_form(11 + 2 * (i % 5), 0, probe.bits, probe.length, probe.wide);
         probe.offset = offsets[(3 * i) % offsets.size()];
         if (!probe.wide && probe.offset > 127)
@@ -1007,6 +1042,9 @@
       command(OP_RESET, 4);
       ref_hist[4].clear();
       void'(probe_cleared(4));
+      command(OP_RESET, 15);
+      ref_hist[15].clear();
+      void'(probe_cleared(15));
       wait_traffic("probes after context resets", 20000);
 
       // context reset of a packet in progress
