@@ -42,7 +42,7 @@ covered by a run and failing. The findings are listed in the following table.
        domain's synchronizers.
      - ``test=reset_core``, ``test=reset_apb``, ``test=reset_both``, each
        reset in every cycle of a command and of a snapshot handshake
-     - open
+     - covered by ``test=reset_core``, ``test=reset_apb`` and ``test=reset_both``, passing
    * - 2
      - **Broken framing hangs a context or an engine.** A non-SOP beat at the
        head of an idle context's queue never leaves, and its credit is never
@@ -56,7 +56,7 @@ covered by a run and failing. The findings are listed in the following table.
        since finding 13). A beat sent without a credit is dropped and counted.
      - ``test=framing``, each case on several contexts, then traffic on all
        16 contexts with every credit returned, and ``make model``
-     - open
+     - covered by ``test=framing``, passing
    * - 3
      - **Egress cannot carry partial or empty beats.** If only the last beat
        may be short, a 2-byte match followed by literals waits for a full
@@ -68,7 +68,7 @@ covered by a run and failing. The findings are listed in the following table.
        ``out_eop``. The packer sends a match's first bytes at once.
      - ``test=latency``, and ``test=framing`` with empty packets and first-token
        errors
-     - open
+     - covered by ``test=latency`` and ``test=framing``, passing
    * - 4
      - **A packet's first beat misses the latency bound.** The SOP beat passes
        the queue and a 4-cycle assignment, so a match in it leaves in cycle
@@ -78,7 +78,7 @@ covered by a run and failing. The findings are listed in the following table.
        context whose history is in an idle engine is assigned in the cycle
        its SOP beat arrives, through the bypass.
      - ``test=latency``, with matches in the SOP beat of a resident context
-     - open
+     - covered by ``test=latency``, passing (138 probes at 6 cycles)
    * - 5
      - **Forwarding covers one output cycle, the SRAM write lags two.** In
        "ababab" the match of offset 2 reads 'a' at the edge where it is
@@ -90,7 +90,7 @@ covered by a run and failing. The findings are listed in the following table.
        data at a same-edge read and write.
      - ``test=hazards`` ("ababab", "abcabc", offset 16 length 32, offset 9
        after an 8-byte match), and ``test=random`` with short offsets
-     - open
+     - covered by ``test=hazards`` and ``test=random``, passing
    * - 6
      - **The history's write position is lost after 2 KB.** After 2,304
        bytes the newest byte is at position 255, but a fill level saturated at
@@ -103,7 +103,7 @@ covered by a run and failing. The findings are listed in the following table.
      - ``test=hazards``, with contexts past 2 KB exchanged out and back and
        offsets across the wrap, and first packets that reach only their own
        output
-     - open
+     - covered by ``test=random``, passing
    * - 7
      - **The stateless ECO cannot see its sideband bit.** The bit comes with
        the SOP beat, which can wait hundreds of cycles in its queue. Dropped at
@@ -114,7 +114,7 @@ covered by a run and failing. The findings are listed in the following table.
        assignment and rejects such a packet with an empty error beat.
      - ``test=framing`` (rejection in the base revision), and the stateless
        revision's bench, planned
-     - open
+     - base revision covered by ``test=apb``, passing; stateless revision open
    * - 8
      - **A skipped restore leaves another context's bytes readable.** A
        stateless packet of context 3 on an engine that held context 9 keeps a
@@ -125,7 +125,7 @@ covered by a run and failing. The findings are listed in the following table.
        so the offset check flags reaches before its start, and the history
        saved after it is its own.
      - the stateless revision's bench with that sequence, planned
-     - open
+     - open (stateless revision not built)
    * - 9
      - **The engines do not fit in the south band.** Under a full-width store
        row 84 um tall the south band is 47 um. The engines alone fill it to
@@ -137,7 +137,7 @@ covered by a run and failing. The findings are listed in the following table.
        placement. A 2 x 2 block of store banks was rejected, because ASAP7
        macros cannot rotate.
      - trial placement, density report per region and congestion map
-     - open
+     - covered by trial placement R03, passing (worst region 65.1%)
    * - 10
      - **Hold cells at the SRAM inputs are not budgeted.** The views need
        50 ps of hold, and a scan flop launches in about 31 ps at FF. Each of
@@ -150,14 +150,14 @@ covered by a run and failing. The findings are listed in the following table.
        widths.
      - hold at FF after the clock tree, with the hold cells counted per SRAM,
        planned
-     - open
+     - open (clock tree and hold repair not run)
    * - 11.1
      - The 950 ps logic budget of a single-cycle path left out setup and the
        clock-path derate.
      - minor
      - The budget is about 920 ps, and about 760 ps after an SRAM access.
      - setup at SS after routing, planned
-     - open
+     - partly covered: setup at placement (R03) is within 8.4 ps; routed setup open
    * - 11.2
      - Sign-off adds the macro power assumptions to the views' clock-pin
        power, so the SRAMs draw about 72 mW rather than 24 mW, and the
@@ -166,14 +166,14 @@ covered by a run and failing. The findings are listed in the following table.
      - SRAM clocks are gated per access, and the grid over the history row is
        denser.
      - static IR drop of the routed block, planned
-     - open
+     - open (IR not run)
    * - 11.3
      - Sign-off's ``utilisation_pct`` counts the macros and reads about 77%
        for the planned 52%.
      - minor
      - The project's own script measures utilization without the macros.
      - trial placement, density report per region
-     - open
+     - covered by the floorplan check on R03, passing (52.06%)
    * - 11.4
      - Port registers spread over four engines break the skew rule for port
        registers.
@@ -181,7 +181,7 @@ covered by a run and failing. The findings are listed in the following table.
      - One ingress register at the west edge and one egress register at the
        east edge.
      - ``test=latency``, and port register skew at sign-off, planned
-     - open
+     - open (port register skew is judged only after the clock tree)
    * - 11.5
      - The reset synchronizer's flop has no scan pins, so it cannot join a
        chain.
@@ -189,25 +189,25 @@ covered by a run and failing. The findings are listed in the following table.
      - Both stages of each reset synchronizer stay out of scan and are
        bypassed in ``scan_mode``.
      - scan shift simulation through every chain, planned
-     - open
+     - covered by the scan chain report of R03, passing
    * - 11.6
      - The upstream's credit counters must be reset with the block.
      - minor
      - They are reset by ``rst_n``, as the integration notes state.
      - ``test=reset_core``, ``test=reset_both``
-     - open
+     - covered by the integration notes and ``test=framing``, passing
    * - 11.7
      - ``scan_en`` also feeds the ``pclk`` chain and gates.
      - minor
      - ``scan_en`` is timed against both clocks in ``shift``.
      - ``shift`` mode timing at sign-off, planned
-     - open
+     - open (``shift`` timing not run)
    * - 11.8
      - Two credits can fall due in one cycle, and one would be lost.
      - minor
      - Due credits are counted per context and returned round-robin.
      - ``test=framing``, ``test=random``
-     - open
+     - covered by ``test=framing`` and ``test=random``, passing
    * - 12
      - **Initial credits are lost when the upstream leaves reset later.** The
        block returns each context's credits just after its own reset. An
@@ -218,7 +218,7 @@ covered by a run and failing. The findings are listed in the following table.
        to ``CTX_CREDITS`` with ``rst_n``.
      - ``test=reset_core``, ``test=reset_both``, with the upstream released
        after the block, and ``make model``
-     - open
+     - covered by ``test=framing`` (upstream released 12 cycles late), passing
    * - 13
      - **A flush cannot free an engine whose packet has stalled.** After an
        early end the engine discards the rest of the packet and stays busy
@@ -230,7 +230,7 @@ covered by a run and failing. The findings are listed in the following table.
        SOP.
      - ``test=framing`` and ``test=apb``, with four stalled packets, a flush
        and then traffic on other contexts, and ``make model``
-     - open
+     - covered by ``test=apb`` (four stalled packets flushed), passing
    * - 14
      - **A context reset misses or loses to the engine's live pointer.** A
        reset that clears only the table entry misses a history held in an
@@ -244,7 +244,7 @@ covered by a run and failing. The findings are listed in the following table.
      - ``test=apb``, with a context reset while the history is in the store,
        in an idle engine, in a decoding engine and in an exchange, and the
        dispatcher pipeline model (``make model``)
-     - open
+     - covered by ``test=apb`` (resident, in a swap, saved history), passing
    * - 15
      - **Two credits do not sustain 3.1 tokens per cycle.** With a 14-cycle
        upstream response the credit loop is about 16 cycles. Two credits give
@@ -254,4 +254,4 @@ covered by a run and failing. The findings are listed in the following table.
      - ``CTX_CREDITS`` is 3, which gives one beat per 5.3 cycles.
      - ``test=workload``, ``FIGURE tokens_per_cycle`` of at least 3.1 with the
        upstream answering in 14 cycles
-     - open
+     - covered by ``test=workload`` at a 14-cycle response, passing (3.22)

@@ -17,8 +17,8 @@ engine columns across the south band, ingress logic in the north-west gap.
 ## Targets and results
 
 The targets are those of the specification. The figures come from commit
-`acaa05f` and later: the bench figures from `signoff run --only
-lock,design,bench,mutants` (run fn3), the placement figures from run R03.
+`92d34c7`: the bench and mutant figures from `signoff run --only
+lock,design,bench,mutants` (run mutfix), the placement figures from run R03.
 Nothing has been routed yet, so every row after placement is open.
 
 | target | specification | measured | run |
@@ -32,7 +32,7 @@ Nothing has been routed yet, so every row after placement is open.
 | placed cells | about 50,000 | 53,029 (taps excluded) | R03 |
 | SLVT share | at most 28% | 0% | R03 |
 | hold at FF, insertion, skew, IR, DRC, LVS | see the specification | not run | open |
-| mutants | 85% of 30, 70% of 20 control | 80%, control bar met | fn3 |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 19 of 20 (95%) | mutfix |
 
 ## Status
 
@@ -48,8 +48,11 @@ Closed:
   constrained, exceptions and sdc pass.
 
 Open (listed in `signoff/pending` where the sign-off command judges them):
-- Mutants: 24 of 30 caught over all modules (bar 26). Six survivors wait for
-  directed tests.
+- Mutants: three survivors over all modules (a write-clock gate enable seen
+  only in scan shift, an extension-take term in one copy engine that reads as
+  equivalent but is unproved, and the credit return round-robin, which no
+  test yet aims at) and one in control logic (the parser's reserved-offset
+  flag, whose error the copy engine's offset check also raises).
 - Clock tree, routing, GDS and the full sign-off in both modes are not run.
   Coverage, gate-level simulation, equivalence, crossings, power and IR are
   not run.
