@@ -379,7 +379,9 @@ total                                        719
 ============================================ ======
 
 Four engines give 4 x 576 / 719 = 3.20 tokens per cycle, against the target of
-3.1. The swap sequencer is busy 4 x 132 = 528 of every 719 cycles, so once the
+3.1. As built, an engine spends 581 cycles decoding, 2 assigning and 134 from
+the request to the end of the exchange, 717 in all, and the workload run
+measures 3.22 tokens per cycle. The swap sequencer is busy 4 x 132 = 528 of every 719 cycles, so once the
 engines are out of step an exchange waits only in the first round.
 
 The credit loop of a context is the upstream's response plus 2 cycles, 16
@@ -392,7 +394,9 @@ so decoding is not starved.
 
 An exchange reads the 128 pairs of the old history in 128 cycles, and the
 pipeline through the history read, the store staging and the history write
-adds 4. It takes 132 cycles against the limit of 140. The first bytes of a
+adds 4. It takes 132 cycles against the limit of 140. As built, the port
+registers and the capture of the SRAM read data before any multiplexer add one
+more, so an exchange takes 133 cycles from its start. The first bytes of a
 match leave 6 cycles after the beat that completes its token is taken (section
 2.2), counted for a packet's first beat from the end of its assignment and of
 any exchange.

@@ -93,6 +93,85 @@ proc set_channel_blockages {kind} {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Stage checks
+# ----------------------------------------------------------------------------
+
+# Macros inside the core, on the manufacturing grid, with their M4 pins on
+# track, in N or FN, and clear of each other
+proc check_macros {} {
+  set block  [ord::get_db_block]
+  set grid   [[[ord::get_db] getTech] getManufacturingGrid]
+  set track  [expr {round(0.048 * [$block getDefUnits])}]
+  set core   [$block getCoreArea]
+  set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+  set faults {}
+  foreach inst $macros {
+    set box  [$inst getBBox]
+    set name [$inst getName]
+    if {[$inst getOrient] ni {R0 MY}} {
+      lappend faults "$name orientation [$inst getOrient]"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      lappend faults "$name off the manufacturing grid"
+    }
+    if {[$box yMin] % $track} {
+      lappend faults "$name pins off the M4 tracks"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name outside the core"
+    }
+    foreach other $macros {
+      if {[$other getName] <= $name} continue
+      set b [$other getBBox]
+      if {[$box xMin] < [$b xMax] && [$b xMin] < [$box xMax] &&
+          [$box yMin] < [$b yMax] && [$b yMin] < [$box yMax]} {
+        lappend faults "$name overlaps [$other getName]"
+      }
+    }
+  }
+  if {[llength $faults]} {
+    error "illegal macro placement: [join $faults {; }]"
+  }
+}
+
+# Every supply pin on its net, and both nets connected up to the block pins
+proc check_supplies {} {
+  set open_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      set wanted [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+      if {$net eq "NULL" || [$net getName] ne $wanted} {
+        lappend open_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open_pins]} {
+    error "[llength $open_pins] supply pins off their net, first [lrange $open_pins 0 4]"
+  }
+  check_power_grid -net VDD
+  check_power_grid -net VSS
+}
+
+# No timing endpoint without a constraint
+proc check_constrained {report} {
+  check_setup -verbose -unconstrained_endpoints > $report
+  set file [open $report]
+  set listing [string trim [read $file]]
+  close $file
+  if {$listing ne ""} {
+    error "unconstrained endpoints, see $report"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------------
+
 proc area_um2 {master} {
   set dbu [[ord::get_db_block] getDefUnits]
   expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
