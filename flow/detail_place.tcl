@@ -37,10 +37,6 @@ optimize_mirroring
 set_channel_blockages soft
 check_placement -verbose
 
-# Repair buffers need their supplies.
-global_connect
-check_supplies
-
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

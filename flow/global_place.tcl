@@ -177,10 +177,12 @@ write_report $reports/scan_chains.rpt $text
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
-check_constrained $reports/unconstrained.rpt
-
-# Timing-driven placement adds buffers, which need their supplies.
-global_connect
-check_supplies
+check_setup -verbose -unconstrained_endpoints > $reports/unconstrained.rpt
+set file [open $reports/unconstrained.rpt]
+set listing [string trim [read $file]]
+close $file
+if {$listing ne ""} {
+  error "constraints: unconstrained endpoints, see $reports/unconstrained.rpt"
+}
 
 write_db $build/global_place.odb

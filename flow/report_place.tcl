@@ -204,3 +204,12 @@ foreach item [concat $regions {{elsewhere}}] {
 }
 append text [format "%-22s %12d\n" total $total]
 write_report $reports/place_congestion_regions.rpt $text
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+# Last, because the picture sends later messages to the hidden window.
+
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $reports/place.png
