@@ -56,8 +56,14 @@ Open (listed in `signoff/pending` where the sign-off command judges them):
 - Clock tree, routing, GDS and the full sign-off in both modes are not run.
   Coverage, gate-level simulation, equivalence, crossings, power and IR are
   not run.
-- The protocol models (`make model`) are described in the specification; their
-  results are recorded there as far as they were run.
+- Protocol models (`make model`, rumur): the messages model's `commands`
+  configuration was run at the landing of these figures and passed (9,753,488
+  states in 145 s). The other configurations were run while the models were
+  written and are not recorded here. The dispatcher pipeline model was
+  written for an earlier dispatcher design and is not yet held to the
+  dispatcher as built.
+- Global routing after placement shows 838 of overflow (R03b), and the
+  engines are not held in their columns (R04).
 
 The block is not signed off.
 
