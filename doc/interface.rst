@@ -198,7 +198,8 @@ A single beat with both ``in_sop`` and ``in_eop`` is a whole packet.
 A packet is assigned to an engine when its SOP beat is at the head of its
 context's queue, the context has no packet in progress, and the context's
 previous packet has fully left the egress port. The engine that already holds
-the context's history is used when it is idle. Otherwise an idle engine is
+the context's history is used when it is idle, and while that engine is busy
+the context waits for it. Otherwise an idle engine is
 taken, one without a history first, else the one whose history was used least
 recently, and its history is exchanged with the context's history in the
 context store (at most 140 cycles). Packets of one context therefore leave in

@@ -23,13 +23,13 @@
 -- return, which is immediate here (the messages model and the unit
 -- testbench cover the due counters). The round-robin arbiters may grant any
 -- request, and the first-index choice among engines without a history may
--- take any of them. The stage register carries the beat that was granted;
--- the RTL reads the slot again, which the next write to that slot follows.
+-- take any of them. The stage register keeps the granted beat, where the
+-- RTL reads its queue slot again in the next cycle.
 
 const
   CONTEXTS:   3;
   ENGINES:    2;
-  CREDITS:    2;
+  CREDITS:    1;
   FIFO_DEPTH: 1;
   VERSIONS:   3;
 
@@ -603,9 +603,11 @@ var
   ncopyctx:   ctx_t;
   readynow:   boolean;
   hb:         beat_t;
+  slowwptr:   ver_t;
 begin
   undefine dctx;
   undefine copyptr;
+  undefine slowwptr;
   undefine bctx;
   undefine slowengine;
   undefine fastengine;
@@ -670,6 +672,7 @@ begin
     slowreject := hb.stateless;
     slowswap := !hb.stateless & !location_idle(a);
     slowclear := ctxt[a].wipe | (cmdreq.valid & cmdreq.op = 2 & cmdreq.ctx = a);
+    slowwptr := ctxt[a].wptr;
   end;
   fast := false;
   if port.valid & !slow then
@@ -943,7 +946,7 @@ begin
       if slowclear then
         asg.wptr := 0;
       else
-        asg.wptr := ctxt[a].wptr;
+        asg.wptr := slowwptr;
       end;
     else
       asg.ctx := fastctx;
