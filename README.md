@@ -37,6 +37,7 @@ Nothing has been routed yet, so every row after placement is open.
 ## Status
 
 Closed:
+- Protocol models of the context protocol (`make model`).
 - Specification (`doc/`): interface, microarchitecture, block specification
   with budgets and floorplan, integration notes, review table.
 - Reference model and generated cases (`model/`, `tests/cases/`).
@@ -56,12 +57,10 @@ Open (listed in `signoff/pending` where the sign-off command judges them):
 - Clock tree, routing, GDS and the full sign-off in both modes are not run.
   Coverage, gate-level simulation, equivalence, crossings, power and IR are
   not run.
-- Protocol models (`make model`, rumur): the messages model's `commands`
-  configuration was run at the landing of these figures and passed (9,753,488
-  states in 145 s). The other configurations were run while the models were
-  written and are not recorded here. The dispatcher pipeline model was
-  written for an earlier dispatcher design and is not yet held to the
-  dispatcher as built.
+- Protocol models (`make model`, rumur, outside CI): the messages model and
+  the dispatcher pipeline model, held to the dispatcher as built, pass all ten
+  configurations (about 20 minutes on 3 threads; `model/protocol/README.rst`
+  lists the states and what the cut-down sizes leave out).
 - Global routing after placement shows 838 of overflow (R03b), and the
   engines are not held in their columns (R04).
 
