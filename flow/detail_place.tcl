@@ -22,6 +22,10 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
+# The failing endpoints before repair tell the RTL owners where the logic is
+# too deep.
+write_report $reports/place_units_before_repair.rpt [units_report 0]
+
 # Setup only; hold waits for the clock tree. SLVT swaps count against the
 # specification's 28% share, which the placement report gives.
 repair_timing -setup -setup_margin 0
@@ -36,6 +40,12 @@ detailed_placement -max_displacement {100 100}
 optimize_mirroring
 set_channel_blockages soft
 check_placement -verbose
+
+# Repair buffers need their supplies.
+global_connect
+check_supply_pins
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -365,41 +365,9 @@ set tap_area [build_floorplan [expr {$placed_area + $tap_area}]]
 # Macro legality
 # ----------------------------------------------------------------------------
 
-set grid   [expr {round([[$db getTech] getManufacturingGrid])}]
-set faults {}
-set macros [lsort [lmap inst [$block getInsts] {
-  expr {[[$inst getMaster] isBlock] ? $inst : [continue]}
-}]]
-set core_box [$block getCoreArea]
-foreach inst $macros {
-  set box [$inst getBBox]
-  set name [$inst getName]
-  if {[$inst getOrient] ni {R0 MY}} {
-    lappend faults "$name orientation [$inst getOrient]"
-  }
-  if {[$box xMin] % $grid || [$box yMin] % $grid} {
-    lappend faults "$name off the manufacturing grid"
-  }
-  if {[$box xMin] < [$core_box xMin] || [$box yMin] < [$core_box yMin] ||
-      [$box xMax] > [$core_box xMax] || [$box yMax] > [$core_box yMax]} {
-    lappend faults "$name outside the core"
-  }
-  set track [expr {round($m4_pitch * $dbu)}]
-  if {[$box yMin] % $track} {
-    lappend faults "$name pins off the M4 tracks"
-  }
-  foreach other $macros {
-    if {$other eq $inst || [$other getName] < $name} continue
-    set b [$other getBBox]
-    if {[$box xMin] < [$b xMax] && [$b xMin] < [$box xMax] &&
-        [$box yMin] < [$b yMax] && [$b yMin] < [$box yMax]} {
-      lappend faults "$name overlaps [$other getName]"
-    }
-  }
-  $inst setPlacementStatus FIRM
-}
-if {[llength $faults]} {
-  error "floorplan: illegal macro placement:\n  [join $faults "\n  "]"
+check_macros
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
 }
 
 # ----------------------------------------------------------------------------

@@ -26,7 +26,8 @@ FLOW_PLACED ?= $(FLOW_BUILD)/place.odb
 export FLOW_BUILD FLOW_NETLIST FLOW_DONT_USE FLOW_SDC FLOW_UTILIZATION \
        FLOW_UTILIZATION_TOLERANCE FLOW_HALO FLOW_PLACE_DENSITY
 
-.PHONY: synth floorplan scan pdn place place-report check-floorplan check-floorplan-selftest flow-ci early
+.PHONY: synth floorplan scan pdn place place-report check-floorplan check-floorplan-selftest \
+        flow-checks-selftest flow-ci early
 
 # ----------------------------------------------------------------------------
 # Synthesis (ORFS with the project's own script)
@@ -88,7 +89,9 @@ $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/global_place.odb flow/detail_place.tcl $(
 # ----------------------------------------------------------------------------
 
 place-report: $(FLOW_BUILD)/place.odb
-	QT_QPA_PLATFORM=offscreen $(FLOW_OPENROAD) -log $(FLOW_BUILD)/report_place.log flow/report_place.tcl
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/report_place.log flow/report_place.tcl
+	FLOW_PICTURE_DB=$< FLOW_PICTURE=$(FLOW_BUILD)/reports/place.png QT_QPA_PLATFORM=offscreen \
+	  $(FLOW_OPENROAD) flow/picture.tcl
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan check, with its self-test on a broken copy
@@ -108,6 +111,11 @@ check-floorplan-selftest: $(FLOW_PLACED)
 	grep -q "FAIL pins: in_valid is on the east edge" $(FLOW_BUILD)/selftest/check.log
 	grep -q "FAIL pairs: history banks of engine 0" $(FLOW_BUILD)/selftest/check.log
 	@echo "check_floorplan failed on the broken floorplan, as it must"
+
+# The stages' own checks (constraints, macros, supplies) on broken copies
+flow-checks-selftest: $(FLOW_PLACED) scripts/flow_checks_selftest.tcl
+	FLOW_CHECK_SOURCE=$(FLOW_PLACED) $(FLOW_OPENROAD) -log $(FLOW_BUILD)/flow_checks_selftest.log \
+	  scripts/flow_checks_selftest.tcl
 
 # ----------------------------------------------------------------------------
 # Continuous integration and early sign-off

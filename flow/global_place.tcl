@@ -177,12 +177,11 @@ write_report $reports/scan_chains.rpt $text
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
-check_setup -verbose -unconstrained_endpoints > $reports/unconstrained.rpt
-set file [open $reports/unconstrained.rpt]
-set listing [string trim [read $file]]
-close $file
-if {$listing ne ""} {
-  error "constraints: unconstrained endpoints, see $reports/unconstrained.rpt"
-}
+check_constrained $reports/unconstrained.rpt
+
+# Timing-driven placement adds buffers, which need their supplies. The grid
+# itself is checked once the cells sit in rows.
+global_connect
+check_supply_pins
 
 write_db $build/global_place.odb

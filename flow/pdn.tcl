@@ -69,22 +69,7 @@ pdngen
 # Checks
 # ----------------------------------------------------------------------------
 
-# Every supply pin on its net, and both nets connected from the block pins
-set open_pins {}
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    set type [[$iterm getMTerm] getSigType]
-    if {$type ni {POWER GROUND}} continue
-    set net [$iterm getNet]
-    set wanted [expr {$type eq "POWER" ? "VDD" : "VSS"}]
-    if {$net eq "NULL" || [$net getName] ne $wanted} {
-      lappend open_pins "[$inst getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-}
-if {[llength $open_pins]} {
-  error "pdn: [llength $open_pins] supply pins off their net, first [lrange $open_pins 0 9]"
-}
+check_supply_pins
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -34,33 +34,8 @@ foreach inst [$block getInsts] {
 append text [format "%-28s %10d\n" "cells, taps excluded" $cells]
 append text [format "%-28s %9.1f%%\n" "SLVT share" [expr {100.0 * $slvt / $cells}]]
 
-# Unit of a pin: its instance path less the cell, engines and banks folded
-proc unit_of {pin} {
-  set name [string map {\\ ""} [get_full_name $pin]]
-  set parts [split $name /]
-  if {[llength $parts] <= 2} {
-    return [expr {[llength $parts] == 1 ? "port" : "top"}]
-  }
-  regsub -all {\[\d+\]} [join [lrange $parts 0 end-2] /] {[*]} unit
-  return $unit
-}
-
-set pairs [dict create]
-foreach path [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 -slack_max 0] {
-  set key [list [unit_of [get_property $path startpoint]] [unit_of [get_property $path endpoint]]]
-  set slack [get_property $path slack]
-  if {![dict exists $pairs $key]} {
-    dict set pairs $key [list $slack 0 0.0]
-  }
-  lassign [dict get $pairs $key] worst count total
-  dict set pairs $key [list [expr {min($worst, $slack)}] [expr {$count + 1}] [expr {$total + $slack}]]
-}
-append text "\nfailing setup endpoints by start and end unit\n"
-append text [format "%-34s %-34s %9s %7s %10s\n" start end "worst ps" paths "total ps"]
-foreach item [lsort -real -index 1 [lmap {key value} $pairs {list $key [lindex $value 0] {*}[lrange $value 1 end]}]] {
-  lassign $item key worst count total
-  append text [format "%-34s %-34s %9.1f %7d %10.1f\n" {*}$key $worst $count $total]
-}
+append text "\nsetup endpoints within 50 ps of failing, by start and end unit\n"
+append text [units_report 50]
 write_report $reports/place_timing.rpt $text
 
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
@@ -172,9 +147,9 @@ write_report $reports/place_density.rpt $text
 # Congestion at global route
 # ----------------------------------------------------------------------------
 
-# scan_en is left out: its tree is built with the clock trees.
+# The clock and scan_en are left out, as their trees come with the clock tree.
 set_global_routing_layer_adjustment $signal_layers 0.25
-global_route -allow_congestion -congestion_iterations 10 -skip_large_fanout_nets 1000 \
+global_route -allow_congestion -congestion_iterations 10 -skip_large_fanout_nets 1000 -verbose \
   -congestion_report_file $reports/place_congestion.rpt
 
 # Overflow by region, from the router's list of congested gcells
@@ -204,12 +179,3 @@ foreach item [concat $regions {{elsewhere}}] {
 }
 append text [format "%-22s %12d\n" total $total]
 write_report $reports/place_congestion_regions.rpt $text
-
-# ----------------------------------------------------------------------------
-# Picture
-# ----------------------------------------------------------------------------
-
-# Last, because the picture sends later messages to the hidden window.
-
-save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $reports/place.png

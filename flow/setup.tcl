@@ -93,6 +93,114 @@ proc set_channel_blockages {kind} {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Stage checks
+# ----------------------------------------------------------------------------
+
+# Macros inside the core, on the manufacturing grid, with their M4 pins on
+# track, in N or FN, and clear of each other
+proc check_macros {} {
+  set block  [ord::get_db_block]
+  set grid   [[[ord::get_db] getTech] getManufacturingGrid]
+  set track  [expr {round(0.048 * [$block getDefUnits])}]
+  set core   [$block getCoreArea]
+  set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+  set faults {}
+  foreach inst $macros {
+    set box  [$inst getBBox]
+    set name [$inst getName]
+    if {[$inst getOrient] ni {R0 MY}} {
+      lappend faults "$name orientation [$inst getOrient]"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      lappend faults "$name off the manufacturing grid"
+    }
+    if {[$box yMin] % $track} {
+      lappend faults "$name pins off the M4 tracks"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name outside the core"
+    }
+    foreach other $macros {
+      if {[$other getName] <= $name} continue
+      set b [$other getBBox]
+      if {[$box xMin] < [$b xMax] && [$b xMin] < [$box xMax] &&
+          [$box yMin] < [$b yMax] && [$b yMin] < [$box yMax]} {
+        lappend faults "$name overlaps [$other getName]"
+      }
+    }
+  }
+  if {[llength $faults]} {
+    error "illegal macro placement: [join $faults {; }]"
+  }
+}
+
+# Every supply pin on its net
+proc check_supply_pins {} {
+  set open_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      set wanted [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+      if {$net eq "NULL" || [$net getName] ne $wanted} {
+        lappend open_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open_pins]} {
+    error "[llength $open_pins] supply pins off their net, first [lrange $open_pins 0 4]"
+  }
+}
+
+# No timing endpoint without a constraint
+proc check_constrained {report} {
+  check_setup -verbose -unconstrained_endpoints > $report
+  set file [open $report]
+  set listing [string trim [read $file]]
+  close $file
+  if {$listing ne ""} {
+    error "unconstrained endpoints, see $report"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------------
+
+# Setup endpoints below a slack (ps), grouped by the units of their start and
+# end points. A unit is the instance path less the cell, with engine and bank
+# indices folded, so that the RTL owners see their own modules.
+proc unit_of {pin} {
+  set parts [split [string map {\\ ""} [get_full_name $pin]] /]
+  if {[llength $parts] <= 2} {
+    return [expr {[llength $parts] == 1 ? "port" : "top"}]
+  }
+  regsub -all {\[\d+\]} [join [lrange $parts 0 end-2] /] {[*]} unit
+  return $unit
+}
+
+proc units_report {slack_max} {
+  set pairs [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 1 -slack_max $slack_max] {
+    set key [list [unit_of [get_property $path startpoint]] [unit_of [get_property $path endpoint]]]
+    set slack [get_property $path slack]
+    if {![dict exists $pairs $key]} { dict set pairs $key [list $slack 0 0.0] }
+    lassign [dict get $pairs $key] worst count total
+    dict set pairs $key [list [expr {min($worst, $slack)}] [expr {$count + 1}] \
+      [expr {$total + min(0.0, $slack)}]]
+  }
+  set text [format "%-34s %-34s %9s %9s %10s\n" start end "worst ps" endpoints "TNS ps"]
+  set rows [lmap {key value} $pairs {list {*}$key {*}$value}]
+  foreach row [lsort -real -index 2 $rows] {
+    append text [format "%-34s %-34s %9.1f %9d %10.1f\n" {*}$row]
+  }
+  return $text
+}
+
 proc area_um2 {master} {
   set dbu [[ord::get_db_block] getDefUnits]
   expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}

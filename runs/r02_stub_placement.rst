@@ -2,9 +2,9 @@
 .. r02_stub_placement.rst : flow bring-up, keep-outs and placement
 .. ===========================================================================
 
-=======================================
+==========================================
 R02 Flow bring-up: keep-outs and placement
-=======================================
+==========================================
 
 1. Run
 ======

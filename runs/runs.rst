@@ -24,8 +24,13 @@ Run   Netlist      Stage        WNS ps  TNS ps  Hold ps Overflow DRC   Area um2 
 R01   stand-in     power grid   \-      \-      \-      \-       \-    5,703     41,767   r01_stub_floorplan
 R02a  stand-in     placement    85.7    0       \-      \-       \-    \-        \-       r02_stub_placement
 R02b  stand-in     placement    80.4    0       -5.3    4,400    \-    6,515     40,563   r02_stub_placement
+R03a  RTL, ingress   placement    0.1     0       \-      \-       \-    \-        \-       r03_rtl_first
+      stand-in
+R03b  RTL          placement    -8.4    -22.5   -7.6    838      \-    \-        53,029   r03_rtl_first
+R04   RTL          placement    -648.8  -51,695 \-      \-       \-    8,820     56,598   r04_engine_regions
+R05   RTL          placement    0.1     0       -7.6    532      \-    8,733     55,924   r05_rtl_place
 ===== ============ ============ ======= ======= ======= ======== ===== ========= ======== ======================
 
-R01 is the netlist as synthesized. The hold figure is with ideal clocks and
-says little before the clock tree. No run has reached detailed routing, so no
-DRC count exists yet.
+R01 is the netlist as synthesized. The hold figures are with ideal clocks and
+say little before the clock tree. No run has reached detailed routing, so no
+DRC count exists yet. R04 is an experiment that was not kept.

@@ -57,7 +57,7 @@ foreach inst [$block getInsts] {
     break
   }
 }
-expect_failure "supply pins" { check_supplies }
+expect_failure "supply pins" { check_supply_pins }
 
 # ----------------------------------------------------------------------------
 # Constraint that names nothing
