@@ -8,17 +8,18 @@ per engine per cycle, and leave as decompressed beats on the east edge. The
 block is built in ASAP7 at 900 MHz with 12 SRAMs (8 history banks, 4 context
 store banks) and an APB3 slave on its own 200 MHz clock.
 
-![Placement of lzs_decomp: four context banks along the north edge, four history pairs under them, engine columns in the south band](runs/place_trial.png)
+![Placement of lzs_decomp: four context banks along the north edge, four history pairs under them, engine logic in the south band](runs/r05_rtl_place.png)
 
-The picture is the trial placement at 1.111 ns (run R03 in `runs/`): context
+The picture is the trial placement at 1.111 ns (run R05 in `runs/`): context
 banks along the north edge, a mirrored history pair per engine under them,
-engine columns across the south band, ingress logic in the north-west gap.
+engine logic across the south band, ingress logic in the north-west gap.
 
 ## Targets and results
 
 The targets are those of the specification. The figures come from commit
 `92d34c7`: the bench and mutant figures from `signoff run --only
-lock,design,bench,mutants` (run mutfix), the placement figures from run R03.
+lock,design,bench,mutants` (run mutfix), the placement figures from run R05
+(commit `69c7f85`, same RTL).
 Nothing has been routed yet, so every row after placement is open.
 
 | target | specification | measured | run |
@@ -26,11 +27,11 @@ Nothing has been routed yet, so every row after placement is open.
 | sustained throughput, 576-byte all-literal packets | at least 3.1 tokens per cycle | 3.22 | bench `test=workload` |
 | match latency, port to port | at most 6 cycles | 6 (138 probes) | bench `test=latency` |
 | exchange of a 2 KB history | at most 140 cycles | 133 | unit bench `swap_sequencer` |
-| core clock at SS, setup at placement | 1.111 ns, WNS no worse than -55 ps | WNS -8.4 ps, TNS -22.5 ps | R03 |
-| utilization by the 52% definition | 52% at the trial netlist | 52.06% | R03 floorplan |
-| region density at placement | at most 70% | 65.1% (north-west gap) | R03 |
-| placed cells | about 50,000 | 53,029 (taps excluded) | R03 |
-| SLVT share | at most 28% | 0% | R03 |
+| core clock at SS, setup at placement | 1.111 ns, WNS no worse than -55 ps | WNS +0.1 ps, TNS 0 | R05 |
+| utilization by the 52% definition | 52% at the trial netlist | 52.06% (51.87% placed) | R05 |
+| region density at placement | at most 70% | 64.9% (north-west gap) | R05 |
+| placed cells | about 50,000 | 55,924 (taps excluded; 58,690 synthesized) | R05 |
+| SLVT share | at most 28% | below 0.1% | R05 |
 | hold at FF, insertion, skew, IR, DRC, LVS | see the specification | not run | open |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 19 of 20 (95%) | mutfix |
 
@@ -61,8 +62,10 @@ Open (listed in `signoff/pending` where the sign-off command judges them):
   the dispatcher pipeline model, held to the dispatcher as built, pass all ten
   configurations (about 20 minutes on 3 threads; `model/protocol/README.rst`
   lists the states and what the cut-down sizes leave out).
-- Global routing after placement shows 838 of overflow (R03b), and the
-  engines are not held in their columns (R04).
+- Global routing after placement shows 532 of overflow (R05, M6 and M4 in
+  engine columns 1 and 2), and the engines are not held in their columns: the
+  columns need 75% density at the 52% core (R04).
+- Synthesis merges the top's per-unit reset flops into one (R03).
 
 The block is not signed off.
 
