@@ -6,6 +6,8 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
+# The tester drives both clocks with one waveform, so paths between them are
+# timed as single-cycle paths in this mode.
 create_clock -name clk  -period 10000 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 
@@ -16,12 +18,8 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # Test controls
 # ----------------------------------------------------------------------------
 
-# Shift bypasses the reset synchronizers from the reset ports, so the tester
-# holds every register out of reset.
+# Test mode bypasses the reset synchronizers from the reset ports.
 set_case_analysis 1 [get_ports scan_mode]
-
-# Shift holds every scan flop on its scan input and every clock gate open.
-set_case_analysis 1 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Drivers and loads
@@ -55,7 +53,7 @@ set core [at_mean_arrival clk]
 set apb  [at_mean_arrival pclk]
 
 set core_inputs  [get_ports {in_valid in_data[*] in_ctx[*] in_sop in_eop in_bytes[*] in_stateless
-                             out_ready rst_n scan_mode
+                             out_ready scan_mode
                              scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_outputs [get_ports {in_ready in_credit_valid in_credit_ctx[*]
                              out_valid out_data[*] out_ctx[*] out_sop out_eop out_bytes[*] out_error
@@ -70,7 +68,7 @@ set_output_delay {*}$core -min 0    $core_outputs
 # APB ports and chain 7 (pclk)
 # ----------------------------------------------------------------------------
 
-set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] presetn scan_in[7]}]
+set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[7]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr apb_irq scan_out[7]}]
 
 set_input_delay  {*}$apb -max 3000 $apb_inputs
@@ -82,6 +80,9 @@ set_output_delay {*}$apb -min 0    $apb_outputs
 # Scan enable (both clocks)
 # ----------------------------------------------------------------------------
 
+# scan_en is left free rather than held at 1, so that its paths to the scan
+# flops and clock gates of both clocks are timed, and capture is timed at the
+# test clock too. A gate whose SE is held at 1 passes no clock edge in OpenSTA.
 set_input_delay {*}$core -max 3000 [get_ports scan_en]
 set_input_delay {*}$core -min 0    [get_ports scan_en]
 set_input_delay {*}$apb  -max 3000 [get_ports scan_en] -add_delay
@@ -91,7 +92,15 @@ set_input_delay {*}$apb  -min 0    [get_ports scan_en] -add_delay
 # Asynchronous resets
 # ----------------------------------------------------------------------------
 
-# rst_n is asserted without a clock, so its paths get a bound in place of a
+# The resets keep their functional input delays, which fit inside the bound
+# below. The shift budget of 3 ns would not.
+set_input_delay {*}$core -max 500 [get_ports rst_n]
+set_input_delay {*}$core -min 0   [get_ports rst_n]
+set_input_delay {*}$apb  -max 500 [get_ports presetn]
+set_input_delay {*}$apb  -min 0   [get_ports presetn]
+
+# rst_n is asserted without a clock, and in test mode it also reaches the
+# reset tree through the bypass, so its paths get a bound in place of a
 # single-cycle check.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 # Assertion is asynchronous, so no hold relation exists at the synchronizer.
@@ -102,17 +111,3 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports presetn]
 # Assertion is asynchronous, so no hold relation exists at the synchronizer.
 set_false_path -hold -from [get_ports presetn]
-
-# ----------------------------------------------------------------------------
-# Crossings between clk and pclk
-# ----------------------------------------------------------------------------
-
-# Chains never mix the clocks, and every functional crossing ends in a
-# two-flop synchronizer, so only the delay into the first stage is bounded.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-# As above, for the APB-to-core direction.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-# The clocks are asynchronous, so no hold relation exists across them.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-# As above, for the APB-to-core direction.
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -541,15 +541,24 @@ workload run on the final netlist.
 
 The core clock ``clk`` runs at 900 MHz and the APB clock ``pclk`` at 200 MHz,
 asynchronous to it. In the ``func`` mode ``scan_mode`` and ``scan_en`` are 0.
-In the ``shift`` mode both are 1, both clocks run at 100 MHz from their ports,
-every clock gate is open, and ``scan_en`` is timed against both clocks.
+In the ``shift`` mode ``scan_mode`` is 1, and both clocks run at 100 MHz from
+their ports. Paths between the clocks are timed as single-cycle paths in
+that mode, so the tester must drive both clocks with one waveform.
+
+The ``shift`` constraints leave ``scan_en`` free, so that it is timed against
+both clocks at every scan flop and clock gate, and capture at 100 MHz is timed
+as well. Every clock gate is open while ``scan_en`` is 1. A gate whose test
+enable is held at 1 by case analysis passes no clock edge in OpenSTA, which
+would leave the registers behind it untimed in the flow.
 
 Commands cross from the APB side to the core, and counter snapshots and
 interrupt events from the core to the APB side, on four-phase request and
 acknowledge handshakes with two-flop synchronizers (``bit_sync``). A request
-that falls because its sender was reset causes no action. Crossing paths are
-bounded by ``set_max_delay -ignore_clock_latency`` of 1.0 ns with
-``set_false_path -hold``.
+that falls because its sender was reset causes no action. In the ``func``
+mode crossing paths are bounded by ``set_max_delay -ignore_clock_latency`` of
+1.0 ns with ``set_false_path -hold``. The reset ports carry the same bound in
+both modes. They keep their functional input delay of 500 ps in ``shift`` as
+well, because the 3 ns port budget of that mode would not fit inside it.
 
 7.2 Resets
 ----------
