@@ -1,0 +1,173 @@
+# =============================================================================
+# checks.mk : scan shift and reset simulations, with their self-tests
+# =============================================================================
+
+CHECKS_BUILD := build/checks
+CHECKS_SIM   := sim/ICGx1_ASAP7_75t_R.v sim/ICGx2_ASAP7_75t_L.v sim/fakeram7_256x256.v sim/fakeregfile_128x64.v
+
+.PHONY: scan-netlist scan-shift scan-shift-selftest reset-sim reset-sim-selftest
+
+# -----------------------------------------------------------------------------
+# Cell models from the kit's Liberty
+# -----------------------------------------------------------------------------
+
+# Yosys leaves out the clock gate, whose model comes from sim/. Physical-only
+# cells (taps, fill) get empty modules from scan_chains.py.
+CHECKS_NLDM    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CHECKS_LIBERTY := $(foreach vt,LVT SLVT, \
+                    $(CHECKS_NLDM)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                    $(CHECKS_NLDM)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                    $(CHECKS_NLDM)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                    $(CHECKS_NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+                    $(CHECKS_NLDM)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+                  $(CHECKS_NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+CHECKS_CELLS   := $(CHECKS_BUILD)/cells/cells.v
+
+$(CHECKS_CELLS): scripts/checks.mk
+	@command -v yosys > /dev/null || { echo "cell models: FAIL yosys not found"; exit 1; }
+	@for lib in $(CHECKS_LIBERTY); do \
+	  test -f $$lib || { echo "cell models: FAIL $$lib not found"; exit 1; }; \
+	done
+	@mkdir -p $(@D)
+	TMPDIR=/tmp yosys -q -l $(@D)/yosys.log \
+	  -p "$(foreach lib,$(CHECKS_LIBERTY),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.new"
+	mv $@.new $@
+
+# -----------------------------------------------------------------------------
+# Scan shift through every chain
+# -----------------------------------------------------------------------------
+
+# A netlist before routing can be written from a database:
+#   make scan-netlist SCAN_DB=build/flow/place.odb
+#   make scan-shift SCAN_NETLIST=build/checks/place.v
+SCAN_NETLIST   ?= build/flow/6_final.v
+SCAN_DB        ?= build/flow/place.odb
+SCAN_BUILD     ?= $(CHECKS_BUILD)/scan_shift
+SCAN_CLOCKS    := clk,clk,clk,clk,clk,clk,clk,pclk
+SCAN_UNSCANNED := u_core_reset/,u_apb_reset/,u_core_reset_pclk/
+SCAN_MODELS    := $(CHECKS_CELLS) $(CHECKS_SIM)
+SCAN_VERILATOR := verilator --binary --timing -j 2 --x-initial unique -Wno-fatal -Wno-lint -Wno-style
+SCAN_TIMEOUT   := 3600
+
+# Verilator has no X, so the model runs from two start states (all ones, and
+# random with its own pattern). A bit that depended on the start would then
+# differ from the expected stream in at least one run.
+SCAN_RUNS := +verilator+rand+reset+1|+verilator+rand+reset+2 +verilator+seed+11 +seed=977
+
+scan-netlist:
+	@test -f $(SCAN_DB) || { echo "scan-netlist: FAIL $(SCAN_DB) not found"; exit 1; }
+	@mkdir -p $(CHECKS_BUILD)
+	CHECKS_DB=$(SCAN_DB) CHECKS_NETLIST=$(CHECKS_BUILD)/$(basename $(notdir $(SCAN_DB))).v \
+	  openroad -exit -no_init -no_splash -threads 2 -log $(CHECKS_BUILD)/scan_netlist.log \
+	  scripts/write_netlist.tcl
+
+scan-shift: $(CHECKS_CELLS)
+	@for tool in python3 verilator timeout; do \
+	  command -v $$tool > /dev/null || { echo "scan-shift: FAIL $$tool not found"; exit 1; }; \
+	done
+	@for file in $(SCAN_NETLIST) $(SCAN_MODELS) tests/checks/scan_shift_tb.sv; do \
+	  test -f $$file || { echo "scan-shift: FAIL $$file not found"; exit 1; }; \
+	done
+	@rm -rf $(SCAN_BUILD)
+	@mkdir -p $(SCAN_BUILD)
+	python3 scripts/scan_chains.py $(SCAN_NETLIST) --models $(SCAN_MODELS) \
+	  --chain-clocks $(SCAN_CLOCKS) --unscanned $(SCAN_UNSCANNED) \
+	  --include $(SCAN_BUILD)/chains.svh --stubs $(SCAN_BUILD)/stubs.v --report $(SCAN_BUILD)/chains.rpt
+	timeout $(SCAN_TIMEOUT) $(SCAN_VERILATOR) --top-module scan_shift_tb -Mdir $(SCAN_BUILD)/obj \
+	  -I$(SCAN_BUILD) tests/checks/scan_shift_tb.sv $(SCAN_NETLIST) $(SCAN_MODELS) $(SCAN_BUILD)/stubs.v \
+	  > $(SCAN_BUILD)/build.log 2>&1 || { tail -20 $(SCAN_BUILD)/build.log; echo "scan-shift: FAIL build"; exit 1; }
+	@grep -h 'Walltime' $(SCAN_BUILD)/build.log
+	@printf '%s\n' '$(SCAN_RUNS)' | tr '|' '\n' | while read -r args; do \
+	  echo "run $$args"; \
+	  timeout 600 $(SCAN_BUILD)/obj/Vscan_shift_tb $$args > $(SCAN_BUILD)/run.log 2>&1; \
+	  status=$$?; \
+	  grep -v '^- ' $(SCAN_BUILD)/run.log | tee -a $(SCAN_BUILD)/runs.rpt; \
+	  if [ $$status -ne 0 ] || ! grep -q '^scan shift: PASS' $(SCAN_BUILD)/run.log; then \
+	    echo "scan-shift: FAIL with $$args (exit $$status)"; exit 1; \
+	  fi; \
+	done
+	@echo "scan-shift: PASS, $(SCAN_NETLIST)"
+
+# Three broken copies: an open SI pin and two chain links swapped across the
+# clocks must fail the trace, and a flop whose SE is tied low must fail the
+# simulation.
+SCAN_SELFTEST := $(CHECKS_BUILD)/scan_selftest
+
+scan-shift-selftest: $(CHECKS_CELLS)
+	@test -f $(SCAN_NETLIST) || { echo "scan-shift-selftest: FAIL $(SCAN_NETLIST) not found"; exit 1; }
+	@mkdir -p $(SCAN_SELFTEST)
+	@for fault in open-si swap-links tie-se; do \
+	  python3 scripts/scan_break.py $(SCAN_NETLIST) $(SCAN_SELFTEST)/$$fault.v \
+	    --models $(SCAN_MODELS) --fault $$fault || exit 1; \
+	  if $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(SCAN_SELFTEST)/$$fault.v \
+	    SCAN_BUILD=$(SCAN_SELFTEST)/$$fault > $(SCAN_SELFTEST)/$$fault.log 2>&1; then \
+	    echo "scan-shift-selftest: FAIL scan-shift passed with $$fault"; exit 1; \
+	  fi; \
+	  case $$fault in \
+	    open-si)    expected="FAIL chain 3: .* reaches neither a scan flop's SI nor scan_out\[3\]" ;; \
+	    swap-links) expected="FAIL chain 0: mixes clocks" ;; \
+	    tie-se)     expected="^5 .* FAIL$$" ;; \
+	  esac; \
+	  grep -E "$$expected" $(SCAN_SELFTEST)/$$fault.log \
+	    || { echo "scan-shift-selftest: FAIL $$fault failed without the expected message"; exit 1; }; \
+	done
+	@echo "scan-shift-selftest: PASS, scan-shift failed on every broken copy"
+
+# -----------------------------------------------------------------------------
+# Four-state reset simulation of the RTL
+# -----------------------------------------------------------------------------
+
+RESET_RTL    ?= $(sort $(wildcard rtl/*.v))
+RESET_BUILD  ?= $(CHECKS_BUILD)/reset_sim
+RESET_CASES  := core apb both
+RESET_PHASES := 1.7 4.3
+
+reset-sim:
+	@for tool in iverilog vvp timeout; do \
+	  command -v $$tool > /dev/null || { echo "reset-sim: FAIL $$tool not found"; exit 1; }; \
+	done
+	@for file in $(RESET_RTL) $(CHECKS_SIM) tests/checks/reset_sim_tb.v; do \
+	  test -f $$file || { echo "reset-sim: FAIL $$file not found"; exit 1; }; \
+	done
+	@rm -rf $(RESET_BUILD)
+	@mkdir -p $(RESET_BUILD)
+	iverilog -g2005 -o $(RESET_BUILD)/reset_sim.vvp -s reset_sim_tb \
+	  tests/checks/reset_sim_tb.v $(RESET_RTL) $(CHECKS_SIM) > $(RESET_BUILD)/build.log 2>&1 \
+	  || { cat $(RESET_BUILD)/build.log; echo "reset-sim: FAIL build"; exit 1; }
+	@for reset in $(RESET_CASES); do \
+	  for phase in $(RESET_PHASES); do \
+	    log=$(RESET_BUILD)/$$reset-$$phase.log; \
+	    timeout 300 vvp -n $(RESET_BUILD)/reset_sim.vvp +reset=$$reset +pclk_phase=$$phase > $$log 2>&1; \
+	    status=$$?; \
+	    grep '^reset sim' $$log | sed "s/^reset sim: $$reset:/reset sim: $$reset, pclk phase $$phase ns:/"; \
+	    if [ $$status -ne 0 ] || ! grep -q "^reset sim: $$reset: PASS" $$log; then \
+	      echo "reset-sim: FAIL $$reset reset, pclk phase $$phase ns (exit $$status)"; exit 1; \
+	    fi; \
+	  done; \
+	done
+	@echo "reset-sim: PASS"
+
+# Copies of two units, each with one control flop's reset removed
+RESET_SELFTEST := $(CHECKS_BUILD)/reset_selftest
+
+reset-sim-selftest:
+	@mkdir -p $(RESET_SELFTEST)
+	@for fault in apb_regs:apb_pslverr egress_merge:out_sop; do \
+	  unit=$${fault%%:*}; \
+	  flop=$${fault##*:}; \
+	  mkdir -p $(RESET_SELFTEST)/$$flop; \
+	  sed "/^ *$$flop *<= 1'b0;/d" rtl/$$unit.v > $(RESET_SELFTEST)/$$flop/$$unit.v; \
+	  if cmp -s rtl/$$unit.v $(RESET_SELFTEST)/$$flop/$$unit.v; then \
+	    echo "reset-sim-selftest: FAIL no reset of $$flop found in rtl/$$unit.v"; exit 1; \
+	  fi; \
+	  others=$$(printf '%s\n' $(RESET_RTL) | grep -vx "rtl/$$unit.v" | tr '\n' ' '); \
+	  if $(MAKE) --no-print-directory reset-sim RESET_BUILD=$(RESET_SELFTEST)/$$flop/build \
+	    RESET_RTL="$$others $(RESET_SELFTEST)/$$flop/$$unit.v" \
+	    > $(RESET_SELFTEST)/$$flop.log 2>&1; then \
+	    echo "reset-sim-selftest: FAIL reset-sim passed without the reset of $$flop"; exit 1; \
+	  fi; \
+	  grep -E "$$flop is x" $(RESET_SELFTEST)/$$flop.log | head -3; \
+	  grep -qE "$$flop is x" $(RESET_SELFTEST)/$$flop.log \
+	    || { echo "reset-sim-selftest: FAIL $$flop failed without the expected message"; exit 1; }; \
+	done
+	@echo "reset-sim-selftest: PASS, reset-sim failed on both broken units"
