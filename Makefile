@@ -10,7 +10,7 @@ CONFIG  := signoff/lzs_decomp.toml
 export TMPDIR := /tmp
 
 .PHONY: all ci model cases cases-check model-test unit \
-        signoff-function help
+        signoff-function signoff help
 
 all: ci
 
@@ -51,6 +51,12 @@ cases-check:
 signoff-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
 
+# Every stage to GDS, the hand-off views, the own checks and the whole
+# sign-off in both modes. Hours; outside CI.
+signoff:
+	bash scripts/signoff.sh
+
 include flow/flow.mk
 -include model/protocol/protocol.mk
 -include tests/unit/unit.mk
+-include scripts/checks.mk

@@ -34,8 +34,10 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 
-# The fake macros have no layout.
+# The fake macros have no layout. The clock gates are the only RVT cells, so
+# the RVT layouts are merged as well.
 export GDS_ALLOW_EMPTY = fake.*
+export ADDITIONAL_GDS  = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 
 # The platform bars every *xp* cell; the hold cells are freed again for hold
 # repair only (DONT_USE_CELLS itself is given on make's command line, because

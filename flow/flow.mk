@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk : synthesis, floorplan, scan, power grid and placement
+# flow.mk : every stage from synthesis to GDS
 # ============================================================================
 
 FLOW_BUILD    ?= build/flow
@@ -14,6 +14,7 @@ FLOW_OPENROAD := openroad -exit -no_init -no_splash -threads $(FLOW_THREADS)
 
 # Floorplan targets, shared with the floorplan check
 FLOW_SDC                   ?= constraints/func.sdc
+FLOW_SHIFT_SDC             ?= constraints/shift.sdc
 FLOW_UTILIZATION           ?= 0.52
 FLOW_UTILIZATION_TOLERANCE ?= 0.03
 FLOW_HALO                  ?= 0.54
@@ -23,11 +24,11 @@ FLOW_COMMON                := flow/setup.tcl $(FLOW_SDC)
 # The database that the checks and the early sign-off read
 FLOW_PLACED ?= $(FLOW_BUILD)/place.odb
 
-export FLOW_BUILD FLOW_NETLIST FLOW_DONT_USE FLOW_SDC FLOW_UTILIZATION \
+export FLOW_BUILD FLOW_NETLIST FLOW_DONT_USE FLOW_SDC FLOW_SHIFT_SDC FLOW_UTILIZATION \
        FLOW_UTILIZATION_TOLERANCE FLOW_HALO FLOW_PLACE_DENSITY
 
-.PHONY: synth floorplan scan pdn place place-report check-floorplan check-floorplan-selftest \
-        flow-checks-selftest flow-ci early
+.PHONY: synth floorplan scan pdn place place-report cts route final gds check-floorplan \
+        check-floorplan-selftest flow-checks-selftest flow-ci early
 
 # ----------------------------------------------------------------------------
 # Synthesis (ORFS with the project's own script)
@@ -85,6 +86,57 @@ $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/global_place.odb flow/detail_place.tcl $(
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/detail_place.log flow/detail_place.tcl
 
 # ----------------------------------------------------------------------------
+# Clock tree and repair on the built tree
+# ----------------------------------------------------------------------------
+
+cts: $(FLOW_BUILD)/cts.odb
+
+$(FLOW_BUILD)/cts_tree.odb: $(FLOW_BUILD)/place.odb flow/cts.tcl $(FLOW_COMMON)
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/cts.log flow/cts.tcl
+
+$(FLOW_BUILD)/cts_func.odb: $(FLOW_BUILD)/cts_tree.odb flow/cts_repair.tcl $(FLOW_COMMON)
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/cts_repair.log flow/cts_repair.tcl
+
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts_func.odb flow/cts_shift.tcl $(FLOW_COMMON) $(FLOW_SHIFT_SDC)
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/cts_shift.log flow/cts_shift.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+route: $(FLOW_BUILD)/route.odb
+
+$(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/cts.odb flow/global_route.tcl $(FLOW_COMMON)
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/global_route.log flow/global_route.tcl
+
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/grt.odb flow/detail_route.tcl $(FLOW_COMMON)
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/detail_route.log flow/detail_route.tcl
+
+# ----------------------------------------------------------------------------
+# Fill, final database and GDS
+# ----------------------------------------------------------------------------
+
+final: $(FLOW_BUILD)/6_final.odb
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/route.odb flow/finish.tcl $(FLOW_COMMON)
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/finish.log flow/finish.tcl
+
+# KLayout streams the DEF through the flow's own merge, which reads the LEFs
+# relative to the DEF's folder, so the DEF is copied there first.
+FLOW_RESULTS := $(FLOW_ORFS)/results/asap7/lzs_decomp/base
+
+gds: $(FLOW_BUILD)/6_final.gds
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb flow/config.mk
+	mkdir -p $(FLOW_RESULTS)
+	cp $(FLOW_BUILD)/6_final.def $(FLOW_RESULTS)/6_final.def
+	rm -f $(FLOW_RESULTS)/6_final.gds
+	TMPDIR=/tmp $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+	  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_ORFS) \
+	  DONT_USE_CELLS="$(FLOW_DONT_USE)" do-gds
+	cp $(FLOW_RESULTS)/6_final.gds $@
+
+# ----------------------------------------------------------------------------
 # Reports at placement: timing, region density, congestion
 # ----------------------------------------------------------------------------
 
@@ -130,3 +182,6 @@ flow-ci: $(FLOW_BUILD)/place.odb
 
 early: $(FLOW_PLACED)
 	signoff run signoff/lzs_decomp.toml --early $(FLOW_PLACED)
+
+-include flow/report.mk
+-include flow/views.mk

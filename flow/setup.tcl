@@ -8,23 +8,39 @@ set reports  $build/reports
 file mkdir $reports
 
 # ----------------------------------------------------------------------------
-# Liberty, slow corner
+# Liberty
 # ----------------------------------------------------------------------------
 
-# Standard cells are read first, so their units (ps, fF) are the SDC's.
+# Stages up to placement time the slow corner alone. From the clock tree on, a
+# stage sets flow_corners to {slow fast} before sourcing this file, so that
+# setup is repaired at SS and hold at FF in one session. The SRAMs have one
+# view, read for every corner.
+if {![info exists flow_corners]} {
+  set flow_corners slow
+}
+set corner_libs {slow SS fast FF typical TT}
+
 source $platform/liberty_suppressions.tcl
 suppress_message PPL 70
-foreach vt {LVT SLVT} {
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+if {[llength $flow_corners] > 1} {
+  define_corners {*}$flow_corners
 }
-# Clock gates only; every other RVT cell is barred
-read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
-read_liberty $platform/lib/NLDM/fakeram7_256x256.lib
-read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+foreach corner $flow_corners {
+  set tag [dict get $corner_libs $corner]
+  set to  [expr {[llength $flow_corners] > 1 ? [list -corner $corner] : {}}]
+  # Standard cells first, so their units (ps, fF) are the SDC's
+  foreach vt {LVT SLVT} {
+    read_liberty {*}$to $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty {*}$to $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+    read_liberty {*}$to $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty {*}$to $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    read_liberty {*}$to $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+  }
+  # Clock gates only; every other RVT cell is barred
+  read_liberty {*}$to $platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_${tag}_nldm_220123.lib
+  read_liberty {*}$to $platform/lib/NLDM/fakeram7_256x256.lib
+  read_liberty {*}$to $platform/lib/NLDM/fakeregfile_128x64.lib
+}
 
 # ----------------------------------------------------------------------------
 # Layers and parasitics
@@ -211,4 +227,16 @@ proc write_report {path text} {
   puts -nonewline $file $text
   close $file
   puts -nonewline $text
+}
+
+# Worst setup and hold slack at each corner of a multi-corner stage
+proc corner_slacks {} {
+  set text ""
+  foreach corner $::flow_corners {
+    set scene [sta::find_scene $corner]
+    append text [format "%-8s worst setup %8.1f ps   worst hold %8.1f ps\n" $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+  return $text
 }

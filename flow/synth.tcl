@@ -10,7 +10,16 @@ hierarchy -check -top $::env(DESIGN_NAME)
 # Generic synthesis, every module kept as a level
 # ----------------------------------------------------------------------------
 
-synth -run :fine
+synth -run :coarse
+yosys proc
+
+# The top's own flops are the registered reset tree, one stage per unit. They
+# all take the same D, so they are kept apart from the merge that would leave
+# one flop driving every unit's reset.
+simplemap $::env(DESIGN_NAME)/t:\$dff
+setattr -set keep 1 $::env(DESIGN_NAME)/t:\$_DFF_P_
+
+synth -run coarse:fine
 keep_hierarchy
 synth -flatten -run coarse:fine {*}$::env(SYNTH_ARGS)
 synth -top $::env(DESIGN_NAME) -run fine: {*}$::env(SYNTH_ARGS)

@@ -1,0 +1,29 @@
+# ============================================================================
+# finish.tcl : fill, final database, netlist and DEF
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+read_db $build/route.odb
+prepare_design
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Plain fillers only: decap cells placed after routing can break spacing to
+# the signal wires on M1.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+global_connect
+check_supply_pins
+
+# ----------------------------------------------------------------------------
+# Views for the sign-off and the GDS
+# ----------------------------------------------------------------------------
+
+# The DEF and netlist are written before any extraction, which drops the
+# router's patches.
+write_db      $build/6_final.odb
+write_def     $build/6_final.def
+write_verilog $build/6_final.v

@@ -1,0 +1,84 @@
+# ============================================================================
+# global_route.tcl : global routing, repair on routed parasitics, antennas
+# ============================================================================
+
+set flow_corners {slow fast}
+source [file dirname [info script]]/setup.tcl
+
+read_db $build/cts.odb
+set ::clock_tree_built 1
+prepare_design
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+# The enable's setup is timed in the shift mode at the test clock, and its
+# tree is far slower than the functional period, so setup repair leaves it out.
+set_false_path -setup -from [get_ports scan_en]
+foreach cell {HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
+  unset_dont_use [get_lib_cells */${cell}_ASAP7_75t_L]
+}
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# M2 holds most cell pins and gets the largest reduction. The 1,024-bit store
+# read bus crosses the engine columns on M4 to M7, where the platform's flat
+# 0.25 left 532 overflow at placement, so those layers keep more tracks.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.10
+
+pin_access
+global_route -congestion_iterations 100 -verbose \
+  -congestion_report_file $reports/grt_congestion.rpt
+
+estimate_parasitics -global_routing
+write_report $reports/grt_slack_before.rpt [corner_slacks]
+
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+
+repair_design
+global_route -start_incremental
+detailed_placement -max_displacement {60 60}
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 8 -setup_margin 0 -verbose
+global_route -start_incremental
+detailed_placement -max_displacement {60 60}
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# ASAP7's technology LEF carries no antenna rules, so this finds nothing to
+# repair; it runs so that a changed LEF would be caught.
+repair_antennas -iterations 3
+check_antennas -report_file $reports/grt_antennas.rpt
+
+check_placement -verbose
+global_connect
+check_supply_pins
+
+write_guides $build/route.guide
+write_db $build/grt.odb
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+set text [corner_slacks]
+append text [format "%-28s %10d\n" "setup violations" [sta::endpoint_violation_count max]]
+append text [format "%-28s %10d\n" "hold violations" [sta::endpoint_violation_count min]]
+write_report $reports/grt_slack.rpt $text
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $reports/grt_setup_paths.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $reports/grt_hold_paths.rpt

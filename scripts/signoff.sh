@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# =============================================================================
+# signoff.sh : every stage to GDS, own checks and the sign-off command
+# =============================================================================
+set -uo pipefail
+
+log_dir=build/signoff_logs
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=()
+
+# Run one step, keep its log
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" >"$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "signoff: pass  $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "signoff: FAIL  $name ($((SECONDS - start)) s), last lines of $log_dir/$name.log:"
+    tail -n 20 "$log_dir/$name.log" | sed 's/^/    /'
+  fi
+}
+
+# Layout first: nothing below can run without it
+step layout make --no-print-directory gds views
+if [ "$failed" -ne 0 ]; then
+  echo "signoff: no layout, so no check was run"
+  echo "$passed passed, $failed failed"
+  exit 1
+fi
+
+# Own checks on the final netlist and database
+step scan-shift  make --no-print-directory scan-shift
+step reset-sim   make --no-print-directory reset-sim
+step metrics     make --no-print-directory metrics
+step regions     make --no-print-directory regions
+
+# The sign-off command, every group in both modes. OPEN is the verdict while
+# misses stand in signoff/pending.
+step command bash -c 'signoff run signoff/lzs_decomp.toml | tee /dev/stderr | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN)"'
+
+echo "signoff: failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
