@@ -35,7 +35,7 @@ for name in "$@"; do
   case $name in
     model)      step model      make --no-print-directory model-test cases-check ;;
     unit)       step unit       make --no-print-directory unit ;;
-    function)   step function   signoff_step signoff/lzs_decomp.toml --only lock,design,bench,mutants -j 8 ;;
+    function)   step function   signoff_step signoff/lzs_decomp.toml --only lock,design,bench,coverage,mutants -j 8 ;;
     flow)       step flow       make --no-print-directory flow-ci ;;
     early)      step early      make --no-print-directory early ;;
     floorplan)  step floorplan  make --no-print-directory check-floorplan check-floorplan-selftest ;;

@@ -165,6 +165,7 @@ module lzs_decomp_tb;
     bit        eop;
     bit        stateless;
     bit        uncredited;
+    bit        prompt;          // leaves its queue in the cycle after it is taken
     int        gate;
     int        command;         // nonzero: an APB command item, not a beat
     exp_packet owner;
@@ -300,6 +301,14 @@ module lzs_decomp_tb;
     int          mix_wide = 10;
     int          mix_alphabet = 256;
     int          wrap_matches = 0;
+
+    // credit log of the credit order test
+    bit          credit_log_on = 0;
+    int          log_take_ctx[$];
+    longint      log_take_cycle[$];
+    bit          log_take_prompt[$];
+    int          log_credit_ctx[$];
+    longint      log_credit_cycle[$];
 
     // ========================================================================
     // Reporting
@@ -525,8 +534,9 @@ module lzs_decomp_tb;
         end else if (packet.may_cut && error && is_prefix(got, want.out)) begin
           packet.outcome = 1;
           commit(c, got);
+          // a packet decoded after the clear can end the same way, as a decode error
           if (packet.by_command) begin
-            if (want.error)
+            if (want.error || (after_clear && cleared.error))
               tally_unsure++;
             else
               tally_flush++;
@@ -644,6 +654,11 @@ module lzs_decomp_tb;
             end
             if (!presented.uncredited)
               owed[presented_ctx]++;
+            if (credit_log_on && !presented.uncredited) begin
+              log_take_ctx.push_back(presented_ctx);
+              log_take_cycle.push_back(cycle);
+              log_take_prompt.push_back(presented.prompt);
+            end
             if (presented_ctx == trace_ctx)
               $display("trace %0d: beat taken, sop %0d eop %0d, credits %0d owed %0d", cycle, presented.sop, presented.eop,
                        up_credit[presented_ctx], owed[presented_ctx]);
@@ -662,6 +677,10 @@ module lzs_decomp_tb;
             fail($sformatf("credit for context %0d with no credited beat outstanding", c));
           end else begin
             owed[c]--;
+            if (credit_log_on) begin
+              log_credit_ctx.push_back(c);
+              log_credit_cycle.push_back(cycle);
+            end
             if (c == trace_ctx)
               $display("trace %0d: credit, credits %0d owed %0d", cycle, up_credit[c], owed[c]);
             if (response_forced > 0)
@@ -858,6 +877,7 @@ module lzs_decomp_tb;
       logic [31:0] values[5];
       string names[5] = '{"CNT_DECODE", "CNT_FRAMING", "CNT_OVERFLOW", "CNT_FLUSH", "CNT_PACKETS"};
       int expected[5];
+      bit missed = 0;
       expected[0] = tally_decode;
       expected[1] = tally_framing;
       expected[2] = tally_overflow;
@@ -866,16 +886,31 @@ module lzs_decomp_tb;
       snapshot(values);
       for (int i = 0; i < 5; i++) begin
         if ((i == 0 || i == 3) && tally_unsure > 0) begin
-          if (values[0] + values[3] != 32'(tally_decode + tally_flush + tally_unsure))
+          if (i == 0 && values[0] + values[3] != 32'(tally_decode + tally_flush + tally_unsure)) begin
             fail($sformatf("%s: CNT_DECODE %0d and CNT_FLUSH %0d do not add up to %0d", what, values[0], values[3],
                            tally_decode + tally_flush + tally_unsure));
+            missed = 1;
+          end
           continue;
         end
-        if (values[i] != 32'(expected[i]))
+        if (values[i] != 32'(expected[i])) begin
           fail($sformatf("%s: %s reads %0d, expected %0d", what, names[i], values[i], expected[i]));
+          missed = 1;
+        end
       end
       $display("%s: counters decode %0d framing %0d overflow %0d flush %0d packets %0d", what,
                values[0], values[1], values[2], values[3], values[4]);
+
+      // After a miss the tallies take the counters' values, so that a later
+      // check reports only its own misses.
+      if (missed) begin
+        tally_decode = values[0];
+        tally_framing = values[1];
+        tally_overflow = values[2];
+        tally_flush = values[3];
+        tally_packets = values[4];
+        tally_unsure = 0;
+      end
     endtask
 
     // ========================================================================
@@ -1313,6 +1348,7 @@ module lzs_decomp_tb;
         "reset_core": test_reset_core();
         "reset_apb":  test_reset_apb();
         "reset_both": test_reset_both();
+        "protocol":   test_protocol();
         default:      fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();

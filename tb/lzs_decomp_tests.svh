@@ -1486,3 +1486,498 @@
 
       reset_sweeps(RESET_BOTH);
     endtask
+
+    // ==========================================================================
+    // protocol: command timing, evictions, busy histories, credit order
+    // ==========================================================================
+
+    // contexts whose histories the engines hold, least recently used first
+    int resident[$];
+    int store_next = 0;
+
+    // An engine takes a context from the store by evicting the history used
+    // least recently.
+    function void note_use(int c);
+      int index = -1;
+      foreach (resident[i])
+        if (resident[i] == c)
+          index = i;
+      if (index >= 0)
+        resident.delete(index);
+      else if (resident.size() >= 4)
+        void'(resident.pop_front());
+      resident.push_back(c);
+    endfunction
+
+    function int store_context();
+      for (int i = 0; i < CONTEXTS; i++) begin
+        int c = (store_next + i) % CONTEXTS;
+        bit held = 0;
+        foreach (resident[j])
+          if (resident[j] == c)
+            held = 1;
+        if (!held) begin
+          store_next = (c + 1) % CONTEXTS;
+          return c;
+        end
+      end
+      return 0;
+    endfunction
+
+    // One short packet per context, each after the last has left, so that
+    // the engines hold exactly these histories in this order of use.
+    task settle(int contexts[$]);
+      foreach (contexts[i]) begin
+        gen_sync(contexts[i]);
+        void'(send_packet(contexts[i], random_stream(contexts[i], 24)));
+        wait_traffic("settle", 20000);
+        note_use(contexts[i]);
+      end
+    endtask
+
+    // The first token copies from the oldest byte of the history, so the
+    // packet fails at once if it is decoded from an empty history.
+    function bytes_t reaching_stream(int c, int target);
+      lzs_writer writer = new;
+      int fill = gen_fill(c);
+      int own = 0;
+      int reach;
+      int offset;
+      int length;
+
+      if (fill > 0) begin
+        offset = fill < 2047 ? fill : 2047;
+        writer.match(offset, 3, 1);
+        own = 3;
+      end
+      while (writer.produced < target) begin
+        reach = fill + own < 2047 ? fill + own : 2047;
+        if (reach == 0 || rng.chance(40)) begin
+          writer.literal(8'(rng.next()));
+          own++;
+        end else begin
+          offset = rng.range(1, reach);
+          length = rng.range(2, 12);
+          writer.match(offset, length, offset > 127 || rng.chance(10));
+          own += length;
+        end
+      end
+      writer.end_marker(0);
+      gen_advance(c, own);
+      return writer.to_bytes(0);
+    endfunction
+
+    function bytes_t marker_only();
+      lzs_writer writer = new;
+      writer.end_marker(0);
+      return writer.to_bytes(0);
+    endfunction
+
+    // --------------------------------------------------------------------------
+    // Eviction, then the evicted context's SOP
+    // --------------------------------------------------------------------------
+
+    // A context from the store evicts the least recently used history, and
+    // the evicted context's SOP follows 0 to 9 cycles later. Its packet
+    // copies from the oldest bytes of the history that is being saved.
+    task eviction_sweep();
+      for (int k = 0; k < 10; k++) begin
+        int evicted = resident[0];
+        int fresh = store_context();
+        int first_gate = new_gate();
+        int second_gate = new_gate();
+
+        gen_sync(fresh);
+        gen_sync(evicted);
+        void'(send_packet(fresh, reaching_stream(fresh, 30), 0, first_gate));
+        void'(send_packet(evicted, reaching_stream(evicted, 60), 0, second_gate));
+        gate_open[first_gate] = 1;
+        clk_wait(k);
+        gate_open[second_gate] = 1;
+        wait_traffic("SOP of an evicted context", 20000);
+        note_use(fresh);
+        note_use(evicted);
+      end
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Commands at every cycle around assignment and done
+    // --------------------------------------------------------------------------
+
+    localparam int SHAPE_BEATS  = 0;    // several beats, history in the store
+    localparam int SHAPE_SINGLE = 1;    // one beat, history in the store
+    localparam int SHAPE_ERROR  = 2;    // decode error in the first beat, history in an idle engine
+    localparam int SHAPE_IDLE   = 3;    // history in an idle engine
+
+    // The CMD write starts at a pclk edge and the packet's beats are released
+    // step clk cycles later, so that across the steps the command meets the
+    // packet before its assignment, in the assignment cycle, between
+    // assignment and the SOP beat, in the exchange, while it decodes, in the
+    // cycle of done and after it. An empty packet follows at once, and a
+    // third packet then copies from the oldest byte of what the history holds.
+    task command_sweep(int op, int shape, int steps);
+      exp_packet firsts[$];
+      int outcomes[3] = '{0, 0, 0};
+      string names[4] = '{"several beats", "one beat", "decode error", "history in an idle engine"};
+
+      for (int step = 0; step < steps; step++) begin
+        int c = shape >= SHAPE_ERROR ? resident[resident.size() - 1] : store_context();
+        int gate = new_gate();
+        lzs_writer writer = new;
+        exp_packet first;
+        exp_packet behind;
+        bytes_t data;
+        logic [31:0] rdata;
+        bit error;
+        bit completed;
+
+        gen_sync(c);
+        case (shape)
+          SHAPE_SINGLE: begin
+            int fill = gen_fill(c);
+            writer.match(fill < 2047 ? fill : 2047, 4, 1);
+            literals_into(writer, 3);
+            writer.end_marker(0);
+            gen_advance(c, 7);
+            data = writer.to_bytes(0);
+          end
+          SHAPE_ERROR: begin
+            int fill = gen_fill(c);
+            writer.match(fill < 2047 ? fill : 2047, 4, 1);
+            literals_into(writer, 2);
+            writer.match(0, 3, 1);
+            literals_into(writer, 40);
+            writer.end_marker(0);
+            data = writer.to_bytes(0);
+          end
+          default: begin
+            data = reaching_stream(c, shape == SHAPE_IDLE ? 24 : 40);
+          end
+        endcase
+        first = send_packet(c, data, 0, gate);
+        first.may_cut = 1;
+        first.by_command = 1;
+        first.reset_after = op == OP_RESET;
+        first.reset_before_ok = op == OP_RESET;
+        behind = send_packet(c, marker_only(), 0, gate);
+        behind.may_cut = 1;
+        behind.by_command = 1;
+        firsts.push_back(first);
+
+        @(negedge pclk);
+        fork
+          apb_transfer(1, ADDR_CMD, 32'(op << 8 | c), rdata, error, completed);
+          begin
+            #(real'(step) * period_ns);
+            gate_open[gate] = 1;
+          end
+        join
+        judge_write(completed, error, ADDR_CMD, 0);
+        wait_status_clear(32'h1, "CMD_BUSY");
+        wait_traffic("command sweep", 20000);
+        note_use(c);
+
+        gen_sync(c);
+        void'(send_packet(c, reaching_stream(c, 30)));
+        wait_traffic("history after a command", 20000);
+      end
+
+      // the steps must reach from a command before the packet to one after it
+      foreach (firsts[i])
+        outcomes[firsts[i].outcome]++;
+      $display("command sweep, %s, %s: %0d whole, %0d with an error after a prefix, %0d decoded after the reset",
+               op == OP_RESET ? "reset" : "flush", names[shape], outcomes[0], outcomes[1], outcomes[2]);
+      if (outcomes[1] == 0 || outcomes[0] + outcomes[2] == 0)
+        fail($sformatf("command sweep, %s: the steps do not reach across the packet", names[shape]));
+      check_counters($sformatf("command sweep, %s", names[shape]));
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Histories in busy engines
+    // --------------------------------------------------------------------------
+
+    task busy_history_cases();
+      lzs_writer writer;
+      exp_packet packet;
+      int c;
+
+      // A stateless SOP waits while the engine that holds its context's
+      // history decodes a long match, and is then rejected without moving
+      // the history.
+      c = resident[resident.size() - 1];
+      gen_sync(c);
+      writer = new;
+      literals_into(writer, 4);
+      writer.match(3, 1500, 0);
+      writer.end_marker(0);
+      gen_advance(c, writer.produced);
+      void'(send_packet(c, writer.to_bytes(0)));
+      void'(send_packet(c, random_stream(c, 30, 1), 1));
+      tally_framing++;
+      void'(send_packet(c, reaching_stream(c, 40)));
+      wait_traffic("stateless SOP behind a busy engine", 20000);
+      note_use(c);
+
+      // A flush in the restore: the error beat leaves egress before the
+      // engine is done, and the next SOPs of the context, one stateless and
+      // one stateful, wait for the engine. The packet is longer than the
+      // engine and the queue take, so it is still in progress.
+      for (int i = 0; i < 2; i++) begin
+        c = store_context();
+        gen_sync(c);
+        packet = send_packet(c, reaching_stream(c, 150));
+        packet.may_cut = 1;
+        packet.must_error = 1;
+        packet.by_command = 1;
+        if (i == 0) begin
+          void'(send_packet(c, random_stream(c, 30, 1), 1));
+          tally_framing++;
+        end else begin
+          void'(send_packet(c, random_stream(c, 30, 1)));
+        end
+        wait_taken(packet, "flush in a restore");
+        command(OP_FLUSH, c);
+        wait_traffic("flush in a restore", 20000);
+        note_use(c);
+        gen_sync(c);
+        void'(send_packet(c, reaching_stream(c, 40)));
+        wait_traffic("history after a flush in a restore", 20000);
+      end
+
+      // A flush while the egress is stopped and the engine's output FIFO is
+      // full: the error beat waits for room. The literals keep the EOP beat
+      // at the source.
+      c = resident[resident.size() - 1];
+      gen_sync(c);
+      writer = new;
+      literals_into(writer, 5);
+      writer.match(1, 1200, 0);
+      literals_into(writer, 100);
+      writer.end_marker(0);
+      gen_advance(c, writer.produced);
+      ready_force = 1;
+      ready_forced_value = 0;
+      packet = send_packet(c, writer.to_bytes(0));
+      packet.may_cut = 1;
+      packet.must_error = 1;
+      packet.by_command = 1;
+      wait_taken(packet, "flush at a stopped egress");
+      clk_wait(100);
+      command(OP_FLUSH, c);
+      clk_wait(50);
+      ready_force = 0;
+      wait_traffic("flush at a stopped egress", 20000);
+      gen_sync(c);
+      void'(send_packet(c, reaching_stream(c, 40)));
+      wait_traffic("history after a flush at a stopped egress", 20000);
+      note_use(c);
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Credit order
+    // --------------------------------------------------------------------------
+
+    // A credit of context d is due for certain at a credit sampled in cycle n
+    // when more prompt beats of d were taken by cycle n - 3 than credits of d
+    // came back before cycle n (one cycle in the ingress register, one in
+    // the due count, one in the credit register).
+    function bit credit_known_due(int d, longint n);
+      int taken = 0;
+      int back = 0;
+      foreach (log_take_ctx[i])
+        if (log_take_ctx[i] == d && log_take_prompt[i] && log_take_cycle[i] <= n - 3)
+          taken++;
+      foreach (log_credit_ctx[i])
+        if (log_credit_ctx[i] == d && log_credit_cycle[i] < n)
+          back++;
+      return taken > back;
+    endfunction
+
+    // After a credit picked while a credit was due, the next credit must go
+    // to the first context above it, cyclically, that has a credit due.
+    function void check_credit_order(string what);
+      int checked = 0;
+      int backlog = 0;
+      for (int j = 1; j < log_credit_ctx.size(); j++) begin
+        int p = log_credit_ctx[j - 1];
+        int q = log_credit_ctx[j];
+        longint n = log_credit_cycle[j];
+        int due_now = 0;
+        bit picked = 0;
+        for (int d = 0; d < CONTEXTS; d++) begin
+          if (credit_known_due(d, log_credit_cycle[j - 1]))
+            picked = 1;
+          if (credit_known_due(d, n))
+            due_now++;
+        end
+        if (!picked)
+          continue;
+        checked++;
+        if (due_now >= 2)
+          backlog++;
+        for (int step = 1; step < CONTEXTS; step++) begin
+          int d = (p + step) % CONTEXTS;
+          if (d == q)
+            break;
+          if (credit_known_due(d, n))
+            fail($sformatf("%s: credit of context %0d in cycle %0d after one of context %0d, while context %0d had a credit due",
+                           what, q, n, p, d));
+        end
+      end
+      $display("%s: %0d credits, %0d checked against the round-robin order, %0d with two or more contexts due", what,
+               log_credit_ctx.size(), checked, backlog);
+      if (backlog == 0)
+        fail($sformatf("%s: no credit came back while two contexts had credits due", what));
+    endfunction
+
+    // Three engines wait for data of held packets (contexts in held), the
+    // fourth decodes a packet of context freed. Stateless packets of the
+    // other contexts fill their queues, waiting for an engine. When the
+    // fourth engine ends, the stateless packets are rejected and their beats
+    // dropped, while the held packets' next beats pass the queue. Credits then
+    // fall due faster than one per cycle.
+    task credit_order(int freed, int held[$]);
+      int gates[$];
+      int freed_gate;
+      int rejected[$];
+      bytes_t data;
+      bit seen;
+      int waited;
+
+      for (int i = 0; i < held.size(); i++) begin
+        int gate;
+        int c = held[i];
+        gen_sync(c);
+        void'(send_stalled(c, stall_stream(c, 300), 2, gate));
+        gates.push_back(gate);
+        // the three beats that the source sends at once pass the empty queue
+        for (int j = 2; j < 5 && j < up_queue[c].size(); j++)
+          up_queue[c][j].prompt = 1;
+      end
+      gen_sync(freed);
+      data = literal_stream(20);
+      gen_advance(freed, 20);
+      void'(send_stalled(freed, data, 2, freed_gate));
+      foreach (held[i])
+        wait_started(held[i], "credit order");
+      wait_started(freed, "credit order");
+
+      for (int c = 0; c < CONTEXTS; c++) begin
+        bit busy = c == freed;
+        foreach (held[i])
+          if (held[i] == c)
+            busy = 1;
+        if (!busy) begin
+          rejected.push_back(c);
+          void'(send_packet(c, random_stream(c, 16, 1), 1));
+          tally_framing++;
+        end
+      end
+      waited = 0;
+      seen = 0;
+      while (!seen && waited < 500) begin
+        seen = 1;
+        foreach (rejected[i])
+          if (up_queue[rejected[i]].size() != 0)
+            seen = 0;
+        clk_wait(1);
+        waited++;
+      end
+      clk_wait(20);
+
+      log_take_ctx.delete();
+      log_take_cycle.delete();
+      log_take_prompt.delete();
+      log_credit_ctx.delete();
+      log_credit_cycle.delete();
+      credit_log_on = 1;
+      gate_open[freed_gate] = 1;
+
+      // the held packets go on once the first rejected beat is dropped
+      waited = 0;
+      seen = 0;
+      while (!seen && waited < 500) begin
+        foreach (log_credit_ctx[i])
+          foreach (rejected[j])
+            if (log_credit_ctx[i] == rejected[j])
+              seen = 1;
+        clk_wait(1);
+        waited++;
+      end
+      if (!seen)
+        fail("credit order: no credit of a rejected packet");
+      foreach (gates[i])
+        gate_open[gates[i]] = 1;
+      wait_traffic("credit order", 20000);
+      wait_credits("credit order");
+      credit_log_on = 0;
+      check_credit_order("credit order");
+      foreach (held[i])
+        note_use(held[i]);
+      note_use(freed);
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Reset in test mode
+    // --------------------------------------------------------------------------
+
+    // With scan_mode set, the reset synchronizers are bypassed, so the
+    // release reaches the units two clk edges after rst_n rises and in_ready
+    // follows at the third.
+    task test_mode_reset();
+      int edges = 0;
+      exp_packet packet;
+
+      scan_mode = 1;
+      clk_wait(2);
+      core_reset_assert();
+      #(core_reset_minimum());
+      @(negedge clk);
+      core_reset_release();
+      while (in_ready !== 1'b1 && edges < 10) begin
+        clk_wait(1);
+        edges++;
+      end
+      if (edges > 3)
+        fail($sformatf("test mode: in_ready rose %0d clk edges after rst_n, expected at most 3", edges));
+      apb_reset_assert();
+      #(apb_reset_minimum());
+      @(negedge pclk);
+      presetn = 1;
+      apb_read_now(ADDR_ID, ID_VALUE, "ID just after an APB reset in test mode");
+      packet = probe_cleared(6);
+      wait_core_status_clear();
+      wait_traffic("after a reset in test mode", 20000);
+      scan_mode = 0;
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Run
+    // --------------------------------------------------------------------------
+
+    task test_protocol();
+      watchdog_ns = 300000.0;
+      garbage_sideband = 1;
+      quiet_mix();
+      test_mode_reset();
+
+      // history on every context, then the engines hold 0 to 3
+      for (int c = 0; c < CONTEXTS; c++)
+        void'(send_packet(c, random_stream(c, 200)));
+      wait_traffic("protocol warm-up", 50000);
+      settle('{0, 1, 2, 3});
+
+      eviction_sweep();
+      command_sweep(OP_RESET, SHAPE_BEATS, 20);
+      command_sweep(OP_FLUSH, SHAPE_BEATS, 20);
+      command_sweep(OP_RESET, SHAPE_SINGLE, 20);
+      command_sweep(OP_FLUSH, SHAPE_SINGLE, 20);
+      command_sweep(OP_FLUSH, SHAPE_ERROR, 20);
+      command_sweep(OP_RESET, SHAPE_IDLE, 20);
+      busy_history_cases();
+      credit_order(0, '{5, 10, 15});
+      credit_order(12, '{1, 3, 8});
+
+      wait_credits("protocol");
+      check_counters("protocol");
+    endtask
