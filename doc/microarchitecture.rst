@@ -74,6 +74,7 @@ beat_bytes         4     valid bytes, 8 unless ``beat_eop``
 beat_eop           1     last beat of the packet
 beat_bad           1     with ``beat_eop``: ``in_bytes`` was 0 or above 8
 abort[e]           1     pulse: end the packet at once with an error (flush, reset, framing)
+abort_ack[e]       1     with ``abort[e]``: engine e takes the abort (combinational)
 done[e]            1     pulse: the engine has ended its packet and is idle
 hist_wptr[e]       11    live history pointer of engine e
 hist_full[e]       1     live full flag of engine e
@@ -82,11 +83,16 @@ ev_decode[e]       1     pulse: a packet ended with a decode error
 
 ``asg_valid`` leaves the dispatcher from a register, because it starts the
 engine's parser and copy engine in the same cycle. ``asg_load`` is low with
-``asg_reject``. An ``abort`` in the cycle of ``done`` or later is ignored by
-the engine, so the dispatcher lets ``done`` win. An aborted engine still waits
-for ``swap_done`` before its ``done``, because the swap sequencer owns the
-history banks from the assignment until then and its enables take priority on
-the bank ports.
+``asg_reject``. The engine takes an ``abort`` only while it waits for its swap
+or decodes, also in the cycle in which it finds its own end, and then ends the
+packet with ``out_error`` and no ``ev_decode``. An ``abort`` in the cycle of
+``done`` or later is ignored, so ``done`` wins. The dispatcher counts a
+command's flush (``ev_flush``) on ``abort_ack`` and not when it takes the
+command, because an engine that ends its packet in that cycle ignores the
+abort, and the packet is then counted by its own end only. An aborted engine
+still waits for ``swap_done`` before its ``done``, because the swap sequencer
+owns the history banks from the assignment until then and its enables take
+priority on the bank ports.
 
 A beat may arrive in the same cycle as its packet's ``asg_valid``. A packet
 is the engine's from ``asg_valid`` until ``done``, including the wait for

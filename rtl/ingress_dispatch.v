@@ -40,6 +40,7 @@ module ingress_dispatch #(
 
   // engine status
   output reg [NUM_ENGINES-1:0] abort,
+  input  [NUM_ENGINES-1:0]     abort_ack,
   input  [NUM_ENGINES-1:0]     done,
   input  [11*NUM_ENGINES-1:0]  hist_wptr,
   input  [NUM_ENGINES-1:0]     hist_full,
@@ -215,6 +216,7 @@ module ingress_dispatch #(
   reg  [NE-1:0]                   owner_valid;
   reg  [4*NE-1:0]                 owner_ctx;
   reg  [NE-1:0]                   ending;
+  reg  [NE-1:0]                   flush_sent;
   wire [NE*NE-1:0]                older;
 
   // arbiters and credits
@@ -859,17 +861,21 @@ module ingress_dispatch #(
   // ==========================================================================
 
   wire [NE-1:0] abort_next;
+  wire [NE-1:0] flush_next;
   wire [NE-1:0] engine_used;
 
   generate
     for (e = 0; e < NE; e = e + 1) begin : g_engine
       wire [CONTEXTS-1:0] aborting;
+      wire [CONTEXTS-1:0] flushing;
 
       for (c = 0; c < CONTEXTS; c = c + 1) begin : g_ctx
         assign aborting[c] = packet_engine[NE*c + e] & (command_abort[c] | (winner[c] & action_abort[c]));
+        assign flushing[c] = packet_engine[NE*c + e] & command_abort[c];
       end
 
       assign abort_next[e]  = |aborting;
+      assign flush_next[e]  = |flushing;
       assign engine_used[e] = assign_engine[e] & ~assign_reject;
 
       always @(posedge clk) begin
@@ -879,8 +885,10 @@ module ingress_dispatch #(
           owner_ctx[4*e +: 4] <= 4'd0;
           ending[e]           <= 1'b0;
           abort[e]            <= 1'b0;
+          flush_sent[e]       <= 1'b0;
         end else begin
-          abort[e] <= abort_next[e];
+          abort[e]      <= abort_next[e];
+          flush_sent[e] <= flush_next[e];
           if (assign_engine[e])
             idle[e] <= 1'b0;
           else if (done[e])
@@ -973,6 +981,9 @@ module ingress_dispatch #(
   // Head arbiter and events
   // ==========================================================================
 
+  // A flush counts when the engine takes the command's abort. An engine
+  // that ended its packet in the cycle of the command ignores the abort,
+  // and the packet counts as that own end only.
   always @(posedge clk) begin
     if (!rst_n) begin
       beat_above <= 16'd0;
@@ -982,7 +993,7 @@ module ingress_dispatch #(
       if (|action)
         beat_above <= above_of(winner);
       ev_framing <= |(winner & action_framing);
-      ev_flush   <= |command_abort;
+      ev_flush   <= |(flush_sent & abort_ack);
     end
   end
 

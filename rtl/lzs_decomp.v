@@ -143,6 +143,7 @@ module lzs_decomp #(
   wire                      beat_eop;
   wire                      beat_bad;
   wire [NUM_ENGINES-1:0]    abort;
+  wire [NUM_ENGINES-1:0]    abort_ack;
   wire [NUM_ENGINES-1:0]    done;
   wire [11*NUM_ENGINES-1:0] hist_wptr;
   wire [NUM_ENGINES-1:0]    hist_full;
@@ -224,6 +225,7 @@ module lzs_decomp #(
     .beat_eop         (beat_eop),
     .beat_bad         (beat_bad),
     .abort            (abort),
+    .abort_ack        (abort_ack),
     .done             (done),
     .hist_wptr        (hist_wptr),
     .hist_full        (hist_full),
@@ -270,6 +272,7 @@ module lzs_decomp #(
         .beat_eop    (beat_eop),
         .beat_bad    (beat_bad),
         .abort       (abort[e]),
+        .abort_ack   (abort_ack[e]),
         .done        (done[e]),
         .hist_wptr   (hist_wptr[11*e +: 11]),
         .hist_full   (hist_full[e]),

@@ -23,6 +23,7 @@ module lzs_engine (
   input          beat_bad,
 
   input          abort,
+  output         abort_ack,
   output         done,
   output [10:0]  hist_wptr,
   output         hist_full,
@@ -535,6 +536,10 @@ module lzs_engine (
     end
   end
 
+  // An abort is taken only while the packet waits for its swap or decodes.
+  // In the cycle of the engine's own end it still wins, with out_error and
+  // no decode event.
+  assign abort_ack = decoding & abort;
   assign done      = done_pulse;
   assign ev_decode = decode_event;
 

@@ -63,6 +63,8 @@ module ingress_dispatch_tb;
   wire                   beat_eop;
   wire                   beat_bad;
   wire [NE-1:0]          abort;
+  wire [NE-1:0]          abort_ack;
+  reg  [NE-1:0]          abort_open_q;
   reg  [NE-1:0]          done_q;
   reg  [11*NE-1:0]       hist_wptr_q;
   reg  [NE-1:0]          hist_full_q;
@@ -112,6 +114,7 @@ module ingress_dispatch_tb;
     .beat_eop         (beat_eop),
     .beat_bad         (beat_bad),
     .abort            (abort),
+    .abort_ack        (abort_ack),
     .done             (done_q),
     .hist_wptr        (hist_wptr_q),
     .hist_full        (hist_full_q),
@@ -131,6 +134,9 @@ module ingress_dispatch_tb;
     .ev_overflow      (ev_overflow),
     .ev_flush         (ev_flush)
   );
+
+  // the engine model takes an abort while it waits for its swap or runs
+  assign abort_ack = abort & abort_open_q;
 
   // ==========================================================================
   // Bench state
@@ -261,6 +267,7 @@ module ingress_dispatch_tb;
   int       count_fast;
   int       count_resident;
   int       count_abort_seen;
+  bit       abort_taken_last;
 
   // latency probes, keyed by packet * 256 + beat
   int       lat_asg_edge[CONTEXTS];
@@ -373,6 +380,7 @@ module ingress_dispatch_tb;
       in_bytes_q     <= 4'd0;
       in_stateless_q <= 1'b0;
       beat_ready_q   <= {NE{1'b1}};
+      abort_open_q   <= {NE{1'b0}};
       done_q         <= {NE{1'b0}};
       hist_wptr_q    <= {11*NE{1'b0}};
       hist_full_q    <= {NE{1'b0}};
@@ -446,8 +454,13 @@ module ingress_dispatch_tb;
 
     if (ev_framing)
       count_framing++;
-    if (ev_flush)
+    // a flush counts only for an abort that an engine took at the edge before
+    if (ev_flush) begin
       count_flush++;
+      if (!abort_taken_last)
+        fail("ev_flush without an abort taken by an engine");
+    end
+    abort_taken_last = 0;
 
     // ------------------------------------------------------------------------
     // Engines
@@ -524,6 +537,7 @@ module ingress_dispatch_tb;
           end_packet(e, 1, rnd(1, 3));
           aborted_now = 1;
         end
+        abort_taken_last |= aborted_now;
       end
 
       if (beat_valid[e]) begin
@@ -751,6 +765,7 @@ module ingress_dispatch_tb;
 
     for (int e = 0; e < NE; e++) begin
       beat_ready_q[e]        <= fifo_count[e] < FIFO;
+      abort_open_q[e]        <= eng_state[e] == E_SWAP || eng_state[e] == E_RUN;
       hist_wptr_q[11*e +: 11] <= 11'(eng_ptr[e]);
       hist_full_q[e]         <= eng_full[e];
     end
@@ -1156,6 +1171,21 @@ module ingress_dispatch_tb;
       wait_quiet("reset with a queued assignment", 2000);
       $display("  %-34s checked by the next load", "reset in the assignment cycle");
     end
+
+    // flush at every cycle around the engine's own end, which must win when
+    // it comes before the abort
+    base_flush = count_flush;
+    early_end_per_mille = 1000;
+    process_percent = 25;
+    for (int step = 0; step < 24; step++) begin
+      int start = edge_count + 2;
+      void'(send_packet(12, 8, 0, 0, 0, start));
+      send_command(1, 12, start + step);
+      wait_quiet("flush around an own end", 2000);
+    end
+    early_end_per_mille = 0;
+    process_percent = 80;
+    $display("  %-34s %0d of 24 counted as flushed", "flush around an own end", count_flush - base_flush);
     check_packets("commands");
   endtask
 

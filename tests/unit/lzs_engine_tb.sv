@@ -28,6 +28,7 @@ module lzs_engine_tb;
   reg          beat_eop = 1'b0;
   reg          beat_bad = 1'b0;
   reg          abort = 1'b0;
+  wire         abort_ack;
   wire         done;
   wire [10:0]  hist_wptr;
   wire         hist_full;
@@ -66,6 +67,7 @@ module lzs_engine_tb;
     .beat_eop   (beat_eop),
     .beat_bad   (beat_bad),
     .abort      (abort),
+    .abort_ack  (abort_ack),
     .done       (done),
     .hist_wptr  (hist_wptr),
     .hist_full  (hist_full),
@@ -539,6 +541,11 @@ module lzs_engine_tb;
         beat_index++;
       if (abort && !done && run_cycles > 0)
         abort_before_done = 1'b1;
+      // taken from the cycle after the assignment until done, never by a reject
+      if (abort_ack != (abort && !done && run_cycles > 0 && !reject)) begin
+        $display("ERROR abort_ack %0d with abort %0d in cycle %0d of the packet", abort_ack, abort, run_cycles);
+        errors++;
+      end
       if (done) begin
         finished = 1'b1;
         done_cycle = cycle;
@@ -679,6 +686,10 @@ module lzs_engine_tb;
     end
     if ((!expected_error || reject || bad_end) && decode_events != old_events) begin
       $display("ERROR %s: unexpected decode event", name);
+      errors++;
+    end
+    if (abort_before_done && !reject && decode_events != old_events) begin
+      $display("ERROR %s: decode event for an aborted packet", name);
       errors++;
     end
 
@@ -964,6 +975,19 @@ module lzs_engine_tb;
       data_bytes = stream_to_bytes();
       abort_at = at;
       run_packet("abort sweep", 1'b0, 1'b0, 1'b0, 0, 1'b0);
+    end
+
+    // the same without an end marker, so an abort also meets the engine's
+    // own decode error
+    for (int at = 0; at < 48; at++) begin
+      default_knobs();
+      stream_bits.delete();
+      for (int i = 0; i < 20; i++)
+        write_literal(8'h61 + i);
+      write_match(7, 10, 1'b0);
+      data_bytes = stream_to_bytes();
+      abort_at = at;
+      run_packet("abort sweep, decode error", 1'b0, 1'b0, 1'b0, 0, 1'b0);
     end
 
     // random mix
