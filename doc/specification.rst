@@ -511,6 +511,13 @@ register group at the leaf level. Trunks are routed on M5 to M7 with double
 width and double spacing. Each interface's port registers form one leaf
 cluster at its edge, as sign-off's skew rule for port registers needs.
 
+Synthesis gives one gate to each enable, with up to 256 registers behind it.
+Before the tree is built, each gate with more than 12 registers is cloned, so
+that every copy (``ICGx2``) drives at most 12 registers placed together from
+the centre of their group. The tree is then built on the two clock ports only,
+and every gate sits as a leaf of that one tree. The SRAM gates drive their
+25 fF clock pins with ``ICGx4``.
+
 6.7 Power and IR drop
 ---------------------
 
@@ -612,6 +619,13 @@ RTL ``scan_out`` is tied low and ``scan_in`` is unread, and the flow stitches
 the chains. Clock gates take ``scan_en`` as their test enable, so they are open
 during shift. The SRAMs have no test logic of their own.
 
+No chain crosses from one clock to the other, so no lockup latch is needed.
+Within a chain the hold of each link is repaired like any other path, in both
+the ``func`` constraints (with ``scan_en`` free) and the ``shift`` ones. A
+chain never ends on a flop that is fed from the other clock, such as a
+synchronizer's first stage, because ``scan_out`` would then be timed across
+the crossing.
+
 9. Stateless Revision
 =====================
 
@@ -635,3 +649,13 @@ the existing offset check flags any offset that reaches before the packet's
 start. The history that the engine then holds belongs to that context alone.
 The revision is proven equivalent to its changed RTL and signed off again to
 the same limits, and both revisions ship.
+
+10. RTL Freeze
+==============
+
+The RTL of the base revision is frozen at commit ``a097e17``. Its last change
+counts a flush when the engine takes the abort, after the bench's protocol run
+found a packet counted both as a flush and as a decode error. From the freeze
+on, a change to ``rtl/`` needs a reason from a report, a review finding or a
+failing test, and that reason is written in its commit message. The benches,
+constraints and flow may still change.
