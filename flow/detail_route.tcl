@@ -15,9 +15,8 @@ if {![grt::have_routes]} {
 # Route
 # ----------------------------------------------------------------------------
 
+# The layers come from set_routing_layers (M2 to M7) in prepare_design.
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
   -droute_end_iter 64 \
   -output_drc $reports/drt_drc.rpt \
   -drc_report_iter_step 10 \

@@ -23,12 +23,13 @@ set block [ord::get_db_block]
 # Global route
 # ----------------------------------------------------------------------------
 
-# M2 holds most cell pins and gets the largest reduction. The 1,024-bit store
-# read bus crosses the engine columns on M4 to M7, where the platform's flat
-# 0.25 left 532 overflow at placement, so those layers keep more tracks.
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4-M7 0.10
+# M2 holds most cell pins and keeps the largest reduction. With 0.45 on M2,
+# 0.25 on M3 and 0.10 above, the router was still removing overflow after 14
+# extra rounds and 20 minutes. These values routed the same tree with no
+# overflow in about 3 minutes (46.6% usage on M2, 30% over all layers).
+set_global_routing_layer_adjustment M2 0.20
+set_global_routing_layer_adjustment M3 0.10
+set_global_routing_layer_adjustment M4-M7 0.05
 
 pin_access
 global_route -congestion_iterations 100 -verbose \

@@ -29,6 +29,7 @@ R03a  RTL, ingress   placement    0.1     0       \-      \-       \-    \-     
 R03b  RTL          placement    -8.4    -22.5   -7.6    838      \-    \-        53,029   r03_rtl_first
 R04   RTL          placement    -648.8  -51,695 \-      \-       \-    8,820     56,598   r04_engine_regions
 R05   RTL          placement    0.1     0       -7.6    532      \-    8,733     55,924   r05_rtl_place
+R06   RTL          clock tree   11.0    0       7.3     0        \-    \-        \-        r06_clock_tree
 ===== ============ ============ ======= ======= ======= ======== ===== ========= ======== ======================
 
 R01 is the netlist as synthesized. The hold figures are with ideal clocks and

@@ -5,6 +5,9 @@
 include = "signoff/lzs_decomp.limits.toml"
 design  = "design.json"
 
+# About 56,000 cells and 12 SRAMs: every tool gets three times its time-out.
+patience = 3
+
 [files]
 synth = "build/flow/1_synth.v"
 odb   = "build/flow/6_final.odb"
