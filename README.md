@@ -16,11 +16,11 @@ engine logic across the south band, ingress logic in the north-west gap.
 
 ## Targets and results
 
-The targets are those of the specification. The figures come from commit
-`92d34c7`: the bench and mutant figures from `signoff run --only
-lock,design,bench,mutants` (run mutfix), the placement figures from run R05
-(commit `69c7f85`, same RTL).
-Nothing has been routed yet, so every row after placement is open.
+The targets are those of the specification. The bench, coverage and mutant
+figures come from `signoff run --only lock,design,bench,coverage,mutants` on
+commit `a097e17`, the placement figures from run R05 (commit `69c7f85`) and
+the clock-tree figures from run R06 (commit `d38cae5`, the RTL before its
+last change). No routed database has been signed off yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -28,12 +28,25 @@ Nothing has been routed yet, so every row after placement is open.
 | match latency, port to port | at most 6 cycles | 6 (138 probes) | bench `test=latency` |
 | exchange of a 2 KB history | at most 140 cycles | 133 | unit bench `swap_sequencer` |
 | core clock at SS, setup at placement | 1.111 ns, WNS no worse than -55 ps | WNS +0.1 ps, TNS 0 | R05 |
+| setup at SS and hold at FF after the tree (placement estimate) | not negative | +11.0 ps, +7.3 ps | R06 |
+| clock insertion at SS, skew | at most 350 ps, within 80 ps | 297 to 405 ps at the registers (estimate) | R06 |
 | utilization by the 52% definition | 52% at the trial netlist | 52.06% (51.87% placed) | R05 |
 | region density at placement | at most 70% | 64.9% (north-west gap) | R05 |
 | placed cells | about 50,000 | 55,924 (taps excluded; 58,690 synthesized) | R05 |
 | SLVT share | at most 28% | below 0.1% | R05 |
-| hold at FF, insertion, skew, IR, DRC, LVS | see the specification | not run | open |
-| mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 19 of 20 (95%) | mutfix |
+| global route overflow | none | 0 (0.20/0.10/0.05 adjustments) | R06 |
+| coverage of lines and branches | 90% each | 100% and 99.83% | function checks |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | function checks |
+| hold at FF after routing, IR, DRC, LVS | see the specification | not run | open |
+
+The frozen floorplan has a die of 219.024 x 146.880 um and a core of
+214.704 x 142.560 um.
+
+## RTL freeze
+
+The RTL is frozen at commit `a097e17`. From there on, a change to `rtl/`
+needs a reason from a report, a review finding or a failing test, written in
+its commit message.
 
 ## Status
 
@@ -43,29 +56,31 @@ Closed:
   with budgets and floorplan, integration notes, review table.
 - Reference model and generated cases (`model/`, `tests/cases/`).
 - Full-size RTL (four engines, 12 SRAMs) with unit benches, and the top-level
-  bench passing all ten runs on the RTL.
-- Constraints for `func` and `shift`, synthesis, floorplan, power grid, scan
-  replacement and stitching, placement, and the floorplan and scan check.
-- `signoff run --early` on the placed database: lock, placement (taps),
-  constrained, exceptions and sdc pass.
+  bench passing all eleven runs on the RTL, with coverage and mutants in CI.
+- Constraints for `func` and `shift`, and the sign-off configuration for both
+  modes: crossings, inserted scan ports, unread APB bits.
+- Flow stages from synthesis to GDS as make targets (`make gds`), the
+  hand-off views (`make views`), and `make signoff`, which runs the flow, the
+  own checks and the whole sign-off.
+- Own checks, each seen to fail on a bad input by its self-test target: scan
+  shift through every chain (`make scan-shift`), four-state reset simulation
+  (`make reset-sim`), utilization, SLVT share, insertion and skew
+  (`make metrics`), region density and hold cells per SRAM (`make regions`),
+  and the floorplan and scan check.
 
-Open (listed in `signoff/pending` where the sign-off command judges them):
-- Mutants: three survivors over all modules (a write-clock gate enable seen
-  only in scan shift, an extension-take term in one copy engine that reads as
-  equivalent but is unproved, and the credit return round-robin, which no
-  test yet aims at) and one in control logic (the parser's reserved-offset
-  flag, whose error the copy engine's offset check also raises).
-- Clock tree, routing, GDS and the full sign-off in both modes are not run.
-  Coverage, gate-level simulation, equivalence, crossings, power and IR are
-  not run.
-- Protocol models (`make model`, rumur, outside CI): the messages model and
-  the dispatcher pipeline model, held to the dispatcher as built, pass all ten
-  configurations (about 20 minutes on 3 threads; `model/protocol/README.rst`
-  lists the states and what the cut-down sizes leave out).
-- Global routing after placement shows 532 of overflow (R05, M6 and M4 in
-  engine columns 1 and 2), and the engines are not held in their columns: the
-  columns need 75% density at the 52% core (R04).
-- Synthesis merges the top's per-unit reset flops into one (R03).
+Open:
+- No routed database has been through `signoff run` yet, so nothing after
+  placement is signed off, and `signoff/pending` does not exist yet.
+- Clock skew is 108 ps at the registers by the estimate of R06, over the 80 ps
+  limit, and the project's own check reads more with the platform's clock wire
+  estimate (R06).
+- Mutant survivors: the write-clock gate enable of a history bank (seen only
+  in scan shift), the extension-take term of the copy engine, and the parser's
+  reserved-offset flag.
+- The engines are not held in their columns: the columns need 75% density at
+  the 52% core (R04).
+- The dispatcher (13,313 cells) and swap sequencer (4,780) are far above the
+  plan's estimates.
 
 The block is not signed off.
 
@@ -99,7 +114,12 @@ Debian, and `make model` needs Debian's `rumur`.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the CI test command: `make ci` after installing packages |
-| `make ci` | reference model tests, case check, unit benches, sign-off function checks with mutants, flow through global placement, early sign-off, floorplan check |
+| `make ci` | reference model tests, case check, unit benches, sign-off function checks with coverage and mutants, flow through placement, early sign-off, floorplan check |
 | `make unit` | unit benches |
 | `make model` | protocol models (rumur), outside CI |
 | `make place` | synthesis, floorplan, power grid, scan, placement |
+| `make gds` | every stage to the routed, filled database and its GDS |
+| `make views` | LEF, Liberty and SPEF per corner, netlists and SDC per mode |
+| `make signoff` | the flow to GDS, the views, the own checks and `signoff run` in both modes (hours, outside CI) |
+| `make scan-shift`, `make reset-sim` | scan shift through every chain on the final netlist; four-state reset simulation |
+| `make metrics`, `make regions` | utilization, SLVT share, insertion and skew per corner and mode; region density and hold cells per SRAM |
