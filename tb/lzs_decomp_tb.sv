@@ -77,6 +77,7 @@ module lzs_decomp_tb;
 
   int unsigned bench_key = 0;
   real         period_ns = 1.111;
+  event        inputs_event;
 
   lzs_decomp dut (
     .clk             (clk),
@@ -230,6 +231,24 @@ module lzs_decomp_tb;
     int          apb_high_edges = 0;
     bit          apb_seen_reset = 0;
 
+    // DUT inputs, copied to the ports by the module on inputs_event
+    logic        drive_rst_n = 0;
+    logic        drive_presetn = 0;
+    logic        drive_in_valid = 0;
+    logic [63:0] drive_in_data = 0;
+    logic [3:0]  drive_in_ctx = 0;
+    logic        drive_in_sop = 0;
+    logic        drive_in_eop = 0;
+    logic [3:0]  drive_in_bytes = 0;
+    logic        drive_in_stateless = 0;
+    logic        drive_out_ready = 0;
+    logic        drive_apb_psel = 0;
+    logic        drive_apb_penable = 0;
+    logic        drive_apb_pwrite = 0;
+    logic [11:0] drive_apb_paddr = 0;
+    logic [31:0] drive_apb_pwdata = 0;
+    logic        drive_scan_mode = 0;
+
     // source
     beat_item    up_queue[CONTEXTS][$];
     bit          gate_open[int];
@@ -343,7 +362,7 @@ module lzs_decomp_tb;
     endfunction
 
     function bit upstream_in_reset();
-      return rst_n !== 1'b1 || cycle < up_release_cycle;
+      return drive_rst_n !== 1'b1 || cycle < up_release_cycle;
     endfunction
 
     function void upstream_reset();
@@ -354,7 +373,8 @@ module lzs_decomp_tb;
       ripe_cycle.delete();
       ripe_ctx.delete();
       presented = null;
-      in_valid = 0;
+      drive_in_valid = 0;
+      -> inputs_event;
     endfunction
 
     function bit head_ready(int c);
@@ -418,23 +438,24 @@ module lzs_decomp_tb;
       end
 
       if (presented != null) begin
-        in_valid = 1;
-        in_data = presented.data;
-        in_ctx = 4'(presented_ctx);
-        in_sop = presented.sop;
-        in_eop = presented.eop;
+        drive_in_valid = 1;
+        drive_in_data = presented.data;
+        drive_in_ctx = 4'(presented_ctx);
+        drive_in_sop = presented.sop;
+        drive_in_eop = presented.eop;
         // in_bytes counts only with in_eop and in_stateless only with in_sop
-        in_bytes = garbage_sideband && !presented.eop ? 4'(rng.next()) : 4'(presented.nbytes);
-        in_stateless = garbage_sideband && !presented.sop ? rng.next() % 2 == 0 : presented.stateless;
+        drive_in_bytes = garbage_sideband && !presented.eop ? 4'(rng.next()) : 4'(presented.nbytes);
+        drive_in_stateless = garbage_sideband && !presented.sop ? rng.next() % 2 == 0 : presented.stateless;
       end else begin
-        in_valid = 0;
-        in_data = {rng.next(), rng.next()};
-        in_ctx = 4'(rng.next());
-        in_sop = rng.next() % 2 == 0;
-        in_eop = rng.next() % 2 == 0;
-        in_bytes = 4'(rng.next());
-        in_stateless = 0;
+        drive_in_valid = 0;
+        drive_in_data = {rng.next(), rng.next()};
+        drive_in_ctx = 4'(rng.next());
+        drive_in_sop = rng.next() % 2 == 0;
+        drive_in_eop = rng.next() % 2 == 0;
+        drive_in_bytes = 4'(rng.next());
+        drive_in_stateless = 0;
       end
+      -> inputs_event;
     endfunction
 
     // ========================================================================
@@ -442,17 +463,18 @@ module lzs_decomp_tb;
     // ========================================================================
     function void drive_egress();
       if (ready_force) begin
-        out_ready = ready_forced_value;
+        drive_out_ready = ready_forced_value;
       end else if (ready_burst > 0) begin
         if (ready_run <= 0) begin
           ready_state = rng.chance(ready_percent);
           ready_run = rng.range(1, ready_burst);
         end
         ready_run--;
-        out_ready = ready_state;
+        drive_out_ready = ready_state;
       end else begin
-        out_ready = ready_percent >= 100 ? 1'b1 : rng.chance(ready_percent);
+        drive_out_ready = ready_percent >= 100 ? 1'b1 : rng.chance(ready_percent);
       end
+      -> inputs_event;
     endfunction
 
     // ========================================================================
@@ -741,14 +763,16 @@ module lzs_decomp_tb;
       completed = 0;
       rdata = 0;
       error = 0;
-      apb_psel = 1;
-      apb_penable = 0;
-      apb_pwrite = write;
-      apb_paddr = address;
-      apb_pwdata = wdata;
+      drive_apb_psel = 1;
+      drive_apb_penable = 0;
+      drive_apb_pwrite = write;
+      drive_apb_paddr = address;
+      drive_apb_pwdata = wdata;
+      -> inputs_event;
       @(posedge pclk);
       @(negedge pclk);
-      apb_penable = 1;
+      drive_apb_penable = 1;
+      -> inputs_event;
       forever begin
         @(posedge pclk);
         @(negedge pclk);
@@ -759,7 +783,7 @@ module lzs_decomp_tb;
           error = apb_sample_error;
           break;
         end
-        if (presetn !== 1'b1)
+        if (drive_presetn !== 1'b1)
           break;
         // wait states only while the APB side leaves reset
         waits++;
@@ -768,9 +792,10 @@ module lzs_decomp_tb;
         if (waits > 8)
           break;
       end
-      apb_psel = 0;
-      apb_penable = 0;
-      apb_pwrite = 0;
+      drive_apb_psel = 0;
+      drive_apb_penable = 0;
+      drive_apb_pwrite = 0;
+      -> inputs_event;
     endtask
 
     task apb_do(input bit write, input logic [11:0] address, input logic [31:0] wdata,
@@ -1102,7 +1127,7 @@ module lzs_decomp_tb;
     task serve_commands();
       for (int c = 0; c < CONTEXTS; c++) begin
         if (up_queue[c].size() != 0 && up_queue[c][0].command != 0 && command_ready(up_queue[c][0]) &&
-            !rx_active[c] && rst_n === 1'b1) begin
+            !rx_active[c] && drive_rst_n === 1'b1) begin
           int op = up_queue[c][0].command;
           command(op, c);
           if (op == OP_RESET && up_queue[c].size() != 0 && up_queue[c][0].command == op) begin
@@ -1217,7 +1242,7 @@ module lzs_decomp_tb;
       if (trace_ctx >= 0)
         $display("trace %0d: core reset at %0.3f ns", cycle, $realtime);
       core_fall_time = $realtime;
-      rst_n = 0;
+      drive_rst_n = 0;
       upstream_reset();
       foreach (up_queue[c]) begin
         up_queue[c].delete();
@@ -1233,13 +1258,25 @@ module lzs_decomp_tb;
 
     function void apb_reset_assert();
       apb_fall_time = $realtime;
-      presetn = 0;
+      drive_presetn = 0;
+      -> inputs_event;
+    endfunction
+
+    function void apb_reset_release();
+      drive_presetn = 1;
+      -> inputs_event;
+    endfunction
+
+    function void set_scan_mode(bit value);
+      drive_scan_mode = value;
+      -> inputs_event;
     endfunction
 
     function void core_reset_release();
       if (trace_ctx >= 0)
         $display("trace %0d: core reset release at %0.3f ns", cycle, $realtime);
-      rst_n = 1;
+      drive_rst_n = 1;
+      -> inputs_event;
       core_release_pcycle = pcycle;
       up_release_cycle = cycle + 1 + longint'(up_release_delay);
     endfunction
@@ -1316,7 +1353,7 @@ module lzs_decomp_tb;
         end
         begin
           #(apb_length);
-          presetn = 1;
+          apb_reset_release();
         end
       join
       wait_in_ready();
@@ -1419,14 +1456,37 @@ module lzs_decomp_tb;
     code.apb_server();
   end
 
+  // The inputs are assigned here, at module level, and never in a class
+  // method, because the gate-level simulation does not wake latch cells (the
+  // clock gates) on writes made in class methods. A method sets its drive_
+  // fields and fires inputs_event, so each input still changes at the time the
+  // method runs.
+  always @(inputs_event) begin
+    rst_n = code.drive_rst_n;
+    presetn = code.drive_presetn;
+    in_valid = code.drive_in_valid;
+    in_data = code.drive_in_data;
+    in_ctx = code.drive_in_ctx;
+    in_sop = code.drive_in_sop;
+    in_eop = code.drive_in_eop;
+    in_bytes = code.drive_in_bytes;
+    in_stateless = code.drive_in_stateless;
+    out_ready = code.drive_out_ready;
+    apb_psel = code.drive_apb_psel;
+    apb_penable = code.drive_apb_penable;
+    apb_pwrite = code.drive_apb_pwrite;
+    apb_paddr = code.drive_apb_paddr;
+    apb_pwdata = code.drive_apb_pwdata;
+    scan_mode = code.drive_scan_mode;
+  end
+
   initial begin
     @(negedge clk);
     code.command_server();
   end
 
-  // Every input is also written here, because Verilator takes a variable that
-  // only class methods write for a constant. Both resets start high and fall
-  // at time 0, so that an asynchronous reset sees its edge from any start state.
+  // Both resets start high and fall at time 0, so that an asynchronous reset
+  // sees its edge from any start state.
   initial begin
     rst_n = 0;
     presetn = 0;

@@ -1194,13 +1194,13 @@
       end else if (which == RESET_APB) begin
         apb_reset_assert();
         #(length_ns);
-        presetn = 1;
+        apb_reset_release();
       end else begin
         core_reset_assert();
         apb_reset_assert();
         #(length_ns);
         core_reset_release();
-        presetn = 1;
+        apb_reset_release();
       end
     endtask
 
@@ -1341,7 +1341,7 @@
             #(2.0 * apb_reset_minimum());
           end
         join
-        presetn = 1;
+        apb_reset_release();
         if (completed_unused)
           fail("an APB access completed while presetn was low");
         apb_read_now(ADDR_ID, ID_VALUE, "ID just after the APB reset");
@@ -1398,7 +1398,7 @@
       wait_packet(packet, "interrupt across an APB reset");
       clk_wait(20);
       @(negedge pclk);
-      presetn = 1;
+      apb_reset_release();
       pclk_wait(30);
       apb_read(ADDR_IRQ_STATUS, rdata);
       if (!rdata[0])
@@ -1465,7 +1465,7 @@
       #(core_reset_minimum() / 4.0);
       apb_reset_assert();
       #(apb_reset_minimum());
-      presetn = 1;
+      apb_reset_release();
       apb_read_now(ADDR_ID, ID_VALUE, "ID after overlapping resets");
       #(core_reset_minimum());
       core_reset_release();
@@ -1475,7 +1475,7 @@
       #(apb_reset_minimum() / 2.0);
       core_reset_pulse(core_reset_minimum());
       #(apb_reset_minimum());
-      presetn = 1;
+      apb_reset_release();
       apb_read_now(ADDR_ID, ID_VALUE, "ID after overlapping resets");
       wait_in_ready();
       wait_core_status_clear();
@@ -1928,7 +1928,7 @@
       int edges = 0;
       exp_packet packet;
 
-      scan_mode = 1;
+      set_scan_mode(1);
       clk_wait(2);
       core_reset_assert();
       #(core_reset_minimum());
@@ -1943,12 +1943,12 @@
       apb_reset_assert();
       #(apb_reset_minimum());
       @(negedge pclk);
-      presetn = 1;
+      apb_reset_release();
       apb_read_now(ADDR_ID, ID_VALUE, "ID just after an APB reset in test mode");
       packet = probe_cleared(6);
       wait_core_status_clear();
       wait_traffic("after a reset in test mode", 20000);
-      scan_mode = 0;
+      set_scan_mode(0);
     endtask
 
     // --------------------------------------------------------------------------
