@@ -34,7 +34,9 @@ last change). No routed database has been signed off yet.
 | region density at placement | at most 70% | 64.9% (north-west gap) | R05 |
 | placed cells | about 50,000 | 55,924 (taps excluded; 58,690 synthesized) | R05 |
 | SLVT share | at most 28% | below 0.1% | R05 |
-| global route overflow | none | 0 (0.20/0.10/0.05 adjustments) | R06 |
+| global route overflow | none | 0 (0.20/0.10/0.05 adjustments) | R06, R07 |
+| setup at SS, hold at FF after global route (estimate) | not negative | -37.0 ps (91 endpoints), -57.7 ps (75, ingress ports) | R07 |
+| gate-level simulation, synthesized netlist | every run passes | 22 of 22 (synthesized and a routed stand-in) | gatesim on commit `b476332` |
 | coverage of lines and branches | 90% each | 100% and 99.83% | function checks |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | function checks |
 | hold at FF after routing, IR, DRC, LVS | see the specification | not run | open |
@@ -62,6 +64,10 @@ Closed:
 - Flow stages from synthesis to GDS as make targets (`make gds`), the
   hand-off views (`make views`), and `make signoff`, which runs the flow, the
   own checks and the whole sign-off.
+- Gate-level simulation of the synthesized netlist passes every run from all
+  four starts. The bench assigns every DUT input from module-level code,
+  because the sign-off's gate simulation does not wake a clock gate's latch
+  on a write made inside a class method.
 - Own checks, each seen to fail on a bad input by its self-test target: scan
   shift through every chain (`make scan-shift`), four-state reset simulation
   (`make reset-sim`), utilization, SLVT share, insertion and skew
@@ -69,8 +75,13 @@ Closed:
   and the floorplan and scan check.
 
 Open:
-- No routed database has been through `signoff run` yet, so nothing after
-  placement is signed off, and `signoff/pending` does not exist yet.
+- The first full pass of the frozen RTL (R07) reached detailed routing; no
+  routed database has been through the whole `signoff run` yet, so nothing
+  after placement is signed off, and `signoff/pending` does not exist yet.
+- After global routing, 91 setup endpoints miss by up to 37.0 ps at SS and
+  75 hold endpoints by up to 57.7 ps at FF, the worst from the ingress ports.
+  The ingress registers are the latest of the tree, so the port registers do
+  not sit at the mean arrival as the specification asks (R07).
 - Clock skew is 108 ps at the registers by the estimate of R06, over the 80 ps
   limit, and the project's own check reads more with the platform's clock wire
   estimate (R06).
