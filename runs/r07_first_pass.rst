@@ -61,3 +61,61 @@ about 20 minutes a round at first and 2 to 4 minutes from the fifth on::
    45919 13155 11756 1805 933 699 617 500 308 209 122 79 59 40 38 29
 
 The router runs up to 64 rounds. Its first round needed about 21 GB.
+It had not ended when the work stopped, after 21 rounds with 22 violations
+left for three rounds, so no routed database, GDS, hand-off views or whole
+sign-off run came from this pass.
+
+4. Own checks on the global-route database
+==========================================
+
+The project's own checks read ``grt.odb`` (global routes, before detailed
+routing), with parasitics estimated from the routing guides. Their figures
+are listed in the following table.
+
+=============================== ================= ===================== ======
+Check                           Limit             Measured              Result
+=============================== ================= ===================== ======
+utilization, 52% definition     70% after tree    59.40%                pass
+SLVT share of cells             28%               0.86% (575 of 66,733) pass
+insertion at SS (latest flop)   350 ps            519.6 ps              FAIL
+skew at SS / TT / FF            80 ps             228.0 / 203.7 /       FAIL
+                                                  189.4 ps
+worst clock-tree slew at SS     not limited       292.0 ps at a leaf    info
+                                by the SDC        buffer's input
+worst region density            70%               80.7% (north-west     FAIL
+                                                  gap)
+hold cells at SRAM inputs       2 per input       539 (0.24 per input)  pass
+scan shift, 8 chains            no mismatch       0 of 1,698 to 3,106   pass
+                                                  bits each
+four-state reset simulation     no X output       none                  pass
+=============================== ================= ===================== ======
+
+Nearly all hold cells at SRAM inputs sit in front of the context banks (266 to
+518 each) and one to eleven in front of each history bank. The north-west gap
+holds the dispatcher, most of the 3,414 hold buffers of the tree stage and the
+copies of its clock gates, and is at 80.7% against 68% before (R05 64.9%).
+
+The spread of the tree (291.6 to 519.6 ps at SS) and the slow leaf inputs
+say that the upper tree is not buffered along its long wires. The tree was
+built against the M5 wire estimate, under which it read 297 to 405 ps (R06).
+
+5. Next steps
+=============
+
+- Rebuild the tree with buffers along the trunk (buffer distance) and the
+  port registers of each interface as one leaf cluster at the mean arrival,
+  then repair at global route again. The ingress hold misses and the skew
+  both come from the tree.
+- Move hold cells and gate copies out of the north-west gap, or widen it.
+- Route to the end, then the whole ``signoff run`` in both modes with the
+  misses in ``signoff/pending``.
+
+6. Not checked
+==============
+
+The sign-off command was not run on a routed database. Its logic checks (size,
+equivalence, RTL match, structure, crossings) passed on this netlist at global
+route, and its gate-level simulation passed 22 of 22 there once the bench
+assigned every input at module level. Timing, clocks, electrical, power, IR,
+routing, antenna, DRC and LVS are not judged. The hand-off views were built
+only on the R05 placement.

@@ -18,9 +18,11 @@ engine logic across the south band, ingress logic in the north-west gap.
 
 The targets are those of the specification. The bench, coverage and mutant
 figures come from `signoff run --only lock,design,bench,coverage,mutants` on
-commit `a097e17`, the placement figures from run R05 (commit `69c7f85`) and
-the clock-tree figures from run R06 (commit `d38cae5`, the RTL before its
-last change). No routed database has been signed off yet.
+commit `b476332` (RTL `a097e17`), the placement figures from run R05 (commit
+`69c7f85`), the clock-tree trials from R06 (commit `d38cae5`), and the first
+pass of the frozen RTL from R07 (RTL `a097e17`, flow `f00fe46`), which
+reached detailed routing but not its end. No routed database has been signed
+off yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -29,11 +31,13 @@ last change). No routed database has been signed off yet.
 | exchange of a 2 KB history | at most 140 cycles | 133 | unit bench `swap_sequencer` |
 | core clock at SS, setup at placement | 1.111 ns, WNS no worse than -55 ps | WNS +0.1 ps, TNS 0 | R05 |
 | setup at SS and hold at FF after the tree (placement estimate) | not negative | +11.0 ps, +7.3 ps | R06 |
-| clock insertion at SS, skew | at most 350 ps, within 80 ps | 297 to 405 ps at the registers (estimate) | R06 |
+| clock insertion at SS, skew | at most 350 ps, within 80 ps | 519.6 ps, 228.0 ps at global route (estimate; 297 to 405 ps at placement, R06) | R07 |
 | utilization by the 52% definition | 52% at the trial netlist | 52.06% (51.87% placed) | R05 |
-| region density at placement | at most 70% | 64.9% (north-west gap) | R05 |
+| region density | at most 70% | 64.9% at placement (R05); 80.7% in the north-west gap at global route (R07) | R05, R07 |
+| hold cells at SRAM inputs | about one per input (2,216) | 539 at global route | R07 |
+| scan shift through every chain, four-state reset | no mismatch, no X | pass on the R07 netlist at global route | R07 |
 | placed cells | about 50,000 | 55,924 (taps excluded; 58,690 synthesized) | R05 |
-| SLVT share | at most 28% | below 0.1% | R05 |
+| SLVT share | at most 28% | 0.86% at global route | R07 |
 | global route overflow | none | 0 (0.20/0.10/0.05 adjustments) | R06, R07 |
 | setup at SS, hold at FF after global route (estimate) | not negative | -37.0 ps (91 endpoints), -57.7 ps (75, ingress ports) | R07 |
 | gate-level simulation, synthesized netlist | every run passes | 22 of 22 (synthesized and a routed stand-in) | gatesim on commit `b476332` |
@@ -82,9 +86,14 @@ Open:
   75 hold endpoints by up to 57.7 ps at FF, the worst from the ingress ports.
   The ingress registers are the latest of the tree, so the port registers do
   not sit at the mean arrival as the specification asks (R07).
-- Clock skew is 108 ps at the registers by the estimate of R06, over the 80 ps
-  limit, and the project's own check reads more with the platform's clock wire
-  estimate (R06).
+- The clock tree misses its limits: 519.6 ps of insertion and 228.0 ps of
+  skew at SS at global route (R07), with slow leaf-buffer inputs that point
+  to an unbuffered upper tree.
+- The north-west gap is at 80.7% at global route, over the 70% region limit
+  (R07).
+- Detailed routing of R07 stood at 22 violations after 21 rounds when the
+  work stopped, so no routed GDS, hand-off views of the routed block or whole
+  `signoff run` exist yet; `make signoff` has not been run to its end.
 - Mutant survivors: the write-clock gate enable of a history bank (seen only
   in scan shift), the extension-take term of the copy engine, and the parser's
   reserved-offset flag.
