@@ -137,7 +137,8 @@ covered by a run and failing. The findings are listed in the following table.
        placement. A 2 x 2 block of store banks was rejected, because ASAP7
        macros cannot rotate.
      - trial placement, density report per region and congestion map
-     - covered by trial placement R03, passing (worst region 65.1%)
+     - covered by trial placement R05, passing (worst region 64.9%); at
+       global route of R07 the north-west gap reads 80.7%, failing
    * - 10
      - **Hold cells at the SRAM inputs are not budgeted.** The views need
        50 ps of hold, and a scan flop launches in about 31 ps at FF. Each of
@@ -150,7 +151,9 @@ covered by a run and failing. The findings are listed in the following table.
        widths.
      - hold at FF after the clock tree, with the hold cells counted per SRAM,
        planned
-     - open (clock tree and hold repair not run)
+     - covered by R07 at global route: hold at FF repaired to -57.7 ps (the
+       misses are at the ingress ports, not the SRAMs), 539 hold cells at the
+       SRAM inputs, counted per SRAM by ``make regions``; open until routed
    * - 11.1
      - The 950 ps logic budget of a single-cycle path left out setup and the
        clock-path derate.
