@@ -109,14 +109,15 @@ The block is not signed off.
 | folder | contents |
 |---|---|
 | `rtl/` | Verilog RTL, one module per file; top `lzs_decomp` |
-| `sim/` | simulation models of the kit's SRAMs and clock gate (never synthesized) |
+| `sim/` | simulation models of the kit's SRAMs and clock gates (never synthesized) |
 | `tb/` | self-checking top-level testbench (`lzs_decomp_tb`) |
 | `tests/unit/` | unit benches of the RTL units (`make unit`) |
 | `tests/cases/` | generated LZS test streams and expected results (`make cases`) |
 | `model/` | bit-exact LZS reference model and compressor; `model/protocol/` Murphi models (`make model`) |
 | `constraints/` | SDC by mode: `func.sdc`, `shift.sdc` |
 | `flow/` | ORFS synthesis settings and the project's own Tcl stages |
-| `scripts/` | CI driver and the project's own floorplan and scan check |
+| `scripts/` | CI and sign-off drivers, and the project's own checks (floorplan and scan, scan shift, metrics, regions) |
+| `tests/checks/` | benches of the own checks (scan shift, four-state reset) |
 | `signoff/` | sign-off configuration, the specification's locked limits, open items (`pending`) |
 | `doc/` | specification, interface, microarchitecture, integration notes, design review |
 | `runs/` | table of runs and a record of each run that decided something |
