@@ -12,8 +12,11 @@ prepare_design
 # ----------------------------------------------------------------------------
 
 # Plain fillers only: decap cells placed after routing can break spacing to
-# the signal wires on M1.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# the signal wires on M1. The placer matches each gap to its neighbours'
+# implant, so every threshold flavour needs its own fillers.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+                  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 check_placement -verbose
 global_connect
 check_supply_pins
