@@ -27,7 +27,7 @@ FLOW_PLACED ?= $(FLOW_BUILD)/place.odb
 export FLOW_BUILD FLOW_NETLIST FLOW_DONT_USE FLOW_SDC FLOW_SHIFT_SDC FLOW_UTILIZATION \
        FLOW_UTILIZATION_TOLERANCE FLOW_HALO FLOW_PLACE_DENSITY
 
-.PHONY: synth floorplan scan pdn place place-report cts route final gds check-floorplan \
+.PHONY: synth floorplan scan pdn place place-report congestion cts route final gds check-floorplan \
         check-floorplan-selftest flow-checks-selftest flow-ci early
 
 # ----------------------------------------------------------------------------
@@ -144,6 +144,15 @@ place-report: $(FLOW_BUILD)/place.odb
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/report_place.log flow/report_place.tcl
 	FLOW_PICTURE_DB=$< FLOW_PICTURE=$(FLOW_BUILD)/reports/place.png QT_QPA_PLATFORM=offscreen \
 	  $(FLOW_OPENROAD) flow/picture.tcl
+
+# The global router's map needs the viewer, which reports a failed image
+# only as a warning, so the picture's presence is tested.
+congestion: $(FLOW_BUILD)/grt.odb
+	rm -f $(FLOW_BUILD)/reports/congestion.png
+	FLOW_PICTURE_DB=$< FLOW_PICTURE=$(FLOW_BUILD)/reports/congestion.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -no_splash -threads $(FLOW_THREADS) flow/congestion.tcl \
+	  > $(FLOW_BUILD)/congestion.log 2>&1
+	test -s $(FLOW_BUILD)/reports/congestion.png
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan check, with its self-test on a broken copy
