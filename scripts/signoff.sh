@@ -37,7 +37,7 @@ fi
 # Own checks on the final netlist and database
 step scan-shift  make --no-print-directory scan-shift
 step reset-sim   make --no-print-directory reset-sim
-step metrics     make --no-print-directory metrics
+step metrics     make --no-print-directory metrics METRICS_SPEF_DIR=build/flow/views
 step regions     make --no-print-directory regions
 
 # The sign-off command, every group in both modes. OPEN is the verdict while
