@@ -19,10 +19,12 @@ engine logic across the south band, ingress logic in the north-west gap.
 The targets are those of the specification. The bench, coverage and mutant
 figures come from `signoff run --only lock,design,bench,coverage,mutants` on
 commit `b476332` (RTL `a097e17`), the placement figures from run R05 (commit
-`69c7f85`), the clock-tree trials from R06 (commit `d38cae5`), and the first
-pass of the frozen RTL from R07 (RTL `a097e17`, flow `f00fe46`), which
-reached detailed routing but not its end. No routed database has been signed
-off yet.
+`69c7f85`), the clock-tree trials from R06 (commit `d38cae5`), the first
+pass of the frozen RTL at global route from R07 (RTL `a097e17`, flow
+`f00fe46`), and the routed figures from R08: the R07 database routed to the
+end, filled and streamed at commit `f7c5a0e`, and read by the whole
+`signoff run` in both modes, which ends `SIGNOFF OPEN` with the misses in
+`signoff/pending`. The block is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -30,20 +32,26 @@ off yet.
 | match latency, port to port | at most 6 cycles | 6 (138 probes) | bench `test=latency` |
 | exchange of a 2 KB history | at most 140 cycles | 133 | unit bench `swap_sequencer` |
 | core clock at SS, setup at placement | 1.111 ns, WNS no worse than -55 ps | WNS +0.1 ps, TNS 0 | R05 |
-| setup at SS and hold at FF after the tree (placement estimate) | not negative | +11.0 ps, +7.3 ps | R06 |
-| clock insertion at SS, skew | at most 350 ps, within 80 ps | 519.6 ps, 228.0 ps at global route (estimate; 297 to 405 ps at placement, R06) | R07 |
-| utilization by the 52% definition | 52% at the trial netlist | 52.06% (51.87% placed) | R05 |
-| region density | at most 70% | 64.9% at placement (R05); 80.7% in the north-west gap at global route (R07) | R05, R07 |
-| hold cells at SRAM inputs | about one per input (2,216) | 539 at global route | R07 |
-| scan shift through every chain, four-state reset | no mismatch, no X | pass on the R07 netlist at global route | R07 |
-| placed cells | about 50,000 | 55,924 (taps excluded; 58,690 synthesized) | R05 |
-| SLVT share | at most 28% | 0.86% at global route | R07 |
-| global route overflow | none | 0 (0.20/0.10/0.05 adjustments) | R06, R07 |
-| setup at SS, hold at FF after global route (estimate) | not negative | -37.0 ps (91 endpoints), -57.7 ps (75, ingress ports) | R07 |
-| gate-level simulation, synthesized netlist | every run passes | 22 of 22 (synthesized and a routed stand-in) | gatesim on commit `b476332` |
+| setup at SS, routed (sign-off) | not negative | -53.8 ps, 177 endpoints, TNS -2.566 ns | R08 |
+| hold at TT and FF, routed (sign-off) | not negative | -6.6 ps (3 endpoints), -34.2 ps (26), from the in_ctx ports | R08 |
+| clock insertion at SS, skew | at most 350 ps, within 80 ps | 485.8 ps; 206.7 / 185.6 / 173.1 ps at SS / TT / FF, routed | R08 |
+| port registers from the mean clock arrival | within 55.6 ps | 144.7 ps at SS, 200 of 372 over | R08 |
+| clock-pin slew at TT | at most 60 ps | 223.1 ps, 584 of 11,658 pins over | R08 |
+| data slew | at most 320 ps | 703 pins over at SS, worst 527 ps | R08 |
+| buffer at every switching port | every port | 25 ports without | R08 |
+| utilization by the 52% definition | 52% at the trial netlist; regions at most 70% | 52.06% at R05; 59.40% routed | R05, R08 |
+| region density | at most 70% | 64.9% at placement (R05); 80.7% in the north-west gap, routed | R05, R08 |
+| hold cells at SRAM inputs | about one per input (2,216) | 539, routed | R08 |
+| scan shift through every chain, four-state reset | no mismatch, no X | pass on the routed netlist | R08 |
+| placed cells | about 50,000 | 55,924 at placement (taps excluded); 66,744 routed | R05, R08 |
+| SLVT share | at most 28% | 0.86%, routed | R08 |
+| global route overflow, detailed route | none | 0 overflow; 1 M4 spacing short after 64 rounds | R07, R08 |
+| static IR drop | at most 3% per rail | 1.37% VSS, 0.87% VDD | R08 |
+| DRC deck, LVS (metal traced to pins) | clean | pass, pass | R08 |
+| power, workload at TT | not limited | 60.5 mW (SRAMs at model estimates) | R08 |
+| gate-level simulation | every run passes | 22 of 22 on the synthesized netlist | R08 |
 | coverage of lines and branches | 90% each | 100% and 99.83% | function checks |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | function checks |
-| hold at FF after routing, IR, DRC, LVS | see the specification | not run | open |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | function checks, R08 |
 
 The frozen floorplan has a die of 219.024 x 146.880 um and a core of
 214.704 x 142.560 um.
@@ -68,6 +76,10 @@ Closed:
 - Flow stages from synthesis to GDS as make targets (`make gds`), the
   hand-off views (`make views`), and `make signoff`, which runs the flow, the
   own checks and the whole sign-off.
+- A routed, filled GDS of the frozen RTL (R08), read by the whole
+  `signoff run` in `func` and `shift`: 25 checks pass, among them DRC, LVS,
+  IR drop, power, gate-level simulation and equivalence; routing, slack,
+  clocks and electrical are open.
 - Gate-level simulation of the synthesized netlist passes every run from all
   four starts. The bench assigns every DUT input from module-level code,
   because the sign-off's gate simulation does not wake a clock gate's latch
@@ -78,22 +90,20 @@ Closed:
   (`make metrics`), region density and hold cells per SRAM (`make regions`),
   and the floorplan and scan check.
 
-Open:
-- The first full pass of the frozen RTL (R07) reached detailed routing; no
-  routed database has been through the whole `signoff run` yet, so nothing
-  after placement is signed off, and `signoff/pending` does not exist yet.
-- After global routing, 91 setup endpoints miss by up to 37.0 ps at SS and
-  75 hold endpoints by up to 57.7 ps at FF, the worst from the ingress ports.
-  The ingress registers are the latest of the tree, so the port registers do
-  not sit at the mean arrival as the specification asks (R07).
-- The clock tree misses its limits: 519.6 ps of insertion and 228.0 ps of
-  skew at SS at global route (R07), with slow leaf-buffer inputs that point
-  to an unbuffered upper tree.
-- The north-west gap is at 80.7% at global route, over the 70% region limit
-  (R07).
-- Detailed routing of R07 stood at 22 violations after 21 rounds when the
-  work stopped, so no routed GDS, hand-off views of the routed block or whole
-  `signoff run` exist yet; `make signoff` has not been run to its end.
+Open (every sign-off miss stands in `signoff/pending`, figures from R08):
+- Clock tree: 485.8 ps of insertion and 206.7 ps of skew at SS, port
+  registers up to 144.7 ps from the mean arrival, and 223 ps of slew at a
+  register clock pin at TT against 60 ps. The upper tree is not buffered
+  along its wires and the leaf nets carry up to 20 sinks.
+- Setup misses by 53.8 ps at SS (177 endpoints, into the dispatcher) and
+  hold by 34.2 ps at FF (26 endpoints, from the in_ctx ports); both follow
+  from the tree.
+- Data slew: 703 pins over 320 ps at SS. The flow has no slew repair after
+  its last timing repair and no repair on routed parasitics.
+- 25 ports without a buffer: the flow has no port-buffering step.
+- One M4 spacing short at a history bank pin, left by the detailed router.
+- The north-west gap is at 80.7%, over the 70% region limit.
+- No ECO stage exists yet for the last violations on the routed database.
 - Mutant survivors: the write-clock gate enable of a history bank (seen only
   in scan shift), the extension-take term of the copy engine, and the parser's
   reserved-offset flag.
@@ -143,4 +153,5 @@ Debian, and `make model` needs Debian's `rumur`.
 | `make views` | LEF, Liberty and SPEF per corner, netlists and SDC per mode |
 | `make signoff` | the flow to GDS, the views, the own checks and `signoff run` in both modes (hours, outside CI) |
 | `make scan-shift`, `make reset-sim` | scan shift through every chain on the final netlist; four-state reset simulation |
+| `make congestion` | picture of the global router's congestion map from `grt.odb` |
 | `make metrics`, `make regions` | utilization, SLVT share, insertion and skew per corner and mode; region density and hold cells per SRAM |
