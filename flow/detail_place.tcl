@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/ports.tcl
 
 read_db $build/global_place.odb
 prepare_design
@@ -14,6 +15,12 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 
 set_channel_blockages hard
+
+# Port buffers go in before repair, so that repair sees their delay. The
+# scan controls are held by case analysis, which does not matter here.
+set buffered [buffer_bare_ports]
+puts "port buffers: [llength $buffered]"
+
 estimate_parasitics -placement
 
 # The functional constraints hold scan_en by case analysis, which keeps repair
