@@ -8,7 +8,13 @@ source [file dirname [info script]]/setup.tcl
 read_db $build/cts_tree.odb
 
 # The port budgets count from the registers' mean clock arrival, which exists
-# only now, so the constraints are read again with the tree built.
+# only now, so the constraints are read again with the tree built. Their
+# reference register is chosen as they are read, so parasitics come first:
+# without them the choice fell on a register 27 ps before the mean at SS.
+# The clock nets get the signal wire values here, since no clock is defined
+# yet.
+source $platform/setRC.tcl
+estimate_parasitics -placement
 set ::clock_tree_built 1
 prepare_design
 set_propagated_clock [all_clocks]

@@ -8,7 +8,11 @@ source [file dirname [info script]]/setup.tcl
 read_db $build/cts_func.odb
 
 # The shift constraints time clk and pclk as one test clock, so the paths
-# between them get hold checks that the functional mode leaves out.
+# between them get hold checks that the functional mode leaves out. Their
+# port reference register is chosen as they are read, so placement
+# parasitics come first, as in the repair stage.
+source $platform/setRC.tcl
+estimate_parasitics -placement
 set ::clock_tree_built 1
 set ::env(FLOW_SDC) $::env(FLOW_SHIFT_SDC)
 prepare_design
