@@ -6,6 +6,15 @@ set flow_corners {slow fast}
 source [file dirname [info script]]/setup.tcl
 
 read_db $build/cts.odb
+
+# The port budgets take as reference the register nearest the mean clock
+# arrival, chosen when the constraints are read. Read before any parasitics,
+# the choice rests on cell delays alone, and after the tree stage it fell on
+# a register 27 ps before the mean at SS, which makes every port's hold that
+# much harder. Parasitics from placement therefore come first. The clock nets
+# get the signal wire values here, since no clock is defined yet.
+source $platform/setRC.tcl
+estimate_parasitics -placement
 set ::clock_tree_built 1
 prepare_design
 set_propagated_clock [all_clocks]
@@ -42,13 +51,16 @@ write_report $reports/grt_slack_before.rpt [corner_slacks]
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 
-repair_design
+# Slew is repaired with a margin, and again after the setup repair, whose
+# new buffers were left over 320 ps on routed wires in R08.
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement -max_displacement {60 60}
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 8 -setup_margin 0 -verbose
 global_route -start_incremental
 detailed_placement -max_displacement {60 60}
