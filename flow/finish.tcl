@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/setup.tcl
 
-read_db $build/route.odb
+read_db $build/eco.odb
 prepare_design
 
 # ----------------------------------------------------------------------------

@@ -27,7 +27,7 @@ FLOW_PLACED ?= $(FLOW_BUILD)/place.odb
 export FLOW_BUILD FLOW_NETLIST FLOW_DONT_USE FLOW_SDC FLOW_SHIFT_SDC FLOW_UTILIZATION \
        FLOW_UTILIZATION_TOLERANCE FLOW_HALO FLOW_PLACE_DENSITY
 
-.PHONY: synth floorplan scan pdn place place-report congestion cts route final gds check-floorplan \
+.PHONY: synth floorplan scan pdn place place-report congestion cts route eco final gds check-floorplan \
         check-floorplan-selftest flow-checks-selftest flow-ci early
 
 # ----------------------------------------------------------------------------
@@ -82,7 +82,7 @@ place: $(FLOW_BUILD)/place.odb
 $(FLOW_BUILD)/global_place.odb: $(FLOW_BUILD)/pdn.odb flow/global_place.tcl $(FLOW_COMMON)
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/global_place.log flow/global_place.tcl
 
-$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/global_place.odb flow/detail_place.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/global_place.odb flow/detail_place.tcl flow/ports.tcl $(FLOW_COMMON)
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/detail_place.log flow/detail_place.tcl
 
 # ----------------------------------------------------------------------------
@@ -113,12 +113,20 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/grt.odb flow/detail_route.tcl $(FLOW_COMM
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/detail_route.log flow/detail_route.tcl
 
 # ----------------------------------------------------------------------------
-# Fill, final database and GDS
+# Repair on the routed block, fill, final database and GDS
 # ----------------------------------------------------------------------------
+
+eco: $(FLOW_BUILD)/eco.odb
 
 final: $(FLOW_BUILD)/6_final.odb
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/route.odb flow/finish.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/route.spef: $(FLOW_BUILD)/route.odb flow/extract.tcl $(FLOW_COMMON)
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/extract.log flow/extract.tcl
+
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.spef flow/eco.tcl flow/ports.tcl $(FLOW_COMMON)
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/eco.log flow/eco.tcl
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/eco.odb flow/finish.tcl $(FLOW_COMMON)
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/finish.log flow/finish.tcl
 
 # KLayout streams the DEF through the flow's own merge, which reads the LEFs
