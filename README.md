@@ -90,6 +90,15 @@ Closed:
   (`make metrics`), region density and hold cells per SRAM (`make regions`),
   and the floorplan and scan check.
 
+In progress: R09 reruns every stage from detailed placement with a clock
+tree built by the tree script, port buffers at placement, slew repair after
+the setup repair and an ECO stage on the routed block (flow commit
+`7a958cd`). At global route it estimates setup at +3.7 ps at SS and hold at
+-8.8 ps at FF (one endpoint), insertion 392.5 ps and register skew 96.9 ps
+at SS, and the north-west gap at 81.1%. Its detailed route, ECO stage and
+sign-off have not finished, and the ECO stage has not yet run to its end on
+any database.
+
 Open (every sign-off miss stands in `signoff/pending`, figures from R08):
 - Clock tree: 485.8 ps of insertion and 206.7 ps of skew at SS, port
   registers up to 144.7 ps from the mean arrival, and 223 ps of slew at a
