@@ -137,8 +137,9 @@ covered by a run and failing. The findings are listed in the following table.
        placement. A 2 x 2 block of store banks was rejected, because ASAP7
        macros cannot rotate.
      - trial placement, density report per region and congestion map
-     - covered by trial placement R05, passing (worst region 64.9%); at
-       global route of R07 the north-west gap reads 80.7%, failing
+     - covered by trial placement R05, passing (worst region 64.9%); routed
+       in R08 the north-west gap reads 80.7%, and 81.1% at global route of
+       R09, failing
    * - 10
      - **Hold cells at the SRAM inputs are not budgeted.** The views need
        50 ps of hold, and a scan flop launches in about 31 ps at FF. Each of
@@ -151,16 +152,18 @@ covered by a run and failing. The findings are listed in the following table.
        widths.
      - hold at FF after the clock tree, with the hold cells counted per SRAM,
        planned
-     - covered by R07 at global route: hold at FF repaired to -57.7 ps (the
-       misses are at the ingress ports, not the SRAMs), 539 hold cells at the
-       SRAM inputs, counted per SRAM by ``make regions``; open until routed
+     - covered by the routed R08: sign-off hold at FF -34.2 ps on 26
+       endpoints, and every miss in the sign-off's path report starts at an
+       ingress port; 539 hold cells at the SRAM inputs, counted per SRAM by
+       ``make regions``
    * - 11.1
      - The 950 ps logic budget of a single-cycle path left out setup and the
        clock-path derate.
      - minor
      - The budget is about 920 ps, and about 760 ps after an SRAM access.
      - setup at SS after routing, planned
-     - partly covered: setup at placement (R03) is within 8.4 ps; routed setup open
+     - partly covered: setup at placement (R03) is within 8.4 ps; routed
+       setup at SS is -53.8 ps in R08 (sign-off), open
    * - 11.2
      - Sign-off adds the macro power assumptions to the views' clock-pin
        power, so the SRAMs draw about 72 mW rather than 24 mW, and the
