@@ -173,8 +173,8 @@ are bypassed, so ``rst_n`` and ``presetn`` drive the resets directly.
 
 Every scan flop of the kit has only an inverted output, so the chains invert
 at each flop. A bit shifted through a chain of odd length leaves it inverted.
-The length and order of each chain are fixed at scan insertion and are read
-from the hand-off netlist. The SRAMs have no test logic.
+The length of each chain is fixed at scan insertion and its order at the
+clock-tree stage. Both are read from the hand-off netlist. The SRAMs have no test logic.
 
 7. Hand-off Views
 =================

@@ -613,8 +613,10 @@ The platform bars the scan flops (``SDFH*``, ``SDFL*``) by default, and the
 flow allows them for scan insertion. Every scan flop of the kit has only an
 inverted output, so the chains invert at each flop.
 
-There are 8 chains (``SCAN_CHAINS``), stitched by location within each clock
-domain. Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``pclk``. In the
+There are 8 chains (``SCAN_CHAINS``). Flops are assigned to chains by
+location within each clock domain at placement, and each chain is ordered
+along the clock tree at the clock-tree stage, so that a link rarely joins
+two clock leaves. Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``pclk``. In the
 RTL ``scan_out`` is tied low and ``scan_in`` is unread, and the flow stitches
 the chains. Clock gates take ``scan_en`` as their test enable, so they are open
 during shift. The SRAMs have no test logic of their own.

@@ -91,7 +91,7 @@ $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/global_place.odb flow/detail_place.tcl fl
 
 cts: $(FLOW_BUILD)/cts.odb
 
-$(FLOW_BUILD)/cts_tree.odb: $(FLOW_BUILD)/place.odb flow/cts.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/cts_tree.odb: $(FLOW_BUILD)/place.odb flow/cts.tcl flow/scan_reorder.tcl $(FLOW_COMMON)
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/cts.log flow/cts.tcl
 
 $(FLOW_BUILD)/cts_func.odb: $(FLOW_BUILD)/cts_tree.odb flow/cts_repair.tcl $(FLOW_COMMON)
