@@ -33,6 +33,7 @@ R06   RTL          clock tree   11.0    0       7.3     0        \-    \-       
 R07   frozen RTL   global route -37.0   \-      -57.7   0        22     10,060    66,733   r07_first_pass
 R08   frozen RTL   routed       -53.8   -2,566  -34.2   0        1      10,063    66,744   r08_routed_signoff
 R09   frozen RTL   global route 3.7     0       -8.8    0        \-     \-        63,889   r09_clock_rebuilt
+R10   frozen RTL   global route 2.3     0       -8.7    0        \-     \-        60,165   r10_scan_order
 ===== ============ ============ ======= ======= ======= ======== ===== ========= ======== ======================
 
 R01 is the netlist as synthesized. The hold figures up to R05 are with ideal
