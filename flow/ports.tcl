@@ -14,9 +14,13 @@ proc port_buffer_cell {inst} {
 proc add_port_buffer {bterm master} {
   set block [ord::get_db_block]
   set net   [$bterm getNet]
-  set name  "port_buffer_[$bterm getName]"
+  # A bus bit's brackets in a top-level instance name read as an index in
+  # the netlist and the SPEF, which lost these buffers to the sign-off's
+  # power and parasitics checks, so they become underscores.
+  set port  [string map {[ _ ] ""} [$bterm getName]]
+  set name  "port_buffer_$port"
   for {set copy 1} {[$block findInst $name] ne "NULL"} {incr copy} {
-    set name "port_buffer${copy}_[$bterm getName]"
+    set name "port_buffer${copy}_$port"
   }
   set inst  [odb::dbInst_create $block $master $name]
   set inner [odb::dbNet_create $block "${name}_net"]
