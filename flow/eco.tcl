@@ -108,36 +108,45 @@ foreach inst [$block getInsts] {
   dict lappend buckets [list [$box yMin] [expr {[$box xMin] / $bucket_width}]] $inst
 }
 
-set nets [dict create]
-set neighbours 0
-foreach inst $changed {
+# Nets of a cell and of the cells beside it, in its row and the rows above
+# and below, added to the dict named by nets_name; returns the neighbours
+proc nets_around {inst nets_name} {
+  upvar $nets_name nets
+  global buckets bucket_width
   foreach net [signal_nets $inst] { dict set nets [$net getName] $net }
   set box [$inst getBBox]
   set height [expr {[$box yMax] - [$box yMin]}]
   set column [expr {[$box xMin] / $bucket_width}]
+  set count 0
   foreach y [list [expr {[$box yMin] - $height}] [$box yMin] [$box yMax]] {
     foreach x [list [expr {$column - 1}] $column [expr {$column + 1}]] {
       if {![dict exists $buckets [list $y $x]]} continue
       foreach other [dict get $buckets [list $y $x]] {
         set near [$other getBBox]
         if {[$near xMax] < [$box xMin] - 1000 || [$near xMin] > [$box xMax] + 1000} continue
-        incr neighbours
+        incr count
         foreach net [signal_nets $other] { dict set nets [$net getName] $net }
       }
     }
   }
+  return $count
+}
+
+set nets [dict create]
+set neighbours 0
+foreach inst $changed {
+  incr neighbours [nets_around $inst nets]
 }
 puts "eco: $neighbours cells beside the changed ones"
-if {[file exists $reports/drt_drc.rpt]} {
-  set report [open $reports/drt_drc.rpt]
-  foreach line [split [read $report] \n] {
-    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-      set net [$block findNet [string map {\\ ""} $name]]
-      if {$net ne "NULL"} { dict set nets [$net getName] $net }
-    }
+set report [open $reports/drt_drc.rpt]
+foreach line [split [read $report] \n] {
+  foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "net $name of the router's report is not in the database" }
+    dict set nets [$net getName] $net
   }
-  close $report
 }
+close $report
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -147,10 +156,34 @@ puts "eco: [dict size $nets] nets rerouted"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
 global_connect
-detailed_route \
-  -droute_end_iter 64 \
-  -output_drc $reports/eco_drc.rpt \
-  -verbose 1
+
+# A pin whose old access via went with its net's wire can find every access
+# point taken by the wires kept around it (DRT-1231). The router stops on the
+# first such pin. Its cell and the cells beside it then lose their wires too,
+# and the route starts again. The pin's name is taken from the router's
+# messages, which are copied to a string as they are printed.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -droute_end_iter 64 -output_drc $reports/eco_drc.rpt -verbose 1} message]
+  set messages [utl::teeStringEnd]
+  if {!$failed} break
+  if {$message ne "DRT-1231" || $attempt == 6} {
+    error "ECO route, attempt $attempt: $message"
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $messages]
+  set cleared [dict create]
+  foreach {- pin} $pins {
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} { error "ECO route: no cell for pin $pin" }
+    nets_around $inst cleared
+  }
+  if {[dict size $cleared] == 0} { error "ECO route, attempt $attempt: no pin named in the router's messages" }
+  dict for {name net} $cleared {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "eco: route attempt $attempt stopped on DRT-1231, [dict size $cleared] more nets rerouted"
+}
 
 if {[check_antennas -report_file $reports/eco_antennas.rpt]} {
   error "antenna violations after the ECO route, see $reports/eco_antennas.rpt"
