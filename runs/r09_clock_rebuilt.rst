@@ -103,9 +103,75 @@ is at 81.1% against 70%, SLVT is 1.32% of the cells, and utilization 58.0%.
 - The flow's clock balancing reads the arrival procedure of the sign-off's
   SDC helper, which is internal to that helper.
 
-5. Not checked
+5. Detailed route and sign-off
+==============================
+
+The detailed route ran with 14 threads in 59.5 minutes, against 2 h 58 min
+for R07 with 8. Its violations at the end of each round were::
+
+   45906 12684 10536 888 203 120 63 33 6 6 4 4 2 2 ... 1
+
+and the one left is the same M4 spacing short at the engine 1 even history
+bank's st_rdata[0] pin as in R08. The ECO stage did not complete in time on
+R09: its first attempts stopped on a pin without an access point
+(DRT-1231), which the stage now handles by clearing the pin's neighbourhood
+and routing again (seen to work once, then stopped unfinished). The
+sign-off therefore read R09 as routed, with the routed database taken in
+place of the ECO stage's output (``build/flow_r09n``), filled and streamed
+with the fill and GDS stages of commit ``7a958cd``.
+
+.. image:: r09_routed.png
+
+The whole ``signoff run`` in ``func`` and ``shift`` (with ``--record``)
+gave the following changes against R08.
+
+=============================== ===================== =====================
+Item                            R08                   R09
+=============================== ===================== =====================
+setup, func SS                  -53.8 ps, 177         -63.0 ps, 122
+                                endpoints             endpoints
+hold, func FF                   -34.2 ps, 26          -21.1 ps, 14
+                                endpoints (in_ctx)    endpoints (scan_in)
+port registers from the mean    144.7 ps, 200 of 372  pass
+clock-pin slew at TT            223.1 ps, 584 pins    pass
+data slew at SS                 703 pins over         255 pins over
+port buffers                    25 ports without      pass
+routing                         1 M4 short            1 M4 short (same pin)
+parasitics                      pass                  196 nets partial
+power, IR                       pass                  error
+=============================== ===================== =====================
+
+The power and IR checks stopped because the SPEF did not match the layout::
+
+   error run: the parasitics do not fit the layout
+   (instance port_buffer_scan_out\[5\]:Y not found)
+
+The port buffers that placement added carry the port's bus brackets in their
+top-level instance names, which read as a bus index in the netlist and the
+SPEF. The same buffers' nets are among the 196 with partial parasitics. The
+flow now names them with underscores (commit ``3a2908c``), not yet rerun.
+
+The project's own checks on the routed R09 (SPEF of ``make views``) are
+listed in the following table.
+
+=============================== ================= =====================
+Check                           Limit             Measured
+=============================== ================= =====================
+insertion at SS                 350 ps            400.9 ps, FAIL
+register skew SS / TT / FF      80 ps             109.3 / 95.7 / 88.2
+                                                  ps, FAIL
+worst clock-tree slew           info              153.0 ps at a trunk
+                                                  buffer input (SS)
+north-west gap                  70%               81.1%, FAIL
+hold cells at SRAM inputs       2 per input       50
+SLVT share                      28%               1.32%
+scan shift, 8 chains            no mismatch       pass
+four-state reset simulation     no X output       pass
+=============================== ================= =====================
+
+6. Not checked
 ==============
 
-Detailed routing, the ECO stage, fill, GDS and the sign-off had not finished
-on R09 when this record was written. The scan shift and reset checks were not
-run on the R09 netlist.
+The ECO stage has not run to its end on any database, so the routed R09 had
+no repair on routed parasitics. Setup at SS came out 67 ps worse than the
+global-route estimate.

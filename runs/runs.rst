@@ -32,14 +32,15 @@ R05   RTL          placement    0.1     0       -7.6    532      \-    8,733    
 R06   RTL          clock tree   11.0    0       7.3     0        \-    \-        \-        r06_clock_tree
 R07   frozen RTL   global route -37.0   \-      -57.7   0        22     10,060    66,733   r07_first_pass
 R08   frozen RTL   routed       -53.8   -2,566  -34.2   0        1      10,063    66,744   r08_routed_signoff
-R09   frozen RTL   global route 3.7     0       -8.8    0        \-     \-        63,889   r09_clock_rebuilt
+R09   frozen RTL   routed       -63.0   -1,963  -21.1   0        1      9,823     63,889   r09_clock_rebuilt
 R10   frozen RTL   global route 2.3     0       -8.7    0        \-     \-        60,165   r10_scan_order
 ===== ============ ============ ======= ======= ======= ======== ===== ========= ======== ======================
 
 R01 is the netlist as synthesized. The hold figures up to R05 are with ideal
 clocks and say little before the clock tree. From R06 on, setup is at SS and
 hold at FF, with propagated clocks. R07's DRC figure is the detailed router's
-own count when the work stopped, not a sign-off result. R08's figures are the
-sign-off command's on extracted parasitics, and its DRC figure is the one
-routing short that the command reports (the DRC deck itself passed). R04 is an experiment
-that was not kept.
+own count when the work stopped, not a sign-off result. The figures of R08
+and R09 are the sign-off command's on extracted parasitics, and their DRC
+figure is the one routing short that the command reports (the DRC deck itself
+passed). R09 was signed off as routed, without its ECO stage. R10 stopped at
+global route. R04 is an experiment that was not kept.

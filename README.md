@@ -19,12 +19,12 @@ engine logic across the south band, ingress logic in the north-west gap.
 The targets are those of the specification. The bench, coverage and mutant
 figures come from `signoff run --only lock,design,bench,coverage,mutants` on
 commit `b476332` (RTL `a097e17`), the placement figures from run R05 (commit
-`69c7f85`), the clock-tree trials from R06 (commit `d38cae5`), the first
-pass of the frozen RTL at global route from R07 (RTL `a097e17`, flow
-`f00fe46`), and the routed figures from R08: the R07 database routed to the
-end, filled and streamed at commit `f7c5a0e`, and read by the whole
-`signoff run` in both modes, which ends `SIGNOFF OPEN` with the misses in
-`signoff/pending`. The block is not signed off.
+`69c7f85`), the routed figures from R08 (the first pass, routed and filled at
+commit `f7c5a0e`) and R09 (the clock tree built by script, commit `7a958cd`,
+signed off as routed without its ECO stage), each read by the whole
+`signoff run` in both modes, and the last global-route figures from R10
+(commit `2d0d5ff`). `runs/signoff.csv` holds R09's figures. The block is not
+signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -32,26 +32,26 @@ end, filled and streamed at commit `f7c5a0e`, and read by the whole
 | match latency, port to port | at most 6 cycles | 6 (138 probes) | bench `test=latency` |
 | exchange of a 2 KB history | at most 140 cycles | 133 | unit bench `swap_sequencer` |
 | core clock at SS, setup at placement | 1.111 ns, WNS no worse than -55 ps | WNS +0.1 ps, TNS 0 | R05 |
-| setup at SS, routed (sign-off) | not negative | -53.8 ps, 177 endpoints, TNS -2.566 ns | R08 |
-| hold at TT and FF, routed (sign-off) | not negative | -6.6 ps (3 endpoints), -34.2 ps (26), from the in_ctx ports | R08 |
-| clock insertion at SS, skew | at most 350 ps, within 80 ps | 485.8 ps; 206.7 / 185.6 / 173.1 ps at SS / TT / FF, routed | R08 |
-| port registers from the mean clock arrival | within 55.6 ps | 144.7 ps at SS, 200 of 372 over | R08 |
-| clock-pin slew at TT | at most 60 ps | 223.1 ps, 584 of 11,658 pins over | R08 |
-| data slew | at most 320 ps | 703 pins over at SS, worst 527 ps | R08 |
-| buffer at every switching port | every port | 25 ports without | R08 |
-| utilization by the 52% definition | 52% at the trial netlist; regions at most 70% | 52.06% at R05; 59.40% routed | R05, R08 |
-| region density | at most 70% | 64.9% at placement (R05); 80.7% in the north-west gap, routed | R05, R08 |
-| hold cells at SRAM inputs | about one per input (2,216) | 539, routed | R08 |
-| scan shift through every chain, four-state reset | no mismatch, no X | pass on the routed netlist | R08 |
-| placed cells | about 50,000 | 55,924 at placement (taps excluded); 66,744 routed | R05, R08 |
-| SLVT share | at most 28% | 0.86%, routed | R08 |
-| global route overflow, detailed route | none | 0 overflow; 1 M4 spacing short after 64 rounds | R07, R08 |
-| static IR drop | at most 3% per rail | 1.37% VSS, 0.87% VDD | R08 |
-| DRC deck, LVS (metal traced to pins) | clean | pass, pass | R08 |
+| setup at SS, routed (sign-off) | not negative | -63.0 ps, 122 endpoints, TNS -1.963 ns (R08: -53.8 ps) | R09 |
+| hold at TT and FF, routed (sign-off) | not negative | -13.9 ps (4 endpoints), -21.1 ps (14), scan_in[3] to its chain | R09 |
+| clock insertion at SS, skew | at most 350 ps, within 80 ps | 400.9 ps; 109.3 / 95.7 / 88.2 ps at SS / TT / FF, routed | R09 |
+| port registers from the mean clock arrival | within 55.6 ps | pass (R08: 144.7 ps) | R09 |
+| clock-pin slew at TT | at most 60 ps | pass (R08: 223.1 ps) | R09 |
+| data slew | at most 320 ps | 255 pins over at SS, worst 418 ps (R08: 703) | R09 |
+| buffer at every switching port | every port | pass (R08: 25 ports without) | R09 |
+| utilization by the 52% definition | 52% at the trial netlist; regions at most 70% | 52.06% at R05; 58.00% routed | R05, R09 |
+| region density | at most 70% | 81.1% in the north-west gap, routed; 74.7% at global route of R10 | R09, R10 |
+| hold cells at SRAM inputs | about one per input (2,216) | 50, routed | R09 |
+| scan shift through every chain, four-state reset | no mismatch, no X | pass on the routed netlist | R09 |
+| placed cells | about 50,000 | 63,889 routed (taps excluded); 60,165 at global route of R10 | R09, R10 |
+| SLVT share | at most 28% | 1.32%, routed | R09 |
+| global route overflow, detailed route | none | 0 overflow; 1 M4 spacing short at one SRAM pin | R09 |
+| static IR drop | at most 3% per rail | 1.37% VSS, 0.87% VDD (R09: check stopped, see status) | R08 |
+| DRC deck, LVS (metal traced to pins) | clean | pass, pass | R09 |
 | power, workload at TT | not limited | 60.5 mW (SRAMs at model estimates) | R08 |
-| gate-level simulation | every run passes | 22 of 22 on the synthesized netlist | R08 |
+| gate-level simulation | every run passes | 22 of 22 on the synthesized netlist | R09 |
 | coverage of lines and branches | 90% each | 100% and 99.83% | function checks |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | function checks, R08 |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | function checks, R09 |
 
 The frozen floorplan has a die of 219.024 x 146.880 um and a core of
 214.704 x 142.560 um.
@@ -76,10 +76,10 @@ Closed:
 - Flow stages from synthesis to GDS as make targets (`make gds`), the
   hand-off views (`make views`), and `make signoff`, which runs the flow, the
   own checks and the whole sign-off.
-- A routed, filled GDS of the frozen RTL (R08), read by the whole
-  `signoff run` in `func` and `shift`: 25 checks pass, among them DRC, LVS,
-  IR drop, power, gate-level simulation and equivalence; routing, slack,
-  clocks and electrical are open.
+- Routed, filled GDS of the frozen RTL (R08, and R09 with the clock tree
+  built by script), each read by the whole `signoff run` in `func` and
+  `shift`. On R09, DRC, LVS, gate-level simulation, equivalence, crossings,
+  port skew, clock-pin slew and port buffers pass.
 - Gate-level simulation of the synthesized netlist passes every run from all
   four starts. The bench assigns every DUT input from module-level code,
   because the sign-off's gate simulation does not wake a clock gate's latch
@@ -90,29 +90,26 @@ Closed:
   (`make metrics`), region density and hold cells per SRAM (`make regions`),
   and the floorplan and scan check.
 
-In progress: R09 reruns every stage from detailed placement with a clock
-tree built by the tree script, port buffers at placement, slew repair after
-the setup repair and an ECO stage on the routed block (flow commit
-`7a958cd`). At global route it estimates setup at +3.7 ps at SS and hold at
--8.8 ps at FF (one endpoint), insertion 392.5 ps and register skew 96.9 ps
-at SS, and the north-west gap at 81.1%. Its detailed route, ECO stage and
-sign-off have not finished, and the ECO stage has not yet run to its end on
-any database.
-
-Open (every sign-off miss stands in `signoff/pending`, figures from R08):
-- Clock tree: 485.8 ps of insertion and 206.7 ps of skew at SS, port
-  registers up to 144.7 ps from the mean arrival, and 223 ps of slew at a
-  register clock pin at TT against 60 ps. The upper tree is not buffered
-  along its wires and the leaf nets carry up to 20 sinks.
-- Setup misses by 53.8 ps at SS (177 endpoints, into the dispatcher) and
-  hold by 34.2 ps at FF (26 endpoints, from the in_ctx ports); both follow
-  from the tree.
-- Data slew: 703 pins over 320 ps at SS. The flow has no slew repair after
-  its last timing repair and no repair on routed parasitics.
-- 25 ports without a buffer: the flow has no port-buffering step.
-- One M4 spacing short at a history bank pin, left by the detailed router.
-- The north-west gap is at 80.7%, over the 70% region limit.
-- No ECO stage exists yet for the last violations on the routed database.
+Open (every sign-off miss stands in `signoff/pending`, figures from R09):
+- Setup misses by 63.0 ps at SS (122 endpoints) on routed parasitics, 67 ps
+  worse than the global-route estimate; hold by 21.1 ps at FF (14
+  endpoints, scan_in[3] into its chain).
+- The ECO stage (`flow/eco.tcl`) has not run to its end on any database. Its
+  route stops on pins left without an access point (DRT-1231); the stage now
+  clears their neighbourhood and routes again, which was seen to work once.
+  R09 was signed off without it, so its setup, hold and data slew (255 pins
+  over 320 ps) had no repair on routed parasitics.
+- Power and IR drop stopped on R09, and 196 nets read partial parasitics: the
+  port buffers carried bus brackets in their instance names. The flow now
+  names them with underscores; not yet rerun.
+- Clock tree: 400.9 ps of insertion and 109.3 ps of register skew at SS
+  routed (limits 350 and 80). Port skew and clock-pin slew now pass.
+- One M4 spacing short at the same SRAM pin in R08 and R09.
+- The north-west gap is at 81.1% routed (R09) and 74.7% at global route with
+  the scan chains ordered along the tree (R10), over the 70% limit.
+- R10 (scan chains ordered along the clock tree) is not routed.
+- The clock balancing of the tree stage calls the arrival procedure of the
+  sign-off's SDC helper, which is internal to that helper.
 - Mutant survivors: the write-clock gate enable of a history bank (seen only
   in scan shift), the extension-take term of the copy engine, and the parser's
   reserved-offset flag.
@@ -158,7 +155,7 @@ Debian, and `make model` needs Debian's `rumur`.
 | `make unit` | unit benches |
 | `make model` | protocol models (rumur), outside CI |
 | `make place` | synthesis, floorplan, power grid, scan, placement |
-| `make gds` | every stage to the routed, filled database and its GDS |
+| `make gds` | every stage to the routed, repaired (ECO) and filled database and its GDS |
 | `make views` | LEF, Liberty and SPEF per corner, netlists and SDC per mode |
 | `make signoff` | the flow to GDS, the views, the own checks and `signoff run` in both modes (hours, outside CI) |
 | `make scan-shift`, `make reset-sim` | scan shift through every chain on the final netlist; four-state reset simulation |
