@@ -1,15 +1,14 @@
 name,figure,value
 lzs_decomp,bench_tokens_per_cycle,3.22
-lzs_decomp,cell_area_um2,10063.1
+lzs_decomp,cell_area_um2,9822.87
 lzs_decomp,core_area_um2,30669.8
 lzs_decomp,die_area_um2,32233.7
 lzs_decomp,excepted_endpoints,390
 lzs_decomp,exceptions,15
-lzs_decomp,hold_slack_ns,-0.034153
+lzs_decomp,hold_slack_ns,-0.021064
 lzs_decomp,max_delays_ns,1
 lzs_decomp,period_ns,1.111
-lzs_decomp,power_mw,60.5209
-lzs_decomp,setup_slack_ns,-0.053848
+lzs_decomp,setup_slack_ns,-0.062964
 lzs_decomp,synth_cells,58725
-lzs_decomp,timed_endpoints,66402
-lzs_decomp,wire_length_um,680316
+lzs_decomp,timed_endpoints,68529
+lzs_decomp,wire_length_um,665697
