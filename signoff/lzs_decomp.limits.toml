@@ -70,3 +70,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_tokens_per_cycle"
 min = 3.1
+
+# outline fixed at RTL freeze: die 219.024 x 146.880 um (1.49:1)
+[[goal]]
+figure = "die_area_um2"
+min = 32200
+max = 32240
