@@ -57,6 +57,7 @@ signoff:
 	bash scripts/signoff.sh
 
 include flow/flow.mk
+include eco/eco.mk
 -include model/protocol/protocol.mk
 -include tests/unit/unit.mk
 -include scripts/checks.mk

@@ -44,7 +44,7 @@ Port                      Dir   Width Clock Edge   Function
 ``in_sop``                in    1     clk   west   first beat of a packet
 ``in_eop``                in    1     clk   west   last beat of a packet
 ``in_bytes``              in    4     clk   west   valid bytes in the beat, 1 to 8, read only with ``in_eop``
-``in_stateless``          in    1     clk   west   reserved, read only with ``in_sop``, tie low
+``in_stateless``          in    1     clk   west   read only with ``in_sop``, tie low in the base revision (section 9)
 ``in_credit_valid``       out   1     clk   west   returns one credit
 ``in_credit_ctx``         out   4     clk   west   context of the returned credit
 ``out_valid``             out   1     clk   east   egress beat valid
@@ -186,7 +186,8 @@ beat without ``in_sop``, no packet in progress dropped, credit returned, ``CNT_F
                                                decode error
 ``in_sop`` beat with ``in_stateless`` set      the packet is rejected: its beats are dropped through EOP,
                                                it ends with ``out_error`` and no bytes, ``CNT_FRAMING`` +1,
-                                               IRQ FRAMING, and no history moves
+                                               IRQ FRAMING, and no history moves (base revision only,
+                                               section 9)
 beats of a packet that ended early             dropped through its EOP beat, or until the next SOP beat
 ============================================== ===========================================================
 
@@ -391,3 +392,123 @@ packets, each from a different context, with the upstream answering credits in
 14 cycles, the block sustains at least 3.1 tokens per cycle over the four
 engines. An exchange of histories takes at most 140 cycles and runs one at a
 time.
+
+9. Stateless Revision
+=====================
+
+9.1 Revisions
+-------------
+
+The block ships in two revisions with the same ports, registers and rules.
+They differ only in a packet whose SOP beat carries ``in_stateless``. The base
+revision rejects such a packet (section 4.3). The stateless revision decodes
+it from an empty history, for peers that reset their compression history with
+every packet. Sections 1 to 8 hold for both revisions except where this
+section says otherwise, and the ``ID`` register reads the same value in both.
+
+``in_stateless`` is read only on a beat with ``in_sop``, and is ignored on
+every other beat in both revisions. It applies to the packet that the SOP
+beat starts and to no other. The outcomes for a packet whose SOP beat carries
+the bit are listed in the following table.
+
+======================= ============================= ==================================
+Item                    Base revision                 Stateless revision
+======================= ============================= ==================================
+decoding                none                          from an empty history (section 9.2)
+output                  one empty ``out_error`` beat  the decoded bytes, ``out_error``
+                                                      only on an error of section 3.3
+rest of the packet      dropped through its EOP beat  decoded
+counters, interrupt     ``CNT_FRAMING`` +1, FRAMING   as for any packet
+context's history       unchanged                     replaced by the packet's output
+history exchange        none                          as for any packet (section 9.4)
+credits                 returned for every beat       returned for every beat
+======================= ============================= ==================================
+
+9.2 Empty history
+-----------------
+
+A stateless packet starts with the context's write pointer at 0 and its full
+flag clear, whatever the context held before. The fill level at each token is
+therefore the number of bytes that the packet has written so far, up to 2048
+once the pointer wraps and sets the full flag. A match whose offset is above
+that count reaches before the packet's first byte and is a decode error
+(offset). It is counted in ``CNT_DECODE``, raises ``IRQ_STATUS.DECODE``, and
+ends the packet as section 3.3 states. A match whose offset equals the count
+copies from the packet's first byte and is valid.
+
+For example, a stateless packet of the literals "ab" followed by a match of
+offset 2 and length 4 gives "ababab" without error, whatever the context held.
+The same literals followed by a match of offset 3 give "ab" and end with
+``out_error``. Every other decode error and every framing rule is the same as
+for a packet with history.
+
+9.3 History after a stateless packet
+------------------------------------
+
+The history that a stateless packet leaves belongs to its context alone. It
+holds the packet's output with the write pointer after its last byte, and the
+full flag is set only if the packet wrote 2048 bytes or more. The context's
+earlier history is discarded and can never be read again. Neither can any byte
+that the engine held for another context before the packet. The next packet of
+the context, stateful or stateless, starts from this history, so a later
+stateful packet that reaches beyond the stateless packet's output gets a
+decode error. The histories of other contexts do not change.
+
+A stateless packet that ends early (decode error, framing error, flush or
+context reset) leaves exactly the bytes that it delivered at the egress port,
+as any packet does. One that delivered no byte leaves an empty history.
+
+For example, let context 9's history be held by engine 0, and context 3 have a
+full history in the store. A stateless packet of context 3 that writes 20
+bytes and is assigned to engine 0 leaves context 3 with pointer 20 and full
+clear. A following stateful packet of context 3 gets a decode error for any
+offset above 20 at its first token, on any engine.
+
+9.4 Assignment and order
+------------------------
+
+A stateless packet is assigned by the rules of section 4.4. Its SOP beat waits
+at the head of its context's queue until the context has no packet in progress
+and the previous packet has fully left the egress port. The chosen engine is
+then loaded with the empty history.
+
+The engine that holds the context's history is taken when it is idle, without
+an exchange. When the context's history is in a busy engine, that engine is
+decoding the context's previous packet, and the stateless packet waits for it
+like any other packet of the context. It never takes another engine while the
+old history is held, so a history still has exactly one owner. When the
+history is in the context store, an idle engine is chosen as in section 4.4
+and an exchange is queued. The exchange saves the engine's old history, if it
+has one, but does not read the context's stored history, and the packet waits
+for its end as a stateful packet does (at most 140 cycles).
+
+The latency bound of section 5 applies to a stateless packet as to a stateful
+one, including its SOP beat when the context's history is in an idle engine.
+Packets of one context leave in arrival order whatever their stateless bits.
+
+9.5 Flush and context reset
+---------------------------
+
+Commands act on stateless packets as section 6.3 states. The cases that
+involve a stateless packet of context c are listed in the following table.
+
+=================================================== ===========================================================
+Case                                                Outcome
+=================================================== ===========================================================
+flush of c while its stateless packet is in         the packet ends with ``out_error``, and c's history holds
+progress                                            the bytes that it delivered from pointer 0, or is empty if
+                                                    it delivered none. The earlier history does not come back
+flush of c while no packet of c is in progress and  no effect on data, and the packet is decoded later from an
+its stateless SOP beat waits in the queue           empty history
+context reset of c before its stateless packet is   the packet starts from an empty history and uses up the
+assigned                                            reset, so c's next packet reads the stateless packet's
+                                                    output
+context reset of c while its stateless packet is    as a flush, and c's next packet starts from an empty history
+in progress
+context reset of c after its stateless packet       c's next packet starts from an empty history
+stateless SOP beat of c queued behind a packet of c the earlier packet ends as section 6.3 states, and the
+that a flush or context reset ends                  stateless packet is then assigned
+=================================================== ===========================================================
+
+``CNT_FLUSH`` counts a stateless packet ended by a command as it counts any
+other.

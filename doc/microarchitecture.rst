@@ -265,3 +265,36 @@ The copy engine issues a chunk only when the packer and the output FIFO can
 absorb every chunk in flight, so the two cycles from the read to the output
 register never stall. The input FIFO holds 4 beats and the output FIFO 4
 beats.
+
+5. Stateless Revision
+=====================
+
+The stateless revision is the base RTL with the patch in ``eco/``, which
+``make eco-rtl`` applies to a copy. It changes the dispatcher, the swap
+sequencer and the wiring between them. The signals whose meaning changes are
+listed in the following table.
+
+================== ===== ===================================================================
+Signal             Width Meaning in the stateless revision
+================== ===== ===================================================================
+asg_reject         1     held low, so the engines never see a rejection
+asg_load           1     also set for a stateless packet, with ``asg_wptr`` 0 and
+                         ``asg_full`` 0, on the queued and on the fast path
+swap_restore       1     new, with ``swap_valid``: restore context ``swap_restore_ctx``
+                         (else the history banks keep their contents)
+================== ===== ===================================================================
+
+A stateless packet is routed like a stateful one. It takes the idle engine
+that holds its context's history, waits while that engine is busy, or takes a
+victim with an exchange. The dispatcher's clear of the pointer, which a context
+reset already uses, gives the empty history. ``swap_restore`` is formed from
+the assignment registers that go out with the request (``asg_full`` or any bit
+of ``asg_wptr``), so no register is added in the dispatcher. An exchange whose
+incoming history is empty therefore skips the restore, which holds after a
+context reset and for a context that has never written a byte as well. None of
+those bytes can be read, because the loaded pointer is 0 and full is clear.
+
+The swap sequencer keeps the flag in each slot of its request queue (13 bits
+instead of 12). Without it, the head exchange reads no store word and writes no
+history pair, while the save, the step count and ``swap_done`` stay as they
+are, so every exchange still ends in step 133.

@@ -179,7 +179,8 @@ In the base revision a packet whose SOP beat carries the reserved stateless
 bit is rejected. It waits for its turn like any packet, takes any idle engine
 without an exchange, and ends at once with an empty ``out_error`` beat. The
 engine keeps its history and its owner. The rest of the packet is dropped by
-the discard rule.
+the discard rule. The stateless revision decodes such a packet instead
+(section 9).
 
 3.5 Decisions
 -------------
@@ -644,13 +645,21 @@ rejection path to the engines and the load of an empty history that a context
 reset uses. Space is kept beside each copy engine's offset check and the swap
 sequencer's control (section 5.4).
 
-In the stateless revision the rejection is replaced. One flop per engine
-records the bit at assignment, the swap sequencer saves the engine's old
-history but skips the restore, and the engine starts from an empty history, so
+In the stateless revision the rejection is replaced. The behaviour at the
+ports is specified in the interface specification (section 9), and the
+internal signals in the microarchitecture document (section 5). The dispatcher
+routes a stateless packet like any other and loads the chosen engine with an
+empty history (pointer 0, full clear), as it does after a context reset, so
 the existing offset check flags any offset that reaches before the packet's
-start. The history that the engine then holds belongs to that context alone.
-The revision is proven equivalent to its changed RTL and signed off again to
-the same limits, and both revisions ship.
+start. Each slot of the swap sequencer's request queue, one per engine, gains
+a restore flag. An exchange that brings in an empty history saves the old one
+but reads no store word and writes no history pair. These four flags are the
+revision's four flops. The engines keep their reject input, held low, so their
+logic is unchanged, and the change lands in the dispatcher and the swap
+sequencer rather than beside the copy engines. The history that the engine
+then holds belongs to that context alone. The revision is proven equivalent to
+its changed RTL and signed off again to the same limits, and both revisions
+ship.
 
 10. RTL Freeze
 ==============
