@@ -161,9 +161,10 @@ covered by a run and failing. The findings are listed in the following table.
        clock-path derate.
      - minor
      - The budget is about 920 ps, and about 760 ps after an SRAM access.
-     - setup at SS after routing, planned
-     - partly covered: setup at placement (R03) is within 8.4 ps; routed
-       setup at SS is -53.8 ps in R08 (sign-off), open
+     - setup at SS of the routed block at sign-off
+     - covered by the sign-off of the routed R09, failing: -63.0 ps at SS on
+       122 endpoints (1.963 ns in all), copy engine to egress (R08: -53.8 ps),
+       not yet met
    * - 11.2
      - Sign-off adds the macro power assumptions to the views' clock-pin
        power, so the SRAMs draw about 72 mW rather than 24 mW, and the
@@ -171,8 +172,10 @@ covered by a run and failing. The findings are listed in the following table.
      - minor
      - SRAM clocks are gated per access, and the grid over the history row is
        denser.
-     - static IR drop of the routed block, planned
-     - open (IR not run)
+     - static IR drop of the routed block at sign-off
+     - covered by the sign-off of the routed R08, passing: 1.37% on VSS and
+       0.87% on VDD (limit 3%), worst at history banks; not run on R09, where
+       the check stopped on the port buffer names
    * - 11.3
      - Sign-off's ``utilisation_pct`` counts the macros and reads about 77%
        for the planned 52%.
@@ -186,8 +189,10 @@ covered by a run and failing. The findings are listed in the following table.
      - minor
      - One ingress register at the west edge and one egress register at the
        east edge.
-     - ``test=latency``, and port register skew at sign-off, planned
-     - open (port register skew is judged only after the clock tree)
+     - ``test=latency``, and port register skew at sign-off
+     - covered by ``test=latency`` and the sign-off of the routed R09,
+       passing: 51.1 ps from the mean ``clk`` arrival at SS (limit 55.6 ps);
+       R08 failed with 144.7 ps
    * - 11.5
      - The reset synchronizer's flop has no scan pins, so it cannot join a
        chain.
@@ -206,8 +211,11 @@ covered by a run and failing. The findings are listed in the following table.
      - ``scan_en`` also feeds the ``pclk`` chain and gates.
      - minor
      - ``scan_en`` is timed against both clocks in ``shift``.
-     - ``shift`` mode timing at sign-off, planned
-     - open (``shift`` timing not run)
+     - ``shift`` mode timing at sign-off
+     - covered by the sign-off of the routed R08, which timed ``shift`` at
+       SS, TT and FF: setup passing at every corner, hold failing at TT and
+       FF (-34.2 ps at FF) from ``in_ctx[2]``, the ``func`` hold miss at the
+       ingress port
    * - 11.8
      - Two credits can fall due in one cycle, and one would be lost.
      - minor

@@ -633,6 +633,33 @@
       return item;
     endfunction
 
+    // Reserved long offset 0 whose length code runs on into beats that the
+    // source holds back. The offset alone makes it a decode error, so each
+    // packet must end before the rest of its length code is sent. Four
+    // contexts at once put one packet in every engine.
+    task reserved_offset_held();
+      int gates[4];
+      exp_packet held[4];
+
+      for (int i = 0; i < 4; i++) begin
+        lzs_writer writer = new;
+        int reserved_end;
+        literals_into(writer, 60 + 3 * i);
+        reserved_end = writer.size() + 21;
+        writer.match(0, 1000, 1);
+        writer.end_marker(0);
+        held[i] = send_stalled(12 + i, writer.to_bytes(0), (reserved_end + 63) / 64, gates[i]);
+      end
+
+      foreach (held[i])
+        wait_packet(held[i], "reserved offset with its length code held back", 1000);
+      foreach (gates[i])
+        gate_open[gates[i]] = 1;
+      wait_traffic("reserved offset held", 20000);
+      for (int c = 12; c < 16; c++)
+        gen_sync(c);
+    endtask
+
     task test_framing();
       lzs_writer writer;
       exp_packet packet;
@@ -651,6 +678,9 @@
       run_case_file("empty", 1);
       fresh_core();
       quiet_mix();
+
+      // reserved offset found before its length code is complete
+      reserved_offset_held();
 
       // stray beat, then a good packet
       up_queue[1].push_back(loose_beat(0));
