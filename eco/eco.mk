@@ -25,3 +25,73 @@ $(ECO_BUILD)/rtl.stamp: $(wildcard rtl/*.v) $(ECO_PATCH)
 	fi
 	patch -p1 -d $(ECO_BUILD) --batch --fuzz=0 --no-backup-if-mismatch < $(ECO_PATCH)
 	touch $@
+
+# =============================================================================
+# Bench of the stateless revision
+# =============================================================================
+
+# The base bench runs unchanged on the patched RTL for every run that leaves
+# in_stateless low. The patched copy of the bench runs the rest, with the
+# stateless revision's outcomes. ECO_BENCH_RTL=rtl with another ECO_BUILD
+# builds both on the base RTL instead, where the stateless runs must fail.
+ECO_TB          := $(ECO_BUILD)/tb
+ECO_BENCH_PATCH ?= eco/bench.patch
+ECO_BENCH_TESTS := eco/lzs_decomp_eco_tests.svh
+ECO_BENCH_RTL   ?= $(ECO_RTL)
+ECO_BENCH_FILES  = $(addprefix $(ECO_BENCH_RTL)/,$(notdir $(wildcard rtl/*.v)))
+ECO_BENCH_SIM   := sim/fakeregfile_128x64.v sim/fakeram7_256x256.v sim/ICGx1_ASAP7_75t_R.v
+ECO_BENCH_VLT   := verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+                   --x-initial unique --x-assign unique --top-module lzs_decomp_tb -o bench
+
+ECO_BASE_RUNS  := +test=workload|+test=latency|+test=hazards|+test=random +seed=1|+test=random +seed=2| \
+                  +test=reset_core|+test=reset_apb|+test=reset_both
+ECO_BENCH_RUNS := +test=workload|+test=workload +stateless|+test=latency|+test=hazards| \
+                  +test=random +seed=1|+test=random +seed=2|+test=framing|+test=apb| \
+                  +test=reset_core|+test=reset_apb|+test=reset_both|+test=protocol| \
+                  +test=stateless_offsets|+test=stateless_history|+test=stateless_commands| \
+                  +test=stateless_random +seed=1|+test=stateless_random +seed=2
+
+.PHONY: eco-tb eco-cases eco-cases-check eco-bench
+
+eco-tb: $(ECO_BUILD)/tb.stamp
+
+# Applied as the RTL patch is, with no offset or fuzz
+$(ECO_BUILD)/tb.stamp: $(wildcard tb/*.sv tb/*.svh) $(ECO_BENCH_PATCH) $(ECO_BENCH_TESTS)
+	rm -rf $(ECO_TB) $@
+	mkdir -p $(ECO_BUILD)
+	cp -r tb $(ECO_TB)
+	patch -p1 -d $(ECO_BUILD) --dry-run --batch --fuzz=0 < $(ECO_BENCH_PATCH) > $(ECO_BUILD)/bench_patch.txt \
+	  || { cat $(ECO_BUILD)/bench_patch.txt; rm -rf $(ECO_TB); echo "eco: $(ECO_BENCH_PATCH) does not apply to tb/"; exit 1; }
+	if grep -q '^Hunk' $(ECO_BUILD)/bench_patch.txt; then \
+	  cat $(ECO_BUILD)/bench_patch.txt; rm -rf $(ECO_TB); echo "eco: $(ECO_BENCH_PATCH) applies only with offset or fuzz"; exit 1; \
+	fi
+	patch -p1 -d $(ECO_BUILD) --batch --fuzz=0 --no-backup-if-mismatch < $(ECO_BENCH_PATCH)
+	cp $(ECO_BENCH_TESTS) $(ECO_TB)/
+	touch $@
+
+eco-cases:
+	$(PYTHON) eco/gen_eco_cases.py
+
+eco-cases-check:
+	$(PYTHON) eco/gen_eco_cases.py --check
+
+$(ECO_BUILD)/bench_base/obj/bench: $(ECO_BUILD)/rtl.stamp $(wildcard tb/*.sv tb/*.svh) $(ECO_BENCH_SIM)
+	@rm -rf $(ECO_BUILD)/bench_base
+	@mkdir -p $(ECO_BUILD)/bench_base
+	@echo "eco-bench: building the base bench on $(ECO_BENCH_RTL)"
+	@$(ECO_BENCH_VLT) -Mdir $(ECO_BUILD)/bench_base/obj -Itb $(ECO_BENCH_SIM) $(ECO_BENCH_FILES) \
+	  tb/lzs_tb_pkg.sv tb/lzs_decomp_tb.sv > $(ECO_BUILD)/bench_base/build.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/bench_base/build.log; echo "eco-bench: FAIL build of the base bench"; exit 1; }
+
+$(ECO_BUILD)/bench_eco/obj/bench: $(ECO_BUILD)/rtl.stamp $(ECO_BUILD)/tb.stamp $(ECO_BENCH_SIM)
+	@rm -rf $(ECO_BUILD)/bench_eco
+	@mkdir -p $(ECO_BUILD)/bench_eco
+	@echo "eco-bench: building the stateless revision's bench on $(ECO_BENCH_RTL)"
+	@$(ECO_BENCH_VLT) -Mdir $(ECO_BUILD)/bench_eco/obj -I$(ECO_TB) $(ECO_BENCH_SIM) $(ECO_BENCH_FILES) \
+	  $(ECO_TB)/lzs_tb_pkg.sv $(ECO_TB)/lzs_decomp_tb.sv > $(ECO_BUILD)/bench_eco/build.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/bench_eco/build.log; echo "eco-bench: FAIL build of the stateless revision's bench"; exit 1; }
+
+eco-bench: eco-cases-check $(ECO_BUILD)/bench_base/obj/bench $(ECO_BUILD)/bench_eco/obj/bench
+	@printf '%s\n' '$(ECO_BASE_RUNS)' | tr '|' '\n' | sed 's|^ *|$(ECO_BUILD)/bench_base/obj/bench |' > $(ECO_BUILD)/runs.txt
+	@printf '%s\n' '$(ECO_BENCH_RUNS)' | tr '|' '\n' | sed 's|^ *|$(ECO_BUILD)/bench_eco/obj/bench |' >> $(ECO_BUILD)/runs.txt
+	@bash eco/bench_runs.sh $(ECO_BUILD)/runs.txt
