@@ -26,7 +26,7 @@ help:
 # CI: every step runs, and the run fails if any step failed
 # -----------------------------------------------------------------------------
 
-CI_STEPS ?= model unit function flow early floorplan
+CI_STEPS ?= model unit eco function flow early floorplan
 
 ci:
 	bash scripts/ci.sh $(CI_STEPS)

@@ -35,6 +35,7 @@ for name in "$@"; do
   case $name in
     model)      step model      make --no-print-directory model-test cases-check ;;
     unit)       step unit       make --no-print-directory unit ;;
+    eco)        step eco        make --no-print-directory eco-bench ;;
     function)   step function   signoff_step signoff/lzs_decomp.toml --only lock,design,bench,coverage,mutants -j 8 ;;
     flow)       step flow       make --no-print-directory flow-ci ;;
     early)      step early      make --no-print-directory early ;;

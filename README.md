@@ -151,7 +151,7 @@ Debian, and `make model` needs Debian's `rumur`.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the CI test command: `make ci` after installing packages |
-| `make ci` | reference model tests, case check, unit benches, sign-off function checks with coverage and mutants, flow through placement, early sign-off, floorplan check |
+| `make ci` | reference model tests, case check, unit benches, the stateless revision's bench (`make eco-bench`), sign-off function checks with coverage and mutants, flow through placement, early sign-off, floorplan check |
 | `make unit` | unit benches |
 | `make model` | protocol models (rumur), outside CI |
 | `make place` | synthesis, floorplan, power grid, scan, placement |
