@@ -508,8 +508,10 @@ whose trees run 330 to 350 ps.
 
 The SRAM clock pins hang on the register tree behind their gates, balanced
 with the flops around them. Clock gates are placed per engine and per large
-register group at the leaf level. Trunks are routed on M5 to M7 with double
-width and double spacing. Each interface's port registers form one leaf
+register group at the leaf level. Trunks are routed on M4 to M7 at minimum
+width with double spacing. Double width cannot be drawn in this kit, because
+the rule deck forbids widths that are even multiples of the minimum on M4 to
+M7 and each via must be exactly as wide as its wire. Each interface's port registers form one leaf
 cluster at its edge, as sign-off's skew rule for port registers needs.
 
 Synthesis gives one gate to each enable, with up to 256 registers behind it.
