@@ -346,22 +346,45 @@ proc clock_sinks {net} {
   return $sinks
 }
 
-# Mean latency of a list of sink iterms, {SS FF} in ps, each the midpoint of
-# the early and late arrival as the port budgets count it
+# Latency {SS FF} in ps of the rising clock edge at a pin, midway between the
+# early and late arrival of each corner, from the pin's arrivals by scene
+proc clock_latency {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set arrivals [dict create]
+  foreach side {min max} pick {min max} {
+    set iterator [$vertex path_iterator rise $side]
+    while {[$iterator has_next]} {
+      set path [$iterator next]
+      if {![regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\)} [$path tag] -> scene]} continue
+      set time [$path arrival]
+      if {[dict exists $arrivals $scene $side]} {
+        set time [tcl::mathfunc::$pick $time [dict get $arrivals $scene $side]]
+      }
+      dict set arrivals $scene $side $time
+    }
+    $iterator finish
+  }
+  set times {}
+  foreach corner {slow fast} {
+    if {![dict exists $arrivals $corner min] || ![dict exists $arrivals $corner max]} { return "" }
+    lappend times [sta::time_sta_ui [expr {([dict get $arrivals $corner min] + [dict get $arrivals $corner max]) / 2}]]
+  }
+  return $times
+}
+
+# Mean latency {SS FF} of a list of sink iterms
 proc mean_latency {sinks} {
   sta::worst_slack_cmd max
-  array set sum {slow 0.0 fast 0.0}
+  set sum {0.0 0.0}
   set count 0
   foreach iterm $sinks {
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    if {![dict exists $times clk slow] || ![dict exists $times clk fast]} continue
-    foreach corner {slow fast} {
-      set sum($corner) [expr {$sum($corner) + [dict get $times clk $corner]}]
-    }
+    set times [clock_latency [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+    if {$times eq ""} continue
+    set sum [lmap total $sum time $times {expr {$total + $time}}]
     incr count
   }
-  lmap corner {slow fast} {sta::time_sta_ui [expr {$sum($corner) / $count}]}
+  if {!$count} { error "clock balance: no clock arrival below [[lindex $sinks 0] getName]" }
+  lmap total $sum {expr {$total / $count}}
 }
 
 # A delay buffer in front of a cluster buffer takes about 27 ps at SS and

@@ -95,13 +95,12 @@ proc clock_parent {inst} {
   return ""
 }
 
-# Clock arrival {SS FF} in ps at a flop, midway between early and late
+# Clock arrival {SS FF} in ps at a flop, midway between early and late, by
+# clock_latency of cts.tcl
 proc flop_arrival {inst} {
-  set pin   [get_pins [$inst getName]/CLK]
-  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  if {![dict size $times]} { error "scan order: no clock arrival at [$inst getName]" }
-  set corners [lindex [dict values $times] 0]
-  lmap corner {slow fast} {sta::time_sta_ui [dict get $corners $corner]}
+  set times [clock_latency [get_pins [$inst getName]/CLK]]
+  if {$times eq ""} { error "scan order: no clock arrival at [$inst getName]" }
+  return $times
 }
 
 # {x y region cluster leaf slow fast} of each flop
