@@ -13,7 +13,7 @@ read_db $build/cts.odb
 # a register 27 ps before the mean at SS, which makes every port's hold that
 # much harder. Parasitics from placement therefore come first. The clock nets
 # get the signal wire values here, since no clock is defined yet.
-source $platform/setRC.tcl
+source [file dirname [info script]]/layer_rc.tcl
 estimate_parasitics -placement
 set ::clock_tree_built 1
 prepare_design
@@ -58,8 +58,14 @@ global_route -start_incremental
 detailed_placement -max_displacement {60 60}
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
 
+# The estimate from global routing came within a few ps of R09's extracted
+# slack on average, but single paths differed by 17 ps (one standard
+# deviation) and one in twenty was 24 ps worse once routed. The setup margin
+# covers that.
+set setup_margin 25
+
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 8 -setup_margin 0 -verbose
 global_route -start_incremental

@@ -61,7 +61,7 @@ proc prepare_design {} {
   foreach pattern $::env(FLOW_DONT_USE) {
     set_dont_use [get_lib_cells $pattern]
   }
-  source $platform/setRC.tcl
+  source flow/layer_rc.tcl
   if {[llength [[ord::get_db_block] getTrackGrids]]} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
   }

@@ -27,7 +27,7 @@ VIEWS_LIBS    := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_STEM)_$(corner).lib)
 VIEWS_SPEFS   := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_STEM)_$(corner).spef)
 VIEWS_VERILOG := $(VIEWS_STEM).v $(VIEWS_STEM)_pg.v
 VIEWS_SDCS    := $(foreach mode,$(VIEWS_MODES),$(VIEWS_STEM)_$(mode).sdc)
-VIEWS_SCRIPTS := flow/views.tcl flow/setup.tcl
+VIEWS_SCRIPTS := flow/views.tcl flow/setup.tcl flow/layer_rc.tcl
 
 VIEWS_KINDS   := lef lib spef netlist sdc $(if $(VIEWS_GDS),gds)
 

@@ -68,7 +68,7 @@ if {$view eq "spef"} {
       write_spef $out/${design}_$spef_corner.spef
     }
   } elseif {$::env(VIEWS_PARASITICS) eq "estimated"} {
-    source $platform/setRC.tcl
+    source [file dirname [info script]]/layer_rc.tcl
     set_routing_layers -signal $signal_layers -clock $clock_layers
     estimate_parasitics -placement -spef_file $out/${design}_slow.spef
     foreach spef_corner [lrange $corners 1 end] {
