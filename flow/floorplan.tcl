@@ -24,13 +24,13 @@ set dbu   [$block getDefUnits]
 
 set utilization  $::env(FLOW_UTILIZATION)
 set aspect       1.5
-set margin       2.16
 set halo         $::env(FLOW_HALO)
 set site_grid    0.432
 set m4_pitch     0.048
 set m4_offset    0.012
 set m5_pitch     0.048
 set m5_offset    0.012
+set wide_spacing 0.072
 set min_gap      8.64
 set min_channel  4.32
 set tap_cell     TAPCELL_ASAP7_75t_L
@@ -41,6 +41,16 @@ set hold_cell    HB1xp67_ASAP7_75t_L
 set core_grid    2.16
 
 proc snap {value grid} { expr {round($value / $grid) * $grid} }
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# The outline was frozen with the RTL, so a later netlist must not move it.
+# The core it held then is derived again in the report below.
+set die_width  219.456
+set die_height 146.880
+set margin     2.16
 
 # ----------------------------------------------------------------------------
 # Cell and macro area
@@ -140,23 +150,19 @@ set history_channel [channel_width $history_master $history_height]
 # Floorplan builder
 # ----------------------------------------------------------------------------
 
-# Builds the rows, macros, pins, keep-outs and taps for the given cell area and
-# returns the tap area. It runs twice, the second time with the taps counted.
-proc build_floorplan {placed_area} {
-  global utilization aspect margin halo core_grid site_grid macro_area
+# Builds the rows, macros, pins, keep-outs and taps in the frozen outline and
+# returns the tap area
+proc build_floorplan {} {
+  global die_width die_height margin halo core_grid site_grid
   global store_width store_height history_width history_height
   global store_channel history_channel stores histories engines
   global ingress_area swap_area egress_area tap_cell
-  global m4_pitch m4_offset m5_pitch m5_offset core min_gap
+  global m4_pitch m4_offset m5_pitch m5_offset wide_spacing core min_gap
   set block [ord::get_db_block]
   set dbu   [$block getDefUnits]
 
-  # Core from the 52% definition: cells and taps over the core less the macros
-  set core_area   [expr {$macro_area + $placed_area / $utilization}]
-  set core_height [snap [expr {sqrt($core_area / $aspect)}] $core_grid]
-  set core_width  [snap [expr {$core_area / $core_height}] $site_grid]
-  set die_width   [expr {$core_width + 2 * $margin}]
-  set die_height  [expr {$core_height + 2 * $margin}]
+  set core_width  [snap [expr {$die_width - 2 * $margin}] $site_grid]
+  set core_height [snap [expr {$die_height - 2 * $margin}] $core_grid]
   set core_lx $margin
   set core_ly $margin
   set core_ux [expr {$margin + $core_width}]
@@ -174,25 +180,38 @@ proc build_floorplan {placed_area} {
   # the ingress, swap and egress logic in the west, middle and east gaps
   set store_y [expr {$core_uy - $store_height}]
   set gaps    [expr {$core_width - 4 * $store_width - 2 * $store_channel}]
-  set logic   [expr {$ingress_area + $swap_area + $egress_area}]
   set spare   [expr {$gaps - 3 * $min_gap}]
   if {$spare < 0} {
     error "floorplan: the store row leaves $gaps um for its three gaps"
   }
-  set west_gap   [snap [expr {$min_gap + $spare * $ingress_area / $logic}] $site_grid]
-  set middle_gap [snap [expr {$min_gap + $spare * $swap_area / $logic}] $site_grid]
+
+  # The egress merger and the engines' output FIFOs fit in the narrowest gap,
+  # so the spare width goes to the west and middle gaps by their logic area.
+  set shared     [expr {$ingress_area + $swap_area}]
+  set west_gap   [snap [expr {$min_gap + $spare * $ingress_area / $shared}] $site_grid]
+  set middle_gap [snap [expr {$min_gap + $spare * $swap_area / $shared}] $site_grid]
+  if {$gaps - $west_gap - $middle_gap < $min_gap - 1e-6} {
+    set west_gap [expr {$west_gap - $site_grid}]
+  }
   set x0 [expr {$core_lx + $west_gap}]
   set x1 [snap [expr {$x0 + $store_width + $store_channel}] $site_grid]
   set x2 [snap [expr {$x1 + $store_width + $middle_gap}] $site_grid]
   set x3 [snap [expr {$x2 + $store_width + $store_channel}] $site_grid]
   set store_x [list $x0 $x1 $x2 $x3]
+  dict set core gaps [list $west_gap [expr {$x2 - $x1 - $store_width}] \
+    [expr {$core_ux - $x3 - $store_width}]]
   foreach bank {0 1 2 3} orient {MY R0 MY R0} {
     place_macro -macro_name [[dict get $stores $bank] getName] \
       -location [list [lindex $store_x $bank] $store_y] -orientation $orient -exact
   }
 
-  # History pairs under the store row, one per engine column, pins facing
-  set history_y [expr {$store_y - $history_height}]
+  # History pairs under the store row, one per engine column, pins facing.
+  # A context bank's lowest M4 pin lies 0.048 um above its lower edge, and its
+  # supply pin on that edge, so a history bank's M4 obstruction right below
+  # them breaks the 0.072 um spacing of wide M4. The history row is lowered by
+  # that spacing, rounded up to whole M4 tracks.
+  set row_gap   [expr {ceil($wide_spacing / $m4_pitch - 1e-6) * $m4_pitch}]
+  set history_y [expr {$store_y - $row_gap - $history_height}]
   if {$history_y < $core_ly} {
     error "floorplan: the history row does not fit under the store row"
   }
@@ -226,8 +245,10 @@ proc build_floorplan {placed_area} {
   set east  {out_valid out_ready out_data out_ctx out_sop out_eop out_bytes out_error}
   set south {apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_prdata apb_pready
              apb_pslverr apb_irq scan_mode scan_en scan_in scan_out clk rst_n pclk presetn}
-  set band_low  [expr {$store_y + 2.0}]
-  set band_high [expr {$core_uy - 2.0}]
+  # West and east ports keep the places frozen with the outline, one M4 track
+  # above the band's 2 um margins
+  set band_low  [expr {$store_y + 2.0 + $m4_pitch}]
+  set band_high [expr {$core_uy - 2.0 + $m4_pitch}]
   place_edge west  [ordered_ports $west]  $band_low $band_high
   place_edge east  [ordered_ports $east]  $band_low $band_high
   set south_ports [ordered_ports $south]
@@ -347,19 +368,10 @@ proc place_edge {edge ports low high} {
 }
 
 # ----------------------------------------------------------------------------
-# Two passes: size without taps, then with the taps found
+# Floorplan
 # ----------------------------------------------------------------------------
 
-set placed_area [expr {$cell_area + $scan_extra}]
-set tap_area    [build_floorplan $placed_area]
-set first_core  [format "%.3f x %.3f" [dict get $core width] [dict get $core height]]
-
-tapcell_ripup
-foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus UNPLACED }
-}
-set tap_area [build_floorplan [expr {$placed_area + $tap_area}]]
+set tap_area [build_floorplan]
 
 # ----------------------------------------------------------------------------
 # Macro legality
@@ -374,8 +386,15 @@ foreach inst [$block getInsts] {
 # Report
 # ----------------------------------------------------------------------------
 
+# Core that the 52% definition gives for this netlist: cells and taps over
+# the core less the macros
+set placed_area    [expr {$cell_area + $scan_extra + $tap_area}]
+set derived_area   [expr {$macro_area + $placed_area / $utilization}]
+set derived_height [snap [expr {sqrt($derived_area / $aspect)}] $core_grid]
+set derived_width  [snap [expr {$derived_area / $derived_height}] $site_grid]
+
 set core_area [expr {[dict get $core width] * [dict get $core height]}]
-set achieved  [expr {($placed_area + $tap_area) / ($core_area - $macro_area)}]
+set achieved  [expr {$placed_area / ($core_area - $macro_area)}]
 set text ""
 append text [format "%-34s %12s\n" "floorplan item" "value"]
 append text [format "%-34s %12.1f\n" "netlist cell area (um2)" $cell_area]
@@ -383,17 +402,22 @@ append text [format "%-34s %12.1f\n" "scan twin extra area (um2)" $scan_extra]
 append text [format "%-34s %12d\n" "flops to scan" $flops]
 append text [format "%-34s %12.1f\n" "tap area (um2)" $tap_area]
 append text [format "%-34s %12.1f\n" "macro area (um2)" $macro_area]
-append text [format "%-34s %12s\n" "core, first pass (um)" $first_core]
-append text [format "%-34s %12.3f\n" "core width (um)" [dict get $core width]]
-append text [format "%-34s %12.3f\n" "core height (um)" [dict get $core height]]
-append text [format "%-34s %12.3f\n" "die width (um)" [dict get $core die_width]]
-append text [format "%-34s %12.3f\n" "die height (um)" [dict get $core die_height]]
+append text [format "%-34s %12s\n" "core at 52% utilization (um)" \
+  [format "%.3f x %.3f" $derived_width $derived_height]]
+append text [format "%-34s %12.3f\n" "core width, frozen (um)" [dict get $core width]]
+append text [format "%-34s %12.3f\n" "core height, frozen (um)" [dict get $core height]]
+append text [format "%-34s %12.3f\n" "die width, frozen (um)" [dict get $core die_width]]
+append text [format "%-34s %12.3f\n" "die height, frozen (um)" [dict get $core die_height]]
+append text [format "%-34s %12.1f\n" "die area (um2)" \
+  [expr {[dict get $core die_width] * [dict get $core die_height]}]]
 append text [format "%-34s %12.1f\n" "core area (um2)" $core_area]
-append text [format "%-34s %12.2f\n" "utilization, cells over free core (%)" [expr {100 * $achieved}]]
+append text [format "%-34s %12.2f\n" "utilization of the frozen core (%)" [expr {100 * $achieved}]]
 append text [format "%-34s %12.2f\n" "utilization, macros counted (%)" \
-  [expr {100 * ($placed_area + $tap_area + $macro_area) / $core_area}]]
+  [expr {100 * ($placed_area + $macro_area) / $core_area}]]
 append text [format "%-34s %12.3f\n" "store channel (um)" $store_channel]
 append text [format "%-34s %12.3f\n" "history channel (um)" $history_channel]
+append text [format "%-34s %12s\n" "west, middle, east gaps (um)" \
+  [join [lmap gap [dict get $core gaps] {format %.3f $gap}] ", "]]
 append text [format "%-34s %12.1f\n" "ingress area (um2)" $ingress_area]
 append text [format "%-34s %12.1f\n" "swap area (um2)" $swap_area]
 append text [format "%-34s %12.1f\n" "egress area (um2)" $egress_area]

@@ -14,7 +14,44 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 
 set_channel_blockages hard
+
+# The clock tree adds about nine points of density to the north-west gap with
+# the dispatcher's gate copies and leaf buffers, far more than to any other
+# region. One row in seven of that gap is blocked while the cells are placed,
+# so that the dispatcher's surplus spreads south and the tree finds room.
+set reserve_step 7
+set west_bank ""
+foreach inst [$block getInsts] {
+  if {[string map {\\ ""} [$inst getName]] eq {g_store[0].u_store/u_ram}} { set west_bank $inst }
+}
+if {$west_bank eq ""} {
+  error "global_place: context bank 0 not found"
+}
+set gap_ux [[$west_bank getBBox] xMin]
+set gap_ly [[$west_bank getBBox] yMin]
+set gap_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $gap_ly && [$box xMax] <= $gap_ux} {
+    lappend gap_rows [list [$box yMin] [$box xMin] [$box xMax] [$box yMax]]
+  }
+}
+set reserved {}
+set index 0
+foreach row [lsort -integer -index 0 $gap_rows] {
+  lassign $row ly lx ux uy
+  if {$index % $reserve_step == $reserve_step / 2} {
+    lappend reserved [odb::dbBlockage_create $block $lx $ly $ux $uy]
+  }
+  incr index
+}
+if {![llength $reserved]} {
+  error "global_place: no rows found in the north-west gap"
+}
+
 global_placement -density $::env(FLOW_PLACE_DENSITY) -timing_driven -routability_driven
+
+foreach blockage $reserved { odb::dbBlockage_destroy $blockage }
 set_channel_blockages soft
 
 # ----------------------------------------------------------------------------

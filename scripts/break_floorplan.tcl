@@ -2,13 +2,21 @@
 # break_floorplan.tcl : bad floorplan for the floorplan check's self-test
 # ============================================================================
 
-# Moves in_valid to the east edge and turns one history bank to N, so that
-# its pair no longer faces its channel. The floorplan check must fail on both.
+# Moves in_valid to the east edge, turns one history bank to N, so that its
+# pair no longer faces its channel, and narrows the die and core by 0.432 um,
+# which also takes the die area below the goal. The floorplan check must fail
+# on all three.
 
 read_db $::env(FLOW_CHECK_SOURCE)
 
 set block [ord::get_db_block]
-set die   [$block getDieArea]
+set cut   [expr {round(0.432 * [$block getDefUnits])}]
+
+set die  [$block getDieArea]
+set core [$block getCoreArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] - $cut}] [$die yMax]]
+$block setCoreArea [odb::new_Rect [$core xMin] [$core yMin] [expr {[$core xMax] - $cut}] [$core yMax]]
+set die [$block getDieArea]
 
 foreach bpin [[$block findBTerm in_valid] getBPins] {
   set box [lindex [$bpin getBoxes] 0]

@@ -56,6 +56,62 @@ if {abs($utilization - $target) > $tolerance} { fault utilization $message } els
 if {$unplaced} { fault placement "$unplaced cells unplaced" }
 
 # ----------------------------------------------------------------------------
+# Outline frozen at RTL freeze
+# ----------------------------------------------------------------------------
+
+set frozen_die  {0.000 0.000 219.456 146.880}
+set frozen_core {2.160 2.160 217.296 144.720}
+
+proc microns {rect} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  lmap value [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] {
+    format %.3f [expr {double($value) / $dbu}]
+  }
+}
+proc size {box} {
+  lassign $box lx ly ux uy
+  format "%.3f x %.3f" [expr {$ux - $lx}] [expr {$uy - $ly}]
+}
+
+set outline_faults 0
+foreach {label rect frozen} [list die [$block getDieArea] $frozen_die core [$block getCoreArea] $frozen_core] {
+  set found [microns $rect]
+  if {$found ne [lmap value $frozen {format %.3f $value}]} {
+    fault outline "$label is {$found} ([size $found] um), frozen at {$frozen} ([size $frozen] um)"
+    incr outline_faults
+  }
+}
+
+# Die area against the specification's goal in the limits file
+set limits [file join [file dirname [info script]] .. signoff lzs_decomp.limits.toml]
+set goal {}
+if {[file readable $limits]} {
+  set file [open $limits]
+  regsub -all -line {#.*$} [read $file] "" content
+  close $file
+  foreach section [lrange [split [string map {"\[\[goal\]\]" \x01} $content] \x01] 1 end] {
+    if {[regexp {figure\s*=\s*"die_area_um2"} $section] &&
+        [regexp {\mmin\s*=\s*([0-9.]+)} $section -> low] &&
+        [regexp {\mmax\s*=\s*([0-9.]+)} $section -> high]} {
+      set goal [list $low $high]
+    }
+  }
+}
+set die [microns [$block getDieArea]]
+set die_area [expr {([lindex $die 2] - [lindex $die 0]) * ([lindex $die 3] - [lindex $die 1])}]
+if {![llength $goal]} {
+  fault outline "no die_area_um2 goal with min and max in $limits"
+  incr outline_faults
+} elseif {$die_area < [lindex $goal 0] || $die_area > [lindex $goal 1]} {
+  fault outline [format "die area %.1f um2 outside the goal %s to %s um2" $die_area {*}$goal]
+  incr outline_faults
+}
+if {!$outline_faults} {
+  pass outline [format "die %s um (%.1f um2, goal %s to %s), core %s um, as frozen" \
+    [size $die] $die_area {*}$goal [size [microns [$block getCoreArea]]]]
+}
+
+# ----------------------------------------------------------------------------
 # Macro orientation and mirrored pairs
 # ----------------------------------------------------------------------------
 

@@ -53,8 +53,8 @@ signed off.
 | coverage of lines and branches | 90% each | 100% and 99.83% | function checks |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | function checks, R09 |
 
-The frozen floorplan has a die of 219.024 x 146.880 um and a core of
-214.704 x 142.560 um.
+The frozen floorplan has a die of 219.456 x 146.880 um (32,233.7 um2) and a
+core of 215.136 x 142.560 um.
 
 ## RTL freeze
 
