@@ -4,8 +4,13 @@
 
 set flow_corners {slow fast}
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/scan_enable.tcl
 
 read_db $build/cts_tree.odb
+
+# The tree stage hangs each gate copy on the enable leaf of its original
+# gate, up to 140 um away, so the enable tree is built again over all loads.
+build_scan_enable_tree
 
 # The port budgets count from the registers' mean clock arrival, which exists
 # only now, so the constraints are read again with the tree built. Their
@@ -49,8 +54,10 @@ write_report $reports/cts_slack_before.rpt $text
 # ----------------------------------------------------------------------------
 
 # Setup first at SS, then hold at FF. The margins cover the move from
-# placement estimates to global and detailed routing.
-repair_design
+# placement estimates to global and detailed routing. On R09, pins at 190 to
+# 290 ps of slew at global route reached up to 1.5 times that once routed, so
+# slew is repaired to 70% of the limit here.
+repair_design -slew_margin 30
 repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -setup_margin 0 -verbose
 

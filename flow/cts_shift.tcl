@@ -30,6 +30,12 @@ write_report $reports/cts_shift_before.rpt [corner_slacks]
 # Repair and legalization
 # ----------------------------------------------------------------------------
 
+# The enable reaches every scan flop from an input delay on pclk, whose tree
+# is about 160 ps shorter than clk's at FF, so the first pass starts with
+# 11,000 enable endpoints. It mends them at the root of the enable tree and
+# then stops on the crossings into the synchronizers (RSZ-0064) without
+# taking up the endpoints afresh, which a second pass does.
+repair_timing -hold -hold_margin 10 -setup_margin 0 -verbose
 repair_timing -hold -hold_margin 10 -setup_margin 0 -verbose
 detailed_placement -max_displacement {60 60}
 optimize_mirroring

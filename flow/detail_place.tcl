@@ -4,6 +4,7 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/ports.tcl
+source [file dirname [info script]]/scan_enable.tcl
 
 read_db $build/global_place.odb
 prepare_design
@@ -21,10 +22,12 @@ set_channel_blockages hard
 set buffered [buffer_bare_ports]
 puts "port buffers: [llength $buffered]"
 
+build_scan_enable_tree
+
 estimate_parasitics -placement
 
 # The functional constraints hold scan_en by case analysis, which keeps repair
-# off its net. It is released for repair so that the enable gets its tree.
+# off its net. It is released for repair so that its tree is checked too.
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]

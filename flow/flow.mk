@@ -19,7 +19,7 @@ FLOW_UTILIZATION           ?= 0.52
 FLOW_UTILIZATION_TOLERANCE ?= 0.03
 FLOW_HALO                  ?= 0.54
 FLOW_PLACE_DENSITY         ?= 0.68
-FLOW_COMMON                := flow/setup.tcl $(FLOW_SDC)
+FLOW_COMMON                := flow/setup.tcl flow/layer_rc.tcl $(FLOW_SDC)
 
 # The database that the checks and the early sign-off read
 FLOW_PLACED ?= $(FLOW_BUILD)/place.odb
@@ -82,7 +82,8 @@ place: $(FLOW_BUILD)/place.odb
 $(FLOW_BUILD)/global_place.odb: $(FLOW_BUILD)/pdn.odb flow/global_place.tcl $(FLOW_COMMON)
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/global_place.log flow/global_place.tcl
 
-$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/global_place.odb flow/detail_place.tcl flow/ports.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/global_place.odb flow/detail_place.tcl flow/ports.tcl flow/scan_enable.tcl \
+                          $(FLOW_COMMON)
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/detail_place.log flow/detail_place.tcl
 
 # ----------------------------------------------------------------------------
@@ -94,7 +95,7 @@ cts: $(FLOW_BUILD)/cts.odb
 $(FLOW_BUILD)/cts_tree.odb: $(FLOW_BUILD)/place.odb flow/cts.tcl flow/scan_reorder.tcl $(FLOW_COMMON)
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/cts.log flow/cts.tcl
 
-$(FLOW_BUILD)/cts_func.odb: $(FLOW_BUILD)/cts_tree.odb flow/cts_repair.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/cts_func.odb: $(FLOW_BUILD)/cts_tree.odb flow/cts_repair.tcl flow/scan_enable.tcl $(FLOW_COMMON)
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/cts_repair.log flow/cts_repair.tcl
 
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts_func.odb flow/cts_shift.tcl $(FLOW_COMMON) $(FLOW_SHIFT_SDC)
@@ -123,8 +124,12 @@ final: $(FLOW_BUILD)/6_final.odb
 $(FLOW_BUILD)/route.spef: $(FLOW_BUILD)/route.odb flow/extract.tcl $(FLOW_COMMON)
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/extract.log flow/extract.tcl
 
+# The ECO stage reroutes every signal net. Its time and memory (about 25 GB)
+# are quoted at six threads, so the thread count is fixed here.
+FLOW_ECO_THREADS ?= 6
+
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.spef flow/eco.tcl flow/ports.tcl $(FLOW_COMMON)
-	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/eco.log flow/eco.tcl
+	openroad -exit -no_init -no_splash -threads $(FLOW_ECO_THREADS) -log $(FLOW_BUILD)/eco.log flow/eco.tcl
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/eco.odb flow/finish.tcl $(FLOW_COMMON)
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/finish.log flow/finish.tcl
@@ -179,6 +184,9 @@ check-floorplan-selftest: $(FLOW_PLACED)
 	  echo "check_floorplan passed a broken floorplan"; exit 1; fi
 	grep -q "FAIL pins: in_valid is on the east edge" $(FLOW_BUILD)/selftest/check.log
 	grep -q "FAIL pairs: history banks of engine 0" $(FLOW_BUILD)/selftest/check.log
+	grep -q "FAIL outline: die is {0.000 0.000 219.024 146.880}" $(FLOW_BUILD)/selftest/check.log
+	grep -q "FAIL outline: core is {2.160 2.160 216.864 144.720}" $(FLOW_BUILD)/selftest/check.log
+	grep -q "FAIL outline: die area 32170.2 um2 outside the goal" $(FLOW_BUILD)/selftest/check.log
 	@echo "check_floorplan failed on the broken floorplan, as it must"
 
 # The stages' own checks (constraints, macros, supplies) on broken copies

@@ -52,8 +52,11 @@ write_report $reports/grt_slack_before.rpt [corner_slacks]
 # ----------------------------------------------------------------------------
 
 # Slew is repaired with a margin, and again after the setup repair, whose
-# new buffers were left over 320 ps on routed wires in R08.
-repair_design -slew_margin 10 -cap_margin 10
+# new buffers were left over 320 ps on routed wires in R08. In R09, pins at
+# 190 to 290 ps here reached a median 1.1 and at most 1.5 times that once
+# routed. The fitted layer values take up part of it, and the ECO stage
+# repairs the rest on extracted parasitics.
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement -max_displacement {60 60}
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
@@ -66,7 +69,7 @@ set setup_margin 25
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -hold -hold_margin 8 -setup_margin 0 -verbose
 global_route -start_incremental
 detailed_placement -max_displacement {60 60}
