@@ -251,10 +251,13 @@ proc build_floorplan {} {
   set band_high [expr {$core_uy - 2.0 + $m4_pitch}]
   place_edge west  [ordered_ports $west]  $band_low $band_high
   place_edge east  [ordered_ports $east]  $band_low $band_high
+  # The clock and reset pins close the south order and straddle the centre,
+  # where the clock trunk starts, so the APB and scan pins lie west of it.
   set south_ports [ordered_ports $south]
-  set south_span  [expr {min($core_width - 20.0, 1.08 * [llength $south_ports])}]
-  set centre      [expr {$die_width / 2.0}]
-  place_edge south $south_ports [expr {$centre - $south_span / 2}] [expr {$centre + $south_span / 2}]
+  set south_step  1.0
+  set south_high  [expr {$die_width / 2.0 + 1.5 * $south_step}]
+  set south_low   [expr {$south_high - ([llength $south_ports] - 1) * $south_step}]
+  place_edge south $south_ports $south_low $south_high
 
   # Taps, with the rows cut back by the halo around every macro
   cut_rows $halo
