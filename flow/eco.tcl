@@ -31,6 +31,7 @@ foreach corner $flow_corners {
 set text [corner_slacks]
 append text [format "%-28s %10d\n" "setup violations" [sta::endpoint_violation_count max]]
 append text [format "%-28s %10d\n" "hold violations" [sta::endpoint_violation_count min]]
+append text [format "%-28s %10d\n" "slew violations" [sta::max_slew_violation_count]]
 write_report $reports/eco_slack_before.rpt $text
 report_check_types -max_slew -violators > $reports/eco_slew_before.rpt
 
@@ -83,106 +84,126 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 puts "eco: [llength $changed] new or changed cells"
 
+# Only the nets that the repair changed get new guides. Wires are removed
+# after this, because the global router would otherwise route every net
+# without a wire again, on one thread.
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
 # ----------------------------------------------------------------------------
 # Reroute
 # ----------------------------------------------------------------------------
 
-# Wires of every net on a changed cell are removed, and so are those of the
-# nets in the router's last violations. The nets of the cells beside a
-# changed cell go too: with their old wires kept, the router found no access
-# point on a neighbour's pin (DRT-1231) and stopped.
-proc signal_nets {inst} {
-  set found {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend found $net }
+# The router's first pass rips up every worker, kept wires included, and
+# stops with DRT-1231 where a kept wire ends on a pin's M2 metal across a
+# worker boundary from the pin's access points. Every signal net is
+# therefore routed again from its guides. A clock net keeps its wires unless
+# a changed cell is on it, the last route reported it, or one of its pins
+# with metal above M1 touches a worker boundary of that pass (every seventh
+# global-route cell line from the origin).
+set worker_cells 7
+
+proc worker_lines {coordinates} {
+  set lines {}
+  set index 0
+  foreach coordinate $coordinates {
+    if {$index % $::worker_cells == 0} { lappend lines $coordinate }
+    incr index
   }
-  return $found
+  return $lines
 }
 
-set bucket_width 5000
-set buckets [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  dict lappend buckets [list [$box yMin] [expr {[$box xMin] / $bucket_width}]] $inst
+proc touches_line {low high lines} {
+  foreach line $lines {
+    if {$line >= $low && $line <= $high} { return 1 }
+  }
+  return 0
 }
 
-# Nets of a cell and of the cells beside it, in its row and the rows above
-# and below, added to the dict named by nets_name; returns the neighbours
-proc nets_around {inst nets_name} {
-  upvar $nets_name nets
-  global buckets bucket_width
-  foreach net [signal_nets $inst] { dict set nets [$net getName] $net }
-  set box [$inst getBBox]
-  set height [expr {[$box yMax] - [$box yMin]}]
-  set column [expr {[$box xMin] / $bucket_width}]
-  set count 0
-  foreach y [list [expr {[$box yMin] - $height}] [$box yMin] [$box yMax]] {
-    foreach x [list [expr {$column - 1}] $column [expr {$column + 1}]] {
-      if {![dict exists $buckets [list $y $x]]} continue
-      foreach other [dict get $buckets [list $y $x]] {
-        set near [$other getBBox]
-        if {[$near xMax] < [$box xMin] - 1000 || [$near xMin] > [$box xMax] + 1000} continue
-        incr count
-        foreach net [signal_nets $other] { dict set nets [$net getName] $net }
+set grid    [$block getGCellGrid]
+set columns [worker_lines [$grid getGridX]]
+set rows    [worker_lines [$grid getGridY]]
+
+set routing_pins [dict create]
+proc has_routing_metal {mterm} {
+  global routing_pins
+  set key "[[$mterm getMaster] getName]/[$mterm getName]"
+  if {![dict exists $routing_pins $key]} {
+    set found 0
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getName] ne "M1"} { set found 1 }
       }
     }
+    dict set routing_pins $key $found
   }
-  return $count
+  return [dict get $routing_pins $key]
 }
 
-set nets [dict create]
-set neighbours 0
+set clock_reroute [dict create]
 foreach inst $changed {
-  incr neighbours [nets_around $inst nets]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      dict set clock_reroute [$net getName] "changed cell"
+    }
+  }
 }
-puts "eco: $neighbours cells beside the changed ones"
 set report [open $reports/drt_drc.rpt]
 foreach line [split [read $report] \n] {
   foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
     set net [$block findNet $name]
     if {$net eq "NULL"} { error "net $name of the router's report is not in the database" }
-    dict set nets [$net getName] $net
+    if {[$net getSigType] eq "CLOCK"} { dict set clock_reroute [$net getName] "route violation" }
   }
 }
 close $report
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [dict exists $clock_reroute [$net getName]]} continue
+  foreach iterm [$net getITerms] {
+    if {![has_routing_metal [$iterm getMTerm]]} continue
+    set box [$iterm getBBox]
+    if {[touches_line [$box xMin] [$box xMax] $columns] || [touches_line [$box yMin] [$box yMax] $rows]} {
+      dict set clock_reroute [$net getName] "pin [$iterm getName] on a worker boundary"
+      break
+    }
+  }
 }
-puts "eco: [dict size $nets] nets rerouted"
 
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+set signal_count 0
+foreach net [$block getNets] {
+  set type [$net getSigType]
+  if {$type in {POWER GROUND}} continue
+  if {$type eq "CLOCK" && ![dict exists $clock_reroute [$net getName]]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  odb::dbWire_destroy $wire
+  if {$type ne "CLOCK"} { incr signal_count }
+}
+puts "eco: $signal_count signal nets and [dict size $clock_reroute] clock nets rerouted"
+dict for {name reason} $clock_reroute {
+  puts "eco: clock net $name rerouted, $reason"
+}
 
 global_connect
 
-# A pin whose old access via went with its net's wire can find every access
-# point taken by the wires kept around it (DRT-1231). The router stops on the
-# first such pin. Its cell and the cells beside it then lose their wires too,
-# and the route starts again. The pin's name is taken from the router's
-# messages, which are copied to a string as they are printed.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -droute_end_iter 64 -output_drc $reports/eco_drc.rpt -verbose 1} message]
-  set messages [utl::teeStringEnd]
-  if {!$failed} break
-  if {$message ne "DRT-1231" || $attempt == 6} {
-    error "ECO route, attempt $attempt: $message"
-  }
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $messages]
-  set cleared [dict create]
-  foreach {- pin} $pins {
-    set inst [$block findInst [file dirname $pin]]
-    if {$inst eq "NULL"} { error "ECO route: no cell for pin $pin" }
-    nets_around $inst cleared
-  }
-  if {[dict size $cleared] == 0} { error "ECO route, attempt $attempt: no pin named in the router's messages" }
-  dict for {name net} $cleared {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-  puts "eco: route attempt $attempt stopped on DRT-1231, [dict size $cleared] more nets rerouted"
+file delete -force $reports/eco_drc.rpt
+set route_start [clock seconds]
+detailed_route \
+  -droute_end_iter 64 \
+  -output_drc $reports/eco_drc.rpt \
+  -drc_report_iter_step 10 \
+  -verbose 1
+set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
+
+# The router's last violations are counted from its report. A route with
+# any left is written as eco_drc.odb, not as the stage's database, and the
+# stage stops once the reports below are written.
+set violations 0
+if {[file exists $reports/eco_drc.rpt]} {
+  set report [open $reports/eco_drc.rpt]
+  set violations [regexp -all -line {^violation type:} [read $report]]
+  close $report
 }
 
 if {[check_antennas -report_file $reports/eco_antennas.rpt]} {
@@ -194,7 +215,7 @@ if {![design_is_routed]} {
 check_placement -verbose
 check_supply_pins
 
-write_db $build/eco.odb
+write_db $build/[expr {$violations == 0 ? "eco.odb" : "eco_drc.odb"}]
 
 # ----------------------------------------------------------------------------
 # Reports on the new wires
@@ -209,5 +230,12 @@ foreach corner $flow_corners {
 set text [corner_slacks]
 append text [format "%-28s %10d\n" "setup violations" [sta::endpoint_violation_count max]]
 append text [format "%-28s %10d\n" "hold violations" [sta::endpoint_violation_count min]]
+append text [format "%-28s %10d\n" "slew violations" [sta::max_slew_violation_count]]
+append text [format "%-28s %10d\n" "route violations" $violations]
+append text [format "%-28s %10.1f\n" "detailed route minutes" $route_minutes]
 write_report $reports/eco_slack.rpt $text
 report_check_types -max_slew -violators > $reports/eco_slew.rpt
+
+if {$violations > 0} {
+  error "$violations route violations after the ECO route, see $reports/eco_drc.rpt"
+}
