@@ -22,7 +22,9 @@ set block [ord::get_db_block]
 # took 90 ps from its driver to the registers at global route.
 set gate_sinks  12
 set gate_extent [expr {12 * [$block getDefUnits]}]
-set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+# The gates are SLVT like the tree buffers, so that every stage of the tree
+# scales alike from one corner to another.
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
 
 # Splits a list of {iterm x y} at the median of the longer side until every
 # part holds at most limit items and, if extent is given, spans at most
@@ -110,7 +112,7 @@ set_channel_blockages soft
 # those gates take a stronger cell. Placement leaves a gate next to its
 # enable logic, far from the pin on the macro's edge, so each moves to its
 # pin.
-set sram_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set sram_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 set sram_gates 0
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} continue
@@ -176,17 +178,13 @@ foreach group [split_sinks $sinks $gate_sinks $gate_extent] {
 puts "clock leaves: $leaves buffers for [llength $sinks] free registers"
 
 # ----------------------------------------------------------------------------
-# Clusters and regions
+# Clusters
 # ----------------------------------------------------------------------------
 
 # The leaf drivers (gates, their copies and the leaf buffers) are split into
-# compact clusters under a buffer each (at most 10 within 20 um), and the
-# cluster buffers into regions under a root buffer each (at most 16 within
-# 50 um). The SRAM gates skip the cluster level and hang on the region roots,
-# because their 25 fF pins take about 50 ps more than a register gate. The
-# tree builder, given the whole clk net, ran its branches from the middle gap
-# to the north-west gap in 100 um wires (136 ps between the swap sequencer
-# and the dispatcher), and inside a region it ignored the cluster limits.
+# compact clusters under a buffer each, at most 10 within 20 um. The SRAM
+# gates skip the cluster level and hang on the taps, because their 25 fF pins
+# take about 50 ps more than a register gate.
 proc driver_items {net} {
   set items {}
   foreach iterm [$net getITerms] {
@@ -207,15 +205,162 @@ set leaf_drivers [lmap item [driver_items $clock_net] {
 foreach group [split_sinks $leaf_drivers $cluster_size $cluster_extent] {
   lappend clusters [hang_group $block $cluster_master A Y clk_cluster_[llength $clusters] $clock_net $group]
 }
+puts "clock clusters: [llength $clusters] of at most $cluster_size leaf drivers"
 
-set region_size   16
-set region_extent [expr {50 * [$block getDefUnits]}]
-set region_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
-set region_roots {}
-foreach group [split_sinks [driver_items $clock_net] $region_size $region_extent] {
-  lappend region_roots [hang_group $block $region_master A Y clk_region_[llength $region_roots] $clock_net $group]
+set_channel_blockages hard
+detailed_placement -max_displacement {60 60}
+set_channel_blockages soft
+
+# ----------------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------------
+
+# The clusters and SRAM gates are split into sixteen sectors on a 4 by 4 grid
+# over the clock area, and each sector into taps of at most tap_size under a
+# buffer at their centre. A root buffer at the clk pin feeds a hub at the
+# centre of the area, which holds one driver per quadrant, and each quadrant
+# point holds one driver per sector. Every branch above the taps is thus a
+# wire from one driver to the inputs at its far end, which the global router
+# takes close to its estimate. Points on a macro or a pin channel move to
+# the nearest free spot, so the branches from the hub run 52 to 110 um on
+# R10's floorplan, and the cluster balance evens out the difference. A wire
+# longer than trunk_span um gets repeaters.
+#
+# A first tree of this shape fed the quadrant points and the taps from single
+# nets of 10 to 16 loads. Beside the history banks the router took those nets
+# far longer than estimated (quadrant stages of 58 and 95 ps at SS), and the
+# skew grew from 62 ps at the tree stage to 117 ps at global route.
+set trunk_span    160
+set trunk_master  [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+set tap_master    [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set tap_size      12
+set tap_extent    [expr {30 * [$block getDefUnits]}]
+set trunk_count   0
+set trunk_nets    {}
+
+proc trunk_buffer {block master source name x y} {
+  set buffer [odb::dbInst_create $block $master $name]
+  [$buffer findITerm A] connect $source
+  set net [odb::dbNet_create $block "${name}_clk"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  lappend ::trunk_nets $net
+  return $net
 }
-puts "clock clusters: [llength $clusters] of at most $cluster_size leaf drivers in [llength $region_roots] regions"
+
+# Repeaters from (x0, y0) towards (x1, y1); returns the net that reaches there
+proc trunk_wire {block master source x0 y0 x1 y1} {
+  set span  [expr {$::trunk_span * [$block getDefUnits]}]
+  set steps [expr {int((abs($x1 - $x0) + abs($y1 - $y0)) / $span)}]
+  for {set step 1} {$step <= $steps} {incr step} {
+    set fraction [expr {double($step) / ($steps + 1)}]
+    set source [trunk_buffer $block $master $source clk_repeater_[incr ::trunk_count] \
+      [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}]]
+  }
+  return $source
+}
+
+set items [driver_items $clock_net]
+set xs [lmap item $items {lindex $item 1}]
+set ys [lmap item $items {lindex $item 2}]
+set x_min  [tcl::mathfunc::min {*}$xs]
+set y_min  [tcl::mathfunc::min {*}$ys]
+set width  [expr {[tcl::mathfunc::max {*}$xs] - $x_min + 1}]
+set height [expr {[tcl::mathfunc::max {*}$ys] - $y_min + 1}]
+set hub_x  [expr {$x_min + $width / 2.0}]
+set hub_y  [expr {$y_min + $height / 2.0}]
+
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set core    [$block getCoreArea]
+set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y   [expr {max([$pin_box yMax], [$core yMin])}]
+
+# Points of the tree that fall on a macro or a pin channel move to the
+# nearest free spot, so that the legalizer does not take them further
+set keep_out {}
+set margin [expr {2 * [$block getDefUnits]}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend keep_out [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                         [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc free_point {x y} {
+  set best [list $x $y]
+  set candidates [list [list $x $y]]
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set next {}
+    foreach point $candidates {
+      lassign $point px py
+      set inside ""
+      foreach box $::keep_out {
+        lassign $box x0 y0 x1 y1
+        if {$px > $x0 && $px < $x1 && $py > $y0 && $py < $y1} { set inside $box; break }
+      }
+      if {$inside eq ""} {
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {![info exists shortest] || $distance < $shortest} {
+          set shortest $distance
+          set best $point
+        }
+        continue
+      }
+      lassign $inside x0 y0 x1 y1
+      lappend next [list $x0 $py] [list $x1 $py] [list $px $y0] [list $px $y1]
+    }
+    set candidates $next
+  }
+  return $best
+}
+
+lassign [free_point $hub_x $hub_y] hub_x hub_y
+set root_net [trunk_buffer $block $trunk_master $clock_net clk_root $pin_x $pin_y]
+set hub_net  [trunk_wire $block $trunk_master $root_net $pin_x $pin_y $hub_x $hub_y]
+
+# Sector (i, j) lies in quadrant (i / 2, j / 2)
+set sectors [dict create]
+foreach item $items {
+  set i [expr {min(3, int(4 * ([lindex $item 1] - $x_min) / $width))}]
+  set j [expr {min(3, int(4 * ([lindex $item 2] - $y_min) / $height))}]
+  dict lappend sectors [list $i $j] $item
+}
+
+set taps {}
+set sector_count 0
+set quadrants [lsort -unique [lmap key [dict keys $sectors] {lmap index $key {expr {$index / 2}}}]]
+foreach quadrant $quadrants {
+  set number [lsearch $quadrants $quadrant]
+  lassign [free_point [expr {$x_min + (2 * [lindex $quadrant 0] + 1) * $width / 4.0}] \
+                      [expr {$y_min + (2 * [lindex $quadrant 1] + 1) * $height / 4.0}]] qx qy
+  set quadrant_net [trunk_buffer $block $trunk_master $hub_net clk_hub_$number $hub_x $hub_y]
+  foreach key [lsort [dict keys $sectors]] {
+    if {[lmap index $key {expr {$index / 2}}] ne $quadrant} continue
+    lassign [free_point [expr {$x_min + (2 * [lindex $key 0] + 1) * $width / 8.0}] \
+                        [expr {$y_min + (2 * [lindex $key 1] + 1) * $height / 8.0}]] sx sy
+    set branch_net [trunk_buffer $block $tap_master $quadrant_net clk_quadrant_${number}_$sector_count $qx $qy]
+    set sector_net [trunk_buffer $block $tap_master $branch_net clk_sector_$sector_count $sx $sy]
+    incr sector_count
+    foreach group [split_sinks [dict get $sectors $key] $tap_size $tap_extent] {
+      lappend taps [hang_group $block $tap_master A Y clk_tap_[llength $taps] $sector_net $group]
+    }
+  }
+}
+puts "clock trunk: root, [llength $quadrants] quadrants, $sector_count sectors, $trunk_count repeaters, [llength $taps] taps"
+
+# The trunk nets keep double spacing on the clock layers. Double width is
+# left out, since the kit's design rules bar a wire of an even multiple of the
+# minimum width on M4 to M7 and want each via exactly as wide as its wire.
+create_ndr -name clock_trunk -spacing {M4:M7 *2}
+foreach net $trunk_nets {
+  $net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
+}
 
 set_channel_blockages hard
 detailed_placement -max_displacement {60 60}
@@ -225,12 +370,15 @@ set_channel_blockages soft
 # Tree of the APB clock
 # ----------------------------------------------------------------------------
 
-# The platform estimates clock wires at 51 ohm/um, against 19 on M5 where the
-# trunk runs, which would make the tree builder add levels for nothing.
-set_wire_rc -clock -layer M5
+# The platform estimates clock wires at 51 ohm/um. The clock nets are routed
+# on M4 to M7, and the global router put most of the old trunk on M4 and M5,
+# so those two layers give the estimate (20 to 30 ohm/um).
+set_wire_rc -clock -layers {M4 M5}
 
 # pclk has 193 registers and 5 gates near the south centre, which the tree
-# builder serves well
+# builder serves well. Its nets are repaired with the other clock nets, so
+# the clk trunk is built first: a clk net still holding its clusters took
+# three repair buffers.
 repair_clock_inverters
 clock_tree_synthesis \
   -clk_nets pclk \
@@ -242,91 +390,12 @@ clock_tree_synthesis \
   -repair_clock_nets
 
 # ----------------------------------------------------------------------------
-# Trunk
-# ----------------------------------------------------------------------------
-
-# The trunk runs from a root buffer at the clk pin to the region roots, split
-# in quarters at each level with a buffer at the centre of each quarter. A
-# branch longer than trunk_span um gets repeaters along it. The tree builder,
-# given the clk net with 16 region roots, drove them from two buffers through
-# 100 um nets with 303 ps of slew.
-#
-# The clk tree buffers are SLVT. The first tree of this structure, with LVT
-# buffers, reached 416 ps at SS on the placement estimate, this one 362 ps.
-set trunk_span   160
-set trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
-set trunk_count  0
-
-proc trunk_buffer {block master source x y} {
-  set name "clk_trunk_$::trunk_count"
-  incr ::trunk_count
-  set buffer [odb::dbInst_create $block $master $name]
-  [$buffer findITerm A] connect $source
-  set net [odb::dbNet_create $block "${name}_clk"]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-  $buffer setPlacementStatus PLACED
-  return $net
-}
-
-# Repeaters from (x0, y0) towards (x1, y1); returns the net that reaches there
-proc trunk_wire {block master source x0 y0 x1 y1} {
-  set span  [expr {$::trunk_span * [$block getDefUnits]}]
-  set steps [expr {int((abs($x1 - $x0) + abs($y1 - $y0)) / $span)}]
-  for {set step 1} {$step <= $steps} {incr step} {
-    set fraction [expr {double($step) / ($steps + 1)}]
-    set source [trunk_buffer $block $master $source \
-      [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}]]
-  }
-  return $source
-}
-
-proc build_trunk {block master source x y items} {
-  if {[llength $items] == 1} {
-    lassign [lindex $items 0] iterm ix iy
-    set source [trunk_wire $block $master $source $x $y $ix $iy]
-    $iterm disconnect
-    $iterm connect $source
-    return
-  }
-  set quarter [expr {([llength $items] + 3) / 4}]
-  foreach group [split_sinks $items $quarter] {
-    set xs [lmap item $group {lindex $item 1}]
-    set ys [lmap item $group {lindex $item 2}]
-    set cx [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
-    set cy [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
-    set net [trunk_wire $block $master $source $x $y $cx $cy]
-    set net [trunk_buffer $block $master $net $cx $cy]
-    build_trunk $block $master $net $cx $cy $group
-  }
-}
-
-set roots {}
-foreach root $region_roots {
-  set box [$root getBBox]
-  lappend roots [list [$root findITerm A] [expr {([$box xMin] + [$box xMax]) / 2}] \
-                                          [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set core    [$block getCoreArea]
-set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-set pin_y   [expr {max([$pin_box yMax], [$core yMin])}]
-set root_net [trunk_buffer $block $trunk_master $clock_net $pin_x $pin_y]
-build_trunk $block $trunk_master $root_net $pin_x $pin_y $roots
-puts "clock trunk: $trunk_count buffers"
-
-set_channel_blockages hard
-detailed_placement -max_displacement {60 60}
-set_channel_blockages soft
-
-# ----------------------------------------------------------------------------
 # Cluster balance
 # ----------------------------------------------------------------------------
 
 # The mean latency of the registers below each cluster buffer and of each
-# SRAM pin is brought up to a target, within balance_margin ps, by LVT delay
-# buffers in front of the cluster buffer or SRAM gate.
+# SRAM pin is brought up to that of the latest one, within balance_margin ps,
+# by LVT delay buffers in front of the cluster buffer or SRAM gate.
 set balance_margin 10
 set delay_master   [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set_propagated_clock [all_clocks]
@@ -392,33 +461,22 @@ proc mean_latency {sinks} {
 # takes only as many as keep it at or below the target at both corners.
 set delay_stage {27.0 15.0}
 set sram_gates {}
-foreach root $region_roots {
-  foreach iterm [[[$root findITerm Y] getNet] getITerms] {
+foreach tap $taps {
+  foreach iterm [[[$tap findITerm Y] getNet] getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] eq $sram_gate_master} {
       lappend sram_gates [$iterm getInst]
     }
   }
 }
 set balanced [concat $clusters $sram_gates]
-set region_sinks [lmap driver $balanced {
+set balanced_sinks [lmap driver $balanced {
   clock_sinks [[$driver getFirstOutput] getNet]}]
 for {set round 1} {$round <= 4} {incr round} {
   estimate_parasitics -placement
-  set means [lmap sinks $region_sinks {mean_latency $sinks}]
-  # The target is the 80th percentile at each corner, because a late cluster
-  # cannot be made earlier by delay. Each late cluster takes a stronger
-  # buffer once instead.
+  set means [lmap sinks $balanced_sinks {mean_latency $sinks}]
   if {$round == 1} {
-    set targets {}
-    foreach index {0 1} {
-      set sorted [lsort -real [lmap mean $means {lindex $mean $index}]]
-      lappend targets [lindex $sorted [expr {int(0.8 * [llength $sorted])}]]
-    }
-    foreach cluster $balanced mean $means {
-      if {[lindex $mean 0] > [lindex $targets 0] + $balance_margin && $cluster in $clusters} {
-        $cluster swapMaster $region_master
-      }
-    }
+    set targets [lmap index {0 1} {
+      tcl::mathfunc::max {*}[lmap mean $means {lindex $mean $index}]}]
   }
   set spread [lmap index {0 1} {
     set values [lmap mean $means {lindex $mean $index}]
@@ -446,6 +504,7 @@ for {set round 1} {$round <= 4} {incr round} {
       incr added
     }
   }
+  puts "clock clusters, round $round: $added delay buffers"
   if {!$added} break
   set_channel_blockages hard
   detailed_placement -max_displacement {60 60}

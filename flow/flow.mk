@@ -107,7 +107,7 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts_func.odb flow/cts_shift.tcl $(FLOW_COMM
 
 route: $(FLOW_BUILD)/route.odb
 
-$(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/cts.odb flow/global_route.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/cts.odb flow/global_route.tcl flow/clock_balance.tcl $(FLOW_COMMON)
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/global_route.log flow/global_route.tcl
 
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/grt.odb flow/detail_route.tcl $(FLOW_COMMON)

@@ -43,6 +43,7 @@ set_global_routing_layer_adjustment M4-M7 0.05
 pin_access
 global_route -congestion_iterations 100 -verbose \
   -congestion_report_file $reports/grt_congestion.rpt
+source [file dirname [info script]]/clock_balance.tcl
 
 estimate_parasitics -global_routing
 write_report $reports/grt_slack_before.rpt [corner_slacks]

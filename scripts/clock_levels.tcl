@@ -5,7 +5,8 @@
 # One corner is read, as in check_clock.tcl. The latest and the earliest
 # register of clk are traced back to the clock port, and every stage on the
 # way (a cell and the wire it drives) is added to the level its driver
-# belongs to.
+# belongs to. The worst slew at a register clock pin and the spread of the
+# ingress and egress port registers about the mean latency follow.
 
 set database $::env(METRICS_DB)
 set corner   $::env(METRICS_CORNER)
@@ -98,10 +99,15 @@ proc register_edge {pin} {
 
 set latest   ""
 set earliest ""
+set register_latency [dict create]
+set pin_slew {"" 0.0}
 foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
   if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
+  set slew [get_property $pin slew_max]
+  if {$slew > [lindex $pin_slew 1]} { set pin_slew [list [get_full_name $pin] $slew] }
   set value [latency $pin [register_edge $pin]]
   if {$value eq ""} continue
+  dict set register_latency [get_full_name $pin] $value
   if {$latest eq "" || $value > [lindex $latest 1]}     { set latest   [list $pin $value] }
   if {$earliest eq "" || $value < [lindex $earliest 1]} { set earliest [list $pin $value] }
 }
@@ -116,12 +122,17 @@ if {$latest eq ""} { error "clock_levels: no register of $clock has a propagated
 proc level_of {inst} {
   set name   [$inst getName]
   set master [[$inst getMaster] getName]
-  if {[regexp {_delay_\d+_\d+$} $name]}   { return "balancing delay" }
+  if {[regexp {_delay_g?\d+_\d+$} $name]} { return "balancing delay" }
   if {[string match ICG* $master]}        { return gate }
   if {[string match clk_leaf_* $name]}    { return leaf }
   if {[string match clk_cluster_* $name]} { return cluster }
   if {[string match clk_region_* $name]}  { return region }
-  if {$name eq "clk_trunk_0"}             { return root }
+  if {[string match clk_tap_* $name]}     { return tap }
+  if {[string match clk_sector_* $name]}  { return sector }
+  if {[string match clk_quadrant_* $name]} { return quadrant }
+  if {[string match clk_repeater_* $name]} { return repeater }
+  if {[string match clk_hub* $name]}      { return hub }
+  if {$name in {clk_root clk_trunk_0}}    { return root }
   if {[string match clk_trunk_* $name]} {
     set loads [lmap iterm [[[$inst getFirstOutput] getNet] getITerms] {
       expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]}}]
@@ -131,7 +142,7 @@ proc level_of {inst} {
   return other
 }
 
-set levels {port root repeater trunk region "balancing delay" cluster gate leaf other}
+set levels {port root repeater hub trunk quadrant sector tap region "balancing delay" cluster gate leaf other}
 
 # Stages from the port to one register clock pin: {level driver master delay}
 # where delay runs from the driver's input to the next stage's input
@@ -208,6 +219,44 @@ foreach level $levels {
 }
 append text [format "%-16s %8s %10.1f %8s %10.1f %8.1f\n" total "" [lindex $latest 1] "" \
   [lindex $earliest 1] [expr {[lindex $latest 1] - [lindex $earliest 1]}]]
+
+append text [format "\nworst slew at a register clock pin %.1f ps at %s\n" \
+  [lindex $pin_slew 1] [lindex $pin_slew 0]]
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# Registers that capture an ingress port or launch an egress port, against
+# the mean latency of every register of the clock
+set mean [expr {[tcl::mathop::+ {*}[dict values $register_latency]] / [dict size $register_latency]}]
+append text [format "\nport registers against the mean register latency of %.1f ps\n" $mean]
+append text [format "%-8s %8s %10s %10s %-s\n" ports count earliest latest "furthest register"]
+set ingress [lmap end [find_timing_paths -from [get_ports in_*] -group_path_count 5000 \
+  -endpoint_path_count 1] {get_property $end endpoint}]
+set egress  [lmap end [find_timing_paths -to [get_ports out_*] -group_path_count 5000 \
+  -endpoint_path_count 1 -unique_paths_to_endpoint] {get_property $end startpoint}]
+foreach {label pins} [list ingress $ingress egress $egress] {
+  set values {}
+  set furthest {"" 0.0}
+  foreach pin $pins {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} continue
+    foreach clock_pin [get_pins -quiet -of_objects $cell] {
+      set name [get_full_name $clock_pin]
+      if {![dict exists $register_latency $name]} continue
+      set offset [expr {[dict get $register_latency $name] - $mean}]
+      lappend values $offset
+      if {abs($offset) > abs([lindex $furthest 1])} { set furthest [list $name $offset] }
+    }
+  }
+  if {![llength $values]} {
+    append text [format "%-8s %8d\n" $label 0]
+    continue
+  }
+  append text [format "%-8s %8d %+10.1f %+10.1f %s\n" $label [llength $values] \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [lindex $furthest 0]]
+}
 
 set file [open $report w]
 puts -nonewline $file $text

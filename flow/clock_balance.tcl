@@ -1,0 +1,225 @@
+# ============================================================================
+# clock_balance.tcl : clk cluster balance on global-route parasitics
+# ============================================================================
+
+# Sourced by the global-route stage right after the first global route. The
+# clusters of the clk tree are balanced at the tree stage on placement
+# estimates, and on the global routes of R10's placement they came out 58 ps
+# apart at SS. The delay buffers in front of each cluster buffer and SRAM
+# gate are counted again here against the latencies on the global routes,
+# and added or removed.
+
+set block [ord::get_db_block]
+
+# Clock nets are timed with the platform's layer values. Routed clock nets
+# extracted lighter than the signal values of layer_rc.tcl predict, and
+# closer to the platform's.
+source $platform/setRC.tcl
+
+set balance_delay  [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set balance_margin 8
+set balance_stage  {27.0 15.0}
+
+# ----------------------------------------------------------------------------
+# Balanced drivers and their delay chains
+# ----------------------------------------------------------------------------
+
+proc balance_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|ICG)} $master]} {
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend sinks {*}[balance_sinks [$output getNet]]
+      }
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# Clock input of a balanced driver
+proc balance_input {driver} {
+  $driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+}
+
+# Delay buffers in front of a driver, nearest first
+proc balance_chain {driver} {
+  set chain  {}
+  set prefix "[$driver getName]_delay_"
+  set input  [balance_input $driver]
+  while 1 {
+    set source ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set source [$iterm getInst] }
+    }
+    if {$source eq "" ||
+        ![string equal -length [string length $prefix] $prefix [$source getName]]} break
+    lappend chain $source
+    set input [$source findITerm A]
+  }
+  return $chain
+}
+
+set balanced {}
+foreach inst [$block getInsts] {
+  set name   [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[string match clk_cluster_* $name] && ![string match *_delay_* $name]} {
+    lappend balanced $inst
+  } elseif {[string match ICG* $master] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend balanced $inst
+        break
+      }
+    }
+  }
+}
+set balanced_sinks [lmap driver $balanced {balance_sinks [[$driver getFirstOutput] getNet]}]
+
+# ----------------------------------------------------------------------------
+# Latency
+# ----------------------------------------------------------------------------
+
+# Mean of the early and late arrival of the rising edge at a pin, in ps, for
+# the slow and the fast corner
+proc balance_latency {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set arrivals [dict create]
+  foreach side {min max} pick {min max} {
+    set iterator [$vertex path_iterator rise $side]
+    while {[$iterator has_next]} {
+      set path [$iterator next]
+      if {![regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\)} [$path tag] -> scene]} continue
+      set time [$path arrival]
+      if {[dict exists $arrivals $scene $side]} {
+        set time [tcl::mathfunc::$pick $time [dict get $arrivals $scene $side]]
+      }
+      dict set arrivals $scene $side $time
+    }
+    $iterator finish
+  }
+  set times {}
+  foreach corner {slow fast} {
+    if {![dict exists $arrivals $corner min] || ![dict exists $arrivals $corner max]} { return "" }
+    lappend times [sta::time_sta_ui [expr {([dict get $arrivals $corner min] + [dict get $arrivals $corner max]) / 2}]]
+  }
+  return $times
+}
+
+proc balance_mean {sinks} {
+  set sum {0.0 0.0}
+  set count 0
+  foreach iterm $sinks {
+    set times [balance_latency [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+    if {$times eq ""} continue
+    set sum [lmap total $sum time $times {expr {$total + $time}}]
+    incr count
+  }
+  if {!$count} { error "clock balance: no clock arrival below [[lindex $sinks 0] getName]" }
+  lmap total $sum {expr {$total / $count}}
+}
+
+# ----------------------------------------------------------------------------
+# Balance
+# ----------------------------------------------------------------------------
+
+# Each round measures every cluster and finds the latency it would have with
+# no delay in front of it. The first round takes the 97th percentile of those
+# as target and gives the clusters beyond it a stronger buffer, the later
+# rounds take the latest. Delay buffers are then added or removed towards
+# the target.
+set stronger {
+  BUFx8_ASAP7_75t_SL  BUFx12_ASAP7_75t_SL
+  BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+}
+# The new delay buffers stay on their cluster buffer's spot until the last
+# round, and the router updates the changed nets at each estimate. Legalized
+# and rerouted after every round, in the first run of this stage, one round
+# took about ten minutes.
+global_route -start_incremental
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -global_routing
+  sta::worst_slack_cmd max
+  set means  [lmap sinks $balanced_sinks {balance_mean $sinks}]
+  set chains [lmap driver $balanced {balance_chain $driver}]
+
+  # Latency each driver would reach with no delay in front of it
+  set bases [lmap mean $means chain $chains {
+    lmap time $mean stage $balance_stage {expr {$time - [llength $chain] * $stage}}}]
+  set rank [expr {$round == 1 ? 0.97 : 1.0}]
+  set targets [lmap index {0 1} {
+    set values [lsort -real [lmap base $bases {lindex $base $index}]]
+    lindex $values [expr {min([llength $values] - 1, int($rank * [llength $values]))}]}]
+  set spread [lmap index {0 1} {
+    set values [lmap mean $means {lindex $mean $index}]
+    format "%.1f to %.1f" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]}]
+  puts "clock balance, round $round: cluster latency [lindex $spread 0] ps at SS,\
+    [lindex $spread 1] ps at FF, target [format %.1f [lindex $targets 0]] ps at SS"
+
+  set added   0
+  set removed 0
+  set resized 0
+  foreach driver $balanced base $bases chain $chains {
+    set stages [tcl::mathfunc::min {*}[lmap target $targets latency $base stage $balance_stage {
+      expr {int(floor(($target - $latency + $balance_margin / 2.0) / $stage))}}]]
+    if {$stages < 0} {
+      set master [[$driver getMaster] getName]
+      if {$round == 1 && [dict exists $stronger $master]} {
+        $driver swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
+        incr resized
+      }
+      set stages 0
+    }
+    set count [llength $chain]
+    if {$stages == $count} continue
+
+    # The buffer nearest the driver goes first
+    for {} {$count > $stages} {incr count -1} {
+      set delay  [lindex $chain 0]
+      set input  [balance_input $driver]
+      set inner  [$input getNet]
+      set source [[$delay findITerm A] getNet]
+      $input disconnect
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $inner
+      $input connect $source
+      set chain [lrange $chain 1 end]
+      incr removed
+    }
+    set box [$driver getBBox]
+    for {} {$count < $stages} {incr count} {
+      set input [balance_input $driver]
+      set index 0
+      while {[$block findInst "[$driver getName]_delay_g${round}_$index"] ne "NULL"} { incr index }
+      set name  "[$driver getName]_delay_g${round}_$index"
+      set delay [odb::dbInst_create $block $balance_delay $name]
+      [$delay findITerm A] connect [$input getNet]
+      set net [odb::dbNet_create $block "${name}_clk"]
+      $net setSigType CLOCK
+      [$delay findITerm Y] connect $net
+      $input disconnect
+      $input connect $net
+      $delay setLocation [$box xMin] [$box yMin]
+      $delay setPlacementStatus PLACED
+      incr added
+    }
+  }
+  puts "clock balance, round $round: $added delay buffers added, $removed removed, $resized drivers resized"
+  if {!$added && !$removed && !$resized} break
+}
+set_channel_blockages hard
+detailed_placement -max_displacement {60 60}
+set_channel_blockages soft
+global_route -end_incremental
+
+# Without a placement estimate here, the repair that follows stopped with
+# EST-0104 (inconsistent parasitics state). The stage estimates from the
+# global routes again before it repairs.
+source flow/layer_rc.tcl
+estimate_parasitics -placement
