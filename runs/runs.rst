@@ -34,6 +34,8 @@ R07   frozen RTL   global route -37.0   \-      -57.7   0        22     10,060  
 R08   frozen RTL   routed       -53.8   -2,566  -34.2   0        1      10,063    66,744   r08_routed_signoff
 R09   frozen RTL   routed       -63.0   -1,963  -21.1   0        1      9,823     63,889   r09_clock_rebuilt
 R10   frozen RTL   global route 2.3     0       -8.7    0        \-     \-        60,165   r10_scan_order
+R11   frozen RTL   routed       -39.8   -281    -3.3    0        0     9,686     62,133   r11_closure
+R12   frozen RTL   global route -8.6    \-      -9.0    0        \-     \-        62,436   r12_sector_tree
 ===== ============ ============ ======= ======= ======= ======== ===== ========= ======== ======================
 
 R01 is the netlist as synthesized. The hold figures up to R05 are with ideal
@@ -42,5 +44,6 @@ hold at FF, with propagated clocks. R07's DRC figure is the detailed router's
 own count when the work stopped, not a sign-off result. The figures of R08
 and R09 are the sign-off command's on extracted parasitics, and their DRC
 figure is the one routing short that the command reports (the DRC deck itself
-passed). R09 was signed off as routed, without its ECO stage. R10 stopped at
-global route. R04 is an experiment that was not kept.
+passed). R09 and R11 were signed off as routed, without their ECO stage,
+and R11's DRC figure is the sign-off's. R10 and R12 stopped at global route.
+R04 is an experiment that was not kept.

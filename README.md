@@ -8,23 +8,23 @@ per engine per cycle, and leave as decompressed beats on the east edge. The
 block is built in ASAP7 at 900 MHz with 12 SRAMs (8 history banks, 4 context
 store banks) and an APB3 slave on its own 200 MHz clock.
 
-![Placement of lzs_decomp: four context banks along the north edge, four history pairs under them, engine logic in the south band](runs/r05_rtl_place.png)
+![Routed lzs_decomp: four context banks along the north edge, four history pairs under them, engine logic in the south band](runs/r11_routed.png)
 
-The picture is the trial placement at 1.111 ns (run R05 in `runs/`): context
-banks along the north edge, a mirrored history pair per engine under them,
-engine logic across the south band, ingress logic in the north-west gap.
+The picture is the routed block of run R11 (`runs/r11_closure.rst`): context
+banks along the north edge, a history pair per engine under them, engine
+logic across the south band, ingress logic in the north-west gap.
 
 ## Targets and results
 
 The targets are those of the specification. The bench, coverage and mutant
 figures come from `signoff run --only lock,design,bench,coverage,mutants` on
-commit `b476332` (RTL `a097e17`), the placement figures from run R05 (commit
-`69c7f85`), the routed figures from R08 (the first pass, routed and filled at
-commit `f7c5a0e`) and R09 (the clock tree built by script, commit `7a958cd`,
-signed off as routed without its ECO stage), each read by the whole
-`signoff run` in both modes, and the last global-route figures from R10
-(commit `2d0d5ff`). `runs/signoff.csv` holds R09's figures. The block is not
-signed off.
+commit `b476332` (RTL `a097e17`) and, for the mutants, a mutants-only run on
+commit `60f35c0`. The placement figures come from run R05 (commit `69c7f85`).
+The routed figures come from R11 (flow of commit `ffd7a76`, signed off as
+routed before its ECO stage, read by the whole `signoff run` in both modes
+from a checkout at commit `0b3e0bb`), with R09 (commit `7a958cd`) for comparison, and the
+clock tree by sectors from R12 at global route (commit `0b3e0bb`).
+`runs/signoff.csv` still holds R09's figures. The block is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -32,26 +32,26 @@ signed off.
 | match latency, port to port | at most 6 cycles | 6 (138 probes) | bench `test=latency` |
 | exchange of a 2 KB history | at most 140 cycles | 133 | unit bench `swap_sequencer` |
 | core clock at SS, setup at placement | 1.111 ns, WNS no worse than -55 ps | WNS +0.1 ps, TNS 0 | R05 |
-| setup at SS, routed (sign-off) | not negative | -63.0 ps, 122 endpoints, TNS -1.963 ns (R08: -53.8 ps) | R09 |
-| hold at TT and FF, routed (sign-off) | not negative | -13.9 ps (4 endpoints), -21.1 ps (14), scan_in[3] to its chain | R09 |
-| clock insertion at SS, skew | at most 350 ps, within 80 ps | 400.9 ps; 109.3 / 95.7 / 88.2 ps at SS / TT / FF, routed | R09 |
-| port registers from the mean clock arrival | within 55.6 ps | pass (R08: 144.7 ps) | R09 |
-| clock-pin slew at TT | at most 60 ps | pass (R08: 223.1 ps) | R09 |
-| data slew | at most 320 ps | 255 pins over at SS, worst 418 ps (R08: 703) | R09 |
-| buffer at every switching port | every port | pass (R08: 25 ports without) | R09 |
-| utilization by the 52% definition | 52% at the trial netlist; regions at most 70% | 52.06% at R05; 58.00% routed | R05, R09 |
-| region density | at most 70% | 81.1% in the north-west gap, routed; 74.7% at global route of R10 | R09, R10 |
-| hold cells at SRAM inputs | about one per input (2,216) | 50, routed | R09 |
-| scan shift through every chain, four-state reset | no mismatch, no X | pass on the routed netlist | R09 |
-| placed cells | about 50,000 | 63,889 routed (taps excluded); 60,165 at global route of R10 | R09, R10 |
-| SLVT share | at most 28% | 1.32%, routed | R09 |
-| global route overflow, detailed route | none | 0 overflow; 1 M4 spacing short at one SRAM pin | R09 |
-| static IR drop | at most 3% per rail | 1.37% VSS, 0.87% VDD (R09: check stopped, see status) | R08 |
-| DRC deck, LVS (metal traced to pins) | clean | pass, pass | R09 |
-| power, workload at TT | not limited | 60.5 mW (SRAMs at model estimates) | R08 |
-| gate-level simulation | every run passes | 22 of 22 on the synthesized netlist | R09 |
+| setup at SS, routed (sign-off) | not negative | -39.8 ps, 21 endpoints, TNS -0.281 ns, parser token-boundary loop (R09: -63.0 ps) | R11 |
+| hold at TT and FF, routed (sign-off) | not negative | TT passes; -3.3 ps at FF (4 endpoints, ingress credit counters) (R09: -21.1 ps) | R11 |
+| clock insertion at SS, skew | at most 350 ps, within 80 ps | 378.6 ps; 68.2 / 53.1 / 47.4 ps at SS / TT / FF, routed (R09: 400.9 ps, 109.3 ps); sector tree 345.6 ps with 112.1 ps of skew at global route | R11, R12 |
+| port registers from the mean clock arrival | within 55.6 ps | pass | R11 |
+| clock-pin slew at TT | at most 60 ps | pass | R11 |
+| data slew | at most 320 ps | 35 pins over at SS, worst 343 ps (R09: 255 pins, 418 ps) | R11 |
+| buffer at every switching port | every port | pass | R11 |
+| utilization by the 52% definition | 52% at the trial netlist; regions at most 70% | 52.06% at R05; 57.21% routed | R05, R11 |
+| region density | at most 70% | 70.9% in the north middle gap, north-west gap 66.7%, routed (R09: 81.1% north-west) | R11 |
+| hold cells at SRAM inputs | about one per input (2,216) | 183, at global route | R11 |
+| scan shift through every chain, four-state reset | no mismatch, no X | pass on the routed netlist | R11 |
+| placed cells | about 50,000 | 62,133 routed (taps and fill excluded) | R11 |
+| SLVT share | at most 28% | 2.20%, routed | R11 |
+| global route overflow, detailed route | none | 0 overflow, 0 violations (R09: one M4 short) | R11 |
+| static IR drop | at most 3% per rail | 1.36% VSS, 1.12% VDD | R11 |
+| DRC deck, LVS (metal traced to pins) | clean | pass, pass | R11 |
+| power, workload at TT | not limited | 63.0 mW (SRAMs at model estimates) | R11 |
+| gate-level simulation | every run passes | 22 of 22 | R11 |
 | coverage of lines and branches | 90% each | 100% and 99.83% | function checks |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | function checks, R09 |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 (the survivor shown equivalent by a proof on the copy engine alone, not committed) | mutants run, `60f35c0` |
 
 The frozen floorplan has a die of 219.456 x 146.880 um (32,233.7 um2) and a
 core of 215.136 x 142.560 um.
@@ -76,47 +76,59 @@ Closed:
 - Flow stages from synthesis to GDS as make targets (`make gds`), the
   hand-off views (`make views`), and `make signoff`, which runs the flow, the
   own checks and the whole sign-off.
-- Routed, filled GDS of the frozen RTL (R08, and R09 with the clock tree
-  built by script), each read by the whole `signoff run` in `func` and
-  `shift`. On R09, DRC, LVS, gate-level simulation, equivalence, crossings,
-  port skew, clock-pin slew and port buffers pass.
+- Routed, filled GDS of the frozen RTL (R08, R09 and R11), each read by the
+  whole `signoff run` in `func` and `shift`. On R11, routing (no violation),
+  parasitics, power, IR drop, DRC, LVS, gate-level simulation, equivalence,
+  crossings, port skew, clock-pin slew, port buffers and register skew pass.
+- The outline is fixed at the frozen die (219.456 x 146.880 um), and the
+  floorplan check fails on any other.
 - Gate-level simulation of the synthesized netlist passes every run from all
   four starts. The bench assigns every DUT input from module-level code,
   because the sign-off's gate simulation does not wake a clock gate's latch
   on a write made inside a class method.
+- Mutants: 29 of 30 and 20 of 20 are caught. The survivor, the copy engine's
+  extension-take term, was shown by a proof on the copy engine alone to
+  change no output (the proof was run outside the repository and is not
+  committed).
 - Own checks, each seen to fail on a bad input by its self-test target: scan
   shift through every chain (`make scan-shift`), four-state reset simulation
   (`make reset-sim`), utilization, SLVT share, insertion and skew
   (`make metrics`), region density and hold cells per SRAM (`make regions`),
   and the floorplan and scan check.
 
-Open (every sign-off miss stands in `signoff/pending`, figures from R09):
-- Setup misses by 63.0 ps at SS (122 endpoints) on routed parasitics, 67 ps
-  worse than the global-route estimate; hold by 21.1 ps at FF (14
-  endpoints, scan_in[3] into its chain).
-- The ECO stage (`flow/eco.tcl`) has not run to its end on any database. Its
-  route stops on pins left without an access point (DRT-1231); the stage now
-  clears their neighbourhood and routes again, which was seen to work once.
-  R09 was signed off without it, so its setup, hold and data slew (255 pins
-  over 320 ps) had no repair on routed parasitics.
-- Power and IR drop stopped on R09, and 196 nets read partial parasitics: the
-  port buffers carried bus brackets in their instance names. The flow now
-  names them with underscores; not yet rerun.
-- Clock tree: 400.9 ps of insertion and 109.3 ps of register skew at SS
-  routed (limits 350 and 80). Port skew and clock-pin slew now pass.
-- One M4 spacing short at the same SRAM pin in R08 and R09.
-- The north-west gap is at 81.1% routed (R09) and 74.7% at global route with
-  the scan chains ordered along the tree (R10), over the 70% limit.
-- R10 (scan chains ordered along the clock tree) is not routed.
-- The clock balancing of the tree stage calls the arrival procedure of the
-  sign-off's SDC helper, which is internal to that helper.
-- Mutant survivors: the write-clock gate enable of a history bank (seen only
-  in scan shift), the extension-take term of the copy engine, and the parser's
-  reserved-offset flag.
+Open (every sign-off miss stands in `signoff/pending`, figures from R11):
+- Setup misses by 39.8 ps at SS (21 endpoints, the parser's token-boundary
+  loop in engine 2) and hold by 3.3 ps at FF (4 endpoints) on routed
+  parasitics, with 35 pins over the 320 ps slew limit. R11 was signed off
+  before its ECO stage.
+- The ECO stage (`flow/eco.tcl`) now takes out every signal wire and routes
+  again from the kept guides in one pass. It has not yet run to its end: on
+  R09 the run was cut off in its third routing pass, past the point where the
+  earlier version stopped, and on R11 it was stopped by the kernel for lack of
+  memory beside the sign-off. It needs about 27 GB alone.
+- Clock insertion is 378.6 ps at SS routed (limit 350). The tree by sectors
+  with balancing on the global routes (R12) reads 345.6 ps at global route,
+  but one cluster puts the skew at 112.1 ps there (limit 80). R11's skew
+  passes.
+- The north middle gap is at 70.9% routed (72.5% in R12 at global route),
+  over the 70% limit.
+- R12 is not routed.
 - The engines are not held in their columns: the columns need 75% density at
   the 52% core (R04).
 - The dispatcher (13,313 cells) and swap sequencer (4,780) are far above the
-  plan's estimates.
+  plan's estimates, and the block has 62,133 routed cells against about
+  50,000 planned.
+- The bench's workload measure can be moved by a starved early packet: a
+  scratch dispatcher that waited for every engine to be idle read 15.75 tokens
+  per cycle and passed. The stateless revision's bench guards against it, the
+  base bench does not yet.
+- The decode counter after a decode error in the last data beat followed by
+  an empty EOP beat differs by error kind (an offset error counts one decode
+  error, a reserved offset none). The specification does not rule on it, and
+  the bench does not test it.
+- The stateless revision (`eco/`): specification, RTL patch and bench are in
+  place (`make eco-rtl`, `make eco-bench`); its ECO script on the routed
+  database, its sign-off configuration and its hand-off views are not.
 
 The block is not signed off.
 
@@ -143,7 +155,7 @@ The block is not signed off.
 The machine image provides `signoff` (the project's sign-off command; only
 `SIGNOFF PASS` is signed off), Yosys 0.69 with read_slang, OpenROAD and
 OpenROAD-flow-scripts (ASAP7 platform at `$FLOW_HOME`), Verilator 5.046,
-Icarus Verilog 13 and KLayout. CI installs `make`, `python3` and `rsync` from
+Icarus Verilog 13 and KLayout. CI installs `make`, `python3`, `rsync`, `gzip` and `patch` from
 Debian, and `make model` needs Debian's `rumur`.
 
 ## Commands
