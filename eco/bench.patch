@@ -129,16 +129,15 @@ diff -ru a/tb/lzs_decomp_tests.svh b/tb/lzs_decomp_tests.svh
          index++;
        end
        $display("%s: %0d packets queued", name, index);
-@@ -120,6 +127,8 @@
+@@ -120,6 +127,7 @@
        case_record file_records[$];
        int unsigned state = 32'h4C5A_5344;
        bit have_file;
 +      bit stateless = $test$plusargs("stateless");
-+      int early;
+       int early;
        int file_packets;
        longint start;
-       longint finish;
-@@ -148,7 +157,7 @@
+@@ -149,7 +157,7 @@
            fail($sformatf("workload packet %0d is %0d bytes", i, data.size()));
          if (have_file && !same_bytes(data, file_records[i].data))
            fail($sformatf("workload packet %0d differs from workload.pkt", i));
@@ -147,25 +146,7 @@ diff -ru a/tb/lzs_decomp_tests.svh b/tb/lzs_decomp_tests.svh
        end
  
        wait_traffic("workload", 100000);
-@@ -180,6 +189,17 @@
-         $display("FIGURE tokens_per_cycle %0.2f", rate);
-         if (rate < 3.1)
-           fail($sformatf("workload: %0.3f tokens per cycle, below 3.1", rate));
-+
-+        // The window holds packets 64 to 255 only while each of them ends
-+        // after the last of packets 0 to 63. A starved early packet moves the
-+        // window's start and can make any rate appear, up to above the
-+        // engines' limit of one token per cycle each.
-+        early = 0;
-+        for (int i = 64; i < 256; i++)
-+          if (packets[i].eop_cycle <= start)
-+            early++;
-+        if (early != 0 || rate > 4.0)
-+          fail($sformatf("workload: %0d of packets 64 to 255 ended before the window, rate %0.2f", early, rate));
-       end
-       wait_credits("workload");
-       check_counters("workload");
-@@ -558,7 +578,7 @@
+@@ -570,7 +578,7 @@
        // the reference decoder against every result of the model
        foreach (names[i]) begin
          int packets;
@@ -174,7 +155,7 @@ diff -ru a/tb/lzs_decomp_tests.svh b/tb/lzs_decomp_tests.svh
          if (misses != 0)
            fail($sformatf("reference decoder against %s.exp: %0d misses", names[i], misses));
          else
-@@ -769,10 +789,9 @@
+@@ -781,10 +789,9 @@
        void'(data.pop_back());
        void'(send_packet(13, data));
  
@@ -186,7 +167,7 @@ diff -ru a/tb/lzs_decomp_tests.svh b/tb/lzs_decomp_tests.svh
        gen_sync(14);
        wait_traffic("framing part 1", 50000);
        gen_sync(14);
-@@ -1126,10 +1145,9 @@
+@@ -1138,10 +1145,9 @@
          gate_open[gates[i]] = 1;
        wait_traffic("busy command", 20000);
  
@@ -198,7 +179,7 @@ diff -ru a/tb/lzs_decomp_tests.svh b/tb/lzs_decomp_tests.svh
        gen_sync(10);
        wait_traffic("stateless", 20000);
        gen_sync(10);
-@@ -1145,18 +1163,18 @@
+@@ -1157,18 +1163,18 @@
        apb_check(ADDR_STATUS, 32'h0, "STATUS after SNAP with bit 0 clear");
        check_counters("apb commands");
  
@@ -221,7 +202,7 @@ diff -ru a/tb/lzs_decomp_tests.svh b/tb/lzs_decomp_tests.svh
        for (int i = 0; i < 4; i++) begin
          apb_write(ADDR_IRQ_ENABLE, 32'(1 << i));
          pclk_wait(1);
-@@ -1165,9 +1183,9 @@
+@@ -1177,9 +1183,9 @@
        end
        apb_write(ADDR_IRQ_ENABLE, 32'hF);
        apb_write(ADDR_IRQ_STATUS, 32'h1);
@@ -234,7 +215,7 @@ diff -ru a/tb/lzs_decomp_tests.svh b/tb/lzs_decomp_tests.svh
        pclk_wait(1);
        if (apb_irq !== 1'b0)
          fail("apb_irq stays high after W1C");
-@@ -1732,8 +1750,8 @@
+@@ -1744,8 +1750,8 @@
        int c;
  
        // A stateless SOP waits while the engine that holds its context's
@@ -245,7 +226,7 @@ diff -ru a/tb/lzs_decomp_tests.svh b/tb/lzs_decomp_tests.svh
        c = resident[resident.size() - 1];
        gen_sync(c);
        writer = new;
-@@ -1743,7 +1761,6 @@
+@@ -1755,7 +1761,6 @@
        gen_advance(c, writer.produced);
        void'(send_packet(c, writer.to_bytes(0)));
        void'(send_packet(c, random_stream(c, 30, 1), 1));
@@ -253,7 +234,7 @@ diff -ru a/tb/lzs_decomp_tests.svh b/tb/lzs_decomp_tests.svh
        void'(send_packet(c, reaching_stream(c, 40)));
        wait_traffic("stateless SOP behind a busy engine", 20000);
        note_use(c);
-@@ -1761,7 +1778,6 @@
+@@ -1773,7 +1778,6 @@
          packet.by_command = 1;
          if (i == 0) begin
            void'(send_packet(c, random_stream(c, 30, 1), 1));
@@ -261,7 +242,7 @@ diff -ru a/tb/lzs_decomp_tests.svh b/tb/lzs_decomp_tests.svh
          end else begin
            void'(send_packet(c, random_stream(c, 30, 1)));
          end
-@@ -1860,20 +1876,19 @@
+@@ -1872,20 +1876,19 @@
          fail($sformatf("%s: no credit came back while two contexts had credits due", what));
      endfunction
  
@@ -291,7 +272,7 @@ diff -ru a/tb/lzs_decomp_tests.svh b/tb/lzs_decomp_tests.svh
        for (int i = 0; i < held.size(); i++) begin
          int gate;
          int c = held[i];
-@@ -1884,22 +1899,21 @@
+@@ -1896,22 +1899,21 @@
          for (int j = 2; j < 5 && j < up_queue[c].size(); j++)
            up_queue[c][j].prompt = 1;
        end
@@ -326,7 +307,7 @@ diff -ru a/tb/lzs_decomp_tests.svh b/tb/lzs_decomp_tests.svh
            tally_framing++;
          end
        end
-@@ -1907,8 +1921,8 @@
+@@ -1919,8 +1921,8 @@
        seen = 0;
        while (!seen && waited < 500) begin
          seen = 1;
@@ -337,7 +318,7 @@ diff -ru a/tb/lzs_decomp_tests.svh b/tb/lzs_decomp_tests.svh
              seen = 0;
          clk_wait(1);
          waited++;
-@@ -1921,21 +1935,22 @@
+@@ -1933,21 +1935,22 @@
        log_credit_ctx.delete();
        log_credit_cycle.delete();
        credit_log_on = 1;
@@ -365,7 +346,7 @@ diff -ru a/tb/lzs_decomp_tests.svh b/tb/lzs_decomp_tests.svh
        foreach (gates[i])
          gate_open[gates[i]] = 1;
        wait_traffic("credit order", 20000);
-@@ -1944,7 +1959,8 @@
+@@ -1956,7 +1959,8 @@
        check_credit_order("credit order");
        foreach (held[i])
          note_use(held[i]);
@@ -375,7 +356,7 @@ diff -ru a/tb/lzs_decomp_tests.svh b/tb/lzs_decomp_tests.svh
      endtask
  
      // --------------------------------------------------------------------------
-@@ -2005,8 +2021,8 @@
+@@ -2017,8 +2021,8 @@
        command_sweep(OP_FLUSH, SHAPE_ERROR, 20);
        command_sweep(OP_RESET, SHAPE_IDLE, 20);
        busy_history_cases();

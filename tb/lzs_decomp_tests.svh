@@ -120,6 +120,7 @@
       case_record file_records[$];
       int unsigned state = 32'h4C5A_5344;
       bit have_file;
+      int early;
       int file_packets;
       longint start;
       longint finish;
@@ -180,6 +181,17 @@
         $display("FIGURE tokens_per_cycle %0.2f", rate);
         if (rate < 3.1)
           fail($sformatf("workload: %0.3f tokens per cycle, below 3.1", rate));
+
+        // The window holds packets 64 to 255 only while each of them ends
+        // after the last of packets 0 to 63. A starved early packet moves the
+        // window's start and can make any rate appear, up to above the
+        // engines' limit of one token per cycle each.
+        early = 0;
+        for (int i = 64; i < 256; i++)
+          if (packets[i].eop_cycle <= start)
+            early++;
+        if (early != 0 || rate > 4.0)
+          fail($sformatf("workload: %0d of packets 64 to 255 ended before the window, rate %0.2f", early, rate));
       end
       wait_credits("workload");
       check_counters("workload");
