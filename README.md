@@ -118,10 +118,6 @@ Open (every sign-off miss stands in `signoff/pending`, figures from R11):
 - The dispatcher (13,313 cells) and swap sequencer (4,780) are far above the
   plan's estimates, and the block has 62,133 routed cells against about
   50,000 planned.
-- The bench's workload measure can be moved by a starved early packet: a
-  scratch dispatcher that waited for every engine to be idle read 15.75 tokens
-  per cycle and passed. The stateless revision's bench guards against it, the
-  base bench does not yet.
 - The decode counter after a decode error in the last data beat followed by
   an empty EOP beat differs by error kind (an offset error counts one decode
   error, a reserved offset none). The specification does not rule on it, and
