@@ -15,39 +15,52 @@ set block [ord::get_db_block]
 
 set_channel_blockages hard
 
-# The clock tree adds about nine points of density to the north-west gap with
-# the dispatcher's gate copies and leaf buffers, far more than to any other
-# region. One row in seven of that gap is blocked while the cells are placed,
-# so that the dispatcher's surplus spreads south and the tree finds room.
-set reserve_step 7
-set west_bank ""
-foreach inst [$block getInsts] {
-  if {[string map {\\ ""} [$inst getName]] eq {g_store[0].u_store/u_ram}} { set west_bank $inst }
-}
-if {$west_bank eq ""} {
-  error "global_place: context bank 0 not found"
-}
-set gap_ux [[$west_bank getBBox] xMin]
-set gap_ly [[$west_bank getBBox] yMin]
-set gap_rows {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] >= $gap_ly && [$box xMax] <= $gap_ux} {
-    lappend gap_rows [list [$box yMin] [$box xMin] [$box xMax] [$box yMax]]
+# The tree stage and hold repair add ten to twelve points of density to the
+# west and middle gaps, against two to four in the south columns, with the
+# gate copies, leaf buffers and hold cells of the dispatcher and the swap
+# sequencer. Rows of both gaps are blocked while the cells are placed, so that
+# the logic of other units that would fill them (the nearest engine's parser
+# in the middle gap) goes south or east and the later cells find room.
+proc store_bank {bank} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string map {\\ ""} [$inst getName]] eq "g_store\[$bank\].u_store/u_ram"} { return $inst }
   }
+  error "global_place: context bank $bank not found"
 }
-set reserved {}
-set index 0
-foreach row [lsort -integer -index 0 $gap_rows] {
-  lassign $row ly lx ux uy
-  if {$index % $reserve_step == $reserve_step / 2} {
-    lappend reserved [odb::dbBlockage_create $block $lx $ly $ux $uy]
+
+# Blocks every step-th row that lies wholly between lx and ux above ly
+proc reserve_rows {lx ux ly step} {
+  set block [ord::get_db_block]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $ly && [$box xMin] >= $lx && [$box xMax] <= $ux} {
+      lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$box yMax]]
+    }
   }
-  incr index
+  set reserved {}
+  set index 0
+  foreach row [lsort -integer -index 0 $rows] {
+    lassign $row row_ly row_lx row_ux row_uy
+    if {$index % $step == $step / 2} {
+      lappend reserved [odb::dbBlockage_create $block $row_lx $row_ly $row_ux $row_uy]
+    }
+    incr index
+  }
+  if {![llength $reserved]} {
+    error "global_place: no rows found between $lx and $ux"
+  }
+  return $reserved
 }
-if {![llength $reserved]} {
-  error "global_place: no rows found in the north-west gap"
-}
+
+set west_step   6
+set middle_step 5
+set bank0 [[store_bank 0] getBBox]
+set bank1 [[store_bank 1] getBBox]
+set bank2 [[store_bank 2] getBBox]
+set reserved [concat \
+  [reserve_rows [[$block getCoreArea] xMin] [$bank0 xMin] [$bank0 yMin] $west_step] \
+  [reserve_rows [$bank1 xMax] [$bank2 xMin] [$bank1 yMin] $middle_step]]
 
 global_placement -density $::env(FLOW_PLACE_DENSITY) -timing_driven -routability_driven
 
