@@ -65,6 +65,89 @@ proc balance_chain {driver} {
   return $chain
 }
 
+# ----------------------------------------------------------------------------
+# Loads across a macro
+# ----------------------------------------------------------------------------
+
+# A tap or cluster load that its driver can reach by neither L-shaped path
+# without passing over a macro is handed to the nearest driver of the same
+# level that can. In R12 tap 31 and cluster 236 reached across engine 2's odd
+# history bank and context bank 2, and a global route after the balance took
+# both 120 um south round the history banks (167 and 145 um of wire for 53 and
+# 38 um of bounding box), which left the cluster 60 ps late.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc balance_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Whether a horizontal or vertical segment passes over a macro
+proc balance_blocked {x0 y0 x1 y1} {
+  foreach box $::macro_boxes {
+    lassign $box left bottom right top
+    if {max($x0, $x1) > $left && min($x0, $x1) < $right &&
+        max($y0, $y1) > $bottom && min($y0, $y1) < $top} { return 1 }
+  }
+  return 0
+}
+
+proc balance_crossing {from to} {
+  lassign [balance_centre $from] x0 y0
+  lassign [balance_centre $to] x1 y1
+  expr {([balance_blocked $x0 $y0 $x1 $y0] || [balance_blocked $x1 $y0 $x1 $y1]) &&
+        ([balance_blocked $x0 $y0 $x0 $y1] || [balance_blocked $x0 $y1 $x1 $y1])}
+}
+
+proc balance_loads {driver} {
+  lmap iterm [[[$driver findITerm Y] getNet] getITerms] {
+    expr {[$iterm isInputSignal] ? $iterm : [continue]}}
+}
+
+# The router picks up the changed nets at the first estimate of the balance.
+# A driver takes at most two loads over the largest fanout of its level.
+global_route -start_incremental
+set handed 0
+foreach level {tap cluster} {
+  set drivers [lmap inst [$block getInsts] {
+    expr {[regexp "^clk_${level}_\[0-9\]+\$" [$inst getName]] ? $inst : [continue]}}]
+  set limit [expr {2 + [tcl::mathfunc::max 0 {*}[lmap driver $drivers {llength [balance_loads $driver]}]]}]
+  foreach driver $drivers {
+    foreach iterm [balance_loads $driver] {
+      set load [$iterm getInst]
+      if {![balance_crossing $driver $load]} continue
+      lassign [balance_centre $load] x y
+      set best ""
+      foreach other $drivers {
+        if {$other eq $driver || [llength [balance_loads $other]] >= $limit ||
+            [balance_crossing $other $load]} continue
+        lassign [balance_centre $other] other_x other_y
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$best eq "" || $distance < $shortest} {
+          set best $other
+          set shortest $distance
+        }
+      }
+      if {$best eq ""} {
+        puts "clock balance: no $level driver reaches [$load getName] without crossing a macro"
+        continue
+      }
+      $iterm disconnect
+      $iterm connect [[$best findITerm Y] getNet]
+      puts [format "clock balance: %s moved from %s to %s, %.1f um away" [$load getName] \
+        [$driver getName] [$best getName] [expr {$shortest / double([$block getDefUnits])}]]
+      incr handed
+    }
+  }
+}
+puts "clock balance: $handed loads across a macro handed to another driver"
+
 set balanced {}
 foreach inst [$block getInsts] {
   set name   [$inst getName]
@@ -142,7 +225,6 @@ set stronger {
 # round, and the router updates the changed nets at each estimate. Legalized
 # and rerouted after every round, in the first run of this stage, one round
 # took about ten minutes.
-global_route -start_incremental
 for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -global_routing
   sta::worst_slack_cmd max

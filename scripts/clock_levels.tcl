@@ -144,8 +144,25 @@ proc level_of {inst} {
 
 set levels {port root repeater hub trunk quadrant sector tap region "balancing delay" cluster gate leaf other}
 
-# Stages from the port to one register clock pin: {level driver master delay}
-# where delay runs from the driver's input to the next stage's input
+proc net_loads {net} {
+  llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+# Wire length of a net's global route in um, from gcell centre to gcell
+# centre along each guide, or "-" without guides
+proc route_length {net} {
+  if {!$::guides} { return - }
+  set length 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    incr length [expr {abs([$box dx] - [$box dy])}]
+  }
+  format %.1f [expr {$length / double([[ord::get_db_block] getDefUnits])}]
+}
+
+# Stages from the port to one register clock pin: {level driver master delay
+# loads route} where delay runs from the driver's input to the next stage's
+# input, and loads and route belong to the net the driver drives
 proc trace {pin edge} {
   set stages {}
   set iterm [sta::sta_to_db_pin $pin]
@@ -157,7 +174,7 @@ proc trace {pin edge} {
       if {[$other isOutputSignal]} { set driver $other }
     }
     if {$driver eq ""} {
-      lappend stages [list port $::clock - $end]
+      lappend stages [list port $::clock - $end [net_loads $net] [route_length $net]]
       break
     }
     set inst  [$driver getInst]
@@ -174,7 +191,7 @@ proc trace {pin edge} {
     }
     set start [latency [get_pins [$inst getName]/[[$input getMTerm] getName]] $edge]
     lappend stages [list [level_of $inst] [$inst getName] [[$inst getMaster] getName] \
-                    [expr {$end - $start}]]
+                    [expr {$end - $start}] [net_loads $net] [route_length $net]]
     set end   $start
     set iterm $input
   }
@@ -191,9 +208,10 @@ foreach {label item} [list latest $latest earliest $earliest] {
   set stages [trace $pin [register_edge $pin]]
   dict set traces $label $stages
   append text [format "%s register %s at %.1f ps\n" $label [get_full_name $pin] $value]
+  append text [format "  %-16s %-44s %-22s %7s %6s %8s\n" level driver cell ps loads "route um"]
   foreach stage $stages {
-    lassign $stage level name master delay
-    append text [format "  %-16s %-44s %-22s %7.1f\n" $level $name $master $delay]
+    lassign $stage level name master delay loads route
+    append text [format "  %-16s %-44s %-22s %7.1f %6d %8s\n" $level $name $master $delay $loads $route]
   }
   append text "\n"
 }
