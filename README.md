@@ -23,7 +23,7 @@ commit `60f35c0`. The placement figures come from run R05 (commit `69c7f85`).
 The routed figures come from R11 (flow of commit `ffd7a76`, signed off as
 routed before its ECO stage, read by the whole `signoff run` in both modes
 from a checkout at commit `0b3e0bb`), with R09 (commit `7a958cd`) for comparison, and the
-clock tree by sectors from R12 at global route (commit `0b3e0bb`).
+clock tree by sectors from R13 at global route (commit `9e67dd1`).
 `runs/signoff.csv` still holds R09's figures. The block is not signed off.
 
 | target | specification | measured | run |
@@ -34,7 +34,7 @@ clock tree by sectors from R12 at global route (commit `0b3e0bb`).
 | core clock at SS, setup at placement | 1.111 ns, WNS no worse than -55 ps | WNS +0.1 ps, TNS 0 | R05 |
 | setup at SS, routed (sign-off) | not negative | -39.8 ps, 21 endpoints, TNS -0.281 ns, parser token-boundary loop (R09: -63.0 ps) | R11 |
 | hold at TT and FF, routed (sign-off) | not negative | TT passes; -3.3 ps at FF (4 endpoints, ingress credit counters) (R09: -21.1 ps) | R11 |
-| clock insertion at SS, skew | at most 350 ps, within 80 ps | 378.6 ps; 68.2 / 53.1 / 47.4 ps at SS / TT / FF, routed (R09: 400.9 ps, 109.3 ps); sector tree 345.6 ps with 112.1 ps of skew at global route | R11, R12 |
+| clock insertion at SS, skew | at most 350 ps, within 80 ps | 378.6 ps; 68.2 / 53.1 / 47.4 ps at SS / TT / FF, routed (R09: 400.9 ps, 109.3 ps); sector tree 296.8 ps, 63.2 / 56.3 / 55.1 ps at global route | R11, R13 |
 | port registers from the mean clock arrival | within 55.6 ps | pass | R11 |
 | clock-pin slew at TT | at most 60 ps | pass | R11 |
 | data slew | at most 320 ps | 35 pins over at SS, worst 343 ps (R09: 255 pins, 418 ps) | R11 |
@@ -107,12 +107,15 @@ Open (every sign-off miss stands in `signoff/pending`, figures from R11):
   earlier version stopped, and on R11 it was stopped by the kernel for lack of
   memory beside the sign-off. It needs about 27 GB alone.
 - Clock insertion is 378.6 ps at SS routed (limit 350). The tree by sectors
-  with balancing on the global routes (R12) reads 345.6 ps at global route,
-  but one cluster puts the skew at 112.1 ps there (limit 80). R11's skew
-  passes.
+  with balancing on the global routes reads 296.8 ps and 63.2 ps of skew at
+  global route (R13), once the clock loads that could be reached only across
+  a macro were handed to other drivers (R12 read 112.1 ps of skew). It is not
+  yet routed.
 - The north middle gap is at 70.9% routed (72.5% in R12 at global route),
-  over the 70% limit.
-- R12 is not routed.
+  over the 70% limit. Rows of that gap are now reserved during global
+  placement, which gave 61.2% after the tree stage in a trial (every region
+  within 65.5%), not yet run to global route.
+- R12 and R13 are not routed.
 - The engines are not held in their columns: the columns need 75% density at
   the 52% core (R04).
 - The dispatcher (13,313 cells) and swap sequencer (4,780) are far above the
