@@ -106,10 +106,38 @@ skew, clock-pin slew and gate-level simulation pass. The clock skew passes at
 every corner, and the insertion delay is 28.6 ps over the limit. It grew
 14.6 ps from global route to routing.
 
-4. Not checked
+4. ECO stage
+============
+
+The ECO stage then ran on R11 alone at 14 threads with the stage of commit
+``1077c58`` (``make build/flow_r11/eco.odb``), its first run to the end. Its
+first attempt had been stopped by the kernel for lack of memory when the
+sign-off ran beside it. On the extracted route it repaired slew, setup and
+hold, changing 60 cells, then took out every signal wire and routed 60,615
+signal nets and 179 clock nets again from the kept guides, in 31 passes
+(44,632 violations in the first, none in the last). The figures are the
+stage's own, on its own extraction of the rerouted block.
+
+=============================== ===================== =====================
+Figure                          routed R11            after the ECO stage
+=============================== ===================== =====================
+setup at SS                     -39.8 ps, 21          +7.9 ps, none
+                                endpoints             
+hold at FF                      -6.1 ps, 4 endpoints  +8.0 ps, none
+slew over 320 ps                35 pins               none
+route violations                0                     0
+detailed route                  85.7 min, 12 threads  113.7 min, 14 threads
+peak memory of the router       27.3 GB               29.7 GB
+=============================== ===================== =====================
+
+The stage's slack before the reroute came within 0.1 ps of the sign-off's
+setup figure on the same route (-39.8 ps). The ECO database was filled and
+streamed and handed to the whole sign-off, which had not finished when these
+figures were recorded.
+
+5. Not checked
 ==============
 
-The ECO stage did not run on R11 before this sign-off: its first attempt was
-stopped by the kernel for lack of memory when the sign-off ran beside it. The
-sign-off was run without ``--record``, so ``runs/signoff.csv`` still holds an
-earlier run's figures.
+The sign-off was run without ``--record``, so ``runs/signoff.csv`` still
+holds an earlier run's figures. The own checks and the views were run on the
+routed database before the ECO stage, not after it.

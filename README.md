@@ -101,11 +101,13 @@ Open (every sign-off miss stands in `signoff/pending`, figures from R11):
   loop in engine 2) and hold by 3.3 ps at FF (4 endpoints) on routed
   parasitics, with 35 pins over the 320 ps slew limit. R11 was signed off
   before its ECO stage.
-- The ECO stage (`flow/eco.tcl`) now takes out every signal wire and routes
-  again from the kept guides in one pass. It has not yet run to its end: on
-  R09 the run was cut off in its third routing pass, past the point where the
-  earlier version stopped, and on R11 it was stopped by the kernel for lack of
-  memory beside the sign-off. It needs about 27 GB alone.
+- The ECO stage (`flow/eco.tcl`) takes out every signal wire and routes
+  again from the kept guides in one pass. On R11 it ran to its end (120
+  minutes at 14 threads, 29.7 GB): by its own timing on its own extraction,
+  setup +7.9 ps at SS, hold +8.0 ps at FF, no slew miss and no route
+  violation. The sign-off of that database had not finished at this commit,
+  so the pending rows still carry the figures from before the stage. It must
+  never run beside the sign-off, which took the memory of its first attempt.
 - Clock insertion is 378.6 ps at SS routed (limit 350). The tree by sectors
   with balancing on the global routes reads 296.8 ps and 63.2 ps of skew at
   global route (R13), once the clock loads that could be reached only across
