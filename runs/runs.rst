@@ -35,6 +35,7 @@ R08   frozen RTL   routed       -53.8   -2,566  -34.2   0        1      10,063  
 R09   frozen RTL   routed       -63.0   -1,963  -21.1   0        1      9,823     63,889   r09_clock_rebuilt
 R10   frozen RTL   global route 2.3     0       -8.7    0        \-     \-        60,165   r10_scan_order
 R11   frozen RTL   routed       -39.8   -281    -3.3    0        0     9,686     62,133   r11_closure
+R11e  frozen RTL   ECO stage    7.9     0       8.0     0        0     \-        \-       r11_closure
 R12   frozen RTL   global route -8.6    \-      -9.0    0        \-     \-        62,436   r12_sector_tree
 R13   frozen RTL   global route -20.5   \-      -1.0    0        \-     \-        \-       r13_clock_balance
 ===== ============ ============ ======= ======= ======= ======== ===== ========= ======== ======================
@@ -47,4 +48,5 @@ and R09 are the sign-off command's on extracted parasitics, and their DRC
 figure is the one routing short that the command reports (the DRC deck itself
 passed). R09 and R11 were signed off as routed, without their ECO stage,
 and R11's DRC figure is the sign-off's. R10, R12 and R13 stopped at global route.
-R04 is an experiment that was not kept.
+R11e is the ECO stage on R11, with the stage's own figures on its own
+extraction. R04 is an experiment that was not kept.
