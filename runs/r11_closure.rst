@@ -130,14 +130,18 @@ detailed route                  85.7 min, 12 threads  113.7 min, 14 threads
 peak memory of the router       27.3 GB               29.7 GB
 =============================== ===================== =====================
 
-The stage's slack before the reroute came within 0.1 ps of the sign-off's
-setup figure on the same route (-39.8 ps). The ECO database was filled and
-streamed and handed to the whole sign-off, which had not finished when these
-figures were recorded.
+The stage's slack before the reroute equals the sign-off's setup figure on
+the same route (-39.8 ps). The ECO database was filled, streamed and read by
+the whole ``signoff run``, which passed every check in both modes except the
+record: setup +0.8 ps at SS (``in_ctx[0]`` into the dispatcher), hold +8.0 ps
+at FF, worst slew 304 ps, no route violation. The stage's own +7.9 ps is 7 ps
+above the sign-off's, which extracts the filled database. The scan shift and
+four-state reset checks pass on the ECO netlist, and the north middle gap
+still reads 70.9%.
 
 5. Not checked
 ==============
 
-The sign-off was run without ``--record``, so ``runs/signoff.csv`` still
-holds an earlier run's figures. The own checks and the views were run on the
-routed database before the ECO stage, not after it.
+Both sign-off runs were made without ``--record``, so ``runs/signoff.csv``
+still holds an earlier run's figures. The clock check and the views were run
+on the routed database before the ECO stage, not after it.

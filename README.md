@@ -20,9 +20,10 @@ The targets are those of the specification. The bench, coverage and mutant
 figures come from `signoff run --only lock,design,bench,coverage,mutants` on
 commit `b476332` (RTL `a097e17`) and, for the mutants, a mutants-only run on
 commit `60f35c0`. The placement figures come from run R05 (commit `69c7f85`).
-The routed figures come from R11 (flow of commit `ffd7a76`, signed off as
-routed before its ECO stage, read by the whole `signoff run` in both modes
-from a checkout at commit `0b3e0bb`), with R09 (commit `7a958cd`) for comparison, and the
+The routed figures come from R11 (flow of commit `ffd7a76`, read by the
+whole `signoff run` in both modes as routed from a checkout at commit
+`0b3e0bb`, and after its ECO stage (commit `1077c58`) from a checkout at
+commit `38f8176`), with R09 (commit `7a958cd`) for comparison, and the
 clock tree by sectors from R13 at global route (commit `9e67dd1`).
 `runs/signoff.csv` still holds R09's figures. The block is not signed off.
 
@@ -32,12 +33,12 @@ clock tree by sectors from R13 at global route (commit `9e67dd1`).
 | match latency, port to port | at most 6 cycles | 6 (138 probes) | bench `test=latency` |
 | exchange of a 2 KB history | at most 140 cycles | 133 | unit bench `swap_sequencer` |
 | core clock at SS, setup at placement | 1.111 ns, WNS no worse than -55 ps | WNS +0.1 ps, TNS 0 | R05 |
-| setup at SS, routed (sign-off) | not negative | -39.8 ps, 21 endpoints, TNS -0.281 ns, parser token-boundary loop (R09: -63.0 ps) | R11 |
-| hold at TT and FF, routed (sign-off) | not negative | TT passes; -3.3 ps at FF (4 endpoints, ingress credit counters) (R09: -21.1 ps) | R11 |
+| setup at SS, routed (sign-off) | not negative | +0.8 ps after the ECO stage (before it: -39.8 ps, 21 endpoints; R09: -63.0 ps) | R11 |
+| hold at TT and FF, routed (sign-off) | not negative | +15.3 ps at TT, +8.0 ps at FF after the ECO stage (before it: -3.3 ps at FF) | R11 |
 | clock insertion at SS, skew | at most 350 ps, within 80 ps | 378.6 ps; 68.2 / 53.1 / 47.4 ps at SS / TT / FF, routed (R09: 400.9 ps, 109.3 ps); sector tree 296.8 ps, 63.2 / 56.3 / 55.1 ps at global route | R11, R13 |
 | port registers from the mean clock arrival | within 55.6 ps | pass | R11 |
 | clock-pin slew at TT | at most 60 ps | pass | R11 |
-| data slew | at most 320 ps | 35 pins over at SS, worst 343 ps (R09: 255 pins, 418 ps) | R11 |
+| data slew | at most 320 ps | none over, worst 304 ps after the ECO stage (before it: 35 pins; R09: 255) | R11 |
 | buffer at every switching port | every port | pass | R11 |
 | utilization by the 52% definition | 52% at the trial netlist; regions at most 70% | 52.06% at R05; 57.21% routed | R05, R11 |
 | region density | at most 70% | 70.9% in the north middle gap, north-west gap 66.7%, routed (R09: 81.1% north-west) | R11 |
@@ -96,18 +97,17 @@ Closed:
   (`make metrics`), region density and hold cells per SRAM (`make regions`),
   and the floorplan and scan check.
 
-Open (every sign-off miss stands in `signoff/pending`, figures from R11):
-- Setup misses by 39.8 ps at SS (21 endpoints, the parser's token-boundary
-  loop in engine 2) and hold by 3.3 ps at FF (4 endpoints) on routed
-  parasitics, with 35 pins over the 320 ps slew limit. R11 was signed off
-  before its ECO stage.
+Open (every miss stands in `signoff/pending`, figures from R11):
+- The whole `signoff run` on R11 after its ECO stage passes every check of
+  the block in both modes (setup +0.8 ps at SS, hold +8.0 ps at FF, no slew
+  miss, no route violation, DRC, LVS, IR, power) except its record check,
+  because `runs/signoff.csv` still holds R09's figures. The block is not
+  signed off, because two own checks fail (clock insertion and the north
+  middle gap, below).
 - The ECO stage (`flow/eco.tcl`) takes out every signal wire and routes
-  again from the kept guides in one pass. On R11 it ran to its end (120
-  minutes at 14 threads, 29.7 GB): by its own timing on its own extraction,
-  setup +7.9 ps at SS, hold +8.0 ps at FF, no slew miss and no route
-  violation. The sign-off of that database had not finished at this commit,
-  so the pending rows still carry the figures from before the stage. It must
-  never run beside the sign-off, which took the memory of its first attempt.
+  again from the kept guides in one pass: 120 minutes at 14 threads and
+  29.7 GB on R11. It must never run beside the sign-off, which took the
+  memory of its first attempt.
 - Clock insertion is 378.6 ps at SS routed (limit 350). The tree by sectors
   with balancing on the global routes reads 296.8 ps and 63.2 ps of skew at
   global route (R13), once the clock loads that could be reached only across
