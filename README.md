@@ -23,7 +23,7 @@ commit `60f35c0`. The placement figures come from run R05 (commit `69c7f85`).
 The routed figures come from R11 (flow of commit `ffd7a76`, read by the
 whole `signoff run` in both modes as routed from a checkout at commit
 `0b3e0bb`, and after its ECO stage (commit `1077c58`) from a checkout at
-commit `38f8176`), with R09 (commit `7a958cd`) for comparison, and the
+commit `f8b401f`), with R09 (commit `7a958cd`) for comparison, and the
 clock tree by sectors from R13 at global route (commit `9e67dd1`).
 `runs/signoff.csv` still holds R09's figures. The block is not signed off.
 
