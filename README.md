@@ -25,7 +25,7 @@ whole `signoff run` in both modes as routed from a checkout at commit
 `0b3e0bb`, and after its ECO stage (commit `1077c58`) from a checkout at
 commit `f8b401f`), with R09 (commit `7a958cd`) for comparison, and the
 clock tree by sectors from R13 at global route (commit `9e67dd1`).
-`runs/signoff.csv` still holds R09's figures. The block is not signed off.
+`runs/signoff.csv` holds the figures of R11 after its ECO stage. The block is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -98,12 +98,12 @@ Closed:
   and the floorplan and scan check.
 
 Open (every miss stands in `signoff/pending`, figures from R11):
-- The whole `signoff run` on R11 after its ECO stage passes every check of
-  the block in both modes (setup +0.8 ps at SS, hold +8.0 ps at FF, no slew
-  miss, no route violation, DRC, LVS, IR, power) except its record check,
-  because `runs/signoff.csv` still holds R09's figures. The block is not
-  signed off, because two own checks fail (clock insertion and the north
-  middle gap, below).
+- The whole `signoff run --record` on R11 after its ECO stage, from a
+  checkout at commit `6c0b6a2`, ends SIGNOFF PASS in both modes (setup
+  +0.8 ps at SS, hold +8.0 ps at FF, no slew miss, no route violation, DRC,
+  LVS, IR, power), and `runs/signoff.csv` holds its figures. The block is
+  not signed off, because two own checks fail (clock insertion and the north
+  middle gap, below), and `make signoff` has not been run as one command.
 - The ECO stage (`flow/eco.tcl`) takes out every signal wire and routes
   again from the kept guides in one pass: 120 minutes at 14 threads and
   29.7 GB on R11. It must never run beside the sign-off, which took the
