@@ -99,7 +99,7 @@ Closed:
 
 Open (every miss stands in `signoff/pending`, figures from R11):
 - The whole `signoff run --record` on R11 after its ECO stage, from a
-  checkout at commit `6c0b6a2`, ends SIGNOFF PASS in both modes (setup
+  checkout at commit `d97dac5`, ends SIGNOFF PASS in both modes (setup
   +0.8 ps at SS, hold +8.0 ps at FF, no slew miss, no route violation, DRC,
   LVS, IR, power), and `runs/signoff.csv` holds its figures. The block is
   not signed off, because two own checks fail (clock insertion and the north
