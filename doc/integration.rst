@@ -9,19 +9,58 @@ lzs_decomp Integration Notes
 1. Block
 ========
 
-``lzs_decomp`` is delivered as one hard block, placed once per chip. Its core
-is about 197 x 131 um (an estimate until the trial placement fixes the
-outline), with ingress pins on the west edge, egress pins on the east edge,
-and the APB, interrupt, scan, clock and reset pins on the south edge. Signals
-and clocks use M1 to M7. M8 and M9 carry the block's power grid, and its
-supply pins are on M9. The ports, registers and transfer rules are specified
-in the *lzs_decomp Interface Specification*, and the design in the
-*lzs_decomp Block Specification*.
+``lzs_decomp`` is delivered as one hard block, placed once per chip. It ships
+in two revisions, the base revision and the stateless revision, with the same
+ports and outline. The die is 219.456 x 146.880 um and the
+core 215.136 x 142.560 um, both fixed at RTL freeze. Ingress pins are on the
+west edge, egress pins on the east edge, and the APB, interrupt, scan, clock
+and reset pins on the south edge. Signals and clocks use M1 to M7, and M8 and
+M9 carry the block's power grid. The abstract obstructs every layer from M1 to
+M9 over the whole die, so no chip wire may cross the block.
 
-2. Credits and the Upstream
+The ports, registers and transfer rules are specified in the *lzs_decomp
+Interface Specification*, and the design in the *lzs_decomp Block
+Specification*.
+
+2. Connections at the Top
+=========================
+
+The chip must provide the connections listed in the following table. Every
+other port is a data or handshake port of the interfaces in the interface
+specification's port table.
+
+==================================== ==========================================================
+Port or item                         Requirement
+==================================== ==========================================================
+``clk``                              900 MHz from the chip's clock tree, 100 MHz in scan shift
+``pclk``                             200 MHz, with no relation to ``clk``, 100 MHz in scan shift
+``rst_n``, ``presetn``               active low, asserted asynchronously, held for the minimum
+                                     lengths of section 5
+upstream credit counters             one per context, reset by ``rst_n`` to ``CTX_CREDITS`` (3)
+``in_stateless``                     tied low in the base revision, driven with each SOP beat
+                                     in the stateless revision
+``scan_mode``, ``scan_en``           tied low in functional use, driven by the test controller
+                                     in scan (section 8)
+``scan_in[7:0]``, ``scan_out[7:0]``  the eight scan chains, to the chip's test controller
+``VDD``, ``VSS``                     the chip grid on the M9 pins, with the chip's own IR drop
+                                     budgeted on top of the block's (section 6.2)
+port timing                          the port budgets of section 4.2
+clock insertion                      the chip tree balanced to the block's insertion delay
+                                     (section 4.2)
+==================================== ==========================================================
+
+``in_stateless`` is the only connection that differs between the revisions.
+The base revision rejects a packet whose SOP beat sets it, with ``out_error``
+and a count in ``CNT_FRAMING``, so the bit must be tied low. The stateless
+revision reads it on each SOP beat and decodes that packet from an empty
+history, as the interface specification states (section 9). In that revision
+the upstream sets it on the SOP beat of every packet whose peer compressed
+without history, and the bit is ignored on other beats.
+
+3. Credits and the Upstream
 ===========================
 
-2.1 Counters and reset
+3.1 Counters and reset
 ----------------------
 
 The upstream keeps one credit counter for each of the 16 contexts. Its
@@ -42,7 +81,7 @@ and the upstream then restarts with ``CTX_CREDITS`` credits per context.
 after ``rst_n`` rises. The upstream must respect it, but credits, not
 ``in_ready``, pace the traffic.
 
-2.2 Response budget
+3.2 Response budget
 -------------------
 
 The upstream should answer a credit within 14 ``clk`` cycles, measured from
@@ -69,32 +108,53 @@ The block meets its target of 3.1 tokens per cycle up to a response of 21
 cycles. Beyond 20 cycles, each further cycle adds about 25 cycles to every
 packet.
 
-3. Pins
+4. Pins
 =======
 
-Pins are placed in the order of the interface specification's port table
-(section 2), bits in ascending order. They run from south to north on the west
-and east edges and from west to east on the south edge. The pins of each edge
-are listed in the following table.
+4.1 Pin order
+-------------
 
-====== ===== ================================================================
-Edge   Pins  Order
-====== ===== ================================================================
-west   82    ``in_valid``, ``in_ready``, ``in_data``, ``in_ctx``, ``in_sop``,
-             ``in_eop``, ``in_bytes``, ``in_stateless``, ``in_credit_valid``,
-             ``in_credit_ctx``
-east   77    ``out_valid``, ``out_ready``, ``out_data``, ``out_ctx``,
-             ``out_sop``, ``out_eop``, ``out_bytes``, ``out_error``
-south  104   ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
-             ``apb_pwdata``, ``apb_prdata``, ``apb_pready``, ``apb_pslverr``,
-             ``apb_irq``, ``scan_mode``, ``scan_en``, ``scan_in``,
-             ``scan_out``, ``clk``, ``rst_n``, ``pclk``, ``presetn``
-====== ===== ================================================================
+Every pin of the block is listed in the *lzs_decomp Pin Order*, with its edge,
+layer, centre and size, in order along each edge. That document is generated
+from the routed database by ``make pin-order`` and must not be edited by hand.
+``make pin-order-check`` regenerates it from the database and fails if the
+committed table differs, so a pin that moves is seen. The current table is
+taken from the routed database of run R11. The stateless revision keeps the
+ports, and its ECO must leave every pin in place, which ``make pin-order-check``
+on its final database shows.
 
-On the south edge the APB and scan pins lie west of the centre, and the clock
-and reset pins at the centre, where the block's clock tree starts.
-``in_stateless`` must be tied low for the base revision, which rejects any
-packet that sets it.
+The edges and layers are set by the floorplan stage. It places the signal
+pins of each edge in the order of the interface specification's port table
+(section 2), bits ascending, on the routing tracks of the frozen outline. West
+and east pins are on M4 (0.200 x 0.024 um), from south to north between
+62.748 and 142.764 um, which is the height of the north band beside the
+context store. South pins are on M5 (0.024 x 0.200 um), from west to east at
+about 1 um pitch. The clock and reset pins close the south order and lie at the
+south centre, where the block's clock tree starts, so the APB and scan pins lie
+west of them. The signal pins of each edge are listed in the following table.
+
+====== ===== ===== ================================================================
+Edge   Layer Pins  Order
+====== ===== ===== ================================================================
+west   M4    82    ``in_valid``, ``in_ready``, ``in_data``, ``in_ctx``, ``in_sop``,
+                   ``in_eop``, ``in_bytes``, ``in_stateless``, ``in_credit_valid``,
+                   ``in_credit_ctx``
+east   M4    77    ``out_valid``, ``out_ready``, ``out_data``, ``out_ctx``,
+                   ``out_sop``, ``out_eop``, ``out_bytes``, ``out_error``
+south  M5    104   ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
+                   ``apb_pwdata``, ``apb_prdata``, ``apb_pready``, ``apb_pslverr``,
+                   ``apb_irq``, ``scan_mode``, ``scan_en``, ``scan_in``,
+                   ``scan_out``, ``clk``, ``rst_n``, ``pclk``, ``presetn``
+====== ===== ===== ================================================================
+
+The supply pins are set by the power grid stage. ``VDD`` and ``VSS`` each have
+ten M9 straps, 1.6 um wide at a pitch of 21.6 um, that run across the die from
+the south edge to the north edge, and seven M8 straps that end at the west
+edge and at the east edge. The chip connects to the M9 straps, which are also
+the feed points of the block's IR analysis.
+
+4.2 Port timing
+---------------
 
 The block is timed against the port budgets listed in the following table,
 counted from the mean clock arrival at its registers. Each input is driven by
@@ -108,11 +168,12 @@ APB, ``apb_irq``       func    0 to 2.5 ns      0 to 2.5 ns
 all                    shift   0 to 3.0 ns      0 to 3.0 ns
 ====================== ======= ================ =================
 
-The block's clock insertion delay is at most 350 ps at SS (target 300 ps), so
-that buses to the packet buffer and the IPsec engine, whose trees run 330 to
-350 ps, need no retiming.
+The block's clock insertion delay is limited to 350 ps at SS (target 300 ps),
+so that buses to the packet buffer and the IPsec engine, whose trees run 330 to
+350 ps, need no retiming. The routed tree of run R11 reads 378.6 ps at SS,
+over that limit, and the block is not signed off on it.
 
-4. Clocks and Resets
+5. Clocks and Resets
 ====================
 
 ``clk`` runs at 900 MHz and ``pclk`` at 200 MHz. They need no relation to each
@@ -134,28 +195,88 @@ while it lasts. An APB reset leaves the core decompressing. After ``rst_n``
 rises, a beat may be sent in the first cycle that ``in_ready`` is high. An APB
 access may start in the first ``pclk`` cycle after ``presetn`` rises.
 
-5. Power
+6. Power
 ========
 
-The block's static IR drop is held to 3% of the supply per rail, measured from
-its own M9 pins. The drop of the chip's grid up to those pins adds to it and
-must be budgeted by the chip.
+6.1 Macro power assumptions
+---------------------------
 
-The SRAMs are the kit's abstract models, and the power assumed for each in the
-IR analysis is listed in the following table. Both figures are estimates on
-abstract models. The block's sign-off adds them to the views' own clock-pin
-power, which is about 2.4 mW per clock pin at 900 MHz while the clock runs, so
-the 12 macros draw at most about 72 mW. Their clocks are gated per access, so
-they draw less in use.
+The SRAMs are the kit's abstract macros, which carry no characterized power.
+The power assumed for each in the block's power and IR analysis is listed in
+the following table. Both assumptions are the specification's estimates on
+the abstract models.
 
-========================= ===== ============ ================
-Macro                     Count Assumption   Role
-========================= ===== ============ ================
-``fakeram7_256x256``      4     3 mW each    context store
-``fakeregfile_128x64``    8     1.5 mW each  engine histories
-========================= ===== ============ ================
+====================== ===== ================ =========== ================ ================
+Macro                  Count Role             Assumption  Views (R11)      Used in IR (R11)
+====================== ===== ================ =========== ================ ================
+``fakeram7_256x256``   4     context store    3 mW each   0.60 to 0.63 mW  3.60 to 3.63 mW
+``fakeregfile_128x64`` 8     engine histories 1.5 mW each 1.94 to 1.97 mW  3.44 to 3.47 mW
+====================== ===== ================ =========== ================ ================
 
-6. Scan
+Sign-off runs the sustained workload on the final netlist, takes each
+macro's power from its views at that activity, and adds the assumption to it.
+The views' share is mostly their clock-pin energy (1.345 pJ per edge), which
+the block draws only while an SRAM clock gate is open. Each macro's total
+then loads its supply pins in the static IR analysis of each rail, which
+feeds the grid at its 30 M9 pin shapes with an ideal supply. A macro with a
+characterized power view replaces both figures.
+
+6.2 Sign-off figures
+--------------------
+
+The figures of the sign-off of run R11 are listed in the following table. They
+were read by the whole ``signoff run --record`` on R11's final database (the
+flow of commit ``ffd7a76`` and its ECO stage of commit ``1077c58``), from a
+checkout at commit ``d97dac5``. The power is that of the workload run in
+``func`` at the typical corner (0.70 V), and every figure below rests on the
+macro estimates above.
+
+=================================== ======================================================
+Figure                              R11
+=================================== ======================================================
+block power                         62.96 mW
+macros                              42.08 mW (24.00 mW assumed, 18.08 mW from the views)
+static IR drop, ``VSS``             1.36% (9.54 mV), at engine 2's even history bank
+static IR drop, ``VDD``             1.12% (7.85 mV), at a clock trunk buffer by the north edge
+limit                               3% per rail
+=================================== ======================================================
+
+The drop is the block's own, measured from its M9 pins. The chip's grid up to
+those pins adds its own drop, so the chip must budget its share of the supply
+tolerance on top of the block's figures.
+
+7. Estimates on Typical-Only SRAM Views
+=======================================
+
+The SRAM Liberty views exist at one typical corner (0.7 V, 25 C). The flow,
+the hand-off views and the sign-off read that same view at the slow, typical
+and fast corners, because the kit has no other. The constraints give the SRAM
+cells twice the block's 5% cell derate at every corner (late 1.10, early
+0.90), which is the only margin held for the difference to real corner views.
+The figures that rest on these views are listed in the following table.
+
+============================== ==================== ========================================
+Figure                         R11, whole block     Dependence on the SRAM views
+============================== ==================== ========================================
+setup at SS                    +0.8 ps              SRAM read and store paths use the typical
+                                                    access time, derated by 10%
+hold at FF                     +8.0 ps              the SRAM inputs' 50 ps hold is the
+                                                    typical view's, and the hold buffers in
+                                                    front of them are sized to it
+power                          62.96 mW             macro power of section 6
+static IR drop                 1.36% / 1.12%        macro power of section 6
+============================== ==================== ========================================
+
+No timed path runs from a port to an SRAM or from an SRAM to a port (checked
+with OpenSTA on R11's placed database in ``func``), so the port arcs of the
+block's Liberty views do not depend on the SRAM views. For the integrator this
+means that the block's timing, power and IR figures must be run again with
+characterized SRAM views at every corner before the chip is signed off. The
+block's setup slack at SS is 0.8 ps in R11, so a slower real SRAM can make its
+paths fail, and the chip's power budget should carry the block's power as an
+estimate.
+
+8. Scan
 =======
 
 The block has 8 scan chains. Chains 0 to 6 are clocked by ``clk`` and chain 7
@@ -174,26 +295,46 @@ are bypassed, so ``rst_n`` and ``presetn`` drive the resets directly.
 Every scan flop of the kit has only an inverted output, so the chains invert
 at each flop. A bit shifted through a chain of odd length leaves it inverted.
 The length of each chain is fixed at scan insertion and its order at the
-clock-tree stage. Both are read from the hand-off netlist. The SRAMs have no test logic.
+clock-tree stage. Both are read from the hand-off netlist. The SRAMs have no
+test logic.
 
-7. Hand-off Views
+9. Hand-off Views
 =================
 
-The hand-off consists of the views listed in the following table, for the base
-revision and for the stateless revision. The Makefile builds them from a clean
-checkout, and none is kept in the repository.
+``make views`` writes the hand-off views of one final database, with one
+OpenROAD session per corner, and checks each view for completeness against
+the ports of the synthesized netlist. None is kept in the repository. The
+views of the base revision are listed in the following table, as written for
+the flow folder ``FLOW_BUILD`` (``build/flow`` by default). Files named in the
+table lie in ``FLOW_BUILD/views`` unless a path is given.
 
-=========== ==================================================================
-View        Content
-=========== ==================================================================
-GDS         layout of the routed block
-LEF         outline, pins and obstructions
-Liberty     timing model of the ports at the slow, typical and fast corners
-netlist     gate-level Verilog of the routed block, scan included
-SPEF        parasitics of the routed block
-SDC         constraints of the ``func`` and ``shift`` modes
-=========== ==================================================================
+================= =================================== ===================================================
+View              Files                               Content
+================= =================================== ===================================================
+routed database   ``FLOW_BUILD/6_final.odb``          placed, routed and filled block (OpenROAD)
+GDS               ``lzs_decomp.gds``                  layout of the routed block, a copy of
+                                                      ``FLOW_BUILD/6_final.gds``
+LEF               ``lzs_decomp.lef``                  outline, pins, and obstructions on M1 to M9
+Liberty           ``lzs_decomp_slow.lib``,            timing model of the ports at SS, TT and FF, one
+                  ``lzs_decomp_typical.lib``,         corner a session, written in ``func``
+                  ``lzs_decomp_fast.lib``
+netlist           ``lzs_decomp.v``,                   gate-level Verilog of the routed block, scan
+                  ``lzs_decomp_pg.v``                 included, without taps and fill for simulation,
+                                                      and with supplies and physical cells for LVS
+SPEF              ``lzs_decomp_slow.spef``,           parasitics of the routed block, one file a
+                  ``lzs_decomp_typical.spef``,        corner
+                  ``lzs_decomp_fast.spef``
+SDC               ``lzs_decomp_func.sdc``,            constraints of the ``func`` and ``shift`` modes
+                  ``lzs_decomp_shift.sdc``            as read on the database, each read back and
+                                                      checked for the same worst slacks
+================= =================================== ===================================================
 
-The Liberty timing near the SRAMs rests on their typical-only views and is an
-estimate. The pin order and the macro power assumptions are those of sections
-3 and 5.
+The kit's extraction rules hold one RC model, so the three SPEF files hold the
+same extraction. Each Liberty view takes its cell delays from its own corner,
+apart from the SRAMs' typical view (section 7).
+
+The stateless revision has the same list of views. They are written by the
+same rules from the final database of its ECO stage, by ``make views`` with
+``FLOW_BUILD`` set to that stage's folder. The pin order, the macro power
+assumptions and the SRAM estimates of sections 4, 6 and 7 hold for both
+revisions.

@@ -19,11 +19,13 @@ store of four 256x256 SRAMs, and a swap sequencer exchanges histories between
 the engines and the store. Decompressed beats leave on the east edge, in order
 within each context.
 
-The block is built and signed off as one flat level of about 50,000 placed
-cells and 12 SRAMs. The engine count is the parameter ``NUM_ENGINES``. Three
-engines cannot sustain the workload of section 6.1, so 4 is planned, and 5 is
-taken instead if it comes nearer to 50,000 placed cells at the trial netlist.
-The history SRAM count follows it, two per engine.
+The block is built and signed off as one flat level of 12 SRAMs and 62,148
+placed cells, as routed in run R11 (taps, end caps and fill aside). The engine
+count is the parameter ``NUM_ENGINES``. Three engines cannot sustain the
+workload of section 6.1, so 4 is planned. The plan allowed 5 instead if that
+came nearer to the first estimate of about 50,000 placed cells. Four engines
+already exceed it, and a fifth would add about 8,450 cells of logic and two
+SRAMs, so 4 is kept. The history SRAM count follows it, two per engine.
 
 The ports and registers are specified in the *lzs_decomp Interface
 Specification*, and the units, their interfaces and the pipeline of a match in
@@ -42,8 +44,8 @@ sustained rate       at least 3.1 tokens per cycle (section 6.1)
 match latency        6 cycles from ingress port to egress port
 history exchange     at most 140 cycles, one at a time
 SRAMs                8 ``fakeregfile_128x64``, 4 ``fakeram7_256x256``
-placed cells         about 50,000 (estimate)
-core                 about 197 x 131 um at 52% utilization (estimate)
+placed cells         62,148, routed in run R11 (section 2.1)
+core                 215.136 x 142.560 um, die 219.456 x 146.880 um (section 6.4)
 routing              M1 to M7 for signals and clocks, M8 and M9 for power
 ==================== ==========================================================
 
@@ -53,28 +55,60 @@ routing              M1 to M7 for signals and clocks, M8 and M9 for power
 2.1 Units
 ---------
 
-The units, their planned cell counts and their floorplan regions are listed in
-the following table. The counts are estimates before synthesis, and the split
-of the engine shell is this document's. Scan, the clock tree, repair buffers
-and one hold cell per SRAM input (2,216) are expected to bring the total of
-about 43,500 cells to about 50,000 placed cells.
+The units, their cell counts and their floorplan regions are listed in the
+following table. The counts are those of the routed database of run R11, in
+which a unit holds the logic cells of its RTL, and they are the same after
+placement. The first estimates, made before synthesis, are given beside them.
+The engine shell holds the input FIFO and the packer, which are placed in the
+engine column, and the output FIFO, which is placed in the east gap. That split
+is this document's.
 
-============================ ========= ============= ===============================
-Unit                         Instances Planned cells Region (section 5)
-============================ ========= ============= ===============================
-``ingress_dispatch``         1         7,000         west gap of the north band
-``bit_parser``               4         2,000 each    engine column
-``copy_engine``              4         3,000 each    engine column, aligner in the
-                                                     history channel
-``lzs_engine`` input, packer 4         1,500 each    engine column
-``lzs_engine`` output FIFO   4         1,000 each    east gap of the north band
-``history_bank``             8         wrapper       history row
-``swap_sequencer``           1         3,000         middle gap and store channels
-``context_bank``             4         wrapper       store row
-``egress_merge``             1         2,000         east gap of the north band
-``apb_regs``                 1         1,500         south centre
-``reset_sync``               3         wrapper       south centre
-============================ ========= ============= ===============================
+============================== ========= ========== ============ ===============================
+Unit                           Instances Cells, R11 First        Region (section 5)
+                                         each       estimate
+============================== ========= ========== ============ ===============================
+``ingress_dispatch``           1         11,937     7,000        west gap of the north band
+``bit_parser``                 4         2,269      2,000        engine column
+``copy_engine``                4         3,188      3,000        engine column, aligner in the
+                                                                 history channel
+``lzs_engine`` shell           4         2,985      2,500        engine column, output FIFO in
+                                                                 the east gap of the north band
+``history_bank``               8         2          wrapper      history row
+``swap_sequencer``             1         3,782      3,000        middle gap and store channels
+``context_bank``               4         1          wrapper      store row
+``egress_merge``               1         784        2,000        east gap of the north band
+``apb_regs``                   1         2,226      1,500        south centre
+``reset_sync``                 3         6          wrapper      south centre
+top level (reset tree, ties)   1         25                      south centre
+all units                                52,560     43,500
+============================== ========= ========== ============ ===============================
+
+The dispatcher carries most of the difference from the first estimate. Its 48
+queue slots (16 contexts of ``CTX_CREDITS`` = 3) of 71 bits alone are 3,408
+flops.
+
+The cells that the flow adds are listed in the following table, from the same
+database. The first estimate expected about 6,500 of them, including one hold
+buffer per SRAM input (2,216).
+
+=================== =========== ==================================================
+Cells               Count, R11  Added by
+=================== =========== ==================================================
+clock-gate copies   2,025       the clock tree stage, which copies every gate with
+                                more than 12 registers (section 6.6)
+clock tree buffers  821         the clock tree stage and its balancing
+scan-enable tree    712         placement, rebuilt after the clock tree
+port buffers        110         detailed placement, one at each switching port
+repair buffers      4,760       design and timing repair, from placement to the
+                                ECO stage
+hold buffers        1,160       hold repair, from the clock tree to the ECO stage
+all added cells     9,588
+=================== =========== ==================================================
+
+The 52,560 cells of logic and the 9,588 added cells make the 62,148 placed
+cells of run R11 (56,841 after placement, before the clock tree and the hold
+repair). The 6,285 well taps and row end caps, the fill and the 12 macros are
+counted apart. ``make unit-cells`` writes these counts for any database.
 
 The third ``reset_sync`` brings ``rst_n`` into the ``pclk`` domain, because the
 APB side must clear its handshake registers and refuse core registers while
@@ -283,7 +317,8 @@ the cell budget and in the channel widths (section 6.5).
 5.1 Outline and bands
 ---------------------
 
-The core is a rectangle of about 197 x 131 um (1.5:1), wide side east-west. It
+The core was planned as a rectangle of about 197 x 131 um (1.5:1), wide side
+east-west, and is fixed at 215.136 x 142.560 um (section 6.4). It
 is split into a north band 84 um tall, which holds the context store, and a
 south band 47 um tall, which holds the engines. Macros keep their gate
 direction (N, FN, S, FS), because ASAP7 allows no 90-degree rotation. Macros
@@ -459,6 +494,10 @@ raises the west gap to about 62% and the core to about 56%, so the outline,
 which is fixed from the trial netlist, would grow to about 200 x 134 um. The
 trial placement's figures replace these estimates and are recorded in the run
 records.
+
+The outline was fixed at RTL freeze from the trial netlist at 52%: a core of
+215.136 x 142.560 um inside a die of 219.456 x 146.880 um (32,233.7 um2). The
+floorplan stage sets it, and the floorplan check fails on any other outline.
 
 6.5 Channel widths
 ------------------
