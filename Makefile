@@ -21,12 +21,14 @@ help:
 	@echo "make unit        unit benches of the RTL"
 	@echo "make place       flow through detailed placement"
 	@echo "make signoff     every stage to GDS and the whole sign-off (hours)"
+	@echo "make proof-mutant18  proof that mutant 18 is output-equivalent (25 min)"
+	@echo "make bench-misses    bench runs that fail on the frozen RTL (listed misses)"
 
 # -----------------------------------------------------------------------------
 # CI: every step runs, and the run fails if any step failed
 # -----------------------------------------------------------------------------
 
-CI_STEPS ?= model unit eco function flow early floorplan
+CI_STEPS ?= model unit eco function eco-function flow early floorplan
 
 ci:
 	bash scripts/ci.sh $(CI_STEPS)
@@ -55,6 +57,40 @@ signoff-function:
 # sign-off in both modes. Hours; outside CI.
 signoff:
 	bash scripts/signoff.sh
+
+# -----------------------------------------------------------------------------
+# Proof of a surviving mutant
+# -----------------------------------------------------------------------------
+
+# About 25 minutes on one thread, so it stays out of CI.
+PROOF_BUILD ?= build/proofs
+
+.PHONY: proof-mutant18
+
+proof-mutant18:
+	bash tests/proofs/mutant18/prove.sh $(PROOF_BUILD)/mutant18
+
+# -----------------------------------------------------------------------------
+# Bench runs that fail on the frozen RTL
+# -----------------------------------------------------------------------------
+
+# Listed in signoff/pending. The target fails while the miss stands.
+MISS_BUILD := build/bench_misses
+MISS_RUNS  := +test=decode_count
+MISS_SIM   := sim/fakeregfile_128x64.v sim/fakeram7_256x256.v sim/ICGx1_ASAP7_75t_R.v
+
+.PHONY: bench-misses
+
+$(MISS_BUILD)/obj/bench: $(wildcard rtl/*.v tb/*.sv tb/*.svh) $(MISS_SIM)
+	rm -rf $(MISS_BUILD)
+	mkdir -p $(MISS_BUILD)
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
+	  --top-module lzs_decomp_tb -o bench -Mdir $(MISS_BUILD)/obj -Itb $(MISS_SIM) $(sort $(wildcard rtl/*.v)) \
+	  tb/lzs_tb_pkg.sv tb/lzs_decomp_tb.sv > $(MISS_BUILD)/build.log 2>&1 || { tail -20 $(MISS_BUILD)/build.log; exit 1; }
+
+bench-misses: $(MISS_BUILD)/obj/bench
+	printf '%s\n' '$(MISS_RUNS)' | tr '|' '\n' | sed 's|^ *|$< |' > $(MISS_BUILD)/runs.txt
+	bash eco/bench_runs.sh $(MISS_BUILD)/runs.txt
 
 include flow/flow.mk
 include eco/eco.mk

@@ -269,3 +269,24 @@ covered by a run and failing. The findings are listed in the following table.
      - ``test=workload``, ``FIGURE tokens_per_cycle`` of at least 3.1 with the
        upstream answering in 14 cycles
      - covered by ``test=workload`` at a 14-cycle response, passing (3.22)
+
+2. Surviving Mutants
+====================
+
+The sign-off's mutant check leaves one survivor in the base revision's draw
+(mutant 18): the copy engine's extension-take term with ``live & copy_active``
+stuck at 1. The stateless revision draws the same term (mutant 17 there), and
+its patch leaves the copy engine unchanged. A proof on the copy engine alone
+shows that the mutant and the RTL drive the same outputs in every cycle after
+a reset, for any inputs, except the SRAM address, data and mask pins while
+their enable is low. ``make proof-mutant18`` runs it (SBY, ``abc pdr``, 24.5
+minutes on one thread) after a self-test on a variant with the term stuck at
+0, which must fail. It runs outside CI because of its length.
+
+The stateless revision's draw leaves a second survivor (mutant 20): in the
+dispatcher's choice of an engine without a history, engine 0's request is
+stuck at 0 in the priority chain. Engine 0 always takes the first history
+after a reset and keeps one until the next reset, so the change appears
+unreachable. A copy with engine 0 left out of the chain's later terms passes
+every run tried, and a copy with it left out of the first term fails at once.
+It has no proof.

@@ -319,7 +319,10 @@ APB-side copies.
 Several events can occur in one core cycle, one in each engine and one of each
 other kind, and each is counted.
 ``CNT_DECODE`` counts packets ended by decode errors, including an EOP beat
-with no end marker. ``CNT_FRAMING`` counts the cases of section 4.3.
+with no end marker. ``CNT_FRAMING`` counts the cases of section 4.3. A packet
+whose data holds an offset error (section 3.2) before an EOP beat with
+``in_bytes`` 0 or above 8 is counted once in each, for an offset above the
+fill level and for a long offset of 0 alike.
 
 6.5 Interrupt
 -------------

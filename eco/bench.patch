@@ -62,10 +62,10 @@ diff -ru a/tb/lzs_decomp_tb.sv b/tb/lzs_decomp_tb.sv
        make_beats(packet, data, stateless, beats);
        foreach (beats[i]) begin
          beats[i].gate = gate;
-@@ -1386,6 +1405,10 @@
-         "reset_apb":  test_reset_apb();
+@@ -1387,6 +1406,10 @@
          "reset_both": test_reset_both();
          "protocol":   test_protocol();
+         "decode_count": test_decode_count();
 +        "stateless_offsets":  test_stateless_offsets();
 +        "stateless_history":  test_stateless_history();
 +        "stateless_commands": test_stateless_commands();
@@ -73,7 +73,7 @@ diff -ru a/tb/lzs_decomp_tb.sv b/tb/lzs_decomp_tb.sv
          default:      fail($sformatf("unknown test %s", test_name));
        endcase
        finish_run();
-@@ -1423,6 +1446,7 @@
+@@ -1424,6 +1447,7 @@
      endtask
  
      `include "lzs_decomp_tests.svh"

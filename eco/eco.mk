@@ -95,3 +95,16 @@ eco-bench: eco-cases-check $(ECO_BUILD)/bench_base/obj/bench $(ECO_BUILD)/bench_
 	@printf '%s\n' '$(ECO_BASE_RUNS)' | tr '|' '\n' | sed 's|^ *|$(ECO_BUILD)/bench_base/obj/bench |' > $(ECO_BUILD)/runs.txt
 	@printf '%s\n' '$(ECO_BENCH_RUNS)' | tr '|' '\n' | sed 's|^ *|$(ECO_BUILD)/bench_eco/obj/bench |' >> $(ECO_BUILD)/runs.txt
 	@bash eco/bench_runs.sh $(ECO_BUILD)/runs.txt
+
+# =============================================================================
+# Design description of the stateless revision
+# =============================================================================
+
+# signoff/lzs_decomp_eco.toml reads build/eco/design.json, so the sign-off of
+# the stateless revision needs the default ECO_BUILD.
+.PHONY: eco-design
+
+eco-design: $(ECO_BUILD)/design.json
+
+$(ECO_BUILD)/design.json: design.json eco/design_json.py $(ECO_BUILD)/rtl.stamp $(ECO_BUILD)/tb.stamp
+	$(PYTHON) eco/design_json.py --build $(ECO_BUILD) --out $@

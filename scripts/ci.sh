@@ -31,16 +31,23 @@ signoff_step() {
   signoff run "$@" | tee /dev/stderr | tail -n 1 | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
+# The stateless revision's sign-off reads the patched RTL and bench from build/eco
+eco_function_step() {
+  make --no-print-directory eco-design &&
+    signoff_step signoff/lzs_decomp_eco.toml --only lock,design,bench,coverage,mutants -j 8
+}
+
 for name in "$@"; do
   case $name in
-    model)      step model      make --no-print-directory model-test cases-check ;;
-    unit)       step unit       make --no-print-directory unit ;;
-    eco)        step eco        make --no-print-directory eco-bench ;;
-    function)   step function   signoff_step signoff/lzs_decomp.toml --only lock,design,bench,coverage,mutants -j 8 ;;
-    flow)       step flow       make --no-print-directory flow-ci ;;
-    early)      step early      make --no-print-directory early ;;
-    floorplan)  step floorplan  make --no-print-directory check-floorplan check-floorplan-selftest ;;
-    *)          echo "ci: unknown step $name"; failed=$((failed + 1)); failures+=("$name") ;;
+    model)         step model         make --no-print-directory model-test cases-check ;;
+    unit)          step unit          make --no-print-directory unit ;;
+    eco)           step eco           make --no-print-directory eco-bench ;;
+    function)      step function      signoff_step signoff/lzs_decomp.toml --only lock,design,bench,coverage,mutants -j 8 ;;
+    eco-function)  step eco-function  eco_function_step ;;
+    flow)          step flow          make --no-print-directory flow-ci ;;
+    early)         step early         make --no-print-directory early ;;
+    floorplan)     step floorplan     make --no-print-directory check-floorplan check-floorplan-selftest ;;
+    *)             echo "ci: unknown step $name"; failed=$((failed + 1)); failures+=("$name") ;;
   esac
 done
 

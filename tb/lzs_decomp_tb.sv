@@ -1386,6 +1386,7 @@ module lzs_decomp_tb;
         "reset_apb":  test_reset_apb();
         "reset_both": test_reset_both();
         "protocol":   test_protocol();
+        "decode_count": test_decode_count();
         default:      fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();

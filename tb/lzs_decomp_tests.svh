@@ -2023,3 +2023,80 @@
       wait_credits("protocol");
       check_counters("protocol");
     endtask
+
+    // ==========================================================================
+    // decode_count: offset error ahead of an empty EOP beat
+    // ==========================================================================
+
+    // Ten literals, then the failing match in the second data beat, padded to
+    // 16 bytes. The EOP beat that follows carries no bytes.
+    task error_before_empty_eop(int c, int kind, int delay);
+      lzs_writer writer = new;
+      lzs_history empty = new;
+      decode_result want;
+      bytes_t data;
+      beat_item beats[$];
+      beat_item last = new;
+      exp_packet packet;
+      int gate = 0;
+
+      literals_into(writer, 10);
+      if (kind == KIND_OFFSET)
+        writer.match(20, 4, 0);
+      else
+        writer.match(0, 3, 1);
+      while (writer.size() < 128)
+        writer.put_bits(0, 1);
+      data = writer.to_bytes(0);
+      empty.clear();
+      want = decode_packet(empty, data);
+      if (want.kind != kind || want.out.size() != 10)
+        fail($sformatf("bench: decode_count stream of context %0d decodes to kind %0d with %0d bytes", c, want.kind,
+                       want.out.size()));
+
+      // framing_end stays clear, so the offset error is tallied as a decode
+      // error as well as the framing error of the empty beat
+      packet = new_packet(c, data);
+      packet.force_error = 1;
+      make_beats(packet, data, 0, beats);
+      beats[1].eop = 0;
+      last.data = {rng.next(), rng.next()};
+      last.nbytes = 0;
+      last.eop = 1;
+      last.owner = packet;
+      last.index = 2;
+      if (delay > 0) begin
+        gate = new_gate();
+        last.gate = gate;
+      end
+      foreach (beats[i])
+        up_queue[c].push_back(beats[i]);
+      up_queue[c].push_back(last);
+      expect_queue[c].push_back(packet);
+      tally_framing++;
+
+      if (delay > 0) begin
+        while (beats[1].taken_cycle < 0 && cycle < 1000000)
+          clk_wait(1);
+        clk_wait(delay);
+        gate_open[gate] = 1;
+      end
+      wait_packet(packet, "decode error ahead of an empty EOP beat");
+    endtask
+
+    task test_decode_count();
+      watchdog_ns = 100000.0;
+      quiet_mix();
+
+      // EOP beat right behind the data, and 40 cycles later
+      error_before_empty_eop(1, KIND_OFFSET, 0);
+      error_before_empty_eop(2, KIND_OFFSET, 40);
+      wait_traffic("decode count, offset error", 5000);
+      check_counters("decode count, offset error");
+
+      error_before_empty_eop(3, KIND_RESERVED, 0);
+      error_before_empty_eop(4, KIND_RESERVED, 40);
+      wait_traffic("decode count, reserved offset", 5000);
+      check_counters("decode count, reserved offset");
+      wait_credits("decode count");
+    endtask
