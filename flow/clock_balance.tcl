@@ -1,13 +1,13 @@
 # ============================================================================
-# clock_balance.tcl : clk cluster balance on global-route parasitics
+# clock_balance.tcl : clk sector and cluster balance on global routes
 # ============================================================================
 
 # Sourced by the global-route stage right after the first global route. The
-# clusters of the clk tree are balanced at the tree stage on placement
-# estimates, and on the global routes of R10's placement they came out 58 ps
-# apart at SS. The delay buffers in front of each cluster buffer and SRAM
-# gate are counted again here against the latencies on the global routes,
-# and added or removed.
+# sectors and clusters of the clk tree are balanced at the tree stage on
+# placement estimates, and on the global routes of R10's placement the
+# clusters came out 58 ps apart at SS. The delay buffers in front of each
+# sector buffer, cluster buffer and SRAM gate are chosen again here against
+# the latencies on the global routes.
 
 set block [ord::get_db_block]
 
@@ -16,9 +16,14 @@ set block [ord::get_db_block]
 # closer to the platform's.
 source $platform/setRC.tcl
 
-set balance_delay  [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set balance_margin 8
-set balance_stage  {27.0 15.0}
+# A delay buffer takes about 27 ps at SS and 15 ps at FF, the fine one about
+# half as much, so that a driver comes within a quarter of a delay buffer of
+# its target.
+set balance_delay      [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set balance_fine       [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+set balance_margin     8
+set balance_stage      {27.0 15.0}
+set balance_fine_stage {14.0 9.0}
 
 # ----------------------------------------------------------------------------
 # Balanced drivers and their delay chains
@@ -148,22 +153,25 @@ foreach level {tap cluster} {
 }
 puts "clock balance: $handed loads across a macro handed to another driver"
 
-set balanced {}
+set sectors  {}
+set clusters {}
 foreach inst [$block getInsts] {
   set name   [$inst getName]
   set master [[$inst getMaster] getName]
-  if {[string match clk_cluster_* $name] && ![string match *_delay_* $name]} {
-    lappend balanced $inst
+  if {[string match *_delay_* $name]} continue
+  if {[regexp {^clk_sector_[0-9]+$} $name]} {
+    lappend sectors $inst
+  } elseif {[string match clk_cluster_* $name]} {
+    lappend clusters $inst
   } elseif {[string match ICG* $master] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
     foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
       if {[[[$iterm getInst] getMaster] isBlock]} {
-        lappend balanced $inst
+        lappend clusters $inst
         break
       }
     }
   }
 }
-set balanced_sinks [lmap driver $balanced {balance_sinks [[$driver getFirstOutput] getNet]}]
 
 # ----------------------------------------------------------------------------
 # Latency
@@ -195,110 +203,167 @@ proc balance_latency {pin} {
   return $times
 }
 
-proc balance_mean {sinks} {
-  set sum {0.0 0.0}
-  set count 0
+# Mean or latest latency {SS FF} of a list of sinks
+proc balance_measure {sinks kind} {
+  set values {}
   foreach iterm $sinks {
     set times [balance_latency [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
-    if {$times eq ""} continue
-    set sum [lmap total $sum time $times {expr {$total + $time}}]
-    incr count
+    if {$times ne ""} { lappend values $times }
   }
-  if {!$count} { error "clock balance: no clock arrival below [[lindex $sinks 0] getName]" }
-  lmap total $sum {expr {$total / $count}}
+  if {![llength $values]} { error "clock balance: no clock arrival below [[lindex $sinks 0] getName]" }
+  lmap index {0 1} {
+    set corner [lmap times $values {lindex $times $index}]
+    expr {$kind eq "latest" ? [tcl::mathfunc::max {*}$corner] :
+          [tcl::mathop::+ {*}$corner] / [llength $corner]}
+  }
 }
 
 # ----------------------------------------------------------------------------
 # Balance
 # ----------------------------------------------------------------------------
 
-# Each round measures every cluster and finds the latency it would have with
-# no delay in front of it. The first round takes the 97th percentile of those
-# as target and gives the clusters beyond it a stronger buffer, the later
-# rounds take the latest. Delay buffers are then added or removed towards
-# the target.
+# The sectors are balanced first, on the mean latency of their registers, so
+# that one chain in front of a sector buffer replaces one in front of each of
+# its clusters. The clusters and SRAM gates are then balanced on their
+# latest register, so that the target is the latest register of the clock
+# and not a cluster mean with registers above it. Each round finds the
+# latency a driver would have with no delay in front of it. At the cluster
+# level the first round takes the 97th percentile of those as target and
+# gives the clusters beyond it a stronger buffer, the later rounds take the
+# latest. The chain in front of each driver is then built again if it
+# differs from the one that brings the driver nearest to the target at SS
+# while it stays within balance_margin of it at FF. Its own delay is
+# measured, not counted.
 set stronger {
   BUFx8_ASAP7_75t_SL  BUFx12_ASAP7_75t_SL
   BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 }
-# The new delay buffers stay on their cluster buffer's spot until the last
-# round, and the router updates the changed nets at each estimate. Legalized
-# and rerouted after every round, in the first run of this stage, one round
-# took about ten minutes.
-for {set round 1} {$round <= 3} {incr round} {
-  estimate_parasitics -global_routing
-  sta::worst_slack_cmd max
-  set means  [lmap sinks $balanced_sinks {balance_mean $sinks}]
-  set chains [lmap driver $balanced {balance_chain $driver}]
 
-  # Latency each driver would reach with no delay in front of it
-  set bases [lmap mean $means chain $chains {
-    lmap time $mean stage $balance_stage {expr {$time - [llength $chain] * $stage}}}]
-  set rank [expr {$round == 1 ? 0.97 : 1.0}]
-  set targets [lmap index {0 1} {
-    set values [lsort -real [lmap base $bases {lindex $base $index}]]
-    lindex $values [expr {min([llength $values] - 1, int($rank * [llength $values]))}]}]
-  set spread [lmap index {0 1} {
-    set values [lmap mean $means {lindex $mean $index}]
-    format "%.1f to %.1f" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]}]
-  puts "clock balance, round $round: cluster latency [lindex $spread 0] ps at SS,\
-    [lindex $spread 1] ps at FF, target [format %.1f [lindex $targets 0]] ps at SS"
-
-  set added   0
-  set removed 0
-  set resized 0
-  foreach driver $balanced base $bases chain $chains {
-    set stages [tcl::mathfunc::min {*}[lmap target $targets latency $base stage $balance_stage {
-      expr {int(floor(($target - $latency + $balance_margin / 2.0) / $stage))}}]]
-    if {$stages < 0} {
-      set master [[$driver getMaster] getName]
-      if {$round == 1 && [dict exists $stronger $master]} {
-        $driver swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
-        incr resized
-      }
-      set stages 0
-    }
-    set count [llength $chain]
-    if {$stages == $count} continue
-
-    # The buffer nearest the driver goes first
-    for {} {$count > $stages} {incr count -1} {
-      set delay  [lindex $chain 0]
-      set input  [balance_input $driver]
-      set inner  [$input getNet]
-      set source [[$delay findITerm A] getNet]
-      $input disconnect
-      odb::dbInst_destroy $delay
-      odb::dbNet_destroy $inner
-      $input connect $source
-      set chain [lrange $chain 1 end]
-      incr removed
-    }
-    set box [$driver getBBox]
-    for {} {$count < $stages} {incr count} {
-      set input [balance_input $driver]
-      set index 0
-      while {[$block findInst "[$driver getName]_delay_g${round}_$index"] ne "NULL"} { incr index }
-      set name  "[$driver getName]_delay_g${round}_$index"
-      set delay [odb::dbInst_create $block $balance_delay $name]
-      [$delay findITerm A] connect [$input getNet]
-      set net [odb::dbNet_create $block "${name}_clk"]
-      $net setSigType CLOCK
-      [$delay findITerm Y] connect $net
-      $input disconnect
-      $input connect $net
-      $delay setLocation [$box xMin] [$box yMin]
-      $delay setPlacementStatus PLACED
-      incr added
-    }
-  }
-  puts "clock balance, round $round: $added delay buffers added, $removed removed, $resized drivers resized"
-  if {!$added && !$removed && !$resized} break
+# Delay {SS FF} of a driver's chain, from the input of its furthest delay
+# buffer to the driver's clock input
+proc chain_delay {driver chain} {
+  if {![llength $chain]} { return {0.0 0.0} }
+  set far [lindex $chain end]
+  set input [balance_input $driver]
+  set end   [balance_latency [get_pins [$driver getName]/[[$input getMTerm] getName]]]
+  set start [balance_latency [get_pins [$far getName]/A]]
+  lmap late $end early $start {expr {$late - $early}}
 }
+
+proc balance_level {label drivers kind rounds {first_rank 1.0} {fixed ""}} {
+  global block balance_delay balance_fine balance_margin balance_stage balance_fine_stage \
+    stronger balance_targets
+  set sinks [lmap driver $drivers {balance_sinks [[$driver getFirstOutput] getNet]}]
+  set changes 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -global_routing
+    sta::worst_slack_cmd max
+    set measures [lmap list $sinks {balance_measure $list $kind}]
+    set chains   [lmap driver $drivers {balance_chain $driver}]
+    set bases [lmap measure $measures driver $drivers chain $chains {
+      lmap time $measure delay [chain_delay $driver $chain] {expr {$time - $delay}}}]
+    set rank [expr {$round == 1 ? $first_rank : 1.0}]
+    set targets [lmap index {0 1} {
+      set values [lsort -real [lmap base $bases {lindex $base $index}]]
+      lindex $values [expr {min([llength $values] - 1, int($rank * [llength $values]))}]}]
+    if {$fixed ne ""} { set targets $fixed }
+    set balance_targets $targets
+    set spread [lmap index {0 1} {
+      set values [lmap measure $measures {lindex $measure $index}]
+      format "%.1f to %.1f" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]}]
+    puts "clock balance, $label round $round: $kind latency [lindex $spread 0] ps at SS,\
+      [lindex $spread 1] ps at FF, target [format %.1f [lindex $targets 0]] ps at SS"
+
+    lassign $targets target_slow target_fast
+    lassign $balance_stage stage_slow stage_fast
+    lassign $balance_fine_stage fine_slow fine_fast
+    set added   0
+    set removed 0
+    set resized 0
+    foreach driver $drivers base $bases chain $chains {
+      lassign $base base_slow base_fast
+      set need_slow [expr {$target_slow - $base_slow}]
+      set need_fast [expr {$target_fast - $base_fast}]
+      set stages [expr {max(0, int(floor(($need_slow + $balance_margin / 2.0) / $stage_slow)))}]
+      set fine   [expr {$need_slow - $stages * $stage_slow > $fine_slow / 2.0 ? 1 : 0}]
+      while {$stages * $stage_fast + $fine * $fine_fast > $need_fast + $balance_margin &&
+             $stages + $fine > 0} {
+        if {$fine} { set fine 0 } else { incr stages -1 }
+      }
+      if {$need_slow < -$balance_margin / 2.0} {
+        set master [[$driver getMaster] getName]
+        if {$round == 1 && $first_rank < 1.0 && [dict exists $stronger $master]} {
+          $driver swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
+          incr resized
+        }
+      }
+      set plan [concat [lrepeat $stages $balance_delay] [lrepeat $fine $balance_fine]]
+      if {[lsort [lmap delay $chain {$delay getMaster}]] eq [lsort $plan]} continue
+
+      # The chain is taken out whole and built again
+      foreach delay $chain {
+        set input  [balance_input $driver]
+        set inner  [$input getNet]
+        set source [[$delay findITerm A] getNet]
+        $input disconnect
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $inner
+        $input connect $source
+        incr removed
+      }
+      set box [$driver getBBox]
+      foreach master $plan {
+        set input [balance_input $driver]
+        set index 0
+        while {[$block findInst "[$driver getName]_delay_g${round}_$index"] ne "NULL"} { incr index }
+        set name  "[$driver getName]_delay_g${round}_$index"
+        set delay [odb::dbInst_create $block $master $name]
+        [$delay findITerm A] connect [$input getNet]
+        set net [odb::dbNet_create $block "${name}_clk"]
+        $net setSigType CLOCK
+        [$delay findITerm Y] connect $net
+        $input disconnect
+        $input connect $net
+        $delay setLocation [$box xMin] [$box yMin]
+        $delay setPlacementStatus PLACED
+        incr added
+      }
+    }
+    puts "clock balance, $label round $round: $added delay buffers added, $removed removed, $resized drivers resized"
+    incr changes [expr {$added + $removed + $resized}]
+    if {!$added && !$removed && !$resized} break
+  }
+  return $changes
+}
+
+# The new delay buffers stay on their driver's spot until the last round,
+# and the router updates the changed nets at each estimate. Legalized and
+# rerouted after every round, in the first run of this stage, one round took
+# about ten minutes.
+balance_level sectors $sectors mean 3
+balance_level clusters $clusters latest 3 0.97
 set_channel_blockages hard
 detailed_placement -max_displacement {60 60}
 set_channel_blockages soft
 global_route -end_incremental
+
+# In R14 the cluster means read 254 to 280 ps at SS in the last round and
+# 246 to 339 ps once legalized and rerouted, the south-west quadrant's all
+# about 45 ps later. The clusters are measured again on the final routes,
+# and one more pass brings them back to the same target.
+global_route -start_incremental
+if {[balance_level clusters $clusters latest 2 1.0 $balance_targets]} {
+  set_channel_blockages hard
+  detailed_placement -max_displacement {60 60}
+  set_channel_blockages soft
+}
+global_route -end_incremental
+estimate_parasitics -global_routing
+sta::worst_slack_cmd max
+set measures [lmap driver $clusters {balance_measure [balance_sinks [[$driver getFirstOutput] getNet]] latest}]
+puts [format "clock balance, final routes: latest register by cluster %.1f to %.1f ps at SS" \
+  [tcl::mathfunc::min {*}[lmap measure $measures {lindex $measure 0}]] \
+  [tcl::mathfunc::max {*}[lmap measure $measures {lindex $measure 0}]]]
 
 # Without a placement estimate here, the repair that follows stopped with
 # EST-0104 (inconsistent parasitics state). The stage estimates from the

@@ -217,25 +217,23 @@ set_channel_blockages soft
 
 # The clusters and SRAM gates are split into sixteen sectors on a 4 by 4 grid
 # over the clock area, and each sector into taps of at most tap_size under a
-# buffer at their centre. A root buffer at the clk pin feeds a hub at the
-# centre of the area, which holds one driver per quadrant, and each quadrant
-# point holds one driver per sector. Every branch above the taps is thus a
-# wire from one driver to the inputs at its far end, which the global router
-# takes close to its estimate. Points on a macro or a pin channel move to
-# the nearest free spot, so the branches from the hub run 52 to 110 um on
-# R10's floorplan, and the cluster balance evens out the difference. A wire
-# longer than trunk_span um gets repeaters.
+# buffer at their centre. Every sector has a branch of its own from the root
+# at the clk pin: a hub buffer beside the root, repeaters along the shortest
+# path around the macros, and the sector buffer at the sector point. Every
+# branch holds the same number of repeaters, spaced evenly along its path, so
+# that each sector sees the same cells and loads from the pin. The branches
+# differ only in wire, which the trunk balance below pads.
 #
-# A first tree of this shape fed the quadrant points and the taps from single
-# nets of 10 to 16 loads. Beside the history banks the router took those nets
-# far longer than estimated (quadrant stages of 58 and 95 ps at SS), and the
-# skew grew from 62 ps at the tree stage to 117 ps at global route.
-set trunk_span    160
+# R14 fed the sectors through four hubs at the centre of the clock area and
+# one quadrant point each. The south-west branch ran from the centre back
+# down round the history banks (144 um of wire for 96 um of bounding box,
+# 190 ps of slew), and the tap inputs spread from 139 to 227 ps at SS on the
+# global routes. The cluster balance then padded every other cluster.
+set trunk_span    80
 set trunk_master  [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
 set tap_master    [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set tap_size      12
 set tap_extent    [expr {30 * [$block getDefUnits]}]
-set trunk_count   0
 set trunk_nets    {}
 
 proc trunk_buffer {block master source name x y} {
@@ -250,18 +248,6 @@ proc trunk_buffer {block master source name x y} {
   return $net
 }
 
-# Repeaters from (x0, y0) towards (x1, y1); returns the net that reaches there
-proc trunk_wire {block master source x0 y0 x1 y1} {
-  set span  [expr {$::trunk_span * [$block getDefUnits]}]
-  set steps [expr {int((abs($x1 - $x0) + abs($y1 - $y0)) / $span)}]
-  for {set step 1} {$step <= $steps} {incr step} {
-    set fraction [expr {double($step) / ($steps + 1)}]
-    set source [trunk_buffer $block $master $source clk_repeater_[incr ::trunk_count] \
-      [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}]]
-  }
-  return $source
-}
-
 set items [driver_items $clock_net]
 set xs [lmap item $items {lindex $item 1}]
 set ys [lmap item $items {lindex $item 2}]
@@ -269,8 +255,6 @@ set x_min  [tcl::mathfunc::min {*}$xs]
 set y_min  [tcl::mathfunc::min {*}$ys]
 set width  [expr {[tcl::mathfunc::max {*}$xs] - $x_min + 1}]
 set height [expr {[tcl::mathfunc::max {*}$ys] - $y_min + 1}]
-set hub_x  [expr {$x_min + $width / 2.0}]
-set hub_y  [expr {$y_min + $height / 2.0}]
 
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set core    [$block getCoreArea]
@@ -320,39 +304,114 @@ proc free_point {x y} {
   return $best
 }
 
-lassign [free_point $hub_x $hub_y] hub_x hub_y
-set root_net [trunk_buffer $block $trunk_master $clock_net clk_root $pin_x $pin_y]
-set hub_net  [trunk_wire $block $trunk_master $root_net $pin_x $pin_y $hub_x $hub_y]
+# Routing grid of maze_step um. The macros block M1 to M4, and the router
+# takes the clock branches round them rather than over their M5 and M6 grids,
+# so a cell whose centre lies on a macro is closed.
+set maze_step    [expr {2 * [$block getDefUnits]}]
+set die          [$block getDieArea]
+set maze_columns [expr {[$die xMax] / $maze_step}]
+set maze_rows    [expr {[$die yMax] / $maze_step}]
+array set maze_closed {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  for {set i [expr {[$box xMin] / $maze_step}]} {$i <= [$box xMax] / $maze_step} {incr i} {
+    for {set j [expr {[$box yMin] / $maze_step}]} {$j <= [$box yMax] / $maze_step} {incr j} {
+      set cx [expr {($i + 0.5) * $maze_step}]
+      set cy [expr {($j + 0.5) * $maze_step}]
+      if {$cx > [$box xMin] && $cx < [$box xMax] && $cy > [$box yMin] && $cy < [$box yMax]} {
+        set maze_closed($i,$j) 1
+      }
+    }
+  }
+}
 
-# Sector (i, j) lies in quadrant (i / 2, j / 2)
+# Shortest path on the grid from (x0, y0) to (x1, y1) as a list of grid
+# cells. The walk back keeps its direction while that stays on a shortest
+# path, so the path has few bends.
+proc trunk_path {x0 y0 x1 y1} {
+  set step $::maze_step
+  set source [list [expr {int($x0 / $step)}] [expr {int($y0 / $step)}]]
+  set target [list [expr {int($x1 / $step)}] [expr {int($y1 / $step)}]]
+  array set distance [list [join $target ,] 0]
+  set front [list $target]
+  while {[llength $front] && ![info exists distance([join $source ,])]} {
+    set next {}
+    foreach cell $front {
+      lassign $cell i j
+      set d [expr {$distance($i,$j) + 1}]
+      foreach {di dj} {1 0 -1 0 0 1 0 -1} {
+        set ni [expr {$i + $di}]
+        set nj [expr {$j + $dj}]
+        if {$ni < 0 || $nj < 0 || $ni >= $::maze_columns || $nj >= $::maze_rows} continue
+        if {[info exists distance($ni,$nj)] || [info exists ::maze_closed($ni,$nj)]} continue
+        set distance($ni,$nj) $d
+        lappend next [list $ni $nj]
+      }
+    }
+    set front $next
+  }
+  if {![info exists distance([join $source ,])]} {
+    error "clock trunk: no path from ($x0, $y0) to ($x1, $y1) round the macros"
+  }
+  set path [list $source]
+  lassign $source i j
+  set direction {0 0}
+  while {$distance($i,$j) > 0} {
+    set moves [concat [list $direction] {{1 0} {-1 0} {0 1} {0 -1}}]
+    foreach move $moves {
+      lassign $move di dj
+      set key "[expr {$i + $di}],[expr {$j + $dj}]"
+      if {($di || $dj) && [info exists distance($key)] && $distance($key) == $distance($i,$j) - 1} break
+    }
+    set direction $move
+    incr i $di
+    incr j $dj
+    lappend path [list $i $j]
+  }
+  return $path
+}
+
+# Sectors and their points
 set sectors [dict create]
 foreach item $items {
   set i [expr {min(3, int(4 * ([lindex $item 1] - $x_min) / $width))}]
   set j [expr {min(3, int(4 * ([lindex $item 2] - $y_min) / $height))}]
   dict lappend sectors [list $i $j] $item
 }
+set sector_keys [lsort [dict keys $sectors]]
+set paths {}
+foreach key $sector_keys {
+  set members [dict get $sectors $key]
+  lassign [free_point [expr {[tcl::mathop::+ {*}[lmap item $members {lindex $item 1}]] / [llength $members]}] \
+                      [expr {[tcl::mathop::+ {*}[lmap item $members {lindex $item 2}]] / [llength $members]}]] sx sy
+  lappend paths [list $sx $sy [trunk_path $pin_x $pin_y $sx $sy]]
+}
+set longest [tcl::mathfunc::max {*}[lmap path $paths {llength [lindex $path 2]}]]
+set repeaters [expr {max(0, int(ceil(($longest - 1) * $maze_step / ($trunk_span * double([$block getDefUnits])))) - 1)}]
 
+set root_net [trunk_buffer $block $trunk_master $clock_net clk_root $pin_x $pin_y]
 set taps {}
-set sector_count 0
-set quadrants [lsort -unique [lmap key [dict keys $sectors] {lmap index $key {expr {$index / 2}}}]]
-foreach quadrant $quadrants {
-  set number [lsearch $quadrants $quadrant]
-  lassign [free_point [expr {$x_min + (2 * [lindex $quadrant 0] + 1) * $width / 4.0}] \
-                      [expr {$y_min + (2 * [lindex $quadrant 1] + 1) * $height / 4.0}]] qx qy
-  set quadrant_net [trunk_buffer $block $trunk_master $hub_net clk_hub_$number $hub_x $hub_y]
-  foreach key [lsort [dict keys $sectors]] {
-    if {[lmap index $key {expr {$index / 2}}] ne $quadrant} continue
-    lassign [free_point [expr {$x_min + (2 * [lindex $key 0] + 1) * $width / 8.0}] \
-                        [expr {$y_min + (2 * [lindex $key 1] + 1) * $height / 8.0}]] sx sy
-    set branch_net [trunk_buffer $block $tap_master $quadrant_net clk_quadrant_${number}_$sector_count $qx $qy]
-    set sector_net [trunk_buffer $block $tap_master $branch_net clk_sector_$sector_count $sx $sy]
-    incr sector_count
-    foreach group [split_sinks [dict get $sectors $key] $tap_size $tap_extent] {
-      lappend taps [hang_group $block $tap_master A Y clk_tap_[llength $taps] $sector_net $group]
-    }
+set sector_buffers {}
+foreach key $sector_keys path $paths {
+  set number [llength $sector_buffers]
+  lassign $path sx sy cells
+  set net [trunk_buffer $block $trunk_master $root_net clk_hub_$number $pin_x $pin_y]
+  for {set repeater 1} {$repeater <= $repeaters} {incr repeater} {
+    lassign [lindex $cells [expr {round($repeater * ([llength $cells] - 1) / double($repeaters + 1))}]] i j
+    lassign [free_point [expr {($i + 0.5) * $maze_step}] [expr {($j + 0.5) * $maze_step}]] rx ry
+    set net [trunk_buffer $block $trunk_master $net clk_repeater_${number}_$repeater $rx $ry]
+  }
+  set sector_net [trunk_buffer $block $tap_master $net clk_sector_$number $sx $sy]
+  lappend sector_buffers [$block findInst clk_sector_$number]
+  puts [format "clock trunk: sector %d at (%.1f, %.1f), %.1f um of path" $number \
+    [expr {$sx / double([$block getDefUnits])}] [expr {$sy / double([$block getDefUnits])}] \
+    [expr {([llength $cells] - 1) * $maze_step / double([$block getDefUnits])}]]
+  foreach group [split_sinks [dict get $sectors $key] $tap_size $tap_extent] {
+    lappend taps [hang_group $block $tap_master A Y clk_tap_[llength $taps] $sector_net $group]
   }
 }
-puts "clock trunk: root, [llength $quadrants] quadrants, $sector_count sectors, $trunk_count repeaters, [llength $taps] taps"
+puts "clock trunk: root, [llength $sector_buffers] branches of $repeaters repeaters each, [llength $taps] taps"
 
 # The trunk nets keep double spacing on the clock layers. Double width is
 # left out, since the kit's design rules bar a wire of an even multiple of the
@@ -390,14 +449,9 @@ clock_tree_synthesis \
   -repair_clock_nets
 
 # ----------------------------------------------------------------------------
-# Cluster balance
+# Latency measurement
 # ----------------------------------------------------------------------------
 
-# The mean latency of the registers below each cluster buffer and of each
-# SRAM pin is brought up to that of the latest one, within balance_margin ps,
-# by LVT delay buffers in front of the cluster buffer or SRAM gate.
-set balance_margin 10
-set delay_master   [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set_propagated_clock [all_clocks]
 
 proc clock_sinks {net} {
@@ -413,6 +467,10 @@ proc clock_sinks {net} {
     }
   }
   return $sinks
+}
+
+proc sta_pin {iterm} {
+  get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
 
 # Latency {SS FF} in ps of the rising clock edge at a pin, midway between the
@@ -447,7 +505,7 @@ proc mean_latency {sinks} {
   set sum {0.0 0.0}
   set count 0
   foreach iterm $sinks {
-    set times [clock_latency [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+    set times [clock_latency [sta_pin $iterm]]
     if {$times eq ""} continue
     set sum [lmap total $sum time $times {expr {$total + $time}}]
     incr count
@@ -456,10 +514,110 @@ proc mean_latency {sinks} {
   lmap total $sum {expr {$total / $count}}
 }
 
-# A delay buffer in front of a cluster buffer takes about 27 ps at SS and
-# 15 ps at FF. Wires slow down less than cells from FF to SS, so a cluster
-# takes only as many as keep it at or below the target at both corners.
+# ----------------------------------------------------------------------------
+# Leaf driver sizes
+# ----------------------------------------------------------------------------
+
+# A gate copy drives 1 to 12 registers, and in R14 the stage from its clock
+# input to its registers took 13 to 38 ps at SS on the global routes, a
+# spread that no balance above it can remove. Every leaf driver (gate, gate
+# copy or leaf buffer) takes a cell by its count of registers, the first
+# entry whose count is not exceeded. This trims the heavy end only: a gate
+# with one register still takes about 15 ps, since no smaller gate is slower
+# unloaded.
+set leaf_sizes {
+  ICG {2 ICGx1_ASAP7_75t_SL 8 ICGx2_ASAP7_75t_SL 99 ICGx3_ASAP7_75t_SL}
+  BUF {4 BUFx2_ASAP7_75t_SL 8 BUFx3_ASAP7_75t_SL 99 BUFx4_ASAP7_75t_SL}
+}
+set resized 0
+set leaf_count 0
+foreach cluster $clusters {
+  foreach iterm [[[$cluster findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set driver [$iterm getInst]
+    set kind   [expr {[string match ICG* [[$driver getMaster] getName]] ? "ICG" : "BUF"}]
+    set loads  [llength [clock_sinks [[$driver getFirstOutput] getNet]]]
+    foreach {limit name} [dict get $leaf_sizes $kind] {
+      if {$loads <= $limit} break
+    }
+    if {[[$driver getMaster] getName] ne $name} {
+      $driver swapMaster [[ord::get_db] findMaster $name]
+      incr resized
+    }
+    incr leaf_count
+  }
+}
+puts "clock leaves: $resized of $leaf_count leaf drivers resized by load"
+
+# ----------------------------------------------------------------------------
+# Trunk and cluster balance
+# ----------------------------------------------------------------------------
+
+# The mean latency of the registers below each sector buffer is brought up
+# to that of the latest sector, and then the mean latency below each cluster
+# buffer and at each SRAM pin to that of the latest one, within
+# balance_margin ps, by LVT delay buffers in front of the driver. Padding
+# whole sectors first keeps the count of delay buffers down.
+set balance_margin 10
+set delay_master   [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+
+# A delay buffer takes about 27 ps at SS and 15 ps at FF. Wires slow down
+# less than cells from FF to SS, so a driver takes as many as bring it
+# nearest the target at SS while it stays within balance_margin of the
+# target at FF.
 set delay_stage {27.0 15.0}
+
+proc pad_drivers {label drivers rounds} {
+  global block delay_master delay_stage balance_margin
+  set sinks [lmap driver $drivers {clock_sinks [[$driver getFirstOutput] getNet]}]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    set means [lmap list $sinks {mean_latency $list}]
+    if {$round == 1} {
+      set targets [lmap index {0 1} {
+        tcl::mathfunc::max {*}[lmap mean $means {lindex $mean $index}]}]
+    }
+    set spread [lmap index {0 1} {
+      set values [lmap mean $means {lindex $mean $index}]
+      format "%.1f to %.1f" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]}]
+    puts "clock $label, round $round: mean latency [lindex $spread 0] ps at SS, [lindex $spread 1] ps at FF"
+    set added 0
+    foreach root $drivers mean $means {
+      lassign $targets target_slow target_fast
+      lassign $mean latency_slow latency_fast
+      lassign $delay_stage stage_slow stage_fast
+      set stages [expr {int(($target_slow - $latency_slow + $balance_margin / 2.0) / $stage_slow)}]
+      while {$stages > 0 && $latency_fast + $stages * $stage_fast > $target_fast + $balance_margin} {
+        incr stages -1
+      }
+      if {$stages <= 0} continue
+      set input [$root findITerm [expr {[string match ICG* [[$root getMaster] getName]] ? "CLK" : "A"}]]
+      set box [$root getBBox]
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        set name "[$root getName]_delay_${round}_$stage"
+        set delay [odb::dbInst_create $block $delay_master $name]
+        [$delay findITerm A] connect [$input getNet]
+        set net [odb::dbNet_create $block "${name}_clk"]
+        $net setSigType CLOCK
+        [$delay findITerm Y] connect $net
+        $input disconnect
+        $input connect $net
+        $delay setLocation [$box xMin] [$box yMin]
+        $delay setPlacementStatus PLACED
+        set input [$delay findITerm A]
+        incr added
+      }
+    }
+    puts "clock $label, round $round: $added delay buffers"
+    if {!$added} break
+    set_channel_blockages hard
+    detailed_placement -max_displacement {60 60}
+    set_channel_blockages soft
+  }
+}
+
+pad_drivers sectors $sector_buffers 3
+
 set sram_gates {}
 foreach tap $taps {
   foreach iterm [[[$tap findITerm Y] getNet] getITerms] {
@@ -468,48 +626,7 @@ foreach tap $taps {
     }
   }
 }
-set balanced [concat $clusters $sram_gates]
-set balanced_sinks [lmap driver $balanced {
-  clock_sinks [[$driver getFirstOutput] getNet]}]
-for {set round 1} {$round <= 4} {incr round} {
-  estimate_parasitics -placement
-  set means [lmap sinks $balanced_sinks {mean_latency $sinks}]
-  if {$round == 1} {
-    set targets [lmap index {0 1} {
-      tcl::mathfunc::max {*}[lmap mean $means {lindex $mean $index}]}]
-  }
-  set spread [lmap index {0 1} {
-    set values [lmap mean $means {lindex $mean $index}]
-    format "%.1f to %.1f" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]}]
-  puts "clock clusters, round $round: mean latency [lindex $spread 0] ps at SS, [lindex $spread 1] ps at FF"
-  set added 0
-  foreach root $balanced mean $means {
-    set stages [tcl::mathfunc::min {*}[lmap target $targets latency $mean stage $delay_stage {
-      expr {int(($target - $latency - $balance_margin / 2.0) / $stage)}}]]
-    if {$stages <= 0} continue
-    set input [$root findITerm [expr {[$root getMaster] eq $sram_gate_master ? "CLK" : "A"}]]
-    set box [$root getBBox]
-    for {set stage 0} {$stage < $stages} {incr stage} {
-      set name "[$root getName]_delay_${round}_$stage"
-      set delay [odb::dbInst_create $block $delay_master $name]
-      [$delay findITerm A] connect [$input getNet]
-      set net [odb::dbNet_create $block "${name}_clk"]
-      $net setSigType CLOCK
-      [$delay findITerm Y] connect $net
-      $input disconnect
-      $input connect $net
-      $delay setLocation [$box xMin] [$box yMin]
-      $delay setPlacementStatus PLACED
-      set input [$delay findITerm A]
-      incr added
-    }
-  }
-  puts "clock clusters, round $round: $added delay buffers"
-  if {!$added} break
-  set_channel_blockages hard
-  detailed_placement -max_displacement {60 60}
-  set_channel_blockages soft
-}
+pad_drivers clusters [concat $clusters $sram_gates] 4
 
 # ----------------------------------------------------------------------------
 # Scan chain order
