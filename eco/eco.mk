@@ -108,3 +108,54 @@ eco-design: $(ECO_BUILD)/design.json
 
 $(ECO_BUILD)/design.json: design.json eco/design_json.py $(ECO_BUILD)/rtl.stamp $(ECO_BUILD)/tb.stamp
 	$(PYTHON) eco/design_json.py --build $(ECO_BUILD) --out $@
+
+# =============================================================================
+# Layout of the stateless revision on the routed base
+# =============================================================================
+
+# The patched RTL is synthesized by the flow's own rule in a folder of its
+# own. The layout edit starts from the base's routed database and its
+# synthesized netlist, which name the same registers.
+ECO_LAYOUT_BUILD   ?= build/eco_layout
+ECO_LAYOUT_START   ?= $(FLOW_BUILD)/6_final.odb
+ECO_LAYOUT_NETLIST ?= $(FLOW_BUILD)/1_synth.v
+ECO_LAYOUT_THREADS ?= 4
+ECO_LAYOUT_SYNTH   := $(ECO_LAYOUT_BUILD)/synth
+ECO_LAYOUT_TOOL    := FLOW_BUILD=$(ECO_LAYOUT_BUILD) \
+                      openroad -exit -no_init -no_splash -threads $(ECO_LAYOUT_THREADS)
+
+.PHONY: eco-synth eco-layout
+
+eco-synth: $(ECO_LAYOUT_BUILD)/1_synth.v
+
+$(ECO_LAYOUT_BUILD)/1_synth.v: $(ECO_BUILD)/rtl.stamp flow/config.mk flow/synth.tcl constraints/func.sdc
+	$(MAKE) --no-print-directory synth FLOW_BUILD=$(ECO_LAYOUT_SYNTH) \
+	  FLOW_THREADS=$(ECO_LAYOUT_THREADS) FLOW_VERILOG="$(ECO_VERILOG)"
+	cp $(ECO_LAYOUT_SYNTH)/1_synth.v $@
+
+$(ECO_LAYOUT_BUILD)/edits.tcl: $(ECO_LAYOUT_BUILD)/1_synth.v $(ECO_LAYOUT_NETLIST) eco/cones.py
+	mkdir -p $(ECO_LAYOUT_BUILD)/reports
+	$(PYTHON) eco/cones.py --base $(ECO_LAYOUT_NETLIST) --patched $(ECO_LAYOUT_BUILD)/1_synth.v \
+	  --edits $@ --report $(ECO_LAYOUT_BUILD)/reports/cones.rpt
+
+$(ECO_LAYOUT_BUILD)/edit.odb: $(ECO_LAYOUT_BUILD)/edits.tcl $(ECO_LAYOUT_START) eco/layout.tcl $(FLOW_COMMON)
+	ECO_LAYOUT_START=$(ECO_LAYOUT_START) ECO_LAYOUT_EDITS=$(ECO_LAYOUT_BUILD)/edits.tcl \
+	  $(ECO_LAYOUT_TOOL) -log $(ECO_LAYOUT_BUILD)/layout.log eco/layout.tcl
+
+$(ECO_LAYOUT_BUILD)/6_final.odb: $(ECO_LAYOUT_BUILD)/edit.odb eco/route.tcl $(FLOW_COMMON)
+	ECO_LAYOUT_START=$(ECO_LAYOUT_START) $(ECO_LAYOUT_TOOL) -log $(ECO_LAYOUT_BUILD)/route.log eco/route.tcl
+
+# Streamed as the flow streams the base, from a DEF in the ORFS results
+ECO_LAYOUT_ORFS    := $(abspath $(ECO_LAYOUT_BUILD))/orfs
+ECO_LAYOUT_RESULTS := $(ECO_LAYOUT_ORFS)/results/asap7/lzs_decomp/base
+
+$(ECO_LAYOUT_BUILD)/6_final.gds: $(ECO_LAYOUT_BUILD)/6_final.odb flow/config.mk
+	mkdir -p $(ECO_LAYOUT_RESULTS)
+	cp $(ECO_LAYOUT_BUILD)/6_final.def $(ECO_LAYOUT_RESULTS)/6_final.def
+	rm -f $(ECO_LAYOUT_RESULTS)/6_final.gds
+	TMPDIR=/tmp $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+	  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ECO_LAYOUT_ORFS) \
+	  DONT_USE_CELLS="$(FLOW_DONT_USE)" do-gds
+	cp $(ECO_LAYOUT_RESULTS)/6_final.gds $@
+
+eco-layout: $(ECO_LAYOUT_BUILD)/6_final.gds
