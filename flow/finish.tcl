@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/setup.tcl
 
-read_db $build/eco.odb
+read_db $build/eco_vt.odb
 prepare_design
 
 # ----------------------------------------------------------------------------

@@ -131,7 +131,12 @@ FLOW_ECO_THREADS ?= 6
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.spef flow/eco.tcl flow/ports.tcl $(FLOW_COMMON)
 	openroad -exit -no_init -no_splash -threads $(FLOW_ECO_THREADS) -log $(FLOW_BUILD)/eco.log flow/eco.tcl
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/eco.odb flow/finish.tcl $(FLOW_COMMON)
+# Threshold swaps on the paths that the repair left under its margin. A swap
+# keeps the footprint and pins, so no wire changes.
+$(FLOW_BUILD)/eco_vt.odb: $(FLOW_BUILD)/eco.odb flow/eco_vt.tcl $(FLOW_COMMON)
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/eco_vt.log flow/eco_vt.tcl
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/eco_vt.odb flow/finish.tcl $(FLOW_COMMON)
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/finish.log flow/finish.tcl
 
 # KLayout streams the DEF through the flow's own merge, which reads the LEFs
