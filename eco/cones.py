@@ -430,6 +430,8 @@ def main():
     parser.add_argument("--top", default="lzs_decomp")
     parser.add_argument("--edits", required=True, help="Tcl edit list for the layout")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--cut", action="store_true",
+                        help="edit the base at the narrowest points instead of copying whole cones")
     args = parser.parse_args()
     sys.setrecursionlimit(100000)
 
@@ -543,7 +545,12 @@ def main():
                     Signatures(patched, rename, functions, skewed=True)]
 
     patch = Patch(base, patched, base_sims, patched_sims, base_signatures, signatures, pairing, gate_pairs)
-    changed = patch.finish()
+    if args.cut:
+        sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+        import rectify
+        changed, points, copied = rectify.cut(patch, added_flops, lambda text: print(text, flush=True))
+    else:
+        changed = patch.finish()
     for name in added_flops:
         patch.add_flop(name)
 

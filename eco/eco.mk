@@ -133,9 +133,15 @@ $(ECO_LAYOUT_BUILD)/1_synth.v: $(ECO_BUILD)/rtl.stamp flow/config.mk flow/synth.
 	  FLOW_THREADS=$(ECO_LAYOUT_THREADS) FLOW_VERILOG="$(ECO_VERILOG)"
 	cp $(ECO_LAYOUT_SYNTH)/1_synth.v $@
 
-$(ECO_LAYOUT_BUILD)/edits.tcl: $(ECO_LAYOUT_BUILD)/1_synth.v $(ECO_LAYOUT_NETLIST) eco/cones.py
+# ECO_LAYOUT_EDIT = cut first ties the reads that the patched netlist no
+# longer has (eco/rectify.py) and copies only the cones still wrong after
+# that. The default copies every changed register's whole input cone.
+ECO_LAYOUT_EDIT ?= cones
+ECO_LAYOUT_FLAGS = $(if $(filter cut,$(ECO_LAYOUT_EDIT)),--cut)
+
+$(ECO_LAYOUT_BUILD)/edits.tcl: $(ECO_LAYOUT_BUILD)/1_synth.v $(ECO_LAYOUT_NETLIST) eco/cones.py eco/rectify.py
 	mkdir -p $(ECO_LAYOUT_BUILD)/reports
-	$(PYTHON) eco/cones.py --base $(ECO_LAYOUT_NETLIST) --patched $(ECO_LAYOUT_BUILD)/1_synth.v \
+	$(PYTHON) eco/cones.py $(ECO_LAYOUT_FLAGS) --base $(ECO_LAYOUT_NETLIST) --patched $(ECO_LAYOUT_BUILD)/1_synth.v \
 	  --edits $@ --report $(ECO_LAYOUT_BUILD)/reports/cones.rpt
 
 $(ECO_LAYOUT_BUILD)/edit.odb: $(ECO_LAYOUT_BUILD)/edits.tcl $(ECO_LAYOUT_START) eco/layout.tcl $(FLOW_COMMON)
