@@ -3,7 +3,8 @@
 # =============================================================================
 
 CHECKS_BUILD := build/checks
-CHECKS_SIM   := sim/ICGx1_ASAP7_75t_R.v sim/ICGx2_ASAP7_75t_L.v sim/ICGx4_ASAP7_75t_L.v sim/fakeram7_256x256.v sim/fakeregfile_128x64.v
+CHECKS_SIM   := sim/ICGx1_ASAP7_75t_R.v sim/ICGx2_ASAP7_75t_L.v sim/ICGx4_ASAP7_75t_L.v \
+                $(foreach size,1 2 3 4,sim/ICGx$(size)_ASAP7_75t_SL.v) sim/fakeram7_256x256.v sim/fakeregfile_128x64.v
 
 .PHONY: scan-netlist scan-shift scan-shift-selftest reset-sim reset-sim-selftest
 
