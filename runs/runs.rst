@@ -38,6 +38,8 @@ R11   frozen RTL   routed       -39.8   -281    -3.3    0        0     9,686    
 R11e  frozen RTL   ECO stage    7.9     0       8.0     0        0     \-        \-       r11_closure
 R12   frozen RTL   global route -8.6    \-      -9.0    0        \-     \-        62,436   r12_sector_tree
 R13   frozen RTL   global route -20.5   \-      -1.0    0        \-     \-        \-       r13_clock_balance
+R14   frozen RTL   routed       9.1     0       -35.0   0        0     9,796     63,220   r14_full_flow
+R15   frozen RTL   global route 2.1     \-      -6.9    0        \-     \-        62,657   r15_clock_tree
 ===== ============ ============ ======= ======= ======= ======== ===== ========= ======== ======================
 
 R01 is the netlist as synthesized. The hold figures up to R05 are with ideal
@@ -49,4 +51,6 @@ figure is the one routing short that the command reports (the DRC deck itself
 passed). R09 and R11 were signed off as routed, without their ECO stage,
 and R11's DRC figure is the sign-off's. R10, R12 and R13 stopped at global route.
 R11e is the ECO stage on R11, with the stage's own figures on its own
-extraction. R04 is an experiment that was not kept.
+extraction. R14's figures are the sign-off command's on its final database,
+after the ECO and threshold-swap stages, and its hold figure is the shift
+mode's (func: +7.4 ps). R15 stopped at global route. R04 is an experiment that was not kept.

@@ -8,51 +8,51 @@ per engine per cycle, and leave as decompressed beats on the east edge. The
 block is built in ASAP7 at 900 MHz with 12 SRAMs (8 history banks, 4 context
 store banks) and an APB3 slave on its own 200 MHz clock.
 
-![Routed lzs_decomp: four context banks along the north edge, four history pairs under them, engine logic in the south band](runs/r11_routed.png)
+![Routed lzs_decomp: four context banks along the north edge, four history pairs under them, engine logic in the south band](runs/r14_routed.png)
 
-The picture is the routed block of run R11 (`runs/r11_closure.rst`): context
-banks along the north edge, a history pair per engine under them, engine
-logic across the south band, ingress logic in the north-west gap.
+The picture is the routed block of run R14 (`runs/r14_full_flow.rst`):
+context banks along the north edge, a history pair per engine under them,
+engine logic across the south band, ingress logic in the north-west gap.
 
 ## Targets and results
 
 The targets are those of the specification. The bench, coverage and mutant
-figures come from `signoff run --only lock,design,bench,coverage,mutants` on
-commit `b476332` (RTL `a097e17`) and, for the mutants, a mutants-only run on
-commit `60f35c0`. The placement figures come from run R05 (commit `69c7f85`).
-The routed figures come from R11 (flow of commit `ffd7a76`, read by the
-whole `signoff run` in both modes as routed from a checkout at commit
-`0b3e0bb`, and after its ECO stage (commit `1077c58`) from a checkout at
-commit `f8b401f`), with R09 (commit `7a958cd`) for comparison, and the
-clock tree by sectors from R13 at global route (commit `9e67dd1`).
-`runs/signoff.csv` holds the figures of R11 after its ECO stage. The block is not signed off.
+figures come from the whole `signoff run --record` on R14. The placement
+figures come from run R05 (commit `69c7f85`). The routed figures come from
+R14: the flow of commit `69a41b2` from global placement to the ECO stage, the
+threshold-swap stage of commit `af03247`, and the whole `signoff run
+--record` in both modes from a checkout at commit `956243d`, which wrote
+`runs/signoff.csv`. The clock tree of R15 (commit `48f9b12`) is given at
+global route. The block is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained throughput, 576-byte all-literal packets | at least 3.1 tokens per cycle | 3.22 | bench `test=workload` |
+| sustained throughput, 576-byte all-literal packets | at least 3.1 tokens per cycle | 3.22 | bench `test=workload`, R14 sign-off |
 | match latency, port to port | at most 6 cycles | 6 (138 probes) | bench `test=latency` |
 | exchange of a 2 KB history | at most 140 cycles | 133 | unit bench `swap_sequencer` |
 | core clock at SS, setup at placement | 1.111 ns, WNS no worse than -55 ps | WNS +0.1 ps, TNS 0 | R05 |
-| setup at SS, routed (sign-off) | not negative | +0.8 ps after the ECO stage (before it: -39.8 ps, 21 endpoints; R09: -63.0 ps) | R11 |
-| hold at TT and FF, routed (sign-off) | not negative | +15.3 ps at TT, +8.0 ps at FF after the ECO stage (before it: -3.3 ps at FF) | R11 |
-| clock insertion at SS, skew | at most 350 ps, within 80 ps | 378.6 ps; 68.2 / 53.1 / 47.4 ps at SS / TT / FF, routed (R09: 400.9 ps, 109.3 ps); sector tree 296.8 ps, 63.2 / 56.3 / 55.1 ps at global route | R11, R13 |
-| port registers from the mean clock arrival | within 55.6 ps | pass | R11 |
-| clock-pin slew at TT | at most 60 ps | pass | R11 |
-| data slew | at most 320 ps | none over, worst 304 ps after the ECO stage (before it: 35 pins; R09: 255) | R11 |
-| buffer at every switching port | every port | pass | R11 |
-| utilization by the 52% definition | 52% at the trial netlist; regions at most 70% | 52.06% at R05; 57.21% routed | R05, R11 |
-| region density | at most 70% | 70.9% in the north middle gap, north-west gap 66.7%, routed (R09: 81.1% north-west) | R11 |
-| hold cells at SRAM inputs | about one per input (2,216) | 183, at global route | R11 |
-| scan shift through every chain, four-state reset | no mismatch, no X | pass on the routed netlist | R11 |
-| placed cells | about 50,000 | 62,133 routed (taps and fill excluded) | R11 |
-| SLVT share | at most 28% | 2.20%, routed | R11 |
-| global route overflow, detailed route | none | 0 overflow, 0 violations (R09: one M4 short) | R11 |
-| static IR drop | at most 3% per rail | 1.36% VSS, 1.12% VDD | R11 |
-| DRC deck, LVS (metal traced to pins) | clean | pass, pass | R11 |
-| power, workload at TT | not limited | 63.0 mW (SRAMs at model estimates) | R11 |
-| gate-level simulation | every run passes | 22 of 22 | R11 |
-| coverage of lines and branches | 90% each | 100% and 99.83% | function checks |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 (the survivor shown equivalent by a proof on the copy engine alone, not committed) | mutants run, `60f35c0` |
+| setup at SS, routed (sign-off) | not negative | +9.1 ps in `func`, +126.4 ps in `shift` (R11: +0.8 ps) | R14 |
+| hold at TT and FF, routed (sign-off) | not negative | `func` +15.5 ps at TT, +7.4 ps at FF; `shift` -4.5 ps at TT (16 endpoints), -35.0 ps at FF (485 endpoints, `scan_en` into the latest-clocked registers) | R14 |
+| clock insertion at SS | at most 350 ps | 319.2 ps routed (R11: 378.6 ps); 296.6 ps at global route with the R15 tree | R14, R15 |
+| register skew | within 80 ps at every corner | 101.4 / 89.1 / 83.3 ps at SS / TT / FF routed (R11: 68.2 / 53.1 / 47.4 ps); 37.1 / 30.2 / 28.0 ps at global route with the R15 tree | R14, R15 |
+| port registers from the mean clock arrival | within 55.6 ps | pass (sign-off `clocks`) | R14 |
+| clock-pin slew at TT | at most 60 ps | pass | R14 |
+| data slew | at most 320 ps | none over | R14 |
+| buffer at every switching port | every port | pass | R14 |
+| utilization by the 52% definition | 52% at the trial netlist; regions at most 70% | 52.06% at R05; 57.85% routed | R05, R14 |
+| region density | at most 70% | 66.2% in the north-west gap, every region within it, routed (R11: 70.9% in the north middle gap) | R14 |
+| hold cells at SRAM inputs | about one per input (2,216) | 147, routed | R14 |
+| scan shift through every chain, four-state reset | no mismatch, no X | pass on the routed netlist | R14 |
+| placed cells | about 50,000 planned; corrected to the routed count | 63,220 routed (taps and fill excluded; 52,533 cells of logic) | R14 |
+| SLVT share | at most 28% | 5.60%, routed | R14 |
+| global route overflow, detailed route | none | 0 overflow, 0 violations | R14 |
+| static IR drop | at most 3% per rail | 1.36% worst rail | R14 |
+| DRC deck, LVS (metal traced to pins) | clean | pass, pass | R14 |
+| power, workload at TT | not limited | 64.4 mW (SRAMs at model estimates) | R14 |
+| gate-level simulation | every run passes | 22 of 22 | R14 |
+| coverage of lines and branches | 90% each | 100% and 99.83% | R14 sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 (the survivor proved output-equivalent, `make proof-mutant18`) | R14 sign-off |
+| stateless revision: bench, coverage, mutants | as the base | 12 of 12 runs, 3.22 tokens per cycle, 100% / 99.83%, 28 of 30 and 20 of 20 | `signoff/lzs_decomp_eco.toml`, function checks |
 
 The frozen floorplan has a die of 219.456 x 146.880 um (32,233.7 um2) and a
 core of 215.136 x 142.560 um.
@@ -68,68 +68,67 @@ its commit message.
 Closed:
 - Protocol models of the context protocol (`make model`).
 - Specification (`doc/`): interface, microarchitecture, block specification
-  with budgets and floorplan, integration notes, review table.
+  with budgets, floorplan and the corrected cell count by unit, integration
+  notes with the pin order generated from the database (`make pin-order`,
+  checked by `make pin-order-check`), review table.
 - Reference model and generated cases (`model/`, `tests/cases/`).
 - Full-size RTL (four engines, 12 SRAMs) with unit benches, and the top-level
-  bench passing all eleven runs on the RTL, with coverage and mutants in CI.
+  bench passing every run in the sign-off's list, with coverage and mutants
+  in CI.
 - Constraints for `func` and `shift`, and the sign-off configuration for both
   modes: crossings, inserted scan ports, unread APB bits.
 - Flow stages from synthesis to GDS as make targets (`make gds`), the
   hand-off views (`make views`), and `make signoff`, which runs the flow, the
   own checks and the whole sign-off.
-- Routed, filled GDS of the frozen RTL (R08, R09 and R11), each read by the
-  whole `signoff run` in `func` and `shift`. On R11, routing (no violation),
-  parasitics, power, IR drop, DRC, LVS, gate-level simulation, equivalence,
-  crossings, port skew, clock-pin slew, port buffers and register skew pass.
+- Routed, filled GDS of the frozen RTL (R08, R09, R11 and R14), each read by
+  the whole `signoff run` in `func` and `shift`. On R14 every check passes in
+  both modes except hold in `shift`.
+- Region density: every region within 70% routed (R14), with rows of the
+  north-west and north middle gaps reserved during global placement.
+- Clock insertion within 350 ps routed (R14).
 - The outline is fixed at the frozen die (219.456 x 146.880 um), and the
   floorplan check fails on any other.
-- Gate-level simulation of the synthesized netlist passes every run from all
-  four starts. The bench assigns every DUT input from module-level code,
-  because the sign-off's gate simulation does not wake a clock gate's latch
-  on a write made inside a class method.
 - Mutants: 29 of 30 and 20 of 20 are caught. The survivor, the copy engine's
-  extension-take term, was shown by a proof on the copy engine alone to
-  change no output (the proof was run outside the repository and is not
-  committed).
+  extension-take term, is proved output-equivalent by `make proof-mutant18`
+  (SBY, about 25 minutes, outside CI).
 - Own checks, each seen to fail on a bad input by its self-test target: scan
   shift through every chain (`make scan-shift`), four-state reset simulation
   (`make reset-sim`), utilization, SLVT share, insertion and skew
   (`make metrics`), region density and hold cells per SRAM (`make regions`),
-  and the floorplan and scan check.
+  the floorplan and scan check, and the pin order (`make pin-order-selftest`).
+- Stateless revision: specification (interface section 9), RTL patch
+  (`make eco-rtl`), bench (`make eco-bench`), and its function sign-off
+  (`signoff/lzs_decomp_eco.toml`, CI step `eco-function`).
 
-Open (every miss stands in `signoff/pending`, figures from R11):
-- The whole `signoff run --record` on R11 after its ECO stage, from a
-  checkout at commit `d97dac5`, ends SIGNOFF PASS in both modes (setup
-  +0.8 ps at SS, hold +8.0 ps at FF, no slew miss, no route violation, DRC,
-  LVS, IR, power), and `runs/signoff.csv` holds its figures. The block is
-  not signed off, because two own checks fail (clock insertion and the north
-  middle gap, below), and `make signoff` has not been run as one command.
-- The ECO stage (`flow/eco.tcl`) takes out every signal wire and routes
-  again from the kept guides in one pass: 120 minutes at 14 threads and
-  29.7 GB on R11. It must never run beside the sign-off, which took the
-  memory of its first attempt.
-- Clock insertion is 378.6 ps at SS routed (limit 350). The tree by sectors
-  with balancing on the global routes reads 296.8 ps and 63.2 ps of skew at
-  global route (R13), once the clock loads that could be reached only across
-  a macro were handed to other drivers (R12 read 112.1 ps of skew). It is not
-  yet routed.
-- The north middle gap is at 70.9% routed (72.5% in R12 at global route),
-  over the 70% limit. Rows of that gap are now reserved during global
-  placement, which gave 61.2% after the tree stage in a trial (every region
-  within 65.5%), not yet run to global route.
-- R12 and R13 are not routed.
+Open (every miss stands in `signoff/pending`):
+- The whole sign-off of R14 ends SIGNOFF FAIL on hold in `shift`: -35.0 ps at
+  FF (485 endpoints) and -4.5 ps at TT (16), all from `scan_en` into the
+  registers that the tree clocks latest. The ECO stage repairs hold in
+  `func` only. With the two rows in `signoff/pending` the verdict is OPEN.
+- Register skew is 101.4 ps at SS routed on R14 (limit 80). The cause is the
+  R14 tree's unequal hubs and the balance on cluster means
+  (`runs/r14_full_flow.rst`). The tree of R15 (committed) reads 37.1 ps of
+  skew and 296.6 ps of insertion at global route, and is not routed.
+- `make signoff` has not been run as one command. The committed flow now
+  differs from R14's in the tree scripts (R15) and the threshold-swap stage
+  that R14 ran by hand.
+- The decode counter: a long offset of 0 in the last data beat before an EOP
+  beat with `in_bytes` 0 is counted in `CNT_FRAMING` but not in `CNT_DECODE`,
+  against the interface specification's section 6.4. `make bench-misses`
+  runs the case, which fails on the frozen RTL.
+- Stateless revision on the routed base (`make eco-layout`): the script
+  copies every changed register's input cone from the resynthesized netlist.
+  On R11 it reached global route with 4,059 cells added and 3,453 removed,
+  far over the goal of 300, because synthesis maps the whole dispatcher
+  anew. `ECO_LAYOUT_EDIT=cut`, which ties the dropped reads first, still
+  copies 3,306 cells. No ECO database has been routed or signed off, and its
+  `[files]` and `[frozen]` entries are not in its configuration.
+- The stateless revision's mutant 20 (engine 0's request in the dispatcher's
+  choice of an engine without history) survives and appears unreachable;
+  it has no proof.
+- Hand-off views were not written for R14, and release 1.0 is not made.
 - The engines are not held in their columns: the columns need 75% density at
   the 52% core (R04).
-- The dispatcher (13,313 cells) and swap sequencer (4,780) are far above the
-  plan's estimates, and the block has 62,133 routed cells against about
-  50,000 planned.
-- The decode counter after a decode error in the last data beat followed by
-  an empty EOP beat differs by error kind (an offset error counts one decode
-  error, a reserved offset none). The specification does not rule on it, and
-  the bench does not test it.
-- The stateless revision (`eco/`): specification, RTL patch and bench are in
-  place (`make eco-rtl`, `make eco-bench`); its ECO script on the routed
-  database, its sign-off configuration and its hand-off views are not.
 
 The block is not signed off.
 
@@ -156,7 +155,7 @@ The block is not signed off.
 The machine image provides `signoff` (the project's sign-off command; only
 `SIGNOFF PASS` is signed off), Yosys 0.69 with read_slang, OpenROAD and
 OpenROAD-flow-scripts (ASAP7 platform at `$FLOW_HOME`), Verilator 5.046,
-Icarus Verilog 13 and KLayout. CI installs `make`, `python3`, `rsync`, `gzip` and `patch` from
+Icarus Verilog 13, KLayout and SBY (only for `make proof-mutant18`). CI installs `make`, `python3`, `rsync`, `gzip` and `patch` from
 Debian, and `make model` needs Debian's `rumur`.
 
 ## Commands
@@ -164,7 +163,7 @@ Debian, and `make model` needs Debian's `rumur`.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the CI test command: `make ci` after installing packages |
-| `make ci` | reference model tests, case check, unit benches, the stateless revision's bench (`make eco-bench`), sign-off function checks with coverage and mutants, flow through placement, early sign-off, floorplan check |
+| `make ci` | reference model tests, case check, unit benches, the stateless revision's bench (`make eco-bench`), sign-off function checks with coverage and mutants for both revisions, flow through placement, early sign-off, floorplan check |
 | `make unit` | unit benches |
 | `make model` | protocol models (rumur), outside CI |
 | `make place` | synthesis, floorplan, power grid, scan, placement |
@@ -174,3 +173,8 @@ Debian, and `make model` needs Debian's `rumur`.
 | `make scan-shift`, `make reset-sim` | scan shift through every chain on the final netlist; four-state reset simulation |
 | `make congestion` | picture of the global router's congestion map from `grt.odb` |
 | `make metrics`, `make regions` | utilization, SLVT share, insertion and skew per corner and mode; region density and hold cells per SRAM |
+| `make pin-order`, `make pin-order-check` | pin table of the final database into `doc/pin_order.rst`; its comparison with the committed table |
+| `make unit-cells` | cell counts by unit of a database (`UNIT_CELLS_DB`) |
+| `make eco-rtl`, `make eco-bench`, `make eco-layout` | the stateless revision: patched RTL, its bench, and its edit of the routed base (not yet within its goal) |
+| `make proof-mutant18` | SBY proof that the surviving mutant changes no output (about 25 minutes, outside CI) |
+| `make bench-misses` | bench runs that fail on the frozen RTL (listed in `signoff/pending`) |
