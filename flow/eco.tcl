@@ -27,6 +27,7 @@ set block [ord::get_db_block]
 foreach corner $flow_corners {
   read_spef -corner $corner $build/route.spef
 }
+time_enable_as_shift
 
 set text [corner_slacks]
 append text [format "%-28s %10d\n" "setup violations" [sta::endpoint_violation_count max]]

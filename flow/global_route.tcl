@@ -46,6 +46,7 @@ global_route -congestion_iterations 100 -verbose \
 source [file dirname [info script]]/clock_balance.tcl
 
 estimate_parasitics -global_routing
+time_enable_as_shift
 write_report $reports/grt_slack_before.rpt [corner_slacks]
 
 # ----------------------------------------------------------------------------

@@ -240,3 +240,40 @@ proc corner_slacks {} {
   }
   return $text
 }
+
+# The enable's hold as the shift mode times it, in a functional session.
+# In the shift mode scan_en carries a second input delay, on pclk, and clk
+# and pclk are timed together, so the enable reaches clk's registers with
+# pclk's reference register as its origin. pclk's tree is the shorter one,
+# so that is the harder hold check (R14: -35.0 ps at FF into the registers
+# that clk's tree reaches latest, none of them seen by the functional
+# stages). The functional constraints leave hold between the two clocks
+# out, so here the enable's minimum input delay on clk moves by the
+# difference of the two reference registers' early arrivals. The clk
+# reference is the one that the constraints chose, found in the written
+# constraints since OpenSTA does not report an input delay's reference pin.
+proc early_clock_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise min]
+  return [sta::time_sta_ui [$path arrival]]
+}
+
+proc time_enable_as_shift {} {
+  set path [file join $::reports enable_shift.sdc]
+  write_sdc -no_timestamp $path
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set pattern {set_input_delay \S+ -clock \[get_clocks \{clk\}\] -min (?:-add_delay )?-reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{scan_en\}\]}
+  set found [regexp -all -inline $pattern $text]
+  if {[llength $found] != 2} {
+    error "time_enable_as_shift: [expr {[llength $found] / 2}] minimum input delays of scan_en on clk in $path, one expected"
+  }
+  set core [get_pins [lindex $found 1]]
+  set apb  [lindex [at_mean_arrival pclk] end]
+  set offset [expr {min(0.0, [early_clock_arrival $apb] - [early_clock_arrival $core])}]
+  set_input_delay -clock clk -reference_pin $core -min $offset [get_ports scan_en]
+  puts [format "scan_en hold timed as in the shift mode: %.1f ps, %s against %s" $offset \
+    [get_full_name $apb] [get_full_name $core]]
+  return $offset
+}
