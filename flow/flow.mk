@@ -110,8 +110,15 @@ route: $(FLOW_BUILD)/route.odb
 $(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/cts.odb flow/global_route.tcl flow/clock_balance.tcl $(FLOW_COMMON)
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/global_route.log flow/global_route.tcl
 
+# Both routes hold about 27 GB, so they run alone at fixed thread counts:
+# R14 routed at 12 threads (85 to 125 minutes) and ran the ECO stage at 14
+# (88 minutes).
+FLOW_ROUTE_THREADS ?= 12
+FLOW_ECO_THREADS   ?= 14
+
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/grt.odb flow/detail_route.tcl $(FLOW_COMMON)
-	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/detail_route.log flow/detail_route.tcl
+	openroad -exit -no_init -no_splash -threads $(FLOW_ROUTE_THREADS) -log $(FLOW_BUILD)/detail_route.log \
+	  flow/detail_route.tcl
 
 # ----------------------------------------------------------------------------
 # Repair on the routed block, fill, final database and GDS
@@ -123,10 +130,6 @@ final: $(FLOW_BUILD)/6_final.odb
 
 $(FLOW_BUILD)/route.spef: $(FLOW_BUILD)/route.odb flow/extract.tcl $(FLOW_COMMON)
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/extract.log flow/extract.tcl
-
-# The ECO stage reroutes every signal net. Its time and memory (about 25 GB)
-# are quoted at six threads, so the thread count is fixed here.
-FLOW_ECO_THREADS ?= 6
 
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.spef flow/eco.tcl flow/ports.tcl $(FLOW_COMMON)
 	openroad -exit -no_init -no_splash -threads $(FLOW_ECO_THREADS) -log $(FLOW_BUILD)/eco.log flow/eco.tcl
