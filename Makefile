@@ -22,6 +22,7 @@ help:
 	@echo "make place       flow through detailed placement"
 	@echo "make signoff     every stage to GDS and the whole sign-off (hours)"
 	@echo "make proof-mutant18  proof that mutant 18 is output-equivalent (25 min)"
+	@echo "make proof-mutant20  proof that mutant 20 of the stateless revision is output-equivalent (6 min)"
 	@echo "make bench-misses    bench runs that fail on the frozen RTL (listed misses)"
 
 # -----------------------------------------------------------------------------
@@ -65,10 +66,14 @@ signoff:
 # About 25 minutes on one thread, so it stays out of CI.
 PROOF_BUILD ?= build/proofs
 
-.PHONY: proof-mutant18
+.PHONY: proof-mutant18 proof-mutant20
 
 proof-mutant18:
 	bash tests/proofs/mutant18/prove.sh $(PROOF_BUILD)/mutant18
+
+# Mutant 20 of the stateless revision, on the patched RTL
+proof-mutant20: eco-rtl
+	bash tests/proofs/mutant20/prove.sh $(PROOF_BUILD)/mutant20 $(ECO_RTL)
 
 # -----------------------------------------------------------------------------
 # Bench runs that fail on the frozen RTL
