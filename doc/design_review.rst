@@ -284,9 +284,15 @@ minutes on one thread) after a self-test on a variant with the term stuck at
 0, which must fail. It runs outside CI because of its length.
 
 The stateless revision's draw leaves a second survivor (mutant 20): in the
-dispatcher's choice of an engine without a history, engine 0's request is
-stuck at 0 in the priority chain. Engine 0 always takes the first history
-after a reset and keeps one until the next reset, so the change appears
-unreachable. A copy with engine 0 left out of the chain's later terms passes
-every run tried, and a copy with it left out of the first term fails at once.
-It has no proof.
+dispatcher's choice of an engine without a history, the priority chain's term
+after engine 1 loses engine 0's unowned bit. The choice then differs only when
+engine 0 is unowned while engine 1 is owned. In the patched revision an engine
+becomes busy only through its own context or as the chosen victim, which
+takes ownership, so engines are owned in index order and an unowned engine is
+idle, and that state never occurs. The base revision reaches it through the
+reject of a stateless packet, which uses the victim without taking ownership,
+and its bench kills the same mutant in run ``apb``. ``make proof-mutant20``
+proves the RTL and the mutant output-equivalent on the patched RTL, with the
+ownership order asserted alongside (SBY, ``abc scorr`` then ``pdr``, 89 s),
+after a self-test on a variant that drops the bit from the chain's first term,
+which must fail.

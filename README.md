@@ -52,7 +52,7 @@ global route. The block is not signed off.
 | gate-level simulation | every run passes | 22 of 22 | R14 |
 | coverage of lines and branches | 90% each | 100% and 99.83% | R14 sign-off |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 (the survivor proved output-equivalent, `make proof-mutant18`) | R14 sign-off |
-| stateless revision: bench, coverage, mutants | as the base | 12 of 12 runs, 3.22 tokens per cycle, 100% / 99.83%, 28 of 30 and 20 of 20 | `signoff/lzs_decomp_eco.toml`, function checks |
+| stateless revision: bench, coverage, mutants | as the base | 12 of 12 runs, 3.22 tokens per cycle, 100% / 99.83%, 28 of 30 and 20 of 20 (both survivors proved output-equivalent, `make proof-mutant18` and `make proof-mutant20`) | `signoff/lzs_decomp_eco.toml`, function checks |
 
 The frozen floorplan has a die of 219.456 x 146.880 um (32,233.7 um2) and a
 core of 215.136 x 142.560 um.
@@ -123,9 +123,6 @@ Open (every miss stands in `signoff/pending`):
   anew. `ECO_LAYOUT_EDIT=cut`, which ties the dropped reads first, still
   copies 3,306 cells. No ECO database has been routed or signed off, and its
   `[files]` and `[frozen]` entries are not in its configuration.
-- The stateless revision's mutant 20 (engine 0's request in the dispatcher's
-  choice of an engine without history) survives and appears unreachable;
-  it has no proof.
 - Hand-off views were not written for R14, and release 1.0 is not made.
 - The engines are not held in their columns: the columns need 75% density at
   the 52% core (R04).
@@ -155,7 +152,7 @@ The block is not signed off.
 The machine image provides `signoff` (the project's sign-off command; only
 `SIGNOFF PASS` is signed off), Yosys 0.69 with read_slang, OpenROAD and
 OpenROAD-flow-scripts (ASAP7 platform at `$FLOW_HOME`), Verilator 5.046,
-Icarus Verilog 13, KLayout and SBY (only for `make proof-mutant18`). CI installs `make`, `python3`, `rsync`, `gzip` and `patch` from
+Icarus Verilog 13, KLayout and SBY (only for the mutant proofs). CI installs `make`, `python3`, `rsync`, `gzip` and `patch` from
 Debian, and `make model` needs Debian's `rumur`.
 
 ## Commands
@@ -176,5 +173,6 @@ Debian, and `make model` needs Debian's `rumur`.
 | `make pin-order`, `make pin-order-check` | pin table of the final database into `doc/pin_order.rst`; its comparison with the committed table |
 | `make unit-cells` | cell counts by unit of a database (`UNIT_CELLS_DB`) |
 | `make eco-rtl`, `make eco-bench`, `make eco-layout` | the stateless revision: patched RTL, its bench, and its edit of the routed base (not yet within its goal) |
-| `make proof-mutant18` | SBY proof that the surviving mutant changes no output (about 25 minutes, outside CI) |
+| `make proof-mutant18` | SBY proof that the base revision's surviving mutant changes no output (about 25 minutes, outside CI) |
+| `make proof-mutant20` | SBY proof that the stateless revision's second survivor changes no output (about 6 minutes, outside CI) |
 | `make bench-misses` | bench runs that fail on the frozen RTL (listed in `signoff/pending`) |
