@@ -113,18 +113,20 @@ $(ECO_BUILD)/design.json: design.json eco/design_json.py $(ECO_BUILD)/rtl.stamp 
 # Layout of the stateless revision on the routed base
 # =============================================================================
 
-# The patched RTL is synthesized by the flow's own rule in a folder of its
-# own. The layout edit starts from the base's routed database and its
-# synthesized netlist, which name the same registers.
+# eco-synth synthesizes the patched RTL by the flow's own rule, in a folder
+# of its own. The layout edit starts from the base's routed database and its
+# synthesized netlist, which name the same cells.
 ECO_LAYOUT_BUILD   ?= build/eco_layout
 ECO_LAYOUT_START   ?= $(FLOW_BUILD)/6_final.odb
 ECO_LAYOUT_NETLIST ?= $(FLOW_BUILD)/1_synth.v
+ECO_LAYOUT_SPEF    ?= $(wildcard $(FLOW_BUILD)/eco.spef)
 ECO_LAYOUT_THREADS ?= 4
+ECO_LAYOUT_REPAIR  ?= 1
 ECO_LAYOUT_SYNTH   := $(ECO_LAYOUT_BUILD)/synth
 ECO_LAYOUT_TOOL    := FLOW_BUILD=$(ECO_LAYOUT_BUILD) \
                       openroad -exit -no_init -no_splash -threads $(ECO_LAYOUT_THREADS)
 
-.PHONY: eco-synth eco-layout
+.PHONY: eco-synth eco-edits eco-layout
 
 eco-synth: $(ECO_LAYOUT_BUILD)/1_synth.v
 
@@ -133,20 +135,20 @@ $(ECO_LAYOUT_BUILD)/1_synth.v: $(ECO_BUILD)/rtl.stamp flow/config.mk flow/synth.
 	  FLOW_THREADS=$(ECO_LAYOUT_THREADS) FLOW_VERILOG="$(ECO_VERILOG)"
 	cp $(ECO_LAYOUT_SYNTH)/1_synth.v $@
 
-# ECO_LAYOUT_EDIT = cut first ties the reads that the patched netlist no
-# longer has (eco/rectify.py) and copies only the cones still wrong after
-# that. The default copies every changed register's whole input cone.
-ECO_LAYOUT_EDIT ?= cones
-ECO_LAYOUT_FLAGS = $(if $(filter cut,$(ECO_LAYOUT_EDIT)),--cut)
+# eco/rectify.py finds the base nets that the change needs, maps the patch
+# logic onto them and proves the edited modules equal to the patched RTL,
+# register by register. It fails on any point it cannot prove.
+eco-edits: $(ECO_LAYOUT_BUILD)/edits.tcl
 
-$(ECO_LAYOUT_BUILD)/edits.tcl: $(ECO_LAYOUT_BUILD)/1_synth.v $(ECO_LAYOUT_NETLIST) eco/cones.py eco/rectify.py
+$(ECO_LAYOUT_BUILD)/edits.tcl: $(ECO_BUILD)/rtl.stamp $(ECO_LAYOUT_NETLIST) eco/rectify.py
 	mkdir -p $(ECO_LAYOUT_BUILD)/reports
-	$(PYTHON) eco/cones.py $(ECO_LAYOUT_FLAGS) --base $(ECO_LAYOUT_NETLIST) --patched $(ECO_LAYOUT_BUILD)/1_synth.v \
-	  --edits $@ --report $(ECO_LAYOUT_BUILD)/reports/cones.rpt
+	$(PYTHON) eco/rectify.py --base $(ECO_LAYOUT_NETLIST) --rtl $(ECO_RTL) --edits $@ \
+	  --report $(ECO_LAYOUT_BUILD)/reports/eco_layout_netlist.rpt --work $(ECO_LAYOUT_BUILD)/netlist
 
 $(ECO_LAYOUT_BUILD)/edit.odb: $(ECO_LAYOUT_BUILD)/edits.tcl $(ECO_LAYOUT_START) eco/layout.tcl $(FLOW_COMMON)
 	ECO_LAYOUT_START=$(ECO_LAYOUT_START) ECO_LAYOUT_EDITS=$(ECO_LAYOUT_BUILD)/edits.tcl \
-	  $(ECO_LAYOUT_TOOL) -log $(ECO_LAYOUT_BUILD)/layout.log eco/layout.tcl
+	  ECO_LAYOUT_REPAIR=$(ECO_LAYOUT_REPAIR) $(if $(ECO_LAYOUT_SPEF),ECO_LAYOUT_SPEF=$(ECO_LAYOUT_SPEF)) \
+	  $(ECO_LAYOUT_TOOL) -log $(ECO_LAYOUT_BUILD)/layout.log eco/layout.tcl > $(ECO_LAYOUT_BUILD)/layout.out
 
 $(ECO_LAYOUT_BUILD)/6_final.odb: $(ECO_LAYOUT_BUILD)/edit.odb eco/route.tcl $(FLOW_COMMON)
 	ECO_LAYOUT_START=$(ECO_LAYOUT_START) $(ECO_LAYOUT_TOOL) -log $(ECO_LAYOUT_BUILD)/route.log eco/route.tcl

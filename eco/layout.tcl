@@ -1,5 +1,5 @@
 # ============================================================================
-# layout.tcl : stateless revision applied to the routed base
+# layout.tcl : stateless revision edited into the routed base
 # ============================================================================
 
 set flow_corners {slow fast}
@@ -11,9 +11,6 @@ prepare_design
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
-foreach cell {HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
-  unset_dont_use [get_lib_cells */${cell}_ASAP7_75t_L]
-}
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -26,23 +23,65 @@ foreach inst [$block getInsts] {
   dict set routed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+proc timing_report {path} {
+  set text [corner_slacks]
+  append text [format "%-28s %10d\n" "setup violations" [sta::endpoint_violation_count max]]
+  append text [format "%-28s %10d\n" "hold violations" [sta::endpoint_violation_count min]]
+  append text [format "%-28s %10d\n" "slew violations" [sta::max_slew_violation_count]]
+  write_report $path $text
+  report_check_types -max_slew -max_capacitance -violators > [file rootname $path]_electrical.rpt
+}
+
+# ----------------------------------------------------------------------------
+# Base timing
+# ----------------------------------------------------------------------------
+
+# The base is timed on its extracted wires, and again on global-route
+# estimates, which the edited layout is timed on.
+if {[info exists ::env(ECO_LAYOUT_SPEF)]} {
+  foreach corner $flow_corners {
+    read_spef -corner $corner $::env(ECO_LAYOUT_SPEF)
+  }
+  timing_report $reports/eco_layout_base_extracted.rpt
+}
 remove_fillers
 global_route -start_incremental
+estimate_parasitics -global_routing
+timing_report $reports/eco_layout_base_grt.rpt
+report_checks -path_delay max -corner slow -group_path_count 10 -format end > $reports/eco_layout_base_setup.rpt
 
 # ----------------------------------------------------------------------------
 # Netlist edit
 # ----------------------------------------------------------------------------
 
+set nets    [dict create]
 set touched [dict create]
 set added   {}
-
-# Nets left without a connection are destroyed only after the incremental
-# global route has ended, because the router still holds them until then
-# (destroying them earlier crashed it in updateDirtyRoutes).
-set empty_nets {}
+set flops   {}
+set removed {}
 
 proc touch {net} {
   if {$net ne "NULL"} { dict set ::touched [$net getName] 1 }
+}
+
+proc find_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} { error "eco: no instance $name" }
+  return $inst
+}
+
+proc find_iterm {name pin} {
+  set iterm [[find_inst $name] findITerm $pin]
+  if {$iterm eq "NULL"} { error "eco: $name has no pin $pin" }
+  return $iterm
+}
+
+# A symbol of the edit list names a net of the database, created at first use
+proc net_of {symbol} {
+  if {![dict exists $::nets $symbol]} {
+    dict set ::nets $symbol [odb::dbNet_create $::block $symbol]
+  }
+  return [dict get $::nets $symbol]
 }
 
 proc connect {iterm net} {
@@ -52,100 +91,21 @@ proc connect {iterm net} {
   touch $net
 }
 
-proc find_inst {name} {
-  set inst [$::block findInst $name]
-  if {$inst eq "NULL"} { error "eco: no instance $name" }
-  return $inst
-}
-
-proc output_net {inst pin} {
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL"} { error "eco: [$inst getName] has no pin $pin" }
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $::block "[$inst getName]_$pin"]
-    $iterm connect $net
-  }
-  return $net
-}
-
-# A tie cell for every constant input, so that no tie net spans the block
-set tie_count 0
-proc tie_net {value} {
-  set master [$::db findMaster [expr {$value ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}]]
-  set name "eco_tie_[incr ::tie_count]"
-  set inst [odb::dbInst_create $::block $master $name]
-  set net  [odb::dbNet_create $::block "${name}_net"]
-  [$inst findITerm [expr {$value ? "H" : "L"}]] connect $net
-  lappend ::added $inst
-  return $net
-}
-
-# A reference of the edit list as a net of the database
-proc reference_net {reference} {
-  lassign $reference kind name pin
-  switch $kind {
-    pin   { return [output_net [find_inst $name] $pin] }
-    port  {
-      set bterm [$::block findBTerm $name]
-      if {$bterm eq "NULL"} { error "eco: no port $name" }
-      return [$bterm getNet]
+proc scan_load {iterm} {
+  if {[[$iterm getMTerm] getName] eq "SI"} { return 1 }
+  set inst [$iterm getInst]
+  if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [$iterm isOutputSignal]} { return 0 }
+  foreach other [$inst getITerms] {
+    if {![$other isOutputSignal] || [$other getNet] eq "NULL"} continue
+    foreach load [[$other getNet] getITerms] {
+      if {[$load isInputSignal] && ![scan_load $load]} { return 0 }
     }
-    const { return [tie_net $name] }
   }
-  error "eco: unknown reference $reference"
+  return 1
 }
 
-# Copied cells, created first so that their outputs can be referred to
-foreach cell $eco_cells {
-  lassign $cell name master output pins
-  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-  if {$inst eq "NULL"} { error "eco: cannot create $name ($master)" }
-  set net [odb::dbNet_create $block "${name}_$output"]
-  [$inst findITerm $output] connect $net
-  lappend added $inst
-}
-
-# Added registers become scan flops on their sibling's clock leaf and
-# enable, and enter the sibling's chain just ahead of it.
-set flops_added {}
-foreach flop $eco_flops {
-  lassign $flop name master sibling pins
-  if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|SL)$} $master -> drive vt]} {
-    error "eco: no scan twin for $master"
-  }
-  set neighbour [find_inst $sibling]
-  set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
-  if {$inst eq "NULL"} { error "eco: cannot create $name" }
-  set output [odb::dbNet_create $block "${name}_QN"]
-  [$inst findITerm QN] connect $output
-  foreach pin {CLK SE} {
-    connect [$inst findITerm $pin] [[$neighbour findITerm $pin] getNet]
-  }
-  connect [$inst findITerm SI] [[$neighbour findITerm SI] getNet]
-  connect [$neighbour findITerm SI] $output
-  lappend added $inst
-  lappend flops_added $inst
-}
-
-foreach cell $eco_cells {
-  lassign $cell name master output pins
-  set inst [find_inst $name]
-  foreach pair $pins {
-    lassign $pair pin reference
-    connect [$inst findITerm $pin] [reference_net $reference]
-  }
-}
-foreach flop $eco_flops {
-  lassign $flop name master sibling pins
-  set inst [find_inst $name]
-  foreach pair $pins {
-    lassign $pair pin reference
-    connect [$inst findITerm $pin] [reference_net $reference]
-  }
-}
-
-# Gate copies that the repair or the clock tree made of a cell
+# Gate copies that the repair or the clock tree made of a cell take the same
+# input as the cell.
 set clones [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^(.*)_clone\d+$} [$inst getName] -> original]} {
@@ -153,52 +113,97 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc copies {name} {
-  if {[dict exists $::clones $name]} { return [dict get $::clones $name] }
-  return {}
-}
-
-# Changed inputs of registers, clock gates, macros and the cells that read
-# a changed net of another module. Copies of a cell take the same input.
-foreach edit $eco_pins {
-  lassign $edit name pin reference
-  set inst [find_inst $name]
-  set net  [reference_net $reference]
-  foreach cell [list $inst {*}[copies $name]] {
-    set iterm [$cell findITerm $pin]
-    if {$iterm eq "NULL"} { error "eco: [$cell getName] has no pin $pin" }
-    connect $iterm $net
-  }
-}
-
-# Changed nets between modules keep their loads and get a new driver. Gate
-# copies that the repair made of the old driver lose their loads as well.
-foreach edit $eco_redrives {
-  lassign $edit target reference
-  set source [reference_net $reference]
-  lassign $target kind name pin
-  set targets {}
-  if {$kind eq "pin"} {
-    lappend targets [output_net [find_inst $name] $pin]
-    foreach copy [copies $name] {
-      lappend targets [output_net $copy $pin]
+foreach step $eco_edits {
+  set rest [lassign $step kind]
+  switch $kind {
+    use {
+      lassign $rest symbol name pin
+      set net [[find_iterm $name $pin] getNet]
+      if {$net eq "NULL"} { error "eco: $name/$pin has no net" }
+      dict set nets $symbol $net
     }
-  } elseif {$kind eq "port"} {
-    lappend targets [[$block findBTerm $name] getNet]
-  } else {
-    error "eco: cannot redrive $target"
-  }
-  foreach net $targets {
-    if {$net eq $source} continue
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      connect $iterm $source
+    detach {
+      # A register output keeps its scan chain: the scan input it drives,
+      # directly or through a buffer of the chain, moves with it.
+      lassign $rest old new name pin
+      set iterm [find_iterm $name $pin]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} { error "eco: $name/$pin has no net" }
+      dict set nets $old $net
+      connect $iterm [net_of $new]
+      if {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          if {[scan_load $load]} { connect $load [net_of $new] }
+        }
+      }
     }
-    foreach bterm [$net getBTerms] {
-      $bterm disconnect
-      $bterm connect $source
+    tie {
+      lassign $rest symbol value near
+      set master [$db findMaster [expr {$value ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}]]
+      set inst [odb::dbInst_create $block $master "[file dirname [string map {\\[ [ \\] ]} $near]]/$symbol"]
+      [$inst findITerm [expr {$value ? "H" : "L"}]] connect [net_of $symbol]
+      lappend added $inst
     }
-    touch $net
+    connect {
+      lassign $rest name pin symbol
+      connect [find_iterm $name $pin] [net_of $symbol]
+      if {[dict exists $clones $name]} {
+        foreach copy [dict get $clones $name] {
+          connect [$copy findITerm $pin] [net_of $symbol]
+        }
+      }
+    }
+    cell {
+      lassign $rest name master pins
+      set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+      if {$inst eq "NULL"} { error "eco: cannot create $name ($master)" }
+      foreach {pin symbol} $pins {
+        connect [$inst findITerm $pin] [net_of $symbol]
+      }
+      lappend added $inst
+    }
+    flop {
+      # A new register is a scan flop on its sibling's clock leaf and scan
+      # enable, and enters the sibling's chain just ahead of it.
+      lassign $rest name sibling pins
+      set neighbour [find_inst $sibling]
+      set inst [odb::dbInst_create $block [$neighbour getMaster] $name]
+      if {$inst eq "NULL"} { error "eco: cannot create $name" }
+      foreach pin {CLK SE SI} {
+        connect [$inst findITerm $pin] [[$neighbour findITerm $pin] getNet]
+      }
+      foreach {pin symbol} $pins {
+        connect [$inst findITerm $pin] [net_of $symbol]
+      }
+      connect [$neighbour findITerm SI] [[$inst findITerm QN] getNet]
+      lappend added $inst
+      lappend flops $inst
+    }
+    remove {
+      # A removed register leaves its chain: the next link takes its scan
+      # input. Only scan inputs and scan buffers may still read it.
+      lassign $rest name
+      set inst [find_inst $name]
+      set input [[$inst findITerm SI] getNet]
+      set output [[$inst findITerm QN] getNet]
+      foreach iterm [$output getITerms] {
+        set load [$iterm getInst]
+        if {$load eq $inst} continue
+        if {[[$iterm getMTerm] getName] ne "SI" && ![regexp {^(BUF|HB)} [[$load getMaster] getName]]} {
+          error "eco: removed register $name still drives [$load getName]"
+        }
+        connect $iterm $input
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        touch $net
+        $iterm disconnect
+      }
+      lappend removed $name
+      odb::dbInst_destroy $inst
+    }
+    default { error "eco: unknown edit $step" }
   }
 }
 
@@ -206,15 +211,12 @@ foreach edit $eco_redrives {
 # Dead logic
 # ----------------------------------------------------------------------------
 
-proc is_register {inst} {
-  regexp {^(SDF|DFF|ICG|DHL|DLL)} [[$inst getMaster] getName]
-}
-
-# Cells that the edit left without a load, and then their own drivers.
-# Only drivers of changed nets are looked at, so that cells that drive
-# nothing by design (the clock tree's dummy loads) stay.
+# Cells that the edit left without a load, and then their own drivers. Only
+# drivers of touched nets are looked at, so that cells that drive nothing by
+# design (the clock tree's dummy loads) stay. Nets left empty are destroyed
+# once the incremental global route has ended.
 proc dead {inst} {
-  if {[[$inst getMaster] isBlock] || [is_register $inst]} { return 0 }
+  if {[[$inst getMaster] isBlock] || [regexp {^(SDF|DFF|ICG|TIE)} [[$inst getMaster] getName]]} { return 0 }
   set outputs 0
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal]} continue
@@ -226,83 +228,44 @@ proc dead {inst} {
   return [expr {$outputs > 0}]
 }
 
-proc sweep {} {
-  set removed 0
-  set gone [dict create]
-  set work {}
-  dict for {name -} $::touched {
-    set net [$::block findNet $name]
-    if {$net eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { lappend work [$iterm getInst] }
-    }
+set empty_nets {}
+set work {}
+dict for {name -} $touched {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { lappend work [$iterm getInst] }
   }
-  while {[llength $work]} {
-    set inst [lindex $work end]
-    set work [lrange $work 0 end-1]
-    if {[dict exists $gone $inst] || ![dead $inst]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      touch $net
-      $iterm disconnect
-      if {[$net getITermCount] == 0 && [$net getBTermCount] == 0} {
-        lappend ::empty_nets $net
-      }
-      foreach other [$net getITerms] {
-        if {[$other isOutputSignal]} { lappend work [$other getInst] }
-      }
-    }
-    dict set gone $inst 1
-    odb::dbInst_destroy $inst
-    incr removed
-  }
-  return $removed
+  if {[$net getITermCount] == 0 && [$net getBTermCount] == 0} { lappend empty_nets $net }
 }
-
-# A removed register's own input cone may hold its output alive, so its
-# data input is cut before the sweep.
-foreach name $eco_removed_flops {
-  set iterm [[find_inst $name] findITerm D]
-  touch [$iterm getNet]
-  $iterm disconnect
-}
-set swept [sweep]
-
-# Removed registers leave their chain: the next link takes their scan input.
-set flops_removed 0
-foreach name $eco_removed_flops {
-  set inst [find_inst $name]
-  set input [[$inst findITerm SI] getNet]
-  set output [[$inst findITerm QN] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] eq $inst} continue
-    set load [$iterm getInst]
-    set scan [expr {[[$iterm getMTerm] getName] eq "SI" || [regexp {^(BUF|HB)} [[$load getMaster] getName]]}]
-    if {!$scan} { error "eco: removed register $name still drives [$load getName]" }
-    connect $iterm $input
-  }
+set swept 0
+while {[llength $work]} {
+  set inst [lindex $work end]
+  set work [lrange $work 0 end-1]
+  if {[lsearch -exact $added $inst] >= 0 || ![dead $inst]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     touch $net
     $iterm disconnect
+    if {[$net getITermCount] == 0 && [$net getBTermCount] == 0} { lappend empty_nets $net }
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { lappend work [$other getInst] }
+    }
   }
-  lappend empty_nets $output
   odb::dbInst_destroy $inst
-  incr flops_removed
+  incr swept
 }
-incr swept [sweep]
-
-puts "eco: [llength $added] cells and [llength $flops_added] registers added,\
-  $swept cells and $flops_removed registers removed"
+puts "eco: [llength $added] cells and [llength $flops] registers added,\
+  [llength $removed] registers and $swept dead cells removed"
 
 # ----------------------------------------------------------------------------
 # Placement of the added cells
 # ----------------------------------------------------------------------------
 
-# Each added cell starts at the mean of the placed cells it connects to,
-# a register at its neighbour in the chain.
+# A register starts at its sibling, any other cell at the mean of the placed
+# cells that it connects to, which places a chain of new cells inward from
+# its ends.
 proc placed_neighbours {inst} {
   set points {}
   foreach iterm [$inst getITerms] {
@@ -318,63 +281,91 @@ proc placed_neighbours {inst} {
   return $points
 }
 
-foreach flop $eco_flops {
-  lassign $flop name master sibling
-  set inst [find_inst $name]
-  [find_inst $sibling] getLocation
-  $inst setLocation {*}[[find_inst $sibling] getLocation]
+foreach step $eco_edits {
+  if {[lindex $step 0] ne "flop"} continue
+  set inst [find_inst [lindex $step 1]]
+  $inst setLocation {*}[[find_inst [lindex $step 2]] getLocation]
   $inst setPlacementStatus PLACED
 }
-for {set pass 0} {$pass < 4} {incr pass} {
+for {set pass 0} {$pass < 8} {incr pass} {
   foreach inst $added {
     if {[$inst getPlacementStatus] ne "NONE"} continue
     set points [placed_neighbours $inst]
-    if {[llength $points] == 0 && $pass < 3} continue
+    if {[llength $points] == 0 && $pass < 7} continue
+    if {[llength $points] == 0} { error "eco: [$inst getName] connects to no placed cell" }
     set x 0
     set y 0
     foreach point $points {
       incr x [lindex $point 0]
       incr y [lindex $point 1]
     }
-    set count [llength $points]
-    if {$count == 0} { error "eco: [$inst getName] connects to no placed cell" }
-    $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+    $inst setLocation [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
     $inst setPlacementStatus PLACED
   }
 }
 
-# Only added and changed cells move.
-proc lock_unchanged {} {
-  set changed {}
+# Only added cells move: every cell of the base is locked while they are
+# legalized into the free sites around their start.
+proc legalize_added {} {
   foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    set now  [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $::routed $name] && [dict get $::routed $name] eq $now} {
-      if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-    } elseif {![[$inst getMaster] isBlock]} {
-      lappend changed $inst
+    if {[lsearch -exact $::added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
     }
   }
-  return $changed
-}
-
-proc unlock {} {
+  detailed_placement -max_displacement {40 20}
   foreach inst [$::block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
       $inst setPlacementStatus PLACED
     }
   }
+  check_placement -verbose
 }
 
-set changed [lock_unchanged]
-detailed_placement -max_displacement {60 60}
-unlock
-check_placement -verbose
-foreach inst $changed {
+legalize_added
+
+# ----------------------------------------------------------------------------
+# Repair of the added logic
+# ----------------------------------------------------------------------------
+
+# The repair may size added cells and buffer the nets they drive, nothing
+# else, so that it cannot spend cells on paths that the edit did not change.
+# It works on placement estimates, inside the incremental global route.
+set repaired 0
+if {![info exists ::env(ECO_LAYOUT_REPAIR)] || $::env(ECO_LAYOUT_REPAIR)} {
+  foreach cell {HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
+    unset_dont_use [get_lib_cells */${cell}_ASAP7_75t_L]
+  }
+  set free_nets {}
+  foreach inst $added {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend free_nets [$iterm getNet] }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $added $inst] < 0} { $inst setDoNotTouch 1 }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [lsearch -exact $free_nets $net] < 0} { $net setDoNotTouch 1 }
+  }
+  estimate_parasitics -placement
+  set before [llength [$block getInsts]]
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0 -max_passes 4
+  repair_timing -hold -hold_margin 0 -setup_margin 0
+  set repaired [expr {[llength [$block getInsts]] - $before}]
+  foreach inst [$block getInsts] {
+    if {![dict exists $routed [$inst getName]] && [lsearch -exact $added $inst] < 0} { lappend added $inst }
+  }
+  foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+  foreach net [$block getNets] { $net setDoNotTouch 0 }
+  legalize_added
+}
+puts "eco: repair added $repaired cells"
+foreach inst $added {
   foreach iterm [$inst getITerms] { touch [$iterm getNet] }
 }
-global_route -end_incremental -congestion_report_file $reports/eco_layout_congestion.rpt
 
+global_route -end_incremental -congestion_report_file $reports/eco_layout_congestion.rpt
 foreach net [lsort -unique $empty_nets] {
   if {[$net getITermCount] == 0 && [$net getBTermCount] == 0} {
     dict unset touched [$net getName]
@@ -383,50 +374,28 @@ foreach net [lsort -unique $empty_nets] {
 }
 
 # ----------------------------------------------------------------------------
-# Timing and repair
+# Timing on global-route estimates
 # ----------------------------------------------------------------------------
 
-# Parasitics are estimated from placement. The routed base keeps guides that
-# do not reach every pin, which stops repair_design on global-route
-# parasitics (RSZ-0074) on nets that the edit did not touch.
-estimate_parasitics -placement
-set text [corner_slacks]
-append text [format "%-28s %10d\n" "setup violations" [sta::endpoint_violation_count max]]
-append text [format "%-28s %10d\n" "hold violations" [sta::endpoint_violation_count min]]
-write_report $reports/eco_layout_slack_before.rpt $text
-report_checks -path_delay max -corner slow -group_path_count 5 -format end > $reports/eco_layout_setup_before.rpt
+estimate_parasitics -global_routing
+timing_report $reports/eco_layout_grt.rpt
 
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 8 -setup_margin 0
-set changed [lock_unchanged]
-detailed_placement -max_displacement {60 60}
-unlock
-check_placement -verbose
-foreach inst $changed {
-  foreach iterm [$inst getITerms] { touch [$iterm getNet] }
+report_checks -path_delay max -corner slow -group_path_count 10 -format end > $reports/eco_layout_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -format end > $reports/eco_layout_hold.rpt
+set eco_pins {}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { lappend eco_pins [$inst getName]/[[$iterm getMTerm] getName] }
+  }
 }
-global_route -end_incremental -congestion_report_file $reports/eco_layout_congestion.rpt
-
-estimate_parasitics -placement
-set text [corner_slacks]
-append text [format "%-28s %10d\n" "setup violations" [sta::endpoint_violation_count max]]
-append text [format "%-28s %10d\n" "hold violations" [sta::endpoint_violation_count min]]
-write_report $reports/eco_layout_slack_placed.rpt $text
+report_checks -path_delay max -corner slow -through [get_pins $eco_pins] -group_path_count 5 \
+  -format full_clock_expanded > $reports/eco_layout_setup_patch.rpt
+report_checks -path_delay min -corner fast -through [get_pins $eco_pins] -group_path_count 5 \
+  -format full_clock_expanded > $reports/eco_layout_hold_patch.rpt
 
 # ----------------------------------------------------------------------------
 # Cells added, removed and moved against the routed base
 # ----------------------------------------------------------------------------
-
-# Cells that the repair added are renamed like the copied ones, so that one
-# pattern (*eco_*) names every added cell.
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $routed $name] || [string match *eco_* $name]} continue
-  set path [file dirname $name]
-  $inst rename [expr {$path eq "." ? "eco_$name" : "$path/eco_[file tail $name]"}]
-}
 
 set counts [dict create added 0 resized 0 moved 0 removed 0]
 set listed {}
@@ -436,6 +405,7 @@ foreach inst [$block getInsts] {
   dict set now $name 1
   if {![dict exists $routed $name]} {
     dict incr counts added
+    lappend listed "added   $name [[$inst getMaster] getName]"
     continue
   }
   lassign [dict get $routed $name] master x y
@@ -445,7 +415,7 @@ foreach inst [$block getInsts] {
   }
   if {[list $x $y] ne [$inst getLocation]} {
     dict incr counts moved
-    lappend listed "moved $name"
+    lappend listed "moved   $name"
   }
 }
 dict for {name -} $routed {
@@ -461,17 +431,29 @@ set text ""
 dict for {key value} $counts {
   append text [format "%-28s %10d\n" "cells $key" $value]
 }
-append text [format "%-28s %10d\n" "registers added" [llength $flops_added]]
-append text [format "%-28s %10d\n" "registers removed" $flops_removed]
+append text [format "%-28s %10d\n" "registers added" [llength $flops]]
+append text [format "%-28s %10d\n" "registers removed" [llength $removed]]
 append text [format "%-28s %10d\n" "nets touched" [dict size $touched]]
 write_report $reports/eco_layout_cells.rpt $text
+
+# New registers on their sibling's clock leaf and scan chain
+set text ""
+foreach inst $flops {
+  set clock [[$inst findITerm CLK] getNet]
+  set next  [lindex [lmap iterm [[[$inst findITerm QN] getNet] getITerms] {
+    expr {[[$iterm getMTerm] getName] eq "SI" ? [[$iterm getInst] getName] : [continue]}}] 0]
+  append text [format "%-36s clock %-28s scan into %s\n" [$inst getName] [$clock getName] $next]
+}
+write_report $reports/eco_layout_registers.rpt $text
 
 # ----------------------------------------------------------------------------
 # Wires of the changed nets
 # ----------------------------------------------------------------------------
 
-# The detailed route of the next stage routes the nets without a wire from
-# their new guides and keeps every other wire.
+# The incremental global route drops the wires of the nets that it routes
+# again. A touched net that still has one loses it here, so that the
+# detailed route of the next stage routes every touched net from its new
+# guide and keeps every other wire.
 set rerouted 0
 dict for {name -} $touched {
   set net [$block findNet $name]

@@ -116,13 +116,14 @@ Open (every miss stands in `signoff/pending`):
   beat with `in_bytes` 0 is counted in `CNT_FRAMING` but not in `CNT_DECODE`,
   against the interface specification's section 6.4. `make bench-misses`
   runs the case, which fails on the frozen RTL.
-- Stateless revision on the routed base (`make eco-layout`): the script
-  copies every changed register's input cone from the resynthesized netlist.
-  On R11 it reached global route with 4,059 cells added and 3,453 removed,
-  far over the goal of 300, because synthesis maps the whole dispatcher
-  anew. `ECO_LAYOUT_EDIT=cut`, which ties the dropped reads first, still
-  copies 3,306 cells. No ECO database has been routed or signed off, and its
-  `[files]` and `[frozen]` entries are not in its configuration.
+- Stateless revision on the routed base (`make eco-layout`): the edit
+  (`eco/rectify.py`) finds the base nets that the change needs, adds the
+  patch logic there and proves the two edited modules equal to the patched
+  RTL, register by register (own check, Yosys and ABC). On a copy of R14's
+  final database it reached global route with 80 cells added (4 flops), 4
+  removed and none moved, setup +0.3 ps at SS on the global-route estimate.
+  No ECO database has been routed or signed off, and its `[files]` and
+  `[frozen]` entries are not in its configuration.
 - Hand-off views were not written for R14, and release 1.0 is not made.
 - The engines are not held in their columns: the columns need 75% density at
   the 52% core (R04).
@@ -172,7 +173,7 @@ Debian, and `make model` needs Debian's `rumur`.
 | `make metrics`, `make regions` | utilization, SLVT share, insertion and skew per corner and mode; region density and hold cells per SRAM |
 | `make pin-order`, `make pin-order-check` | pin table of the final database into `doc/pin_order.rst`; its comparison with the committed table |
 | `make unit-cells` | cell counts by unit of a database (`UNIT_CELLS_DB`) |
-| `make eco-rtl`, `make eco-bench`, `make eco-layout` | the stateless revision: patched RTL, its bench, and its edit of the routed base (not yet within its goal) |
+| `make eco-rtl`, `make eco-bench`, `make eco-layout` | the stateless revision: patched RTL, its bench, and its edit of the routed base |
 | `make proof-mutant18` | SBY proof that the base revision's surviving mutant changes no output (about 25 minutes, outside CI) |
 | `make proof-mutant20` | SBY proof that the stateless revision's second survivor changes no output (about 6 minutes, outside CI) |
 | `make bench-misses` | bench runs that fail on the frozen RTL (listed in `signoff/pending`) |
