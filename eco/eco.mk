@@ -167,3 +167,41 @@ $(ECO_LAYOUT_BUILD)/6_final.gds: $(ECO_LAYOUT_BUILD)/6_final.odb flow/config.mk
 	cp $(ECO_LAYOUT_RESULTS)/6_final.gds $@
 
 eco-layout: $(ECO_LAYOUT_BUILD)/6_final.gds
+
+# =============================================================================
+# Hand-off views and own checks of the stateless revision
+# =============================================================================
+
+# The base's rules, run on the files of the ECO layout folder. The views'
+# netlist is copied to that folder as well, never over the base's.
+ECO_LAYOUT_CHECKS := $(ECO_LAYOUT_BUILD)/checks
+ECO_LAYOUT_VIEWS  := SHELL=$(SHELL) FLOW_BUILD=$(ECO_LAYOUT_BUILD) \
+                     VIEWS_DB=$(ECO_LAYOUT_BUILD)/6_final.odb \
+                     VIEWS_GDS=$(ECO_LAYOUT_BUILD)/6_final.gds \
+                     VIEWS_DIR=$(ECO_LAYOUT_BUILD)/views \
+                     VIEWS_NETLIST=$(ECO_LAYOUT_BUILD)/6_final.v \
+                     VIEWS_PORTS=$(ECO_LAYOUT_BUILD)/1_synth.v
+
+.PHONY: eco-views eco-scan-shift eco-reset-sim eco-metrics eco-regions
+
+# The views are made by views.mk alone. With the whole Makefile the sub-make
+# would look at the layout's parents again, which a -o given here does not
+# reach, and could start the base's flow.
+eco-views: $(ECO_LAYOUT_BUILD)/6_final.odb $(ECO_LAYOUT_BUILD)/6_final.gds $(ECO_LAYOUT_BUILD)/1_synth.v
+	$(MAKE) --no-print-directory -f flow/views.mk views $(ECO_LAYOUT_VIEWS)
+
+eco-scan-shift:
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_LAYOUT_BUILD)/6_final.v \
+	  SCAN_BUILD=$(ECO_LAYOUT_CHECKS)/scan_shift
+
+eco-reset-sim: $(ECO_BUILD)/rtl.stamp
+	$(MAKE) --no-print-directory reset-sim RESET_RTL="$(ECO_VERILOG)" \
+	  RESET_BUILD=$(ECO_LAYOUT_CHECKS)/reset_sim
+
+eco-metrics:
+	$(MAKE) --no-print-directory metrics METRICS_DB=$(ECO_LAYOUT_BUILD)/6_final.odb \
+	  METRICS_DIR=$(ECO_LAYOUT_BUILD)/metrics METRICS_SPEF_DIR=$(ECO_LAYOUT_BUILD)/views
+
+eco-regions:
+	$(MAKE) --no-print-directory regions METRICS_DB=$(ECO_LAYOUT_BUILD)/6_final.odb \
+	  METRICS_DIR=$(ECO_LAYOUT_BUILD)/metrics

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # =============================================================================
-# signoff.sh : every stage to GDS, own checks and the sign-off command
+# signoff.sh : both revisions to GDS, own checks and sign-off
 # =============================================================================
 set -uo pipefail
 
@@ -43,6 +43,21 @@ step regions     make --no-print-directory regions
 # The sign-off command, every group in both modes. OPEN is the verdict while
 # misses stand in signoff/pending.
 step command bash -c 'signoff run signoff/lzs_decomp.toml | tee /dev/stderr | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN)"'
+
+# Stateless revision, edited into a copy of the base's final database
+before=$failed
+step eco-layout make --no-print-directory eco-synth eco-layout eco-views
+if [ "$failed" -gt "$before" ]; then
+  echo "signoff: no layout of the stateless revision, so none of its checks was run"
+else
+  step eco-scan-shift  make --no-print-directory eco-scan-shift
+  step eco-reset-sim   make --no-print-directory eco-reset-sim
+  step eco-metrics     make --no-print-directory eco-metrics
+  step eco-regions     make --no-print-directory eco-regions
+
+  # Its configuration reads the patched RTL and bench from build/eco
+  step eco-command bash -c 'make --no-print-directory eco-design && signoff run signoff/lzs_decomp_eco.toml | tee /dev/stderr | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN)"'
+fi
 
 echo "signoff: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

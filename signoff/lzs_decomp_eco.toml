@@ -8,6 +8,12 @@ design  = "build/eco/design.json"
 # About 56,000 cells and 12 SRAMs: every tool gets three times its time-out.
 patience = 3
 
+# Layout edit on the routed base (make eco-synth eco-layout)
+[files]
+synth = "build/eco_layout/1_synth.v"
+odb   = "build/eco_layout/6_final.odb"
+gds   = "build/eco_layout/6_final.gds"
+
 # -----------------------------------------------------------------------------
 # Modes
 # -----------------------------------------------------------------------------
@@ -133,3 +139,33 @@ reason = "the copy engine never issues bytes with an end token, so cp_count is 0
 module = "lzs_engine"
 text   = ["default: begin"]
 reason = "the state register is only ever written with the six coded states S_IDLE to S_CLOSE, so codes 6 and 7 never occur after reset"
+
+# -----------------------------------------------------------------------------
+# Edit of the base's routed database
+# -----------------------------------------------------------------------------
+
+# The last three names are cells that the edit leaves without a load: the two
+# gates of the reject register's next state and a hold buffer whose only reader
+# is tied. They come from the base's synthesis and repair, so they are taken
+# from reports/eco_layout_cells.txt of the edit on the base that is signed off.
+[frozen]
+start  = "build/flow/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["u_swap.eco_queue_restore[*]_reg",
+          "u_ingress.asg_reject_reg",
+          "u_ingress._22151_", "u_ingress._22152_", "u_ingress.hold10377"]
+reason = "The stateless revision is edited into a copy of the base's routed database. Macros, ports, pins and their order, the outline, the clock tree and every placed cell of the base stay. The four restore flops of the swap queue are new sinks, each on the clock leaf of the queue flop beside it. The registered reject is removed, with the two gates of its next state and a hold buffer whose only reader the edit ties. The added logic moves and resizes no base cell."
+
+# Placement apart from at most 300 cells added or moved
+[[goal]]
+figure = "cells_added_or_moved"
+value  = "cells_added + cells_moved"
+max    = 300
+
+# The base has 11,658 registers and the edit removes the reject register, so
+# exactly the four restore flops are added when 11,661 remain.
+[[goal]]
+figure = "registers_added"
+value  = "registers - 11657"
+min    = 4
+max    = 4
