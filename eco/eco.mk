@@ -121,6 +121,8 @@ ECO_LAYOUT_START   ?= $(FLOW_BUILD)/6_final.odb
 ECO_LAYOUT_NETLIST ?= $(FLOW_BUILD)/1_synth.v
 ECO_LAYOUT_SPEF    ?= $(wildcard $(FLOW_BUILD)/eco.spef)
 ECO_LAYOUT_THREADS ?= 4
+# The detailed route holds about 24 GB and runs alone, as the base's does
+ECO_ROUTE_THREADS  ?= 12
 ECO_LAYOUT_REPAIR  ?= 1
 ECO_LAYOUT_SYNTH   := $(ECO_LAYOUT_BUILD)/synth
 ECO_LAYOUT_TOOL    := FLOW_BUILD=$(ECO_LAYOUT_BUILD) \
@@ -151,7 +153,8 @@ $(ECO_LAYOUT_BUILD)/edit.odb: $(ECO_LAYOUT_BUILD)/edits.tcl $(ECO_LAYOUT_START) 
 	  $(ECO_LAYOUT_TOOL) -log $(ECO_LAYOUT_BUILD)/layout.log eco/layout.tcl > $(ECO_LAYOUT_BUILD)/layout.out
 
 $(ECO_LAYOUT_BUILD)/6_final.odb: $(ECO_LAYOUT_BUILD)/edit.odb eco/route.tcl $(FLOW_COMMON)
-	ECO_LAYOUT_START=$(ECO_LAYOUT_START) $(ECO_LAYOUT_TOOL) -log $(ECO_LAYOUT_BUILD)/route.log eco/route.tcl
+	ECO_LAYOUT_START=$(ECO_LAYOUT_START) FLOW_BUILD=$(ECO_LAYOUT_BUILD) \
+	  openroad -exit -no_init -no_splash -threads $(ECO_ROUTE_THREADS) -log $(ECO_LAYOUT_BUILD)/route.log eco/route.tcl
 
 # Streamed as the flow streams the base, from a DEF in the ORFS results
 ECO_LAYOUT_ORFS    := $(abspath $(ECO_LAYOUT_BUILD))/orfs

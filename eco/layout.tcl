@@ -350,7 +350,10 @@ if {![info exists ::env(ECO_LAYOUT_REPAIR)] || $::env(ECO_LAYOUT_REPAIR)} {
   estimate_parasitics -placement
   set before [llength [$block getInsts]]
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 0 -max_passes 4
+  # On R16 the placement estimate saw no setup miss where the global routes
+  # then read -11.7 ps (in_ctx through the added OR into asg_load), so the
+  # margin covers that difference.
+  repair_timing -setup -setup_margin 20 -max_passes 4
   repair_timing -hold -hold_margin 0 -setup_margin 0
   set repaired [expr {[llength [$block getInsts]] - $before}]
   foreach inst [$block getInsts] {
