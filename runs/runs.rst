@@ -40,6 +40,7 @@ R12   frozen RTL   global route -8.6    \-      -9.0    0        \-     \-      
 R13   frozen RTL   global route -20.5   \-      -1.0    0        \-     \-        \-       r13_clock_balance
 R14   frozen RTL   routed       9.1     0       -35.0   0        0     9,796     63,220   r14_full_flow
 R15   frozen RTL   global route 2.1     \-      -6.9    0        \-     \-        62,657   r15_clock_tree
+R16   frozen RTL   routed       13.1    0       7.4     0        0     9,725     62,668   r16_signoff
 ===== ============ ============ ======= ======= ======= ======== ===== ========= ======== ======================
 
 R01 is the netlist as synthesized. The hold figures up to R05 are with ideal
@@ -53,4 +54,4 @@ and R11's DRC figure is the sign-off's. R10, R12 and R13 stopped at global route
 R11e is the ECO stage on R11, with the stage's own figures on its own
 extraction. R14's figures are the sign-off command's on its final database,
 after the ECO and threshold-swap stages, and its hold figure is the shift
-mode's (func: +7.4 ps). R15 stopped at global route. R04 is an experiment that was not kept.
+mode's (func: +7.4 ps). R15 stopped at global route. R16's figures are the sign-off command's on its final database, which passed sign-off in both modes (its hold figure holds in both). R04 is an experiment that was not kept.

@@ -8,51 +8,53 @@ per engine per cycle, and leave as decompressed beats on the east edge. The
 block is built in ASAP7 at 900 MHz with 12 SRAMs (8 history banks, 4 context
 store banks) and an APB3 slave on its own 200 MHz clock.
 
-![Routed lzs_decomp: four context banks along the north edge, four history pairs under them, engine logic in the south band](runs/r14_routed.png)
+![Routed lzs_decomp: four context banks along the north edge, four history pairs under them, engine logic in the south band](runs/r16_routed.png)
 
-The picture is the routed block of run R14 (`runs/r14_full_flow.rst`):
+The picture is the routed block of run R16 (`runs/r16_signoff.rst`):
 context banks along the north edge, a history pair per engine under them,
 engine logic across the south band, ingress logic in the north-west gap.
 
 ## Targets and results
 
-The targets are those of the specification. The bench, coverage and mutant
-figures come from the whole `signoff run --record` on R14. The placement
-figures come from run R05 (commit `69c7f85`). The routed figures come from
-R14: the flow of commit `69a41b2` from global placement to the ECO stage, the
-threshold-swap stage of commit `af03247`, and the whole `signoff run
---record` in both modes from a checkout at commit `956243d`, which wrote
-`runs/signoff.csv`. The clock tree of R15 (commit `48f9b12`) is given at
-global route. The block is not signed off.
+The targets are those of the specification. The block is signed off: the
+whole `signoff run --record` on R16's final database, from a checkout at
+commit `2504d80`, ends SIGNOFF PASS in both modes, and it wrote
+`runs/signoff.csv`. R16 is the flow of commit `e20de1c` (tree and global
+route) and `24a6e28` (detailed route, ECO stage, threshold swaps, final
+stage, stream) on R14's placement. The bench, coverage and mutant figures
+come from the same run, the placement figures from run R05 (commit
+`69c7f85`), and the clock and region figures from the own checks on R16's
+final database.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained throughput, 576-byte all-literal packets | at least 3.1 tokens per cycle | 3.22 | bench `test=workload`, R14 sign-off |
+| sustained throughput, 576-byte all-literal packets | at least 3.1 tokens per cycle | 3.22 | bench `test=workload`, R16 sign-off |
 | match latency, port to port | at most 6 cycles | 6 (138 probes) | bench `test=latency` |
 | exchange of a 2 KB history | at most 140 cycles | 133 | unit bench `swap_sequencer` |
 | core clock at SS, setup at placement | 1.111 ns, WNS no worse than -55 ps | WNS +0.1 ps, TNS 0 | R05 |
-| setup at SS, routed (sign-off) | not negative | +9.1 ps in `func`, +126.4 ps in `shift` (R11: +0.8 ps) | R14 |
-| hold at TT and FF, routed (sign-off) | not negative | `func` +15.5 ps at TT, +7.4 ps at FF; `shift` -4.5 ps at TT (16 endpoints), -35.0 ps at FF (485 endpoints, `scan_en` into the latest-clocked registers) | R14 |
-| clock insertion at SS | at most 350 ps | 319.2 ps routed (R11: 378.6 ps); 296.6 ps at global route with the R15 tree | R14, R15 |
-| register skew | within 80 ps at every corner | 101.4 / 89.1 / 83.3 ps at SS / TT / FF routed (R11: 68.2 / 53.1 / 47.4 ps); 37.1 / 30.2 / 28.0 ps at global route with the R15 tree | R14, R15 |
-| port registers from the mean clock arrival | within 55.6 ps | pass (sign-off `clocks`) | R14 |
-| clock-pin slew at TT | at most 60 ps | pass | R14 |
-| data slew | at most 320 ps | none over | R14 |
-| buffer at every switching port | every port | pass | R14 |
-| utilization by the 52% definition | 52% at the trial netlist; regions at most 70% | 52.06% at R05; 57.85% routed | R05, R14 |
-| region density | at most 70% | 66.2% in the north-west gap, every region within it, routed (R11: 70.9% in the north middle gap) | R14 |
-| hold cells at SRAM inputs | about one per input (2,216) | 147, routed | R14 |
-| scan shift through every chain, four-state reset | no mismatch, no X | pass on the routed netlist | R14 |
-| placed cells | about 50,000 planned; corrected to the routed count | 63,220 routed (taps and fill excluded; 52,533 cells of logic) | R14 |
-| SLVT share | at most 28% | 5.60%, routed | R14 |
-| global route overflow, detailed route | none | 0 overflow, 0 violations | R14 |
-| static IR drop | at most 3% per rail | 1.36% worst rail | R14 |
-| DRC deck, LVS (metal traced to pins) | clean | pass, pass | R14 |
-| power, workload at TT | not limited | 64.4 mW (SRAMs at model estimates) | R14 |
-| gate-level simulation | every run passes | 22 of 22 | R14 |
-| coverage of lines and branches | 90% each | 100% and 99.83% | R14 sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 (the survivor proved output-equivalent, `make proof-mutant18`) | R14 sign-off |
+| setup at SS, routed (sign-off) | not negative | +13.1 ps in `func`, +120.3 ps in `shift` | R16 |
+| hold at TT and FF, routed (sign-off) | not negative | +15.4 ps at TT, +7.4 ps at FF, in `func` and in `shift` | R16 |
+| clock insertion at SS | at most 350 ps | 288.3 ps | R16 |
+| register skew | within 80 ps at every corner | 41.8 / 26.8 / 23.0 ps at SS / TT / FF | R16 |
+| port registers from the mean clock arrival | within 55.6 ps | 23.9 ps | R16 |
+| clock-pin slew at TT | at most 60 ps | pass | R16 |
+| data slew | at most 320 ps | none over | R16 |
+| buffer at every switching port | every port | pass | R16 |
+| utilization by the 52% definition | 52% at the trial netlist; regions at most 70% | 52.06% at R05; 57.44% routed | R05, R16 |
+| region density | at most 70% | 65.8% in the north-west gap, every region within it | R16 |
+| hold cells at SRAM inputs | about one per input (2,216) | 19 in the budget's count | R16 |
+| scan shift through every chain, four-state reset | no mismatch, no X | pass on the routed netlist | R16 |
+| placed cells | about 50,000 planned; corrected to the routed count | 62,668 (52,533 cells of logic) | R16 |
+| SLVT share | at most 28% | 5.97% | R16 |
+| global route overflow, detailed route | none | 0 overflow, 0 violations | R16 |
+| static IR drop | at most 3% per rail | 1.36% worst rail | R16 |
+| DRC deck, LVS (metal traced to pins) | clean | pass, pass | R16 |
+| power, workload at TT | not limited | 64.4 mW (SRAMs at model estimates) | R16 |
+| gate-level simulation | every run passes | 22 of 22 | R16 |
+| coverage of lines and branches | 90% each | 100% and 99.83% | R16 sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 (the survivor proved output-equivalent, `make proof-mutant18`) | R16 sign-off |
 | stateless revision: bench, coverage, mutants | as the base | 12 of 12 runs, 3.22 tokens per cycle, 100% / 99.83%, 28 of 30 and 20 of 20 (both survivors proved output-equivalent, `make proof-mutant18` and `make proof-mutant20`) | `signoff/lzs_decomp_eco.toml`, function checks |
+| stateless revision: edit of the routed base | at most 300 cells added or moved, four flops added | 80 added, 3 removed, none moved, four flops, at global route on R16 | `make eco-layout` |
 
 The frozen floorplan has a die of 219.456 x 146.880 um (32,233.7 um2) and a
 core of 215.136 x 142.560 um.
@@ -80,12 +82,12 @@ Closed:
 - Flow stages from synthesis to GDS as make targets (`make gds`), the
   hand-off views (`make views`), and `make signoff`, which runs the flow, the
   own checks and the whole sign-off.
-- Routed, filled GDS of the frozen RTL (R08, R09, R11 and R14), each read by
-  the whole `signoff run` in `func` and `shift`. On R14 every check passes in
-  both modes except hold in `shift`.
-- Region density: every region within 70% routed (R14), with rows of the
-  north-west and north middle gaps reserved during global placement.
-- Clock insertion within 350 ps routed (R14).
+- Sign-off of the base revision: R16's routed, filled GDS passes the whole
+  `signoff run` in `func` and `shift` (SIGNOFF PASS), and every own check
+  passes on it: insertion 288.3 ps, register skew 41.8 ps at SS, every region
+  within 70% (worst 65.8%), scan shift and reset simulation.
+- Hold in `shift`: the global-route and ECO stages time `scan_en`'s hold as
+  the shift mode does (`runs/r16_signoff.rst`), which closed R14's -35.0 ps.
 - The outline is fixed at the frozen die (219.456 x 146.880 um), and the
   floorplan check fails on any other.
 - Mutants: 29 of 30 and 20 of 20 are caught. The survivor, the copy engine's
@@ -98,20 +100,13 @@ Closed:
   the floorplan and scan check, and the pin order (`make pin-order-selftest`).
 - Stateless revision: specification (interface section 9), RTL patch
   (`make eco-rtl`), bench (`make eco-bench`), and its function sign-off
-  (`signoff/lzs_decomp_eco.toml`, CI step `eco-function`).
+  (`signoff/lzs_decomp_eco.toml`, CI step `eco-function`). Its second
+  surviving mutant is proved output-equivalent (`make proof-mutant20`).
 
 Open (every miss stands in `signoff/pending`):
-- The whole sign-off of R14 ends SIGNOFF FAIL on hold in `shift`: -35.0 ps at
-  FF (485 endpoints) and -4.5 ps at TT (16), all from `scan_en` into the
-  registers that the tree clocks latest. The ECO stage repairs hold in
-  `func` only. With the two rows in `signoff/pending` the verdict is OPEN.
-- Register skew is 101.4 ps at SS routed on R14 (limit 80). The cause is the
-  R14 tree's unequal hubs and the balance on cluster means
-  (`runs/r14_full_flow.rst`). The tree of R15 (committed) reads 37.1 ps of
-  skew and 296.6 ps of insertion at global route, and is not routed.
-- `make signoff` has not been run as one command. The committed flow now
-  differs from R14's in the tree scripts (R15) and the threshold-swap stage
-  that R14 ran by hand.
+- `make signoff` has not been run as one command from a clean checkout.
+  R16 ran the committed flow one stage at a time from R14's placement
+  (R14's placement is the committed flow's, commit `69a41b2`).
 - The decode counter: a long offset of 0 in the last data beat before an EOP
   beat with `in_bytes` 0 is counted in `CNT_FRAMING` but not in `CNT_DECODE`,
   against the interface specification's section 6.4. `make bench-misses`
@@ -119,16 +114,18 @@ Open (every miss stands in `signoff/pending`):
 - Stateless revision on the routed base (`make eco-layout`): the edit
   (`eco/rectify.py`) finds the base nets that the change needs, adds the
   patch logic there and proves the two edited modules equal to the patched
-  RTL, register by register (own check, Yosys and ABC). On a copy of R14's
-  final database it reached global route with 80 cells added (4 flops), 4
-  removed and none moved, setup +0.3 ps at SS on the global-route estimate.
-  No ECO database has been routed or signed off, and its `[files]` and
-  `[frozen]` entries are not in its configuration.
-- Hand-off views were not written for R14, and release 1.0 is not made.
+  RTL, register by register (own check, Yosys and ABC). On R16's final
+  database it reached global route with 80 cells added (4 flops), 3 removed
+  and none moved, setup +0.1 ps at SS on the global-route estimate (the
+  base reads +2.1 ps on the same estimate). Its detailed route was started
+  after R16's sign-off; no ECO database is signed off, and the `[frozen]`
+  check of its configuration has never run.
+- Hand-off views were not written for R16, and release 1.0 is not made.
 - The engines are not held in their columns: the columns need 75% density at
   the 52% core (R04).
 
-The block is not signed off.
+The base revision is signed off (R16). The stateless revision is not, and
+release 1.0 is not made.
 
 ## Layout of the repository
 
