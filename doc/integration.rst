@@ -119,7 +119,8 @@ layer, centre and size, in order along each edge. That document is generated
 from the routed database by ``make pin-order`` and must not be edited by hand.
 ``make pin-order-check`` regenerates it from the database and fails if the
 committed table differs, so a pin that moves is seen. The current table is
-taken from the routed database of run R11. The stateless revision keeps the
+taken from the routed database of run R11, and the final database of run R16
+matches it. The stateless revision keeps the
 ports, and its ECO must leave every pin in place, which ``make pin-order-check``
 on its final database shows.
 
@@ -170,8 +171,8 @@ all                    shift   0 to 3.0 ns      0 to 3.0 ns
 
 The block's clock insertion delay is limited to 350 ps at SS (target 300 ps),
 so that buses to the packet buffer and the IPsec engine, whose trees run 330 to
-350 ps, need no retiming. The routed tree of run R11 reads 378.6 ps at SS,
-over that limit, and the block is not signed off on it.
+350 ps, need no retiming. The routed tree of run R16 reads 288.3 ps at SS,
+with 41.8 ps of register skew.
 
 5. Clocks and Resets
 ====================
@@ -207,7 +208,7 @@ the following table. Both assumptions are the specification's estimates on
 the abstract models.
 
 ====================== ===== ================ =========== ================ ================
-Macro                  Count Role             Assumption  Views (R11)      Used in IR (R11)
+Macro                  Count Role             Assumption  Views (R16)      Used in IR (R16)
 ====================== ===== ================ =========== ================ ================
 ``fakeram7_256x256``   4     context store    3 mW each   0.60 to 0.63 mW  3.60 to 3.63 mW
 ``fakeregfile_128x64`` 8     engine histories 1.5 mW each 1.94 to 1.97 mW  3.44 to 3.47 mW
@@ -224,20 +225,20 @@ characterized power view replaces both figures.
 6.2 Sign-off figures
 --------------------
 
-The figures of the sign-off of run R11 are listed in the following table. They
-were read by the whole ``signoff run --record`` on R11's final database (the
-flow of commit ``ffd7a76`` and its ECO stage of commit ``1077c58``), from a
-checkout at commit ``d97dac5``. The power is that of the workload run in
+The figures of the sign-off of run R16 are listed in the following table. They
+were read by the whole ``signoff run --record`` on R16's final database (the
+flow of commits ``e20de1c`` and ``24a6e28``), from a checkout at commit
+``2504d80``. The power is that of the workload run in
 ``func`` at the typical corner (0.70 V), and every figure below rests on the
 macro estimates above.
 
 =================================== ======================================================
-Figure                              R11
+Figure                              R16
 =================================== ======================================================
-block power                         62.96 mW
-macros                              42.08 mW (24.00 mW assumed, 18.08 mW from the views)
-static IR drop, ``VSS``             1.36% (9.54 mV), at engine 2's even history bank
-static IR drop, ``VDD``             1.12% (7.85 mV), at a clock trunk buffer by the north edge
+block power                         64.40 mW
+macros                              42.10 mW (24.00 mW assumed, 18.10 mW from the views)
+static IR drop, ``VSS``             1.36% (9.53 mV), at engine 2's even history bank
+static IR drop, ``VDD``             1.30% (9.13 mV), at a repair buffer near the north edge
 limit                               3% per rail
 =================================== ======================================================
 
@@ -256,15 +257,15 @@ cells twice the block's 5% cell derate at every corner (late 1.10, early
 The figures that rest on these views are listed in the following table.
 
 ============================== ==================== ========================================
-Figure                         R11, whole block     Dependence on the SRAM views
+Figure                         R16, whole block     Dependence on the SRAM views
 ============================== ==================== ========================================
-setup at SS                    +0.8 ps              SRAM read and store paths use the typical
+setup at SS                    +13.1 ps             SRAM read and store paths use the typical
                                                     access time, derated by 10%
-hold at FF                     +8.0 ps              the SRAM inputs' 50 ps hold is the
+hold at FF                     +7.4 ps              the SRAM inputs' 50 ps hold is the
                                                     typical view's, and the hold buffers in
                                                     front of them are sized to it
-power                          62.96 mW             macro power of section 6
-static IR drop                 1.36% / 1.12%        macro power of section 6
+power                          64.40 mW             macro power of section 6
+static IR drop                 1.36% / 1.30%        macro power of section 6
 ============================== ==================== ========================================
 
 No timed path runs from a port to an SRAM or from an SRAM to a port (checked
@@ -272,7 +273,7 @@ with OpenSTA on R11's placed database in ``func``), so the port arcs of the
 block's Liberty views do not depend on the SRAM views. For the integrator this
 means that the block's timing, power and IR figures must be run again with
 characterized SRAM views at every corner before the chip is signed off. The
-block's setup slack at SS is 0.8 ps in R11, so a slower real SRAM can make its
+block's setup slack at SS is 13.1 ps in R16, so a slower real SRAM can make its
 paths fail, and the chip's power budget should carry the block's power as an
 estimate.
 
