@@ -17,6 +17,77 @@ if {![grt::have_routes]} {
 }
 
 # ----------------------------------------------------------------------------
+# Wires to reroute
+# ----------------------------------------------------------------------------
+
+# With the base's wires kept, the router stopped on R16's edit with DRT-1231
+# (u_swap/bank_data[401]_reg/SE without an access point), as the base's ECO
+# stage did before it reroutes every signal net from its guides. The same is
+# done here. A clock net keeps its wires unless the edit left it without
+# them or one of its pins with metal above M1 touches a worker boundary of
+# the router's first pass (every seventh global-route cell line).
+set block [ord::get_db_block]
+set worker_cells 7
+
+proc worker_lines {coordinates} {
+  set lines {}
+  set index 0
+  foreach coordinate $coordinates {
+    if {$index % $::worker_cells == 0} { lappend lines $coordinate }
+    incr index
+  }
+  return $lines
+}
+
+proc touches_line {low high lines} {
+  foreach line $lines {
+    if {$line >= $low && $line <= $high} { return 1 }
+  }
+  return 0
+}
+
+proc has_routing_metal {mterm} {
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getName] ne "M1"} { return 1 }
+    }
+  }
+  return 0
+}
+
+set grid    [$block getGCellGrid]
+set columns [worker_lines [$grid getGridX]]
+set rows    [worker_lines [$grid getGridY]]
+
+set signal_count 0
+set clock_count 0
+foreach net [$block getNets] {
+  set type [$net getSigType]
+  if {$type in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  if {$type eq "CLOCK"} {
+    set boundary 0
+    foreach iterm [$net getITerms] {
+      if {![has_routing_metal [$iterm getMTerm]]} continue
+      set box [$iterm getBBox]
+      if {[touches_line [$box xMin] [$box xMax] $columns] || [touches_line [$box yMin] [$box yMax] $rows]} {
+        set boundary 1
+        break
+      }
+    }
+    if {!$boundary} continue
+    incr clock_count
+  } else {
+    incr signal_count
+  }
+  odb::dbWire_destroy $wire
+}
+puts "eco: wires of $signal_count signal nets and $clock_count clock nets removed for the reroute"
+global_connect
+
+# ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------
 
