@@ -134,6 +134,7 @@ at SS, is over the 60 ps bar that the clock check prints for information.
 
 ``make signoff`` has not run as one command: R16's stages ran one make
 target at a time on a copy of R14's placement, and its checks ran beside
-the sign-off. The hand-off views (``make views``) were not written for
-R16, so the own clock check read the ECO stage's extraction rather than
-the views' parasitics.
+the sign-off. The hand-off views (``make views``, 11.6 minutes at 2
+threads) were written after the sign-off and pass their completeness
+checks. ``make metrics`` on the views' parasitics gives the same clock
+figures as on the ECO stage's extraction.

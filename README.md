@@ -88,6 +88,8 @@ Closed:
   within 70% (worst 65.8%), scan shift and reset simulation.
 - Hold in `shift`: the global-route and ECO stages time `scan_en`'s hold as
   the shift mode does (`runs/r16_signoff.rst`), which closed R14's -35.0 ps.
+- Hand-off views of R16 (`make views`: LEF, Liberty and SPEF per corner,
+  netlists, SDC per mode, GDS), each passing its completeness check.
 - The outline is fixed at the frozen die (219.456 x 146.880 um), and the
   floorplan check fails on any other.
 - Mutants: 29 of 30 and 20 of 20 are caught. The survivor, the copy engine's
@@ -120,7 +122,7 @@ Open (every miss stands in `signoff/pending`):
   base reads +2.1 ps on the same estimate). Its detailed route was started
   after R16's sign-off; no ECO database is signed off, and the `[frozen]`
   check of its configuration has never run.
-- Hand-off views were not written for R16, and release 1.0 is not made.
+- Release 1.0 is not made: the stateless revision is not signed off.
 - The engines are not held in their columns: the columns need 75% density at
   the 52% core (R04).
 
