@@ -160,8 +160,11 @@ $(ECO_LAYOUT_BUILD)/6_final.odb: $(ECO_LAYOUT_BUILD)/edit.odb eco/route.tcl $(FL
 ECO_LAYOUT_ORFS    := $(abspath $(ECO_LAYOUT_BUILD))/orfs
 ECO_LAYOUT_RESULTS := $(ECO_LAYOUT_ORFS)/results/asap7/lzs_decomp/base
 
+# The ORFS work folder has no synthesis run behind it, so its log and report
+# folders are made here; the merge's log goes through tee and fails without.
 $(ECO_LAYOUT_BUILD)/6_final.gds: $(ECO_LAYOUT_BUILD)/6_final.odb flow/config.mk
-	mkdir -p $(ECO_LAYOUT_RESULTS)
+	mkdir -p $(ECO_LAYOUT_RESULTS) $(subst /results/,/logs/,$(ECO_LAYOUT_RESULTS)) \
+	  $(subst /results/,/reports/,$(ECO_LAYOUT_RESULTS)) $(subst /results/,/objects/,$(ECO_LAYOUT_RESULTS))
 	cp $(ECO_LAYOUT_BUILD)/6_final.def $(ECO_LAYOUT_RESULTS)/6_final.def
 	rm -f $(ECO_LAYOUT_RESULTS)/6_final.gds
 	TMPDIR=/tmp $(MAKE) -C $(FLOW_HOME) --no-print-directory \
