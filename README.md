@@ -54,7 +54,7 @@ final database.
 | coverage of lines and branches | 90% each | 100% and 99.83% | R16 sign-off |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 (the survivor proved output-equivalent, `make proof-mutant18`) | R16 sign-off |
 | stateless revision: bench, coverage, mutants | as the base | 12 of 12 runs, 3.22 tokens per cycle, 100% / 99.83%, 28 of 30 and 20 of 20 (both survivors proved output-equivalent, `make proof-mutant18` and `make proof-mutant20`) | `signoff/lzs_decomp_eco.toml`, function checks |
-| stateless revision: edit of the routed base | at most 300 cells added or moved, four flops added | 80 added, 3 removed, none moved, four flops, at global route on R16 | `make eco-layout` |
+| stateless revision: edit of the routed base | at most 300 cells added or moved, four flops added | 80 added, 3 removed, none moved, four flops; routed with no violation; sign-off fails equivalence (register names) | R16s |
 
 The frozen floorplan has a die of 219.456 x 146.880 um (32,233.7 um2) and a
 core of 215.136 x 142.560 um.
@@ -113,15 +113,14 @@ Open (every miss stands in `signoff/pending`):
   beat with `in_bytes` 0 is counted in `CNT_FRAMING` but not in `CNT_DECODE`,
   against the interface specification's section 6.4. `make bench-misses`
   runs the case, which fails on the frozen RTL.
-- Stateless revision on the routed base (`make eco-layout`): the edit
-  (`eco/rectify.py`) finds the base nets that the change needs, adds the
-  patch logic there and proves the two edited modules equal to the patched
-  RTL, register by register (own check, Yosys and ABC). On R16's final
-  database it reached global route with 80 cells added (4 flops), 3 removed
-  and none moved, setup +0.1 ps at SS on the global-route estimate (the
-  base reads +2.1 ps on the same estimate). Its detailed route was started
-  after R16's sign-off; no ECO database is signed off, and the `[frozen]`
-  check of its configuration has never run.
+- Stateless revision on the routed base (`make eco-layout`, run R16s,
+  `runs/r16s_stateless_eco.rst`): the edit adds 80 cells (4 flops) to R16,
+  removes 3 and moves none, routes with no violation (setup +15.1 ps, hold
+  +8.0 ps on its own extraction), and passes the sign-off's slack, frozen,
+  gate-level, power, IR, DRC and LVS checks. It fails equivalence: the
+  check pairs registers by name with the patched RTL's synthesis, which
+  numbers the 56 swap-queue bits anew, while the edit keeps the base's
+  names. The revision is not signed off.
 - Release 1.0 is not made: the stateless revision is not signed off.
 - The engines are not held in their columns: the columns need 75% density at
   the 52% core (R04).
