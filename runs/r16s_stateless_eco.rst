@@ -90,6 +90,8 @@ revision's synthesized netlist. Neither was done, so the revision is not
 signed off.
 
 The own checks on the revision's files pass: ``make eco-views`` (every view
-complete), ``make eco-scan-shift``, ``make eco-reset-sim`` and ``make
-eco-regions``. ``make eco-metrics`` and the rest of the sign-off were still
-running when this record was written.
+complete), ``make eco-scan-shift``, ``make eco-reset-sim``, ``make
+eco-regions`` (worst region 65.9%, the north-west gap) and ``make
+eco-metrics`` (insertion 287.8 ps at SS, register skew 41.1 / 26.0 / 22.9
+ps at SS / TT / FF, 11,432 clock registers). The sign-off's ``rtl`` check
+was still running when this record was written.
