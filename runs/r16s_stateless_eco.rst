@@ -93,5 +93,21 @@ The own checks on the revision's files pass: ``make eco-views`` (every view
 complete), ``make eco-scan-shift``, ``make eco-reset-sim``, ``make
 eco-regions`` (worst region 65.9%, the north-west gap) and ``make
 eco-metrics`` (insertion 287.8 ps at SS, register skew 41.1 / 26.0 / 22.9
-ps at SS / TT / FF, 11,432 clock registers). The sign-off's ``rtl`` check
-was still running when this record was written.
+ps at SS / TT / FF, 11,432 clock registers).
+
+The run ends SIGNOFF FAIL on ``equiv`` and ``rtl`` (27 passed) and wrote
+the revision's rows of ``runs/signoff.csv`` (setup +15.1 ps, hold +8.0 ps,
+64.1 mW, 80 cells added or moved, four registers added). The ``rtl`` check
+also pairs by name, and reports 67 registers of the queue and 1,100 SRAM
+inputs that differ from the RTL:
+
+::
+
+  FAIL  rtl          4 of 6 items passed, 1774 s
+        fail registers: 67 of 11631 registers' next states differ from the RTL: u_swap.queue[0], u_swap.queue[10], ...
+        fail macros: 1100 of 2236 macro inputs differ from the RTL: g_store[3].u_store.u_ram/ce_in, ..., g_engine[3].u_engine.u_hist_odd.u_ram/raddr_in[0] and 1095 more
+
+The SRAM inputs are driven through the swap sequencer's queue, so they are
+expected to follow from the unpaired queue registers, but that was not
+shown: whether any of them differs for another reason is open until the
+names match.

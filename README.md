@@ -117,10 +117,11 @@ Open (every miss stands in `signoff/pending`):
   `runs/r16s_stateless_eco.rst`): the edit adds 80 cells (4 flops) to R16,
   removes 3 and moves none, routes with no violation (setup +15.1 ps, hold
   +8.0 ps on its own extraction), and passes the sign-off's slack, frozen,
-  gate-level, power, IR, DRC and LVS checks. It fails equivalence: the
-  check pairs registers by name with the patched RTL's synthesis, which
-  numbers the 56 swap-queue bits anew, while the edit keeps the base's
-  names. The revision is not signed off.
+  gate-level, power, IR, DRC and LVS checks. It fails `equiv` and `rtl`:
+  both pair registers by name, and the patched RTL numbers the swap-queue
+  bits anew while the edit keeps the base's names (56 and 67 registers, and
+  1,100 SRAM inputs behind them in `rtl`, not yet shown to follow from the
+  names alone). The revision is not signed off.
 - Release 1.0 is not made: the stateless revision is not signed off.
 - The engines are not held in their columns: the columns need 75% density at
   the 52% core (R04).
