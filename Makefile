@@ -9,6 +9,16 @@ CONFIG  := signoff/lzs_decomp.toml
 
 export TMPDIR := /tmp
 
+# A new checkout dates every file anew. Files whose content the build folder
+# has seen get that date back, so a stage is redone only when the content of
+# one of its inputs changed.
+ifeq ($(MAKELEVEL),0)
+CONTENT_DATES := $(shell $(PYTHON) scripts/content_dates.py build/content_dates.json 2>&1)
+ifneq ($(.SHELLSTATUS),0)
+$(error $(CONTENT_DATES))
+endif
+endif
+
 .PHONY: all ci model cases cases-check model-test unit \
         signoff-function signoff help
 

@@ -255,25 +255,44 @@ diff -ru a/rtl/swap_sequencer.v b/rtl/swap_sequencer.v
    localparam [7:0] LAST_STEP        = 8'd132;
    localparam [7:0] LAST_READ_WORD   = 8'd126;
    localparam [7:0] FIRST_WRITE_WORD = 8'd5;
-@@ -45,7 +47,7 @@
-   localparam [7:0] FIRST_WRITE_PAIR = 8'd3;
-   localparam [7:0] LAST_WRITE_PAIR  = 8'd130;
+@@ -59,8 +61,11 @@
+   // ==========================================================================
  
--  localparam       ENTRY      = 12;
-+  localparam       ENTRY      = 13;
-   localparam [2:0] QUEUE_FULL = NUM_ENGINES[2:0];
+   // The head entry is the exchange in progress. It stays in slot 0 until the
+-  // exchange ends, so no read multiplexer sits on the head.
++  // exchange ends, so no read multiplexer sits on the head. Each slot's
++  // restore flag moves with its entry in a register of its own, so that the
++  // entry keeps the base revision's bits and names.
+   reg  [ENTRY*NUM_ENGINES-1:0] queue;
++  reg  [NUM_ENGINES-1:0]       queue_restore;
+   reg  [2:0]                   count;
+   reg  [7:0]                   step;
  
-   genvar e;
-@@ -70,7 +72,7 @@
-   wire             push;
-   wire [2:0]       write_slot;
- 
--  assign request    = {swap_restore_ctx, swap_save_ctx, swap_save, swap_engine};
-+  assign request    = {swap_restore, swap_restore_ctx, swap_save_ctx, swap_save, swap_engine};
-   assign active     = count != 3'd0;
-   assign finish     = active & (step == LAST_STEP);
-   assign swap_ready = count != QUEUE_FULL;
-@@ -110,6 +112,7 @@
+@@ -81,15 +86,20 @@
+     for (i = 0; i < NUM_ENGINES; i = i + 1) begin : g_slot
+       if (i < NUM_ENGINES - 1) begin : g_shift
+         always @(posedge clk) begin
+-          if (push & (write_slot == i))
++          if (push & (write_slot == i)) begin
+             queue[ENTRY*i +: ENTRY] <= request;
+-          else if (finish)
++            queue_restore[i]        <= swap_restore;
++          end else if (finish) begin
+             queue[ENTRY*i +: ENTRY] <= queue[ENTRY*(i+1) +: ENTRY];
++            queue_restore[i]        <= queue_restore[i+1];
++          end
+         end
+       end else begin : g_tail
+         always @(posedge clk) begin
+-          if (push & (write_slot == i))
++          if (push & (write_slot == i)) begin
+             queue[ENTRY*i +: ENTRY] <= request;
++            queue_restore[i]        <= swap_restore;
++          end
+         end
+       end
+     end
+@@ -110,6 +120,7 @@
    wire                   head_save;
    wire [3:0]             head_save_ctx;
    wire [3:0]             head_restore_ctx;
@@ -281,15 +300,15 @@ diff -ru a/rtl/swap_sequencer.v b/rtl/swap_sequencer.v
    wire [NUM_ENGINES-1:0] engine_hot;
    wire [3:0]             save_bank_hot;
    wire [3:0]             restore_bank_hot;
-@@ -118,6 +121,7 @@
+@@ -118,6 +129,7 @@
    assign head_save        = queue[3];
    assign head_save_ctx    = queue[7:4];
    assign head_restore_ctx = queue[11:8];
-+  assign head_restore     = queue[12];
++  assign head_restore     = queue_restore[0];
  
    generate
      for (e = 0; e < NUM_ENGINES; e = e + 1) begin : g_engine_hot
-@@ -146,10 +150,10 @@
+@@ -146,10 +158,10 @@
    wire [5:0] read_word;
    wire [5:0] write_word;
  

@@ -151,7 +151,7 @@ reason = "the state register is only ever written with the six coded states S_ID
 [frozen]
 start  = "build/flow/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_swap.eco_queue_restore[*]_reg",
+except = ["u_swap.queue_restore[*]_reg",
           "u_ingress.asg_reject_reg",
           "u_ingress._22151_", "u_ingress._22152_"]
 reason = "The stateless revision is edited into a copy of the base's routed database. Macros, ports, pins and their order, the outline, the clock tree and every placed cell of the base stay. The four restore flops of the swap queue are new sinks, each on the clock leaf of the queue flop beside it. The registered reject is removed, with the two gates of its next state. The added logic moves and resizes no base cell."
