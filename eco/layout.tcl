@@ -385,15 +385,17 @@ timing_report $reports/eco_layout_grt.rpt
 
 report_checks -path_delay max -corner slow -group_path_count 10 -format end > $reports/eco_layout_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -format end > $reports/eco_layout_hold.rpt
-set eco_pins {}
+# Paths through the added cells' output nets. The new flops' pins would be
+# named with escaped brackets, which get_pins does not find.
+set eco_nets {}
 foreach inst $added {
   foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} { lappend eco_pins [$inst getName]/[[$iterm getMTerm] getName] }
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend eco_nets [[$iterm getNet] getName] }
   }
 }
-report_checks -path_delay max -corner slow -through [get_pins $eco_pins] -group_path_count 5 \
+report_checks -path_delay max -corner slow -through [get_nets $eco_nets] -group_path_count 5 \
   -format full_clock_expanded > $reports/eco_layout_setup_patch.rpt
-report_checks -path_delay min -corner fast -through [get_pins $eco_pins] -group_path_count 5 \
+report_checks -path_delay min -corner fast -through [get_nets $eco_nets] -group_path_count 5 \
   -format full_clock_expanded > $reports/eco_layout_hold_patch.rpt
 
 # ----------------------------------------------------------------------------
