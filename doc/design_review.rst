@@ -113,8 +113,11 @@ covered by a run and failing. The findings are listed in the following table.
      - The base revision carries the bit with every queued SOP beat to
        assignment and rejects such a packet with an empty error beat.
      - ``test=framing`` (rejection in the base revision), and the stateless
-       revision's bench, planned
-     - base revision covered by ``test=apb``, passing; stateless revision open
+       revision's runs ``stateless_offsets``, ``stateless_commands`` and
+       ``stateless_random``
+     - base revision covered by ``test=apb``, passing; stateless revision
+       passing, and its layout edit (run R16s2) adds 80 cells and passes
+       sign-off
    * - 8
      - **A skipped restore leaves another context's bytes readable.** A
        stateless packet of context 3 on an engine that held context 9 keeps a
@@ -124,8 +127,11 @@ covered by a run and failing. The findings are listed in the following table.
      - A stateless packet starts from an empty history (pointer 0, not full),
        so the offset check flags reaches before its start, and the history
        saved after it is its own.
-     - the stateless revision's bench with that sequence, planned
-     - open (stateless revision not built)
+     - the stateless revision's run ``stateless_history``: context 3's
+       stateless packet on context 9's engine, then stateful packets of
+       context 3 there
+     - passing on the patched RTL, and signed off with the revision (run
+       R16s2)
    * - 9
      - **The engines do not fit in the south band.** Under a full-width store
        row 84 um tall the south band is 47 um. The engines alone fill it to

@@ -225,22 +225,27 @@ characterized power view replaces both figures.
 6.2 Sign-off figures
 --------------------
 
-The figures of the sign-off of run R16 are listed in the following table. They
-were read by the whole ``signoff run --record`` on R16's final database (the
-flow of commits ``e20de1c`` and ``24a6e28``), from a checkout at commit
-``2504d80``. The power is that of the workload run in
+The figures of the sign-off of runs R16 (base revision) and R16s2 (stateless
+revision) are listed in the following table. They were read by the whole
+``signoff run --record`` on each final database: R16's (the flow of commits
+``e20de1c`` and ``24a6e28``) from a checkout at commit ``2504d80``, and
+R16s2's (the edit of R16 by commit ``fb702d3``) from a checkout at commit
+``1315e89``. The power is that of the workload run in
 ``func`` at the typical corner (0.70 V), and every figure below rests on the
 macro estimates above.
 
-=================================== ======================================================
-Figure                              R16
-=================================== ======================================================
-block power                         64.40 mW
-macros                              42.10 mW (24.00 mW assumed, 18.10 mW from the views)
-static IR drop, ``VSS``             1.36% (9.53 mV), at engine 2's even history bank
-static IR drop, ``VDD``             1.30% (9.13 mV), at a repair buffer near the north edge
-limit                               3% per rail
-=================================== ======================================================
+=================================== ============================================ ===========================
+Figure                              R16                                          R16s2
+=================================== ============================================ ===========================
+block power                         64.40 mW                                     64.12 mW
+macros                              42.10 mW (24.00 mW assumed, 18.10 mW from    41.83 mW
+                                    the views)
+static IR drop, ``VSS``             1.36% (9.53 mV), at engine 2's even history  1.35% (9.46 mV), same place
+                                    bank
+static IR drop, ``VDD``             1.30% (9.13 mV), at a repair buffer near     1.31% (9.14 mV), at a cell
+                                    the north edge                               near the north edge
+limit                               3% per rail                                  3% per rail
+=================================== ============================================ ===========================
 
 The drop is the block's own, measured from its M9 pins. The chip's grid up to
 those pins adds its own drop, so the chip must budget its share of the supply
@@ -335,7 +340,8 @@ same extraction. Each Liberty view takes its cell delays from its own corner,
 apart from the SRAMs' typical view (section 7).
 
 The stateless revision has the same list of views. They are written by the
-same rules from the final database of its ECO stage, by ``make views`` with
-``FLOW_BUILD`` set to that stage's folder. The pin order, the macro power
+same rules from the revision's final database, by ``make eco-views`` into
+``build/eco_layout/views``, and each passed its completeness check for run
+R16s2. The pin order, the macro power
 assumptions and the SRAM estimates of sections 4, 6 and 7 hold for both
 revisions.

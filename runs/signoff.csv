@@ -26,6 +26,6 @@ lzs_decomp_eco,period_ns,1.111
 lzs_decomp_eco,power_mw,64.1208
 lzs_decomp_eco,registers_added,4
 lzs_decomp_eco,setup_slack_ns,0.015131
-lzs_decomp_eco,synth_cells,58823
+lzs_decomp_eco,synth_cells,58819
 lzs_decomp_eco,timed_endpoints,69636
 lzs_decomp_eco,wire_length_um,730885

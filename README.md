@@ -16,10 +16,12 @@ engine logic across the south band, ingress logic in the north-west gap.
 
 ## Targets and results
 
-The targets are those of the specification. The block is signed off: the
-whole `signoff run --record` on R16's final database, from a checkout at
-commit `2504d80`, ends SIGNOFF PASS in both modes, and it wrote
-`runs/signoff.csv`. R16 is the flow of commit `e20de1c` (tree and global
+The targets are those of the specification. Both revisions are signed off.
+The whole `signoff run --record` on R16's final database (base revision),
+from a checkout at commit `2504d80`, ends SIGNOFF PASS in both modes, and so
+does the one on R16s2's final database (stateless revision, the edit of R16
+by commit `fb702d3`), from a checkout at commit `1315e89`. Both wrote their
+rows of `runs/signoff.csv`. R16 is the flow of commit `e20de1c` (tree and global
 route) and `24a6e28` (detailed route, ECO stage, threshold swaps, final
 stage, stream) on R14's placement. The bench, coverage and mutant figures
 come from the same run, the placement figures from run R05 (commit
@@ -54,7 +56,8 @@ final database.
 | coverage of lines and branches | 90% each | 100% and 99.83% | R16 sign-off |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 (the survivor proved output-equivalent, `make proof-mutant18`) | R16 sign-off |
 | stateless revision: bench, coverage, mutants | as the base | 12 of 12 runs, 3.22 tokens per cycle, 100% / 99.83%, 28 of 30 and 20 of 20 (both survivors proved output-equivalent, `make proof-mutant18` and `make proof-mutant20`) | `signoff/lzs_decomp_eco.toml`, function checks |
-| stateless revision: edit of the routed base | at most 300 cells added or moved, four flops added | 80 added, 3 removed, none moved, four flops; routed with no violation; sign-off fails equivalence (register names) | R16s |
+| stateless revision: edit of the routed base | at most 300 cells added or moved, four flops added | 80 added, 3 removed, none moved, four flops; routed with no violation | R16s2 |
+| stateless revision: sign-off | as the base | SIGNOFF PASS in both modes: setup +15.1 ps at SS, hold +8.0 ps at FF, IR 1.35%, 64.1 mW; insertion 287.8 ps, skew 41.1 / 26.0 / 22.9 ps, worst region 65.9% | R16s2 |
 
 The frozen floorplan has a die of 219.456 x 146.880 um (32,233.7 um2) and a
 core of 215.136 x 142.560 um.
@@ -104,30 +107,39 @@ Closed:
   (`make eco-rtl`), bench (`make eco-bench`), and its function sign-off
   (`signoff/lzs_decomp_eco.toml`, CI step `eco-function`). Its second
   surviving mutant is proved output-equivalent (`make proof-mutant20`).
+- Sign-off of the stateless revision: R16s2 (`runs/r16s2_stateless_eco.rst`)
+  edits R16's routed database (`make eco-synth eco-layout`: 80 cells added,
+  four of them flops on existing clock leaves and scan chains, 3 removed,
+  none moved), reroutes it with no violation and passes the whole
+  `signoff run` of `signoff/lzs_decomp_eco.toml` (SIGNOFF PASS, 29 checks),
+  equivalence to the patched RTL and the frozen layout included. Its views
+  (`make eco-views`) and own checks (`make eco-scan-shift eco-reset-sim
+  eco-metrics eco-regions`) pass.
+- Rebuilds from a new checkout: make gives each tracked file back the date it
+  had when the build folder last saw its content (`scripts/content_dates.py`,
+  state in `build/content_dates.json`), so a stage is redone only when the
+  content of an input changed. Synthesis, placement and the clock tree of
+  R16 were rebuilt from a clean checkout at commit `47e77e6` and matched
+  R16's cell for cell (names, masters, places and orientations).
 
 Open (every miss stands in `signoff/pending`):
 - `make signoff` has not been run as one command from a clean checkout.
   R16 ran the committed flow one stage at a time from R14's placement
-  (R14's placement is the committed flow's, commit `69a41b2`).
+  (R14's placement is the committed flow's, commit `69a41b2`), and R16s2
+  ran `make eco-layout` on it. From an empty build folder the base takes
+  about 4.6 hours to GDS and the stateless revision 2.5 hours more.
 - The decode counter: a long offset of 0 in the last data beat before an EOP
   beat with `in_bytes` 0 is counted in `CNT_FRAMING` but not in `CNT_DECODE`,
   against the interface specification's section 6.4. `make bench-misses`
   runs the case, which fails on the frozen RTL.
-- Stateless revision on the routed base (`make eco-layout`, run R16s,
-  `runs/r16s_stateless_eco.rst`): the edit adds 80 cells (4 flops) to R16,
-  removes 3 and moves none, routes with no violation (setup +15.1 ps, hold
-  +8.0 ps on its own extraction), and passes the sign-off's slack, frozen,
-  gate-level, power, IR, DRC and LVS checks. It fails `equiv` and `rtl`:
-  both pair registers by name, and the patched RTL numbers the swap-queue
-  bits anew while the edit keeps the base's names (56 and 67 registers, and
-  1,100 SRAM inputs behind them in `rtl`, not yet shown to follow from the
-  names alone). The revision is not signed off.
-- Release 1.0 is not made: the stateless revision is not signed off.
+- Release 1.0 is not made. `signoff run --release` needs nothing open, and
+  the decode counter stands in `signoff/pending`. The single-command run
+  above has not been made either.
 - The engines are not held in their columns: the columns need 75% density at
   the 52% core (R04).
 
-The base revision is signed off (R16). The stateless revision is not, and
-release 1.0 is not made.
+Both revisions are signed off: the base revision by R16 and the stateless
+revision by R16s2. Release 1.0 is not made.
 
 ## Layout of the repository
 
