@@ -24,8 +24,8 @@ if {![llength [$block getInsts]]} {
 # alone and does not change from placement to route.
 proc stage_of {leaf master} {
   set cell [$master getName]
-  if {[regexp {^(clk_(trunk|region|cluster|leaf)_|clkbuf_|clkload\d|delaybuf_)} $leaf]
-      || [regexp {_delay_\d+_\d+$} $leaf]} {
+  if {[regexp {^(clk_(root|hub|repeater|sector|tap|trunk|region|cluster|leaf)(_|$)|clkbuf_|clkload\d|delaybuf_)} $leaf]
+      || [regexp {_delay_(g)?\d+_\d+$} $leaf]} {
     return "clock tree buffers"
   }
   if {[regexp {__clone\d+$} $leaf] && [string match ICG* $cell]} {
