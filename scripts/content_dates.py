@@ -55,7 +55,7 @@ def main():
     # Entries of files that left the checkout stay, so that content which
     # comes back later gets its old date back as well.
     os.makedirs(os.path.dirname(os.path.abspath(state_path)), exist_ok=True)
-    temporary = state_path + ".tmp"
+    temporary = f"{state_path}.{os.getpid()}.tmp"
     with open(temporary, "w") as file:
         json.dump(state, file, indent=0, sort_keys=True)
     os.replace(temporary, state_path)
