@@ -118,9 +118,10 @@ Closed:
 - Rebuilds from a new checkout: make gives each tracked file back the date it
   had when the build folder last saw its content (`scripts/content_dates.py`,
   state in `build/content_dates.json`), so a stage is redone only when the
-  content of an input changed. Synthesis, placement and the clock tree of
-  R16 were rebuilt from a clean checkout at commit `47e77e6` and matched
-  R16's cell for cell (names, masters, places and orientations).
+  content of an input changed. R16's synthesis, placement and clock tree
+  (the tree stage's database, before its repair) were rebuilt from a clean
+  checkout at commit `47e77e6` and matched R16's cell for cell (names,
+  masters, places and orientations). Later stages were not rebuilt.
 
 Open (every miss stands in `signoff/pending`):
 - `make signoff` has not been run as one command from a clean checkout.
