@@ -64,10 +64,11 @@ cases-check:
 signoff-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
 
-# Every stage to GDS, the hand-off views, the own checks and the whole
-# sign-off in both modes. Hours; outside CI.
+# Both revisions to GDS, their hand-off views and own checks, and the whole
+# sign-off of each in both modes. Hours; outside CI. SIGNOFF_ARGS adds
+# options to both sign-off runs (--record, --release).
 signoff:
-	bash scripts/signoff.sh
+	SIGNOFF_ARGS="$(SIGNOFF_ARGS)" bash scripts/signoff.sh
 
 # -----------------------------------------------------------------------------
 # Proof of a surviving mutant

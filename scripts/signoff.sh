@@ -4,6 +4,9 @@
 # =============================================================================
 set -uo pipefail
 
+# Extra options of both sign-off runs, such as --record or --release
+signoff_args=${SIGNOFF_ARGS:-}
+
 log_dir=build/signoff_logs
 mkdir -p "$log_dir"
 passed=0
@@ -42,7 +45,7 @@ step regions     make --no-print-directory regions
 
 # The sign-off command, every group in both modes. OPEN is the verdict while
 # misses stand in signoff/pending.
-step command bash -c 'signoff run signoff/lzs_decomp.toml | tee /dev/stderr | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN)"'
+step command bash -c "signoff run signoff/lzs_decomp.toml $signoff_args | tee /dev/stderr | tail -n 1 | grep -Eq '^SIGNOFF (PASS|OPEN)'"
 
 # Stateless revision, edited into a copy of the base's final database
 before=$failed
@@ -56,7 +59,7 @@ else
   step eco-regions     make --no-print-directory eco-regions
 
   # Its configuration reads the patched RTL and bench from build/eco
-  step eco-command bash -c 'make --no-print-directory eco-design && signoff run signoff/lzs_decomp_eco.toml | tee /dev/stderr | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN)"'
+  step eco-command bash -c "make --no-print-directory eco-design && signoff run signoff/lzs_decomp_eco.toml $signoff_args | tee /dev/stderr | tail -n 1 | grep -Eq '^SIGNOFF (PASS|OPEN)'"
 fi
 
 echo "signoff: failed steps: ${failures[*]:-none}"

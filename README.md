@@ -179,7 +179,7 @@ Debian, and `make model` needs Debian's `rumur`.
 | `make place` | synthesis, floorplan, power grid, scan, placement |
 | `make gds` | every stage to the routed, repaired (ECO) and filled database and its GDS |
 | `make views` | LEF, Liberty and SPEF per corner, netlists and SDC per mode |
-| `make signoff` | both revisions to GDS, their views and own checks, and `signoff run` of both configurations (hours, outside CI; stages whose inputs kept their content are not redone) |
+| `make signoff` | both revisions to GDS, their views and own checks, and `signoff run` of both configurations (hours, outside CI; stages whose inputs kept their content are not redone; `SIGNOFF_ARGS=--record` or `--release` goes to both runs) |
 | `make scan-shift`, `make reset-sim` | scan shift through every chain on the final netlist; four-state reset simulation |
 | `make congestion` | picture of the global router's congestion map from `grt.odb` |
 | `make metrics`, `make regions` | utilization, SLVT share, insertion and skew per corner and mode; region density and hold cells per SRAM |
