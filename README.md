@@ -127,12 +127,15 @@ Open (every miss stands in `signoff/pending`):
 - `make signoff` has not been run as one command from a clean checkout.
   R16 ran the committed flow one stage at a time from R14's placement
   (R14's placement is the committed flow's, commit `69a41b2`), and R16s2
-  ran `make eco-layout` on it. From an empty build folder the base takes
-  about 4.6 hours to GDS and the stateless revision 2.5 hours more.
+  ran `make eco-layout` on it. Summed from their stage times, the base
+  takes about 4.6 hours from an empty build folder to GDS, and the stateless
+  revision 2.5 hours more.
 - The decode counter: a long offset of 0 in the last data beat before an EOP
   beat with `in_bytes` 0 is counted in `CNT_FRAMING` but not in `CNT_DECODE`,
   against the interface specification's section 6.4. `make bench-misses`
-  runs the case, which fails on the frozen RTL.
+  runs the case, which fails on the frozen RTL. The fix is in the bit
+  parser, so it changes the RTL of both signed-off revisions and waits for
+  their rebuild.
 - Release 1.0 is not made. `signoff run --release` needs nothing open, and
   the decode counter stands in `signoff/pending`. The single-command run
   above has not been made either.
