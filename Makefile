@@ -33,7 +33,6 @@ help:
 	@echo "make signoff     every stage to GDS and the whole sign-off (hours)"
 	@echo "make proof-mutant18  proof that mutant 18 is output-equivalent (25 min)"
 	@echo "make proof-mutant20  proof that mutant 20 of the stateless revision is output-equivalent (6 min)"
-	@echo "make bench-misses    bench runs that fail on the frozen RTL (listed misses)"
 
 # -----------------------------------------------------------------------------
 # CI: every step runs, and the run fails if any step failed
@@ -85,28 +84,6 @@ proof-mutant18:
 # Mutant 20 of the stateless revision, on the patched RTL
 proof-mutant20: eco-rtl
 	bash tests/proofs/mutant20/prove.sh $(PROOF_BUILD)/mutant20 $(ECO_RTL)
-
-# -----------------------------------------------------------------------------
-# Bench runs that fail on the frozen RTL
-# -----------------------------------------------------------------------------
-
-# Listed in signoff/pending. The target fails while the miss stands.
-MISS_BUILD := build/bench_misses
-MISS_RUNS  := +test=decode_count
-MISS_SIM   := sim/fakeregfile_128x64.v sim/fakeram7_256x256.v sim/ICGx1_ASAP7_75t_R.v
-
-.PHONY: bench-misses
-
-$(MISS_BUILD)/obj/bench: $(wildcard rtl/*.v tb/*.sv tb/*.svh) $(MISS_SIM)
-	rm -rf $(MISS_BUILD)
-	mkdir -p $(MISS_BUILD)
-	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
-	  --top-module lzs_decomp_tb -o bench -Mdir $(MISS_BUILD)/obj -Itb $(MISS_SIM) $(sort $(wildcard rtl/*.v)) \
-	  tb/lzs_tb_pkg.sv tb/lzs_decomp_tb.sv > $(MISS_BUILD)/build.log 2>&1 || { tail -20 $(MISS_BUILD)/build.log; exit 1; }
-
-bench-misses: $(MISS_BUILD)/obj/bench
-	printf '%s\n' '$(MISS_RUNS)' | tr '|' '\n' | sed 's|^ *|$< |' > $(MISS_BUILD)/runs.txt
-	bash eco/bench_runs.sh $(MISS_BUILD)/runs.txt
 
 include flow/flow.mk
 include eco/eco.mk

@@ -65,7 +65,8 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both",
-      "+test=protocol"
+      "+test=protocol",
+      "+test=decode_count"
     ]
   },
   "spec": "doc/specification.rst",

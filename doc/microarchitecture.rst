@@ -191,18 +191,20 @@ tok_valid          1     token valid
 tok_ready          1     copy engine takes the token
 tok_kind           2     0 literal, 1 match, 2 length extension, 3 end of packet
 tok_literal        8     literal byte
-tok_offset         11    match offset, 1 to 2047
+tok_offset         11    match offset, 0 to 2047 (0 only as the reserved long offset)
 tok_length         5     match: 2 to 23; extension: nibble 0 to 15
 tok_more           1     match or extension: another extension token follows
-tok_error          1     end of packet: the packet ends with a decode error
+tok_error          1     end of packet, or offset 0: the packet ends with a decode error
 ================== ===== ===================================================================
 
 A match token with ``1111`` and a first nibble N below 15 has length 8 + N. A
 first nibble of 15 gives length 23 with ``tok_more`` set, and each extension
 token adds its nibble, with ``tok_more`` set while the nibble is 15. The parser
-detects the reserved long offset 0, truncated tokens, a missing end marker and
-``beat_bad``, and sends an end-of-packet token with ``tok_error``. The copy
-engine detects an offset beyond the fill level. Because the parser releases a
+detects truncated tokens, a missing end marker and ``beat_bad``, and sends an
+end-of-packet token with ``tok_error``. A reserved long offset of 0 leaves as
+the parser's last token, a match with offset 0 and ``tok_error``. The copy
+engine's offset check flags it as it flags an offset beyond the fill level, so
+both end the packet as offset errors. Because the parser releases a
 match with an extended length only once its last nibble has arrived, a match
 whose length code is cut off by the end of the packet gives no bytes, and the
 copy engine can start every match at once and add the extension nibbles while

@@ -437,10 +437,11 @@ module bit_parser (
   assign count_total = nibble_count + {13'd0, nibble_recent};
   assign in_chain    = scanning | emitting;
 
-  // While the scan runs, only counted nibbles of 15 are replayed.
+  // While the scan runs, only counted nibbles of 15 are replayed. A long
+  // offset of 0 leaves as a match, so that the copy engine's offset check
+  // ends the packet and flags it as an offset error.
   assign token_kind_next = finish                    ? KIND_END :
                            in_chain                  ? KIND_EXTENSION :
-                           reserved_hit              ? KIND_END :
                            pick_literal              ? KIND_LITERAL :
                                                        KIND_MATCH;
 

@@ -285,9 +285,10 @@ module bit_parser_tb;
           need = need + 8;
         end
       end
+      // a long offset of 0 is the last token, as a match with its error set
       if (wide && offset == 0) begin
-        t = blank_token();
-        t.kind = KIND_END;
+        t.kind = KIND_MATCH;
+        t.more = 1'b0;
         t.error = 1'b1;
         expected.push_back(t);
         return;
@@ -355,7 +356,8 @@ module bit_parser_tb;
       return 1'b0;
     case (got.kind)
       KIND_LITERAL:   return got.literal == want.literal;
-      KIND_MATCH:     return got.offset == want.offset && got.length == want.length && got.more == want.more;
+      KIND_MATCH:     return got.offset == want.offset && got.length == want.length && got.more == want.more &&
+                             got.error == want.error;
       KIND_EXTENSION: return got.length == want.length && got.more == want.more;
       default:        return got.error == want.error;
     endcase
@@ -466,7 +468,7 @@ module bit_parser_tb;
           errors++;
         end
         token_index++;
-        if (got.kind == KIND_END) begin
+        if (got.kind == KIND_END || (got.kind == KIND_MATCH && got.error)) begin
           done = 1'b1;
           if (token_index != expected.size()) begin
             $display("ERROR %s: ended after %0d of %0d tokens", name, token_index, expected.size());
