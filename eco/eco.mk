@@ -44,12 +44,12 @@ ECO_BENCH_VLT   := verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-st
                    --x-initial unique --x-assign unique --top-module lzs_decomp_tb -o bench
 
 ECO_BASE_RUNS  := +test=workload|+test=latency|+test=hazards|+test=random +seed=1|+test=random +seed=2| \
-                  +test=reset_core|+test=reset_apb|+test=reset_both
+                  +test=reset_core|+test=reset_apb|+test=reset_both|+test=decode_count
 ECO_BENCH_RUNS := +test=workload|+test=workload +stateless|+test=latency|+test=hazards| \
                   +test=random +seed=1|+test=random +seed=2|+test=framing|+test=apb| \
                   +test=reset_core|+test=reset_apb|+test=reset_both|+test=protocol| \
                   +test=stateless_offsets|+test=stateless_history|+test=stateless_commands| \
-                  +test=stateless_random +seed=1|+test=stateless_random +seed=2
+                  +test=stateless_random +seed=1|+test=stateless_random +seed=2|+test=decode_count
 
 .PHONY: eco-tb eco-cases eco-cases-check eco-bench
 

@@ -124,7 +124,8 @@ plusargs = ["+test=random +seed=1",
             "+test=random +seed=2",
             "+test=reset_apb",
             "+test=reset_both",
-            "+test=stateless_random +seed=2"]
+            "+test=stateless_random +seed=2",
+            "+test=decode_count"]
 
 # -----------------------------------------------------------------------------
 # Coverage
