@@ -16,7 +16,7 @@ engine logic across the south band, ingress logic in the north-west gap.
 
 ## Targets and results
 
-The targets are those of the specification. Both revisions are signed off.
+The targets are those of the specification. Both revisions of the RTL before the decode counter fix (commit `c5ae7ec`) are signed off.
 The whole `signoff run --record` on R16's final database (base revision),
 from a checkout at commit `2504d80`, ends SIGNOFF PASS in both modes, and so
 does the one on R16s2's final database (stateless revision, the edit of R16
@@ -123,27 +123,29 @@ Closed:
   checkout at commit `47e77e6` and matched R16's cell for cell (names,
   masters, places and orientations). Later stages were not rebuilt.
 
-Open (every miss stands in `signoff/pending`):
+Open:
 - `make signoff` has not been run as one command from a clean checkout.
   R16 ran the committed flow one stage at a time from R14's placement
   (R14's placement is the committed flow's, commit `69a41b2`), and R16s2
   ran `make eco-layout` on it. Summed from their stage times, the base
   takes about 4.6 hours from an empty build folder to GDS, and the stateless
   revision 2.5 hours more.
-- The decode counter: a long offset of 0 in the last data beat before an EOP
-  beat with `in_bytes` 0 is counted in `CNT_FRAMING` but not in `CNT_DECODE`,
-  against the interface specification's section 6.4. `make bench-misses`
-  runs the case, which fails on the frozen RTL. The fix is in the bit
-  parser, so it changes the RTL of both signed-off revisions and waits for
-  their rebuild.
-- Release 1.0 is not made. `signoff run --release` needs nothing open, and
-  the decode counter stands in `signoff/pending`. The single-command run
-  above has not been made either.
+- The decode counter fix (commit `bf6aab3`: a long offset of 0 leaves the
+  bit parser as a match with the error set, so a bad EOP beat after it is
+  counted in `CNT_DECODE` as well as `CNT_FRAMING`, interface specification,
+  section 6.4) changes the RTL of both revisions. R16 and R16s2 are layouts
+  of the RTL before it, at commit `c5ae7ec`, so their sign-off stands for
+  that commit only. The rebuild of both revisions with the fix (R17 and
+  its stateless edit) is under way and not yet signed off.
+- Release 1.0 is not made. `signoff run --release` needs nothing open;
+  `signoff/pending` is empty, but the RTL with the fix is not yet signed
+  off, and the single-command run above has not been made.
 - The engines are not held in their columns: the columns need 75% density at
   the 52% core (R04).
 
-Both revisions are signed off: the base revision by R16 and the stateless
-revision by R16s2. Release 1.0 is not made.
+Both revisions of the RTL at commit `c5ae7ec` are signed off: the base
+revision by R16 and the stateless revision by R16s2. The RTL with the decode
+counter fix is not yet signed off. Release 1.0 is not made.
 
 ## Layout of the repository
 
@@ -191,4 +193,3 @@ Debian, and `make model` needs Debian's `rumur`.
 | `make eco-rtl`, `make eco-bench`, `make eco-layout` | the stateless revision: patched RTL, its bench, and its edit of the routed base |
 | `make proof-mutant18` | SBY proof that the base revision's surviving mutant changes no output (about 25 minutes, outside CI) |
 | `make proof-mutant20` | SBY proof that the stateless revision's second survivor changes no output (about 6 minutes, outside CI) |
-| `make bench-misses` | bench runs that fail on the frozen RTL (listed in `signoff/pending`) |
