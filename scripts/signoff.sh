@@ -44,8 +44,15 @@ step metrics     make --no-print-directory metrics METRICS_SPEF_DIR=build/flow/v
 step regions     make --no-print-directory regions
 
 # The sign-off command, every group in both modes. OPEN is the verdict while
-# misses stand in signoff/pending.
-step command bash -c "signoff run signoff/lzs_decomp.toml $signoff_args | tee /dev/stderr | tail -n 1 | grep -Eq '^SIGNOFF (PASS|OPEN)'"
+# misses stand in signoff/pending, and passes this step only then: with no
+# row there, only PASS does.
+if grep -Eq '^[^#[:space:]]' signoff/pending; then
+  verdicts='PASS|OPEN'
+else
+  verdicts='PASS'
+fi
+echo "signoff: accepted verdicts: $verdicts"
+step command bash -c "signoff run signoff/lzs_decomp.toml $signoff_args | tee /dev/stderr | tail -n 1 | grep -Eq '^SIGNOFF ($verdicts)( |\$)'"
 
 # Stateless revision, edited into a copy of the base's final database
 before=$failed
@@ -59,7 +66,7 @@ else
   step eco-regions     make --no-print-directory eco-regions
 
   # Its configuration reads the patched RTL and bench from build/eco
-  step eco-command bash -c "make --no-print-directory eco-design && signoff run signoff/lzs_decomp_eco.toml $signoff_args | tee /dev/stderr | tail -n 1 | grep -Eq '^SIGNOFF (PASS|OPEN)'"
+  step eco-command bash -c "make --no-print-directory eco-design && signoff run signoff/lzs_decomp_eco.toml $signoff_args | tee /dev/stderr | tail -n 1 | grep -Eq '^SIGNOFF ($verdicts)( |\$)'"
 fi
 
 echo "signoff: failed steps: ${failures[*]:-none}"
