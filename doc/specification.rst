@@ -19,8 +19,8 @@ store of four 256x256 SRAMs, and a swap sequencer exchanges histories between
 the engines and the store. Decompressed beats leave on the east edge, in order
 within each context.
 
-The block is built and signed off as one flat level of 12 SRAMs and 62,668
-placed cells, as routed in run R16 (taps, end caps and fill aside). The engine
+The block is built and signed off as one flat level of 12 SRAMs and 62,432
+placed cells, as routed in run R17 (taps, end caps and fill aside). The engine
 count is the parameter ``NUM_ENGINES``. Three engines cannot sustain the
 workload of section 6.1, so 4 is planned. The plan allowed 5 instead if that
 came nearer to the first estimate of about 50,000 placed cells. Four engines
@@ -44,7 +44,7 @@ sustained rate       at least 3.1 tokens per cycle (section 6.1)
 match latency        6 cycles from ingress port to egress port
 history exchange     at most 140 cycles, one at a time
 SRAMs                8 ``fakeregfile_128x64``, 4 ``fakeram7_256x256``
-placed cells         62,668, routed in run R16 (section 2.1)
+placed cells         62,432, routed in run R17 (section 2.1)
 core                 215.136 x 142.560 um, die 219.456 x 146.880 um (section 6.4)
 routing              M1 to M7 for signals and clocks, M8 and M9 for power
 ==================== ==========================================================
@@ -56,19 +56,20 @@ routing              M1 to M7 for signals and clocks, M8 and M9 for power
 ---------
 
 The units, their cell counts and their floorplan regions are listed in the
-following table. The counts are those of the final database of run R16, in
+following table. The counts are those of the final database of run R17, in
 which a unit holds the logic cells of its RTL, and they are the same after
-placement and in run R11. The first estimates, made before synthesis, are
+placement. Run R16, before the decode counter fix, had 2,269 cells in each
+bit parser and 52,560 in all units. The first estimates, made before synthesis, are
 given beside them. The engine shell holds the input FIFO and the packer, which
 are placed in the engine column, and the output FIFO, which is placed in the
 east gap. That split is this document's.
 
 ============================== ========= ========== ============ ===============================
-Unit                           Instances Cells, R16 First        Region (section 5)
+Unit                           Instances Cells, R17 First        Region (section 5)
                                          each       estimate
 ============================== ========= ========== ============ ===============================
 ``ingress_dispatch``           1         11,937     7,000        west gap of the north band
-``bit_parser``                 4         2,269      2,000        engine column
+``bit_parser``                 4         2,198      2,000        engine column
 ``copy_engine``                4         3,188      3,000        engine column, aligner in the
                                                                  history channel
 ``lzs_engine`` shell           4         2,985      2,500        engine column, output FIFO in
@@ -80,7 +81,7 @@ Unit                           Instances Cells, R16 First        Region (section
 ``apb_regs``                   1         2,226      1,500        south centre
 ``reset_sync``                 3         6          wrapper      south centre
 top level (reset tree, ties)   1         25                      south centre
-all units                                52,560     43,500
+all units                                52,276     43,500
 ============================== ========= ========== ============ ===============================
 
 The dispatcher carries most of the difference from the first estimate. Its 48
@@ -92,21 +93,21 @@ database. The first estimate expected about 6,500 of them, including one hold
 buffer per SRAM input (2,216).
 
 =================== =========== ==================================================
-Cells               Count, R16  Added by
+Cells               Count, R17  Added by
 =================== =========== ==================================================
-clock-gate copies   2,058       the clock tree stage, which copies every gate with
+clock-gate copies   2,057       the clock tree stage, which copies every gate with
                                 more than 12 registers (section 6.6)
-clock tree buffers  1,033       the clock tree stage and its balancing
-scan-enable tree    685         placement, rebuilt after the clock tree
+clock tree buffers  1,023       the clock tree stage and its balancing
+scan-enable tree    693         placement, rebuilt after the clock tree
 port buffers        110         detailed placement, one at each switching port
-repair buffers      5,190       design and timing repair, from placement to the
+repair buffers      5,227       design and timing repair, from placement to the
                                 ECO stage
-hold buffers        1,032       hold repair, from the clock tree to the ECO stage
-all added cells     10,108
+hold buffers        1,046       hold repair, from the clock tree to the ECO stage
+all added cells     10,156
 =================== =========== ==================================================
 
-The 52,560 cells of logic and the 10,108 added cells make the 62,668 placed
-cells of run R16 (57,117 after placement, before the clock tree and the hold
+The 52,276 cells of logic and the 10,156 added cells make the 62,432 placed
+cells of run R17 (56,796 after placement, before the clock tree and the hold
 repair). The 6,285 well taps and row end caps, the fill and the 12 macros are
 counted apart. ``make unit-cells`` writes these counts for any database.
 

@@ -37,7 +37,10 @@ proc stage_of {leaf master} {
   if {[regexp {^port_buffer} $leaf]} {
     return "port buffers"
   }
-  if {[regexp {^hold\d+$} $leaf]} {
+  # Hold repair names the buffer that splits a net's loads split, split1 and
+  # so on, with the hold cells' masters.
+  if {[regexp {^hold\d+$} $leaf]
+      || ([regexp {^split\d*$} $leaf] && [string match HB* $cell])} {
     return "hold buffers"
   }
   if {[regexp {^(place|wire|rebuffer|load_slew|split|clone)\d+$} $leaf]} {
