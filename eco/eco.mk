@@ -152,9 +152,15 @@ $(ECO_LAYOUT_BUILD)/edit.odb: $(ECO_LAYOUT_BUILD)/edits.tcl $(ECO_LAYOUT_START) 
 	  ECO_LAYOUT_REPAIR=$(ECO_LAYOUT_REPAIR) $(if $(ECO_LAYOUT_SPEF),ECO_LAYOUT_SPEF=$(ECO_LAYOUT_SPEF)) \
 	  $(ECO_LAYOUT_TOOL) -log $(ECO_LAYOUT_BUILD)/layout.log eco/layout.tcl > $(ECO_LAYOUT_BUILD)/layout.out
 
-$(ECO_LAYOUT_BUILD)/6_final.odb: $(ECO_LAYOUT_BUILD)/edit.odb eco/route.tcl $(FLOW_COMMON)
-	ECO_LAYOUT_START=$(ECO_LAYOUT_START) FLOW_BUILD=$(ECO_LAYOUT_BUILD) \
+# The route stage writes its database whatever markers the router leaves;
+# the finish stage reroutes around them, and fails on any that stands.
+$(ECO_LAYOUT_BUILD)/route.odb: $(ECO_LAYOUT_BUILD)/edit.odb eco/route.tcl $(FLOW_COMMON)
+	FLOW_BUILD=$(ECO_LAYOUT_BUILD) \
 	  openroad -exit -no_init -no_splash -threads $(ECO_ROUTE_THREADS) -log $(ECO_LAYOUT_BUILD)/route.log eco/route.tcl
+
+$(ECO_LAYOUT_BUILD)/6_final.odb: $(ECO_LAYOUT_BUILD)/route.odb eco/route_finish.tcl eco/route_repair.tcl $(FLOW_COMMON)
+	ECO_LAYOUT_START=$(ECO_LAYOUT_START) FLOW_BUILD=$(ECO_LAYOUT_BUILD) \
+	  openroad -exit -no_init -no_splash -threads $(ECO_ROUTE_THREADS) -log $(ECO_LAYOUT_BUILD)/route_finish.log eco/route_finish.tcl
 
 # Streamed as the flow streams the base, from a DEF in the ORFS results
 ECO_LAYOUT_ORFS    := $(abspath $(ECO_LAYOUT_BUILD))/orfs
@@ -173,6 +179,12 @@ $(ECO_LAYOUT_BUILD)/6_final.gds: $(ECO_LAYOUT_BUILD)/6_final.odb flow/config.mk
 	cp $(ECO_LAYOUT_RESULTS)/6_final.gds $@
 
 eco-layout: $(ECO_LAYOUT_BUILD)/6_final.gds
+
+# The route repair's reading of the router's marker report, on a report in
+# its form and on two bad ones (tests/cases/route_repair)
+.PHONY: eco-route-repair-selftest
+eco-route-repair-selftest:
+	openroad -exit -no_init -no_splash eco/route_repair_selftest.tcl
 
 # =============================================================================
 # Hand-off views and own checks of the stateless revision

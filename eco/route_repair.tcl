@@ -1,0 +1,112 @@
+# ============================================================================
+# route_repair.tcl : local reroute of the detailed router's last markers
+# ============================================================================
+
+# The router can end on a few markers that its later passes never clear: on
+# R17's edit, two in engine 2's bit parser (a short on M2 and a spacing to
+# VSS on M3) from the 15th pass to the 64th. Each round removes the wires
+# of the nets that a marker names and of every signal net with a pin on a
+# cell within a halo around a marker, and routes them again from their
+# guides, with every other wire kept. The halo grows by a round.
+
+# Markers of the router's report, as {x0 y0 x1 y1 layer nets} in um. A
+# missing report or one with markers that cannot be read is an error.
+proc route_markers {path} {
+  if {![file exists $path]} {
+    error "route repair: the router wrote no marker report $path"
+  }
+  set report [open $path]
+  set text [read $report]
+  close $report
+  set markers {}
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^violation type:} $line]} {
+      set nets {}
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      # split, not a list: the names hold backslashes
+      foreach source [split [string trim $sources] " "] {
+        if {[regexp {^net:(.+)$} $source -> net]} { lappend nets $net }
+      }
+    } elseif {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} \
+                $line -> x0 y0 x1 y1 layer]} {
+      lappend markers [list $x0 $y0 $x1 $y1 $layer $nets]
+    }
+  }
+  set count [regexp -all -line {^violation type:} $text]
+  if {[llength $markers] != $count} {
+    error "route repair: $count markers in $path, of which [llength $markers] could be read"
+  }
+  return $markers
+}
+
+# Markers in the router's report; none when it wrote no report
+proc route_violations {path} {
+  if {![file exists $path]} { return 0 }
+  set report [open $path]
+  set count [regexp -all -line {^violation type:} [read $report]]
+  close $report
+  return $count
+}
+
+# Signal nets to reroute around the markers, by name
+proc repair_nets {block markers halo} {
+  set dbu  [$block getDefUnits]
+  set nets [dict create]
+  foreach marker $markers {
+    lassign $marker x0 y0 x1 y1 layer named
+    foreach name $named {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { set net [$block findNet [string map {\\ ""} $name]] }
+      if {$net eq "NULL"} {
+        error "route repair: marker net $name is not in the design"
+      }
+      if {[$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
+    }
+    set left   [expr {round($x0 * $dbu) - $halo}]
+    set bottom [expr {round($y0 * $dbu) - $halo}]
+    set right  [expr {round($x1 * $dbu) + $halo}]
+    set top    [expr {round($y1 * $dbu) + $halo}]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$box xMax] < $left || [$box xMin] > $right || [$box yMax] < $bottom || [$box yMin] > $top} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return $nets
+}
+
+# Rounds of local reroute while markers stand. Returns the rounds run; the
+# report then holds the markers left.
+proc repair_route {block report rounds halo_um} {
+  set dbu   [$block getDefUnits]
+  set round 0
+  while {[route_violations $report] > 0 && $round < $rounds} {
+    incr round
+    set markers [route_markers $report]
+    set nets [repair_nets $block $markers [expr {round($halo_um * $round * $dbu)}]]
+    set removed 0
+    dict for {name net} $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr removed
+      }
+    }
+    puts "route repair: round $round, [llength $markers] markers, wires of $removed nets removed\
+          (halo [expr {$halo_um * $round}] um)"
+    file copy -force $report [file rootname $report]_before_repair_$round.rpt
+    file delete -force $report
+    detailed_route \
+      -droute_end_iter 64 \
+      -output_drc $report \
+      -drc_report_iter_step 10 \
+      -verbose 1
+    puts "route repair: round $round leaves [route_violations $report] markers"
+  }
+  return $round
+}
