@@ -91,10 +91,14 @@ global_connect
 # Route
 # ----------------------------------------------------------------------------
 
+# Twenty passes: R16's edit routed clean at the 19th. R17's had 2 markers
+# from the 15th and 1 from the 29th, and its passes from the 21st to the
+# 43rd took about 30 minutes; the finish stage reroutes around what is left
+# instead.
 file delete -force $reports/eco_layout_drc.rpt
 set route_start [clock seconds]
 detailed_route \
-  -droute_end_iter 64 \
+  -droute_end_iter 20 \
   -output_drc $reports/eco_layout_drc.rpt \
   -drc_report_iter_step 10 \
   -verbose 1

@@ -2,9 +2,10 @@
 # route_repair.tcl : local reroute of the detailed router's last markers
 # ============================================================================
 
-# The router can end on a few markers that its later passes never clear: on
-# R17's edit, two in engine 2's bit parser (a short on M2 and a spacing to
-# VSS on M3) from the 15th pass to the 64th. Each round removes the wires
+# The router can end on a few markers that its later passes clear slowly or
+# never: on R17's edit, two in engine 2's bit parser (a short on M2 and a
+# spacing to VSS on M3) from the 15th pass, and one from the 29th to the
+# 43rd. Each round removes the wires
 # of the nets that a marker names and of every signal net with a pin on a
 # cell within a halo around a marker, and routes them again from their
 # guides, with every other wire kept. The halo grows by a round.
