@@ -25,4 +25,13 @@ foreach bad [list $cases/box_missing.rpt $cases/no_such_report.rpt] {
   }
   puts "route repair selftest: $bad fails as it must: $message"
 }
+set output "\[ERROR DRT-1231\] Pin u_ingress/queue_slots\\\[113\\\]_reg/D does not have access point\n"
+append output "\[INFO DRT-0199\]   Number of violations = 2.\n"
+set pins [access_pins $output]
+if {$pins ne [list {u_ingress/queue_slots\[113\]_reg/D}]} {
+  error "route repair selftest: DRT-1231 pins read as $pins"
+}
+if {[llength [access_pins "\[ERROR DRT-0001\] something else\n"]]} {
+  error "route repair selftest: a pin was read from another message"
+}
 puts "route repair selftest: pass"
