@@ -117,7 +117,8 @@ covered by a run and failing. The findings are listed in the following table.
        ``stateless_random``
      - base revision covered by ``test=apb``, passing; stateless revision
        passing, and its layout edit (run R16s2) adds 80 cells and passes
-       sign-off
+       sign-off on the RTL before the decode counter fix; the edit of R17
+       (R17s) is not yet routed clean
    * - 8
      - **A skipped restore leaves another context's bytes readable.** A
        stateless packet of context 3 on an engine that held context 9 keeps a
@@ -131,7 +132,7 @@ covered by a run and failing. The findings are listed in the following table.
        stateless packet on context 9's engine, then stateful packets of
        context 3 there
      - passing on the patched RTL, and signed off with the revision (run
-       R16s2)
+       R16s2, RTL before the decode counter fix)
    * - 9
      - **The engines do not fit in the south band.** Under a full-width store
        row 84 um tall the south band is 47 um. The engines alone fill it to

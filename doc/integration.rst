@@ -119,8 +119,8 @@ layer, centre and size, in order along each edge. That document is generated
 from the routed database by ``make pin-order`` and must not be edited by hand.
 ``make pin-order-check`` regenerates it from the database and fails if the
 committed table differs, so a pin that moves is seen. The current table is
-taken from the routed database of run R11, and the final database of run R16
-matches it. The stateless revision keeps the
+taken from the routed database of run R11, and the final databases of runs
+R16 and R17 match it. The stateless revision keeps the
 ports, and its ECO must leave every pin in place, which ``make pin-order-check``
 on its final database shows.
 
@@ -171,8 +171,8 @@ all                    shift   0 to 3.0 ns      0 to 3.0 ns
 
 The block's clock insertion delay is limited to 350 ps at SS (target 300 ps),
 so that buses to the packet buffer and the IPsec engine, whose trees run 330 to
-350 ps, need no retiming. The routed tree of run R16 reads 288.3 ps at SS,
-with 41.8 ps of register skew.
+350 ps, need no retiming. The routed tree of run R17 reads 290.6 ps at SS,
+with 42.1 ps of register skew.
 
 5. Clocks and Resets
 ====================
@@ -208,9 +208,9 @@ the following table. Both assumptions are the specification's estimates on
 the abstract models.
 
 ====================== ===== ================ =========== ================ ================
-Macro                  Count Role             Assumption  Views (R16)      Used in IR (R16)
+Macro                  Count Role             Assumption  Views (R17)      Used in IR (R17)
 ====================== ===== ================ =========== ================ ================
-``fakeram7_256x256``   4     context store    3 mW each   0.60 to 0.63 mW  3.60 to 3.63 mW
+``fakeram7_256x256``   4     context store    3 mW each   0.60 to 0.64 mW  3.60 to 3.64 mW
 ``fakeregfile_128x64`` 8     engine histories 1.5 mW each 1.94 to 1.97 mW  3.44 to 3.47 mW
 ====================== ===== ================ =========== ================ ================
 
@@ -225,25 +225,26 @@ characterized power view replaces both figures.
 6.2 Sign-off figures
 --------------------
 
-The figures of the sign-off of runs R16 (base revision) and R16s2 (stateless
-revision) are listed in the following table. They were read by the whole
-``signoff run --record`` on each final database: R16's (the flow of commits
-``e20de1c`` and ``24a6e28``) from a checkout at commit ``2504d80``, and
-R16s2's (the edit of R16 by commit ``fb702d3``) from a checkout at commit
-``1315e89``. The power is that of the workload run in
+The figures of the sign-off of runs R17 (base revision, RTL with the decode
+counter fix) and R16s2 (stateless revision, RTL before the fix) are listed in
+the following table. The stateless revision of the RTL with the fix is not
+yet signed off. Both figures were read by the whole ``signoff run --record``
+on each final database: R17's within ``make signoff`` from a clean clone of
+commit ``a19465d``, and R16s2's (the edit of R16 by commit ``fb702d3``) from a
+checkout at commit ``1315e89``. The power is that of the workload run in
 ``func`` at the typical corner (0.70 V), and every figure below rests on the
 macro estimates above.
 
 =================================== ============================================ ===========================
-Figure                              R16                                          R16s2
+Figure                              R17                                          R16s2
 =================================== ============================================ ===========================
-block power                         64.40 mW                                     64.12 mW
+block power                         64.35 mW                                     64.12 mW
 macros                              42.10 mW (24.00 mW assumed, 18.10 mW from    41.83 mW
                                     the views)
-static IR drop, ``VSS``             1.36% (9.53 mV), at engine 2's even history  1.35% (9.46 mV), same place
+static IR drop, ``VSS``             1.36% (9.54 mV), at engine 2's even history  1.35% (9.46 mV), same place
                                     bank
-static IR drop, ``VDD``             1.30% (9.13 mV), at a repair buffer near     1.31% (9.14 mV), at a cell
-                                    the north edge                               near the north edge
+static IR drop, ``VDD``             1.11% (7.79 mV), at a clock buffer in the    1.31% (9.14 mV), at a cell
+                                    north band                                   near the north edge
 limit                               3% per rail                                  3% per rail
 =================================== ============================================ ===========================
 
@@ -262,15 +263,15 @@ cells twice the block's 5% cell derate at every corner (late 1.10, early
 The figures that rest on these views are listed in the following table.
 
 ============================== ==================== ========================================
-Figure                         R16, whole block     Dependence on the SRAM views
+Figure                         R17, whole block     Dependence on the SRAM views
 ============================== ==================== ========================================
-setup at SS                    +13.1 ps             SRAM read and store paths use the typical
+setup at SS                    +11.1 ps             SRAM read and store paths use the typical
                                                     access time, derated by 10%
-hold at FF                     +7.4 ps              the SRAM inputs' 50 ps hold is the
+hold at FF                     +7.1 ps              the SRAM inputs' 50 ps hold is the
                                                     typical view's, and the hold buffers in
                                                     front of them are sized to it
-power                          64.40 mW             macro power of section 6
-static IR drop                 1.36% / 1.30%        macro power of section 6
+power                          64.35 mW             macro power of section 6
+static IR drop                 1.36% / 1.11%        macro power of section 6
 ============================== ==================== ========================================
 
 No timed path runs from a port to an SRAM or from an SRAM to a port (checked
@@ -278,7 +279,7 @@ with OpenSTA on R11's placed database in ``func``), so the port arcs of the
 block's Liberty views do not depend on the SRAM views. For the integrator this
 means that the block's timing, power and IR figures must be run again with
 characterized SRAM views at every corner before the chip is signed off. The
-block's setup slack at SS is 13.1 ps in R16, so a slower real SRAM can make its
+block's setup slack at SS is 11.1 ps in R17, so a slower real SRAM can make its
 paths fail, and the chip's power budget should carry the block's power as an
 estimate.
 
@@ -342,6 +343,6 @@ apart from the SRAMs' typical view (section 7).
 The stateless revision has the same list of views. They are written by the
 same rules from the revision's final database, by ``make eco-views`` into
 ``build/eco_layout/views``, and each passed its completeness check for run
-R16s2. The pin order, the macro power
+R16s2 (RTL before the decode counter fix). The pin order, the macro power
 assumptions and the SRAM estimates of sections 4, 6 and 7 hold for both
 revisions.

@@ -120,43 +120,25 @@ proc access_pins {output} {
 
 # With the other wires kept, the router can stop with DRT-1231 on a pin of a
 # net that kept its wires (on R17's edit, two flops of the dispatcher's
-# queue, far from the markers). That net's wires are removed as well and the
-# route starts again, up to five times.
+# queue, far from the markers). A second start in the same session kept the
+# failed start's markers (403, then 808 and 1,253), so it is no clean route,
+# and none is made: the stage fails and names the pins.
 proc route_kept_wires {block report} {
-  for {set attempt 1} {$attempt <= 5} {incr attempt} {
-    file delete -force $report
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route \
-        -droute_end_iter 64 \
-        -output_drc $report \
-        -drc_report_iter_step 10 \
-        -verbose 1
-    } message]
-    set output [utl::teeStringEnd]
-    if {!$failed} { return }
-    set pins [access_pins $output]
-    if {![string match *DRT-1231* $message] || [llength $pins] == 0} {
-      error "route repair: the router stopped: $message"
-    }
-    set removed 0
-    foreach pin $pins {
-      set cut  [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
-      if {$inst eq "NULL"} { error "route repair: no cell for the pin $pin" }
-      set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "route repair: no net on the pin $pin" }
-      set wire [[$iterm getNet] getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr removed
-      }
-    }
-    puts "route repair: attempt $attempt stopped on DRT-1231 at [llength $pins] pins ([join $pins {, }]);\
-          wires of $removed of their nets removed"
-    if {$removed == 0} {
-      error "route repair: DRT-1231 at pins whose nets have no wires left: [join $pins {, }]"
-    }
+  file delete -force $report
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route \
+      -droute_end_iter 64 \
+      -output_drc $report \
+      -drc_report_iter_step 10 \
+      -verbose 1
+  } message]
+  set output [utl::teeStringEnd]
+  if {!$failed} { return }
+  set pins [access_pins $output]
+  if {[llength $pins]} {
+    error "route repair: the router stopped on DRT-1231 at [llength $pins] pins of nets that kept\
+           their wires: [join $pins {, }]"
   }
-  error "route repair: the router stopped on DRT-1231 in every attempt"
+  error "route repair: the router stopped: $message"
 }

@@ -24,7 +24,14 @@ whose build folder was R17's. Make gave each tracked file the date that
 the build folder had recorded for its content (``scripts/content_dates.py``),
 so no stage up to the GDS was redone: every input of those stages had the
 content they were built from. The same command went on to the stateless
-revision (``runs/r17s_stateless_eco.rst``).
+revision (``runs/r17s_stateless_eco.rst``), whose route did not close. A
+second ``make signoff SIGNOFF_ARGS=--record``, from a clean clone of commit
+``a19465d`` (same base inputs, a changed stateless route), ran the base's
+own checks and sign-off again with the same figures (SIGNOFF PASS, 13.8
+minutes) and wrote the base's rows of ``runs/signoff.csv`` that are
+committed. ``signoff run signoff/lzs_decomp.toml --release``, from a clone
+of commit ``da3a34a`` beside the specification's locked limits, then ended
+SIGNOFF PASS with 29 checks passed, the lock and record checks among them.
 
 =================== ========= ========= ===============================
 Stage               Threads   Minutes   Result
@@ -71,8 +78,14 @@ rows of ``runs/signoff.csv``:
   SIGNOFF PASS lzs_decomp: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 The clone stood apart from the specification's locked limits, so the lock
-check had nothing to compare there (not applicable). The locked file in
-``signoff/`` is unchanged since R16, and CI's lock step compares it.
+check had nothing to compare there (not applicable). The release run, from a
+clone beside them, compared them and passed:
+
+::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS lzs_decomp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The worst slack by mode and corner is given in the following table (ps).
 

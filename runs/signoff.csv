@@ -1,18 +1,18 @@
 name,figure,value
 lzs_decomp,bench_tokens_per_cycle,3.22
-lzs_decomp,cell_area_um2,9725.36
+lzs_decomp,cell_area_um2,9706.91
 lzs_decomp,core_area_um2,30669.8
 lzs_decomp,die_area_um2,32233.7
 lzs_decomp,excepted_endpoints,390
 lzs_decomp,exceptions,15
-lzs_decomp,hold_slack_ns,0.007377
+lzs_decomp,hold_slack_ns,0.007088
 lzs_decomp,max_delays_ns,1
 lzs_decomp,period_ns,1.111
-lzs_decomp,power_mw,64.3989
-lzs_decomp,setup_slack_ns,0.013141
-lzs_decomp,synth_cells,58725
-lzs_decomp,timed_endpoints,69621
-lzs_decomp,wire_length_um,729449
+lzs_decomp,power_mw,64.3483
+lzs_decomp,setup_slack_ns,0.01107
+lzs_decomp,synth_cells,58369
+lzs_decomp,timed_endpoints,69618
+lzs_decomp,wire_length_um,734380
 lzs_decomp_eco,bench_tokens_per_cycle,3.22
 lzs_decomp_eco,cell_area_um2,9732.35
 lzs_decomp_eco,cells_added_or_moved,80
