@@ -120,9 +120,10 @@ proc access_pins {output} {
 
 # With the other wires kept, the router can stop with DRT-1231 on a pin of a
 # net that kept its wires (on R17's edit, two flops of the dispatcher's
-# queue, far from the markers). A second start in the same session kept the
-# failed start's markers (403, then 808 and 1,253), so it is no clean route,
-# and none is made: the stage fails and names the pins.
+# queue, far from the markers). With those nets' wires removed as well, a
+# second start stopped on three other pins further on, in the same session
+# and in one of its own alike. No further start is made: the stage fails
+# and names the pins.
 proc route_kept_wires {block report} {
   file delete -force $report
   utl::teeStringBegin

@@ -68,28 +68,40 @@ of nets that kept their wires, far from the markers:
   [ERROR DRT-1231] Pin u_ingress/queue_slots\[113\]_reg/D does not have access point
   [ERROR DRT-1231] Pin u_ingress/queue_slots\[1144\]_reg/SE does not have access point
 
-Commit ``7d095ea`` then removes those pins' net wires as well and starts the
+Commit ``7d095ea`` then removed those pins' net wires as well and started the
 router again in the same session, up to five times. The second start
 stopped on three other pins (``u_ingress/queue_slots[392]_reg/D``,
 ``g_engine[0].u_engine/in_slots[61]_reg/SE``,
-``u_ingress/queue_slots[2044]_reg/SE``), and its marker count began where
-the first had stopped (403, then 808 and 1,253), so the router keeps state
-from a start that failed, and a later start in the same session is not a
-clean one. The third start was stopped by hand in its first pass, and the retry was
-taken out again: the finish stage now fails on DRT-1231 and names the pins.
-The base's own ECO stage and the route stage reroute every signal net from
-its guides for the same reason (DRT-1231 with the base's wires kept, on the
-edit of R16).
+``u_ingress/queue_slots[2044]_reg/SE``), further on in its first pass, and
+its marker count began where the first start's had stopped (403, then 808
+and 1,253). The third start was stopped by hand in its first pass, and the
+retry was taken out again: the finish stage now makes one start and, on
+DRT-1231, fails and names the pins.
+
+Two runs outside the flow, on ``route.odb`` in sessions of their own, then
+showed the following. With every wire kept, the router stopped on the same
+two pins as the first start. With the markers' nets and the two pins' nets
+removed, it stopped on the same three pins as the second start, with the
+same increments of its marker count (405 at 30% of the first pass, 850 at
+60%); so the second start in one session routed as a session of its own
+does, and only its count began from the first start's. Each start finds
+pins without access points further on in the die. A third run of its own, with the
+wires of the five named pins' nets removed as well, ended the router's first
+pass with no DRT-1231 and 1,635 markers; its later passes had not ended when
+this record was written. The base's own
+ECO stage and the route stage reroute every signal net from its guides for
+the same reason (DRT-1231 with the base's wires kept, on the edit of R16).
 
 3. Next
 =======
 
-Three ways are open, none tried yet. A repair round in a session of its
-own (the finish stage writes the database and starts a new session for
-each start of the router), so that no start inherits a failed one's state.
-The route stage at another thread count, where the router's passes differ;
-the edit of R16 routed clean at 12. Or the whole reroute from the guides,
-as the route stage does, with the marker nets' guides widened.
+Ways that are open: further starts, each removing the wires of the pins
+that the last one named (about ten minutes a start to its stop; how many
+are needed is not known); the route stage at another thread count, where
+the router's passes differ (the edit of R16 routed clean at 12); more
+passes of the route stage (1 marker from the 29th); or the whole reroute
+from the guides, as the route stage does, with the marker nets' guides
+changed.
 
 4. State
 ========

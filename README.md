@@ -140,8 +140,8 @@ Open:
   moved, four flops), but the route ends with 2 markers in engine 2's bit
   parser from the router's 15th pass on. The finish stage's local reroute
   (`eco/route_repair.tcl`) stopped with DRT-1231 on pins of nets that kept
-  their wires, and a second start of the router in the same session kept
-  the failed start's state. Ways forward are listed in
+  their wires, and with those nets' wires removed too, on other pins
+  further on. Ways forward are listed in
   `runs/r17s_stateless_eco.rst`. Until it closes, `make signoff` fails in
   its stateless step.
 - Release 1.0 is not made: the base passes `signoff run --release`, but the
