@@ -153,12 +153,28 @@ $(ECO_LAYOUT_BUILD)/edit.odb: $(ECO_LAYOUT_BUILD)/edits.tcl $(ECO_LAYOUT_START) 
 	  $(ECO_LAYOUT_TOOL) -log $(ECO_LAYOUT_BUILD)/layout.log eco/layout.tcl > $(ECO_LAYOUT_BUILD)/layout.out
 
 # The route stage writes its database whatever markers the router leaves;
-# the finish stage reroutes around them, and fails on any that stands.
+# the finish stage reroutes around them (eco/route_fix.tcl, one OpenROAD
+# session a start, at most ECO_FIX_STARTS starts), and fails on any that
+# stands.
 $(ECO_LAYOUT_BUILD)/route.odb: $(ECO_LAYOUT_BUILD)/edit.odb eco/route.tcl $(FLOW_COMMON)
 	FLOW_BUILD=$(ECO_LAYOUT_BUILD) \
 	  openroad -exit -no_init -no_splash -threads $(ECO_ROUTE_THREADS) -log $(ECO_LAYOUT_BUILD)/route.log eco/route.tcl
 
-$(ECO_LAYOUT_BUILD)/6_final.odb: $(ECO_LAYOUT_BUILD)/route.odb eco/route_finish.tcl eco/route_repair.tcl $(FLOW_COMMON)
+ECO_FIX_STARTS ?= 10
+
+$(ECO_LAYOUT_BUILD)/6_final.odb: $(ECO_LAYOUT_BUILD)/route.odb eco/route_fix.tcl eco/route_finish.tcl \
+                                 eco/route_repair.tcl $(FLOW_COMMON)
+	rm -f $(ECO_LAYOUT_BUILD)/route_fix_state.tcl $(ECO_LAYOUT_BUILD)/route_fix.odb $(ECO_LAYOUT_BUILD)/route_fix_*.log
+	start=1; while :; do \
+	  if [ $$start -gt $(ECO_FIX_STARTS) ]; then \
+	    echo "route fix: not ended after $(ECO_FIX_STARTS) starts" >&2; exit 1; fi; \
+	  code=0; \
+	  FLOW_BUILD=$(ECO_LAYOUT_BUILD) openroad -exit -no_init -no_splash -threads $(ECO_ROUTE_THREADS) \
+	    -log $(ECO_LAYOUT_BUILD)/route_fix_$$start.log eco/route_fix.tcl || code=$$?; \
+	  if [ $$code -eq 0 ]; then break; fi; \
+	  if [ $$code -ne 3 ]; then echo "route fix: start $$start failed (exit $$code)" >&2; exit 1; fi; \
+	  start=$$((start + 1)); \
+	done
 	ECO_LAYOUT_START=$(ECO_LAYOUT_START) FLOW_BUILD=$(ECO_LAYOUT_BUILD) \
 	  openroad -exit -no_init -no_splash -threads $(ECO_ROUTE_THREADS) -log $(ECO_LAYOUT_BUILD)/route_finish.log eco/route_finish.tcl
 

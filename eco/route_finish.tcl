@@ -5,7 +5,21 @@
 set flow_corners {slow fast}
 source flow/setup.tcl
 
-read_db $build/route.odb
+# The route stage's database, or the local reroute's when eco/route_fix.tcl
+# ran a round (its state file says that the reroute has ended)
+set state_file $build/route_fix_state.tcl
+if {![file exists $state_file]} {
+  error "route finish: no $state_file, the local reroute (eco/route_fix.tcl) has not run"
+}
+source $state_file
+if {!$fix_done} {
+  error "route finish: the local reroute has not ended, see $state_file"
+}
+if {[file exists $build/route_fix.odb]} {
+  read_db $build/route_fix.odb
+} else {
+  read_db $build/route.odb
+}
 set ::clock_tree_built 1
 prepare_design
 set_propagated_clock [all_clocks]
@@ -17,18 +31,12 @@ set block [ord::get_db_block]
 # Repair of the last markers
 # ----------------------------------------------------------------------------
 
-# Local reroute rounds (eco/route_repair.tcl) while the route stage's
-# markers stand; its report is copied first, so that the route stage's own
-# stays as it was written.
+# The markers that the local reroute left (none when the route stage left
+# none)
 source [file dirname [info script]]/route_repair.tcl
-set markers $reports/eco_layout_markers.rpt
-file delete -force $markers
-if {[file exists $reports/eco_layout_drc.rpt]} {
-  file copy $reports/eco_layout_drc.rpt $markers
-}
-set repair_start   [clock seconds]
-set repair_rounds  [repair_route $block $markers 3 2.0]
-set repair_minutes [expr {([clock seconds] - $repair_start) / 60.0}]
+set markers        $reports/eco_layout_markers.rpt
+set repair_rounds  [expr {[file exists $build/route_fix.odb] ? $fix_round : 0}]
+set repair_minutes $fix_minutes
 set violations     [route_violations $markers]
 if {[check_antennas -report_file $reports/eco_layout_antennas.rpt]} {
   error "antenna violations after the route repair, see $reports/eco_layout_antennas.rpt"
@@ -108,6 +116,7 @@ append text [format "%-28s %10d\n" "hold violations" [sta::endpoint_violation_co
 append text [format "%-28s %10d\n" "slew violations" [sta::max_slew_violation_count]]
 append text [format "%-28s %10d\n" "route violations" $violations]
 append text [format "%-28s %10d\n" "route repair rounds" $repair_rounds]
+append text [format "%-28s %10d\n" "route repair starts" $fix_starts]
 append text [format "%-28s %10.1f\n" "route repair minutes" $repair_minutes]
 write_report $reports/eco_layout_slack.rpt $text
 report_checks -path_delay max -corner slow -group_path_count 10 -format end > $reports/eco_layout_setup.rpt

@@ -5,10 +5,10 @@
 # The router can end on a few markers that its later passes clear slowly or
 # never: on R17's edit, two in engine 2's bit parser (a short on M2 and a
 # spacing to VSS on M3) from the 15th pass, and one from the 29th to the
-# 43rd. Each round removes the wires
-# of the nets that a marker names and of every signal net with a pin on a
-# cell within a halo around a marker, and routes them again from their
-# guides, with every other wire kept. The halo grows by a round.
+# 43rd. eco/route_fix.tcl removes the wires of the nets that a marker names
+# and of every signal net with a pin on a cell within a halo around a
+# marker, and routes them again from their guides, with every other wire
+# kept. These are its procedures, read by its self-test as well.
 
 # Markers of the router's report, as {x0 y0 x1 y1 layer nets} in um. A
 # missing report or one with markers that cannot be read is an error.
@@ -81,32 +81,6 @@ proc repair_nets {block markers halo} {
   return $nets
 }
 
-# Rounds of local reroute while markers stand. Returns the rounds run; the
-# report then holds the markers left.
-proc repair_route {block report rounds halo_um} {
-  set dbu   [$block getDefUnits]
-  set round 0
-  while {[route_violations $report] > 0 && $round < $rounds} {
-    incr round
-    set markers [route_markers $report]
-    set nets [repair_nets $block $markers [expr {round($halo_um * $round * $dbu)}]]
-    set removed 0
-    dict for {name net} $nets {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr removed
-      }
-    }
-    puts "route repair: round $round, [llength $markers] markers, wires of $removed nets removed\
-          (halo [expr {$halo_um * $round}] um)"
-    file copy -force $report [file rootname $report]_before_repair_$round.rpt
-    route_kept_wires $block $report
-    puts "route repair: round $round leaves [route_violations $report] markers"
-  }
-  return $round
-}
-
 # Pins that the router found without an access point, from its output
 proc access_pins {output} {
   set pins {}
@@ -118,28 +92,12 @@ proc access_pins {output} {
   return $pins
 }
 
-# With the other wires kept, the router can stop with DRT-1231 on a pin of a
-# net that kept its wires (on R17's edit, two flops of the dispatcher's
-# queue, far from the markers). With those nets' wires removed as well, a
-# second start stopped on three other pins further on, in the same session
-# and in one of its own alike. No further start is made: the stage fails
-# and names the pins.
-proc route_kept_wires {block report} {
-  file delete -force $report
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route \
-      -droute_end_iter 64 \
-      -output_drc $report \
-      -drc_report_iter_step 10 \
-      -verbose 1
-  } message]
-  set output [utl::teeStringEnd]
-  if {!$failed} { return }
-  set pins [access_pins $output]
-  if {[llength $pins]} {
-    error "route repair: the router stopped on DRT-1231 at [llength $pins] pins of nets that kept\
-           their wires: [join $pins {, }]"
-  }
-  error "route repair: the router stopped: $message"
+# The net on a pin named as the router names it (backslashes kept)
+proc pin_net {block pin} {
+  set cut  [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+  if {$inst eq "NULL"} { error "route repair: no cell for the pin $pin" }
+  set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "route repair: no net on the pin $pin" }
+  return [$iterm getNet]
 }
