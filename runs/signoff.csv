@@ -14,18 +14,18 @@ lzs_decomp,synth_cells,58369
 lzs_decomp,timed_endpoints,69618
 lzs_decomp,wire_length_um,734380
 lzs_decomp_eco,bench_tokens_per_cycle,3.22
-lzs_decomp_eco,cell_area_um2,9732.35
-lzs_decomp_eco,cells_added_or_moved,80
+lzs_decomp_eco,cell_area_um2,9713.92
+lzs_decomp_eco,cells_added_or_moved,81
 lzs_decomp_eco,core_area_um2,30669.8
 lzs_decomp_eco,die_area_um2,32233.7
 lzs_decomp_eco,excepted_endpoints,390
 lzs_decomp_eco,exceptions,15
-lzs_decomp_eco,hold_slack_ns,0.007976
+lzs_decomp_eco,hold_slack_ns,0.007019
 lzs_decomp_eco,max_delays_ns,1
 lzs_decomp_eco,period_ns,1.111
-lzs_decomp_eco,power_mw,64.1208
+lzs_decomp_eco,power_mw,64.0705
 lzs_decomp_eco,registers_added,4
-lzs_decomp_eco,setup_slack_ns,0.015131
-lzs_decomp_eco,synth_cells,58819
-lzs_decomp_eco,timed_endpoints,69636
-lzs_decomp_eco,wire_length_um,730885
+lzs_decomp_eco,setup_slack_ns,0.006509
+lzs_decomp_eco,synth_cells,58495
+lzs_decomp_eco,timed_endpoints,69633
+lzs_decomp_eco,wire_length_um,735914

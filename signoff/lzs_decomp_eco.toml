@@ -145,17 +145,21 @@ reason = "the state register is only ever written with the six coded states S_ID
 # Edit of the base's routed database
 # -----------------------------------------------------------------------------
 
-# The last two names are the gates of the reject register's next state, which
-# the edit leaves without a load. They come from the base's synthesis, so they
-# are taken from reports/eco_layout_cells.txt of the edit on the base that is
-# signed off (R16).
+# _22151_ and _22152_ are the gates of the reject register's next state, which
+# the edit leaves without a load. place5035 is a buffer of the base's
+# placement repair whose three loads the patch's logic takes over, so the edit
+# leaves it without a load as well. The names come from the base's synthesis
+# and repair, so they are taken from reports/eco_layout_cells.txt of the edit
+# on the base that is signed off (R17; the edit of R16 removed the first three
+# only).
 [frozen]
 start  = "build/flow/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["u_swap.queue_restore[*]_reg",
           "u_ingress.asg_reject_reg",
-          "u_ingress._22151_", "u_ingress._22152_"]
-reason = "The stateless revision is edited into a copy of the base's routed database. Macros, ports, pins and their order, the outline, the clock tree and every placed cell of the base stay. The four restore flops of the swap queue are new sinks, each on the clock leaf of the queue flop beside it. The registered reject is removed, with the two gates of its next state. The added logic moves and resizes no base cell."
+          "u_ingress._22151_", "u_ingress._22152_",
+          "u_ingress.place5035"]
+reason = "The stateless revision is edited into a copy of the base's routed database. Macros, ports, pins and their order, the outline, the clock tree and every placed cell of the base stay. The four restore flops of the swap queue are new sinks, each on the clock leaf of the queue flop beside it. The registered reject is removed, with the two gates of its next state and a buffer of the base's placement repair whose loads the patch's logic takes over. The added logic moves and resizes no base cell."
 
 # Placement apart from at most 300 cells added or moved
 [[goal]]
