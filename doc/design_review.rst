@@ -116,9 +116,8 @@ covered by a run and failing. The findings are listed in the following table.
        revision's runs ``stateless_offsets``, ``stateless_commands`` and
        ``stateless_random``
      - base revision covered by ``test=apb``, passing; stateless revision
-       passing, and its layout edit (run R16s2) adds 80 cells and passes
-       sign-off on the RTL before the decode counter fix; the edit of R17
-       (R17s) is not yet routed clean
+       passing, and its layout edit of R17 (run R17s) adds 81 cells and
+       passes sign-off, release bars included
    * - 8
      - **A skipped restore leaves another context's bytes readable.** A
        stateless packet of context 3 on an engine that held context 9 keeps a
@@ -132,7 +131,7 @@ covered by a run and failing. The findings are listed in the following table.
        stateless packet on context 9's engine, then stateful packets of
        context 3 there
      - passing on the patched RTL, and signed off with the revision (run
-       R16s2, RTL before the decode counter fix)
+       R17s)
    * - 9
      - **The engines do not fit in the south band.** Under a full-width store
        row 84 um tall the south band is 47 um. The engines alone fill it to

@@ -225,28 +225,26 @@ characterized power view replaces both figures.
 6.2 Sign-off figures
 --------------------
 
-The figures of the sign-off of runs R17 (base revision, RTL with the decode
-counter fix) and R16s2 (stateless revision, RTL before the fix) are listed in
-the following table. The stateless revision of the RTL with the fix is not
-yet signed off. Both figures were read by the whole ``signoff run --record``
-on each final database: R17's within ``make signoff`` from a clean clone of
-commit ``a19465d``, and R16s2's (the edit of R16 by commit ``fb702d3``) from a
-checkout at commit ``1315e89``. The power is that of the workload run in
+The figures of the sign-off of runs R17 (base revision) and R17s (stateless
+revision), both of the RTL with the decode counter fix, are listed in the
+following table. They were read by ``signoff run --release`` of each
+configuration within one ``make signoff SIGNOFF_ARGS=--release`` from a
+clean clone of commit ``3ad6686``. The power is that of the workload run in
 ``func`` at the typical corner (0.70 V), and every figure below rests on the
 macro estimates above.
 
-=================================== ============================================ ===========================
-Figure                              R17                                          R16s2
-=================================== ============================================ ===========================
-block power                         64.35 mW                                     64.12 mW
-macros                              42.10 mW (24.00 mW assumed, 18.10 mW from    41.83 mW
-                                    the views)
-static IR drop, ``VSS``             1.36% (9.54 mV), at engine 2's even history  1.35% (9.46 mV), same place
-                                    bank
-static IR drop, ``VDD``             1.11% (7.79 mV), at a clock buffer in the    1.31% (9.14 mV), at a cell
-                                    north band                                   near the north edge
-limit                               3% per rail                                  3% per rail
-=================================== ============================================ ===========================
+=================================== ========================================= =========================================
+Figure                              R17                                       R17s
+=================================== ========================================= =========================================
+block power                         64.35 mW                                  64.07 mW
+macros                              42.10 mW (24.00 mW assumed, 18.10 mW      41.84 mW
+                                    from the views)
+static IR drop, ``VSS``             1.36% (9.54 mV), at engine 2's even       1.35% (9.46 mV), same place
+                                    history bank
+static IR drop, ``VDD``             1.11% (7.79 mV), at a clock buffer in     1.11% (7.78 mV), same place
+                                    the north band
+limit                               3% per rail                               3% per rail
+=================================== ========================================= =========================================
 
 The drop is the block's own, measured from its M9 pins. The chip's grid up to
 those pins adds its own drop, so the chip must budget its share of the supply
@@ -343,6 +341,6 @@ apart from the SRAMs' typical view (section 7).
 The stateless revision has the same list of views. They are written by the
 same rules from the revision's final database, by ``make eco-views`` into
 ``build/eco_layout/views``, and each passed its completeness check for run
-R16s2 (RTL before the decode counter fix). The pin order, the macro power
+R17s. The pin order, the macro power
 assumptions and the SRAM estimates of sections 4, 6 and 7 hold for both
 revisions.

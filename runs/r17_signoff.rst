@@ -154,6 +154,6 @@ The stages up to the GDS did not run inside the one ``make signoff``
 command: they ran before it, from the same file contents, and the command
 found them up to date. A run from an empty build folder to both signed-off
 revisions was not made as one command; summed from R17's and R17s's stage
-times it takes about 8 hours. Synthesis through the tree stage of R16 was
+times, R17s's local reroute included, it takes about 9.5 hours. Synthesis through the tree stage of R16 was
 rebuilt once from a clean checkout and matched cell for cell; R17's were
 not compared with a second build.

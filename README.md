@@ -16,23 +16,21 @@ engine logic across the south band, ingress logic in the north-west gap.
 
 ## Targets and results
 
-The targets are those of the specification. The base revision of the RTL
-with the decode counter fix (commit `bf6aab3`) is signed off as run R17:
-one `make signoff SIGNOFF_ARGS=--record`, from a clean clone of commit
-`a19465d` whose build folder held R17's stages up to its GDS, wrote the
-views, ran the own checks and `signoff run --record` (SIGNOFF PASS), and
-`signoff run --release` of the base passed as well, from a clone of commit
-`da3a34a` (same base inputs). The stateless revision of that RTL (R17s) is
-not signed off: its route ends with two markers that no stage has cleared
-yet (`runs/r17s_stateless_eco.rst`). The stateless revision's sign-off
-(R16s2) stands for the RTL before the fix (commit `c5ae7ec`). Every figure
-below is from R17's run unless its row names another: the placement figures
-from run R05 (commit `69c7f85`), latency and exchange from the bench and
-unit bench.
+The targets are those of the specification. Release 1.0 is made from
+commit `3ad6686`: one `make signoff SIGNOFF_ARGS=--release`, from a clean
+clone of that commit beside the specification's locked limits, whose build
+folder held both revisions' stages up to their GDS, wrote the views, ran the
+own checks and `signoff run --release` of both configurations, and both
+ended SIGNOFF PASS. The base revision is the RTL with the decode counter fix
+(commit `bf6aab3`), run R17 (`runs/r17_signoff.rst`); the stateless
+revision is its edit, run R17s (`runs/r17s_stateless_eco.rst`). Every
+figure below is from R17's or R17s's sign-off unless its row names another:
+the placement figures from run R05 (commit `69c7f85`), latency and exchange
+from the bench and unit bench.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained throughput, 576-byte all-literal packets | at least 3.1 tokens per cycle | 3.22 | bench `test=workload`, R17 sign-off |
+| sustained throughput, 576-byte all-literal packets | at least 3.1 tokens per cycle | 3.22 in each revision | bench `test=workload`, R17 and R17s sign-off |
 | match latency, port to port | at most 6 cycles | 6 (138 probes) | bench `test=latency` |
 | exchange of a 2 KB history | at most 140 cycles | 133 | unit bench `swap_sequencer` |
 | core clock at SS, setup at placement | 1.111 ns, WNS no worse than -55 ps | WNS +0.1 ps, TNS 0 | R05 |
@@ -58,8 +56,8 @@ unit bench.
 | coverage of lines and branches | 90% each | 100% and 99.83% | R17 sign-off |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 (the survivor proved output-equivalent, `make proof-mutant18`) | R17 sign-off |
 | stateless revision: bench, coverage, mutants | as the base | on the RTL with the fix: every run passes, 3.22 tokens per cycle, 100% / 99.83%, 28 of 30 and 20 of 20; the survivors, the copy engine's extension-take term (number 17 here, 18 in the base) and the dispatcher's victim term (20), are proved output-equivalent by `make proof-mutant18` and `make proof-mutant20`, rerun on the RTL with the fix | CI step `eco-function` at commit `50b7c76` |
-| stateless revision: edit of the routed base | at most 300 cells added or moved, four flops added | 81 added, 4 removed, none moved, four flops; route ends with 2 markers (open) | R17s |
-| stateless revision: sign-off | as the base | not signed off on the RTL with the fix; on the RTL before it, SIGNOFF PASS in both modes (setup +15.1 ps at SS, hold +8.0 ps at FF) | R16s2 |
+| stateless revision: edit of the routed base | at most 300 cells added or moved, four flops added | 81 added, 4 removed, none moved, four flops; 0 route violations after the local reroute | R17s |
+| stateless revision: sign-off | as the base | SIGNOFF PASS in both modes: setup +6.5 ps at SS (`shift` +110.5 ps), hold +15.5 ps at TT and +7.0 ps at FF; insertion 290.6 ps, skew 42.2 / 25.6 / 24.3 ps, worst region 66.1%, IR 1.35% worst rail, 64.1 mW, gatesim 24 of 24 | R17s |
 
 The frozen floorplan has a die of 219.456 x 146.880 um (32,233.7 um2) and a
 core of 215.136 x 142.560 um.
@@ -116,6 +114,14 @@ Closed:
   (`make eco-rtl`), bench (`make eco-bench`), and its function sign-off
   (`signoff/lzs_decomp_eco.toml`, CI step `eco-function`). Its second
   surviving mutant is proved output-equivalent (`make proof-mutant20`).
+- Sign-off of the stateless revision (R17s, `runs/r17s_stateless_eco.rst`):
+  the edit of R17's routed database adds 81 cells (four of them flops on
+  existing clock leaves and scan chains), removes 4 and moves none; the
+  route stage left 2 markers, which the finish stage's local reroute
+  (`eco/route_fix.tcl`, three starts, each an OpenROAD session of its own)
+  cleared; the whole `signoff run` of `signoff/lzs_decomp_eco.toml` passes
+  (SIGNOFF PASS, and `--release`), equivalence to the patched RTL and the
+  frozen layout included, and its views and own checks pass.
 - Sign-off of the stateless revision of the RTL before the decode counter
   fix: R16s2 (`runs/r16s2_stateless_eco.rst`) edits R16's routed database
   (`make eco-synth eco-layout`: 80 cells added, four of them flops on
@@ -123,9 +129,12 @@ Closed:
   with no violation and passes the whole `signoff run` of
   `signoff/lzs_decomp_eco.toml` (SIGNOFF PASS), equivalence to the patched
   RTL and the frozen layout included. Its views and own checks pass.
-- One `make signoff SIGNOFF_ARGS=--record` from a clean clone of commit
-  `a19465d` signed off the base revision (R17); its stateless step stopped
-  in the route's finish stage (see Open).
+- Release 1.0: one `make signoff SIGNOFF_ARGS=--release` from a clean clone
+  of commit `3ad6686` passed every step, both sign-off runs SIGNOFF PASS
+  with the locked limits and the record compared. Before it, `make signoff
+  SIGNOFF_ARGS=--record` from a clean clone of `3bcb288` passed every step
+  but the stateless revision's `frozen` check, which named one removed
+  repair buffer missing from its exceptions (added in `3ad6686`).
 - Rebuilds from a new checkout: make gives each tracked file back the date it
   had when the build folder last saw its content (`scripts/content_dates.py`,
   state in `build/content_dates.json`), so a stage is redone only when the
@@ -135,30 +144,26 @@ Closed:
   masters, places and orientations). Later stages were not rebuilt.
 
 Open:
-- The stateless revision of the RTL with the decode counter fix (R17s): the
-  edit of R17 passes its own figures (81 cells added, 4 removed, none
-  moved, four flops), but the route ends with 2 markers in engine 2's bit
-  parser from the router's 15th pass on. The finish stage's local reroute
-  (`eco/route_repair.tcl`) stopped with DRT-1231 on pins of nets that kept
-  their wires, and with those nets' wires removed too, on other pins
-  further on. Ways forward are listed in
-  `runs/r17s_stateless_eco.rst`. Until it closes, `make signoff` fails in
-  its stateless step.
-- Release 1.0 is not made: the base passes `signoff run --release`, but the
-  stateless revision of the same RTL is not signed off.
-- The single `make signoff` found R17's stages up to its GDS already built:
-  they were built from an empty build folder from the same file contents
-  before it (about 5.0 hours, `runs/r17_signoff.rst`). A run from an empty
-  build folder through both revisions as one command was not made; summed
-  from the stage times it takes about 8 hours. R17's stages were not
+- The release's `make signoff` found both revisions' stages up to their GDS
+  already built. R17's were built from an empty build folder from the same
+  file contents (about 5.0 hours, `runs/r17_signoff.rst`); R17s's edit and
+  route stage within `make signoff` runs of commits `50b7c76` and `a19465d`,
+  and its finish stage by `make eco-layout` at `3bcb288`, each from the same
+  contents as at `3ad6686`. A run from an empty build folder through both
+  revisions as one command was not made; summed from the stage times it
+  takes about 9.5 hours. R17's stages were not
   compared with a second build (R16's were, through the tree stage).
+- The stateless revision's local reroute keeps every wire but those at and
+  around the markers, and the router then stops with DRT-1231 on pins of
+  kept nets far from them; each start reroutes the nets of the pins that the last one
+  named. R17s needed three starts; how many another edit needs is not known
+  (the make rule allows ten).
 - The engines are not held in their columns: the columns need 75% density at
   the 52% core (R04).
 
-The base revision of the RTL with the decode counter fix is signed off
-(R17, release bars passed). The stateless revision is signed off only for
-the RTL before the fix (R16s2). Release 1.0 is not made. `signoff/pending`
-is empty.
+Release 1.0: both revisions of the RTL with the decode counter fix are
+signed off (R17 and R17s, release bars passed in one `make signoff` at
+commit `3ad6686`). `signoff/pending` is empty.
 
 ## Layout of the repository
 
