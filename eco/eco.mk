@@ -147,7 +147,8 @@ $(ECO_LAYOUT_BUILD)/edits.tcl: $(ECO_BUILD)/rtl.stamp $(ECO_LAYOUT_NETLIST) eco/
 	$(PYTHON) eco/rectify.py --base $(ECO_LAYOUT_NETLIST) --rtl $(ECO_RTL) --edits $@ \
 	  --report $(ECO_LAYOUT_BUILD)/reports/eco_layout_netlist.rpt --work $(ECO_LAYOUT_BUILD)/netlist
 
-$(ECO_LAYOUT_BUILD)/edit.odb: $(ECO_LAYOUT_BUILD)/edits.tcl $(ECO_LAYOUT_START) eco/layout.tcl $(FLOW_COMMON)
+$(ECO_LAYOUT_BUILD)/edit.odb: $(ECO_LAYOUT_BUILD)/edits.tcl $(ECO_LAYOUT_START) eco/layout.tcl signoff/lzs_decomp_eco.toml \
+                                $(FLOW_COMMON)
 	ECO_LAYOUT_START=$(ECO_LAYOUT_START) ECO_LAYOUT_EDITS=$(ECO_LAYOUT_BUILD)/edits.tcl \
 	  ECO_LAYOUT_REPAIR=$(ECO_LAYOUT_REPAIR) $(if $(ECO_LAYOUT_SPEF),ECO_LAYOUT_SPEF=$(ECO_LAYOUT_SPEF)) \
 	  $(ECO_LAYOUT_TOOL) -log $(ECO_LAYOUT_BUILD)/layout.log eco/layout.tcl > $(ECO_LAYOUT_BUILD)/layout.out

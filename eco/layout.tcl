@@ -441,6 +441,50 @@ append text [format "%-28s %10d\n" "registers removed" [llength $removed]]
 append text [format "%-28s %10d\n" "nets touched" [dict size $touched]]
 write_report $reports/eco_layout_cells.rpt $text
 
+# ----------------------------------------------------------------------------
+# Removed and added cells against the frozen exceptions
+# ----------------------------------------------------------------------------
+
+# Base repair cells that the edit removes are named by the rebuild of the
+# base, so a stale list fails only at sign-off, after the route. Every
+# removed cell must match an exception, and every exception a removed or an
+# added cell, before anything is routed.
+set config [open signoff/lzs_decomp_eco.toml]
+set toml [read $config]
+close $config
+set section [lindex [split [string map [list "\n\[" \x01] [lindex [split [string map {"\n\[frozen\]\n" \x02} $toml] \x02] 1]] \x01] 0]
+if {![regexp {(?:^|\n)except\s*=\s*\[(.*?)\]\s*\n} $section -> list]} {
+  error "eco: no \[frozen\] except list in signoff/lzs_decomp_eco.toml"
+}
+set exceptions [regexp -all -inline {"[^"]*"} $list]
+set exceptions [lmap item $exceptions {string trim $item \"}]
+if {![llength $exceptions]} {
+  error "eco: the \[frozen\] except list is empty"
+}
+proc sign_off_name {name} { string map {\\ "" / .} $name }
+proc matches_exception {name pattern} {
+  string match [string map {[ \\[ ] \\]} $pattern] [sign_off_name $name]
+}
+set unlisted {}
+set used [dict create]
+foreach line $listed {
+  lassign $line change name
+  if {$change ni {added removed}} continue
+  set hit 0
+  foreach pattern $exceptions {
+    if {[matches_exception $name $pattern]} {
+      dict set used $pattern 1
+      set hit 1
+    }
+  }
+  if {!$hit && $change eq "removed"} { lappend unlisted [sign_off_name $name] }
+}
+set stale [lmap pattern $exceptions {expr {[dict exists $used $pattern] ? [continue] : $pattern}}]
+if {[llength $unlisted] || [llength $stale]} {
+  error "eco: removed cells not in \[frozen\] except: [join $unlisted {, }]; exceptions that match no added or removed cell: [join $stale {, }]"
+}
+puts "eco: [llength $exceptions] frozen exceptions match the added and removed cells"
+
 # New registers on their sibling's clock leaf and scan chain
 set text ""
 foreach inst $flops {

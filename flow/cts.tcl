@@ -4,11 +4,14 @@
 
 set flow_corners {slow fast}
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/spare_cells.tcl
 
-read_db $build/place.odb
+read_db $build/spares.odb
 prepare_design
 
 set block [ord::get_db_block]
+set spares [llength [idle_spares $block cts]]
+puts "spares: $spares idle spare cells, left out of the tree"
 
 # ----------------------------------------------------------------------------
 # Clock gate cloning
@@ -47,7 +50,7 @@ proc split_sinks {items limit {extent 0}} {
 
 set clones 0
 foreach gate [$block getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  if {![string match ICG* [[$gate getMaster] getName]] || [is_spare $gate]} continue
   set output [[$gate findITerm GCLK] getNet]
   set sinks {}
   foreach iterm [$output getITerms] {
@@ -115,7 +118,7 @@ set_channel_blockages soft
 set sram_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 set sram_gates 0
 foreach gate [$block getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  if {![string match ICG* [[$gate getMaster] getName]] || [is_spare $gate]} continue
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} {
       $gate swapMaster $sram_gate_master

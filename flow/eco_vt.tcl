@@ -4,6 +4,7 @@
 
 set flow_corners {slow fast}
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/spare_cells.tcl
 
 read_db $build/eco.odb
 set ::clock_tree_built 1
@@ -63,6 +64,7 @@ for {set round 1} {$round <= 4} {incr round} {
     set master [[$inst getMaster] getName]
     if {![regexp {^(.*_ASAP7_75t)_L$} $master -> stem]} continue
     if {[regexp {^(DFF|SDF|ICG)} $master]} continue
+    if {[is_spare $inst]} continue
     set fast [$db findMaster ${stem}_SL]
     if {$fast eq "NULL"} continue
     $inst swapMaster $fast

@@ -22,12 +22,12 @@ FLOW_PLACE_DENSITY         ?= 0.68
 FLOW_COMMON                := flow/setup.tcl flow/layer_rc.tcl $(FLOW_SDC)
 
 # The database that the checks and the early sign-off read
-FLOW_PLACED ?= $(FLOW_BUILD)/place.odb
+FLOW_PLACED ?= $(FLOW_BUILD)/spares.odb
 
 export FLOW_BUILD FLOW_NETLIST FLOW_DONT_USE FLOW_SDC FLOW_SHIFT_SDC FLOW_UTILIZATION \
        FLOW_UTILIZATION_TOLERANCE FLOW_HALO FLOW_PLACE_DENSITY
 
-.PHONY: synth floorplan scan pdn place place-report congestion cts route eco final gds check-floorplan \
+.PHONY: synth floorplan scan pdn place spares spares-picture place-report congestion cts route eco final gds check-floorplan \
         check-floorplan-selftest flow-checks-selftest flow-ci early
 
 # ----------------------------------------------------------------------------
@@ -87,12 +87,22 @@ $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/global_place.odb flow/detail_place.tcl fl
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/detail_place.log flow/detail_place.tcl
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+spares: $(FLOW_BUILD)/spares.odb
+
+$(FLOW_BUILD)/spares.odb: $(FLOW_BUILD)/place.odb flow/spares.tcl flow/spare_cells.tcl $(FLOW_COMMON)
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/spares.log flow/spares.tcl
+
+# ----------------------------------------------------------------------------
 # Clock tree and repair on the built tree
 # ----------------------------------------------------------------------------
 
 cts: $(FLOW_BUILD)/cts.odb
 
-$(FLOW_BUILD)/cts_tree.odb: $(FLOW_BUILD)/place.odb flow/cts.tcl flow/scan_reorder.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/cts_tree.odb: $(FLOW_BUILD)/spares.odb flow/cts.tcl flow/scan_reorder.tcl flow/spare_cells.tcl \
+                            $(FLOW_COMMON)
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/cts.log flow/cts.tcl
 
 $(FLOW_BUILD)/cts_func.odb: $(FLOW_BUILD)/cts_tree.odb flow/cts_repair.tcl flow/scan_enable.tcl $(FLOW_COMMON)
@@ -136,7 +146,7 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.spef flow/eco.tcl flow/ports.tcl $(FL
 
 # Threshold swaps on the paths that the repair left under its margin. A swap
 # keeps the footprint and pins, so no wire changes.
-$(FLOW_BUILD)/eco_vt.odb: $(FLOW_BUILD)/eco.odb flow/eco_vt.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/eco_vt.odb: $(FLOW_BUILD)/eco.odb flow/eco_vt.tcl flow/spare_cells.tcl $(FLOW_COMMON)
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/eco_vt.log flow/eco_vt.tcl
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/eco_vt.odb flow/finish.tcl $(FLOW_COMMON)
@@ -165,6 +175,15 @@ place-report: $(FLOW_BUILD)/place.odb
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/report_place.log flow/report_place.tcl
 	FLOW_PICTURE_DB=$< FLOW_PICTURE=$(FLOW_BUILD)/reports/place.png QT_QPA_PLATFORM=offscreen \
 	  $(FLOW_OPENROAD) flow/picture.tcl
+
+# Spare groups marked on the placement. The viewer reports a failed image
+# only as a warning, so the picture's presence is tested.
+spares-picture: $(FLOW_BUILD)/spares.odb
+	rm -f $(FLOW_BUILD)/reports/spares.png
+	FLOW_PICTURE_DB=$< FLOW_PICTURE=$(FLOW_BUILD)/reports/spares.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -no_splash -threads $(FLOW_THREADS) flow/spares_picture.tcl \
+	  > $(FLOW_BUILD)/spares_picture.log 2>&1
+	test -s $(FLOW_BUILD)/reports/spares.png
 
 # The global router's map needs the viewer, which reports a failed image
 # only as a warning, so the picture's presence is tested.
@@ -210,8 +229,8 @@ flow-checks-selftest: $(FLOW_PLACED) scripts/flow_checks_selftest.tcl
 # nothing, an illegal macro, a supply pin off the grid or an unconstrained
 # endpoint. The floorplan check then reads the legal placement, because cells
 # that global placement leaves in a pin channel only move out when legalized.
-flow-ci: $(FLOW_BUILD)/place.odb
-	$(MAKE) --no-print-directory check-floorplan FLOW_PLACED=$(FLOW_BUILD)/place.odb
+flow-ci: $(FLOW_BUILD)/spares.odb
+	$(MAKE) --no-print-directory check-floorplan FLOW_PLACED=$(FLOW_BUILD)/spares.odb
 
 early: $(FLOW_PLACED)
 	signoff run signoff/lzs_decomp.toml --early $(FLOW_PLACED)

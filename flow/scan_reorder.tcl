@@ -69,7 +69,7 @@ for {set index 0} {[set bterm [$block findBTerm "scan_in\[$index\]"]] ne "NULL"}
 }
 set scan_count 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_count }
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![is_spare $inst]} { incr scan_count }
 }
 if {[dict size $scan_seen] != $scan_count} {
   error "scan order: [dict size $scan_seen] of $scan_count scan flops on the chains"
