@@ -195,26 +195,40 @@ congestion: $(FLOW_BUILD)/grt.odb
 	test -s $(FLOW_BUILD)/reports/congestion.png
 
 # ----------------------------------------------------------------------------
-# Floorplan and scan check, with its self-test on a broken copy
+# Floorplan and scan check, with its self-test on broken copies
 # ----------------------------------------------------------------------------
 
 check-floorplan: $(FLOW_PLACED) scripts/check_floorplan.tcl
 	FLOW_CHECK_DB=$(FLOW_PLACED) $(FLOW_OPENROAD) -log $(FLOW_BUILD)/check_floorplan.log \
 	  scripts/check_floorplan.tcl
 
+# Three broken copies, each of which must fail with its own lines: a bad
+# floorplan, a spare flop put on a chain, and a spare flop with its SI open.
+# The spare copies must fail on the scan and spare checks alone.
+FLOW_SELFTEST := $(FLOW_BUILD)/selftest
+
 check-floorplan-selftest: $(FLOW_PLACED)
-	mkdir -p $(FLOW_BUILD)/selftest
-	FLOW_CHECK_SOURCE=$(FLOW_PLACED) FLOW_CHECK_DB=$(FLOW_BUILD)/selftest/broken.odb \
-	  $(FLOW_OPENROAD) scripts/break_floorplan.tcl
-	if FLOW_CHECK_DB=$(FLOW_BUILD)/selftest/broken.odb $(FLOW_OPENROAD) \
-	  scripts/check_floorplan.tcl > $(FLOW_BUILD)/selftest/check.log 2>&1; then \
-	  echo "check_floorplan passed a broken floorplan"; exit 1; fi
-	grep -q "FAIL pins: in_valid is on the east edge" $(FLOW_BUILD)/selftest/check.log
-	grep -q "FAIL pairs: history banks of engine 0" $(FLOW_BUILD)/selftest/check.log
-	grep -q "FAIL outline: die is {0.000 0.000 219.024 146.880}" $(FLOW_BUILD)/selftest/check.log
-	grep -q "FAIL outline: core is {2.160 2.160 216.864 144.720}" $(FLOW_BUILD)/selftest/check.log
-	grep -q "FAIL outline: die area 32170.2 um2 outside the goal" $(FLOW_BUILD)/selftest/check.log
-	@echo "check_floorplan failed on the broken floorplan, as it must"
+	mkdir -p $(FLOW_SELFTEST)
+	for fault in floorplan spare-chain spare-si; do \
+	  FLOW_CHECK_BREAK=$$fault FLOW_CHECK_SOURCE=$(FLOW_PLACED) FLOW_CHECK_DB=$(FLOW_SELFTEST)/$$fault.odb \
+	    $(FLOW_OPENROAD) scripts/break_floorplan.tcl || exit 1; \
+	  if FLOW_CHECK_DB=$(FLOW_SELFTEST)/$$fault.odb $(FLOW_OPENROAD) scripts/check_floorplan.tcl \
+	    > $(FLOW_SELFTEST)/$$fault.log 2>&1; then \
+	    echo "check_floorplan passed the broken copy $$fault"; exit 1; fi; \
+	done
+	grep -q "FAIL pins: in_valid is on the east edge" $(FLOW_SELFTEST)/floorplan.log
+	grep -q "FAIL pairs: history banks of engine 0" $(FLOW_SELFTEST)/floorplan.log
+	grep -q "FAIL outline: die is {0.000 0.000 219.024 146.880}" $(FLOW_SELFTEST)/floorplan.log
+	grep -q "FAIL outline: core is {2.160 2.160 216.864 144.720}" $(FLOW_SELFTEST)/floorplan.log
+	grep -q "FAIL outline: die area 32170.2 um2 outside the goal" $(FLOW_SELFTEST)/floorplan.log
+	grep -E "FAIL scan: spare_g[0-9]+_flop0 is a spare on chain [0-9]+" $(FLOW_SELFTEST)/spare-chain.log
+	grep -E "FAIL spares: spare_g[0-9]+_flop0/SI is on " $(FLOW_SELFTEST)/spare-chain.log
+	grep -E "FAIL spares: spare_g[0-9]+_flop0/SI is not connected" $(FLOW_SELFTEST)/spare-si.log
+	for fault in spare-chain spare-si; do \
+	  if grep "^FAIL" $(FLOW_SELFTEST)/$$fault.log | grep -v "^FAIL \(scan\|spares\):"; then \
+	    echo "check_floorplan failed the $$fault copy on other checks"; exit 1; fi; \
+	done
+	@echo "check_floorplan failed on each broken copy, as it must"
 
 # The stages' own checks (constraints, macros, supplies) on broken copies
 flow-checks-selftest: $(FLOW_PLACED) scripts/flow_checks_selftest.tcl

@@ -52,6 +52,7 @@ proc spare_tie_net_name {group} {
 # without a group. An empty list means every spare is idle.
 proc spare_faults {block} {
   set faults {}
+  set groups {}
   foreach inst [$block getInsts] {
     if {![is_spare $inst]} continue
     set name  [$inst getName]
@@ -60,6 +61,7 @@ proc spare_faults {block} {
       lappend faults "$name has no group in its name"
       continue
     }
+    dict set groups $group 1
     set tie [spare_tie_net_name $group]
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
@@ -85,6 +87,32 @@ proc spare_faults {block} {
           lappend faults "$name/$pin drives [$net getName] ($loads loads)"
         }
       }
+    }
+  }
+
+  # Tie nets: the group's tie cell the one driver, the group's spares the
+  # only loads
+  foreach group [dict keys $groups] {
+    set tie [spare_tie_net_name $group]
+    set net [$block findNet $tie]
+    if {$net eq "NULL"} {
+      lappend faults "$tie not found"
+      continue
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$inst getName]
+      } elseif {[spare_group $inst] ne $group} {
+        lappend faults "$tie has a load outside its group ([$inst getName]/[[$iterm getMTerm] getName])"
+      }
+    }
+    if {$drivers ne [list spare_${group}_tielo]} {
+      lappend faults "$tie is driven by {$drivers}, not by spare_${group}_tielo alone"
+    }
+    if {[llength [$net getBTerms]]} {
+      lappend faults "$tie reaches a port"
     }
   }
   return $faults

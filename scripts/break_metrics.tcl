@@ -16,17 +16,19 @@ set tech  [$db getTech]
 # SLVT share
 # ----------------------------------------------------------------------------
 
+# A dont_touch cell (the combinational spares) keeps its master.
 set count 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {![regexp {^(.*)_ASAP7_75t_L$} $name -> base] || [string match TAPCELL* $name]} continue
+  if {[$inst isDoNotTouch]} continue
   if {[incr count] % 5 >= 2} continue
   set twin [$db findMaster ${base}_ASAP7_75t_SL]
   if {$twin ne "NULL"} { $inst swapMaster $twin }
 }
 
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "INVx1_ASAP7_75t_L"} {
+  if {[[$inst getMaster] getName] eq "INVx1_ASAP7_75t_L" && ![$inst isDoNotTouch]} {
     $inst swapMaster [$db findMaster INVx1_ASAP7_75t_R]
     break
   }

@@ -32,6 +32,8 @@ proc finish {} {
   exit 0
 }
 
+source [file dirname [info script]]/../flow/spare_cells.tcl
+
 line "database $database"
 line "corner $corner, mode $mode ($sdc)"
 foreach path [list $database $sdc] {
@@ -83,6 +85,31 @@ if {[dict size $used]} {
   fault liberty "no $letters view of [join [dict keys $used] {, }]"
   finish
 }
+
+# ----------------------------------------------------------------------------
+# Spare flops and clock gates
+# ----------------------------------------------------------------------------
+
+# An idle spare has its clock pin on its group's tie net, so the tree walk
+# and the register latencies below never reach it.
+set spare_flops 0
+set spare_gates 0
+foreach inst [$block getInsts] {
+  if {![is_spare $inst]} continue
+  set name [[$inst getMaster] getName]
+  if {[string match SDF* $name]} { incr spare_flops }
+  if {[string match ICG* $name]} { incr spare_gates }
+}
+set spare_faults [spare_faults $block]
+foreach message [lrange $spare_faults 0 19] { fault spares $message }
+if {[llength $spare_faults] > 20} {
+  fault spares "[expr {[llength $spare_faults] - 20}] more spare faults"
+}
+line ""
+line "Spare flops and clock gates are idle when every input is on their group's"
+line "tie net. They are then outside the tree and are not counted below."
+line [format "%-40s %8d" "spare flops" $spare_flops]
+line [format "%-40s %8d" "spare clock gates" $spare_gates]
 
 # ----------------------------------------------------------------------------
 # Constraints

@@ -7,6 +7,7 @@
 # from flow/setup.tcl.
 
 source [file dirname [info script]]/../flow/setup.tcl
+source [file dirname [info script]]/../flow/spare_cells.tcl
 
 read_db $::env(FLOW_CHECK_DB)
 prepare_design
@@ -36,22 +37,32 @@ foreach inst [$block getInsts] {
 # Utilization: cells and taps over the core less the macros
 # ----------------------------------------------------------------------------
 
-set cell_area  0.0
-set macro_area 0.0
-set unplaced   0
+# The target is the planned netlist's, so the spare cells are left out of the
+# judged figure and given beside it.
+set cell_area   0.0
+set spare_area  0.0
+set spare_count 0
+set macro_area  0.0
+set unplaced    0
 foreach inst $cells {
   set master [$inst getMaster]
   if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
   set cell_area [expr {$cell_area + [area_um2 $master]}]
+  if {[is_spare $inst]} {
+    incr spare_count
+    set spare_area [expr {$spare_area + [area_um2 $master]}]
+  }
   if {![$inst isPlaced]} { incr unplaced }
 }
 foreach inst $macros { set macro_area [expr {$macro_area + [area_um2 [$inst getMaster]]}] }
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-set utilization [expr {$cell_area / ($core_area - $macro_area)}]
+set utilization [expr {($cell_area - $spare_area) / ($core_area - $macro_area)}]
+set with_spares [expr {$cell_area / ($core_area - $macro_area)}]
 set target $::env(FLOW_UTILIZATION)
-set message [format "%.2f%% against %.0f%% +- %.0f points" [expr {100 * $utilization}] \
-  [expr {100 * $target}] [expr {100 * $tolerance}]]
+set message [format "%.2f%% against %.0f%% +- %.0f points, spares left out (%.2f%% with %d spare cells)" \
+  [expr {100 * $utilization}] [expr {100 * $target}] [expr {100 * $tolerance}] \
+  [expr {100 * $with_spares}] $spare_count]
 if {abs($utilization - $target) > $tolerance} { fault utilization $message } else { pass utilization $message }
 if {$unplaced} { fault placement "$unplaced cells unplaced" }
 
@@ -264,6 +275,32 @@ if {!$side_faults} {
 }
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+set spare_faults [spare_faults $block]
+foreach message [lrange $spare_faults 0 19] { fault spares $message }
+if {[llength $spare_faults] > 20} {
+  fault spares "[expr {[llength $spare_faults] - 20}] more spare faults"
+}
+if {![llength $spare_faults]} {
+  set groups [lsort -unique [lmap inst $cells {expr {[is_spare $inst] ? [spare_group $inst] : [continue]}}]]
+  pass spares "$spare_count spare cells in [llength $groups] groups, every input on its group's tie net, outputs open"
+}
+
+# A spare flop whose data, scan and clock pins are all on its group's tie net
+proc tied_spare_flop {inst} {
+  set group [spare_group $inst]
+  if {![is_spare $inst] || $group eq ""} { return 0 }
+  foreach pin {D SI SE CLK} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return 0 }
+    if {[[$iterm getNet] getName] ne [spare_tie_net_name $group]} { return 0 }
+  }
+  return 1
+}
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 
@@ -273,11 +310,16 @@ foreach clock {clk pclk} {
     dict lappend domain [sta::sta_to_db_inst $cell] $clock
   }
 }
-set scan_flops [dict create]
+set scan_flops  [dict create]
+set tied_spares 0
 set plain_flops {}
 foreach inst $cells {
   set master [[$inst getMaster] getName]
   if {[string match SDFH* $master]} {
+    if {[tied_spare_flop $inst]} {
+      incr tied_spares
+      continue
+    }
     dict set scan_flops $inst ""
   } elseif {[string match DFF* $master] && ![in_reset_synchronizer [$inst getName]]} {
     lappend plain_flops [$inst getName]
@@ -317,6 +359,7 @@ proc reaches_port {net port} {
 
 set chains 0
 set chain_faults 0
+set on_chain [dict create]
 for {set index 0} {$index < 64} {incr index} {
   set bterm [$block findBTerm "scan_in\[$index\]"]
   if {$bterm eq "NULL"} break
@@ -334,19 +377,32 @@ for {set index 0} {$index < 64} {incr index} {
       break
     }
     set inst [lindex $next 0]
-    if {[dict get $scan_flops $inst] ne ""} {
-      fault scan "[$inst getName] is on chains [dict get $scan_flops $inst] and $index"
+    if {[dict exists $on_chain $inst]} {
+      fault scan "[$inst getName] is on chains [dict get $on_chain $inst] and $index"
       incr chain_faults
       break
     }
-    dict set scan_flops $inst $index
-    incr length
-    if {[dict exists $domain $inst]} {
-      foreach clock [dict get $domain $inst] { if {$clock ni $clocks} { lappend clocks $clock } }
+    dict set on_chain $inst $index
+    if {[dict exists $scan_flops $inst]} { dict set scan_flops $inst $index }
+
+    # A spare on a chain is followed through, so that the rest of the chain
+    # is still traced, but it is not counted in the chain's length or clocks.
+    if {[is_spare $inst]} {
+      fault scan "[$inst getName] is a spare on chain $index"
+      incr chain_faults
     } else {
-      lappend clocks none
+      incr length
+      if {[dict exists $domain $inst]} {
+        foreach clock [dict get $domain $inst] { if {$clock ni $clocks} { lappend clocks $clock } }
+      } else {
+        lappend clocks none
+      }
     }
     set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      fault scan "chain $index ends at the open QN of [$inst getName]"
+      incr chain_faults
+    }
   }
   set wanted [expr {$index == 7 ? "pclk" : "clk"}]
   if {$clocks ne $wanted} {
@@ -354,10 +410,10 @@ for {set index 0} {$index < 64} {incr index} {
     incr chain_faults
   }
 }
-set off_chain 0
-dict for {inst chain} $scan_flops { if {$chain eq ""} { incr off_chain } }
-if {$off_chain} {
-  fault scan "$off_chain scan flops on no chain"
+set off_chain {}
+dict for {inst chain} $scan_flops { if {$chain eq ""} { lappend off_chain [$inst getName] } }
+if {[llength $off_chain]} {
+  fault scan "[llength $off_chain] scan flops on no chain, first [lindex [lsort $off_chain] 0]"
   incr chain_faults
 }
 if {$chains != 8} {
@@ -365,7 +421,7 @@ if {$chains != 8} {
   incr chain_faults
 }
 if {!$chain_faults && ![llength $plain_flops]} {
-  pass scan "[dict size $scan_flops] scan flops on $chains chains, one clock each"
+  pass scan "[dict size $scan_flops] scan flops on $chains chains, one clock each, $tied_spares tied spare flops left out"
 }
 
 # ----------------------------------------------------------------------------

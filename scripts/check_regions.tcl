@@ -33,19 +33,22 @@ line "database $database"
 
 line ""
 line "Cell density of each floorplan region: the area of the placed standard"
-line "cells whose centre lies in the region (taps included, fill and decap"
-line "excluded) over its row area. Soft-blocked channels count apart from the"
-line "regions around them. Every region, channels included, is held to"
+line "cells whose centre lies in the region (taps and spare cells included, fill"
+line "and decap excluded) over its row area. The spare cells' share of the cell"
+line "area is given beside it. Soft-blocked channels count apart from the regions"
+line "around them. Every region, channels included, is held to"
 line [format "%.0f%%." [expr {100 * $region_limit}]]
 line ""
-line [format "%-22s %10s %10s %8s" region "rows um2" "cells um2" density]
+line [format "%-22s %10s %10s %10s %8s" region "rows um2" "cells um2" "spares um2" density]
 
 set worst      0.0
 set worst_name ""
+set spare_sum  0.0
 foreach item [region_densities $block [floorplan_regions $block]] {
-  lassign $item name rows cells density
+  lassign $item name rows cells density spares
+  set spare_sum [expr {$spare_sum + $spares}]
   set mark [expr {$density > $region_limit ? "  over" : ""}]
-  line [format "%-22s %10.1f %10.1f %7.1f%%%s" $name $rows $cells [expr {100 * $density}] $mark]
+  line [format "%-22s %10.1f %10.1f %10.1f %7.1f%%%s" $name $rows $cells $spares [expr {100 * $density}] $mark]
   if {$density > $region_limit} {
     fault density [format "%s at %.1f%%, limit %.0f%%" $name [expr {100 * $density}] [expr {100 * $region_limit}]]
   }
@@ -54,7 +57,8 @@ foreach item [region_densities $block [floorplan_regions $block]] {
     set worst_name $name
   }
 }
-line [format "%-22s %29.1f%% (%s)" worst [expr {100 * $worst}] $worst_name]
+line [format "%-22s %21s %10.1f" "spares in the regions" "" $spare_sum]
+line [format "%-22s %40.1f%% (%s)" worst [expr {100 * $worst}] $worst_name]
 
 # ----------------------------------------------------------------------------
 # Hold cells at the SRAM inputs

@@ -89,15 +89,16 @@ scan-shift: $(CHECKS_CELLS)
 	done
 	@echo "scan-shift: PASS, $(SCAN_NETLIST)"
 
-# Three broken copies: an open SI pin and two chain links swapped across the
-# clocks must fail the trace, and a flop whose SE is tied low must fail the
+# Five broken copies: an open SI pin, two chain links swapped across the
+# clocks, a spare flop put on a chain and a spare flop whose SE is off its tie
+# net must fail the trace, and a flop whose SE is tied low must fail the
 # simulation.
 SCAN_SELFTEST := $(CHECKS_BUILD)/scan_selftest
 
 scan-shift-selftest: $(CHECKS_CELLS)
 	@test -f $(SCAN_NETLIST) || { echo "scan-shift-selftest: FAIL $(SCAN_NETLIST) not found"; exit 1; }
 	@mkdir -p $(SCAN_SELFTEST)
-	@for fault in open-si swap-links tie-se; do \
+	@for fault in open-si swap-links tie-se spare-chain spare-se; do \
 	  python3 scripts/scan_break.py $(SCAN_NETLIST) $(SCAN_SELFTEST)/$$fault.v \
 	    --models $(SCAN_MODELS) --fault $$fault || exit 1; \
 	  if $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(SCAN_SELFTEST)/$$fault.v \
@@ -105,9 +106,11 @@ scan-shift-selftest: $(CHECKS_CELLS)
 	    echo "scan-shift-selftest: FAIL scan-shift passed with $$fault"; exit 1; \
 	  fi; \
 	  case $$fault in \
-	    open-si)    expected="FAIL chain 3: .* reaches neither a scan flop's SI nor scan_out\[3\]" ;; \
-	    swap-links) expected="FAIL chain 0: mixes clocks" ;; \
-	    tie-se)     expected="^5 .* FAIL$$" ;; \
+	    open-si)     expected="FAIL chain 3: .* reaches neither a scan flop's SI nor scan_out\[3\]" ;; \
+	    swap-links)  expected="FAIL chain 0: mixes clocks" ;; \
+	    tie-se)      expected="^5 .* FAIL$$" ;; \
+	    spare-chain) expected="FAIL chain 2: spare spare_g[0-9]+_flop0 is on the chain" ;; \
+	    spare-se)    expected="FAIL spares: spare_g[0-9]+_flop0/SE is on scan_en, not on spare_g[0-9]+_lo" ;; \
 	  esac; \
 	  grep -E "$$expected" $(SCAN_SELFTEST)/$$fault.log \
 	    || { echo "scan-shift-selftest: FAIL $$fault failed without the expected message"; exit 1; }; \

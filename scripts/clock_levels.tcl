@@ -41,6 +41,11 @@ read_liberty $nldm/fakeregfile_128x64.lib
 read_db $database
 set block [ord::get_db_block]
 
+# Idle spares have their clock pins on tie nets, so no trace reaches them.
+# Any spare fault stops the report.
+source [file dirname [info script]]/../flow/spare_cells.tcl
+set spares [llength [idle_spares $block clock_levels]]
+
 source $platform/setRC.tcl
 if {[llength [$block getTrackGrids]]} {
   set_routing_layers -signal M2-M7 -clock M4-M7
@@ -200,7 +205,8 @@ proc trace {pin edge} {
 
 set text ""
 append text "database $database\n"
-append text "corner $corner ($letters), $parasitics, clock $clock\n\n"
+append text "corner $corner ($letters), $parasitics, clock $clock\n"
+append text "$spares idle spare cells, none on a clock net\n\n"
 
 set traces {}
 foreach {label item} [list latest $latest earliest $earliest] {

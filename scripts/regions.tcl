@@ -55,10 +55,12 @@ proc region_overlap {alx aly aux auy blx bly bux buy} {
   expr {$w > 0 && $h > 0 ? double($w) * $h : 0.0}
 }
 
-# {name rows_um2 cells_um2 density} for each region. Soft-blocked channels
-# count apart from the columns around them, so a region that is not a channel
-# leaves out their rows and cells. A cell belongs where its centre lies. Fill
-# and decap cells are left out, so that a filled database reads as placed.
+# {name rows_um2 cells_um2 density spares_um2} for each region. Soft-blocked
+# channels count apart from the columns around them, so a region that is not
+# a channel leaves out their rows and cells. A cell belongs where its centre
+# lies. Fill and decap cells are left out, so that a filled database reads as
+# placed. Spare cells occupy rows and count in the cell area, which
+# spares_um2 repeats.
 proc region_densities {block regions} {
   set dbu   [$block getDefUnits]
   set scale [expr {double($dbu) * $dbu}]
@@ -93,7 +95,8 @@ proc region_densities {block regions} {
   }
 
   # Cell area
-  set cells [lmap region $regions {expr 0.0}]
+  set cells  [lmap region $regions {expr 0.0}]
+  set spares [lmap region $regions {expr 0.0}]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || ![$inst isPlaced]} continue
@@ -113,15 +116,19 @@ proc region_densities {block regions} {
       if {$x >= $lx && $x < $ux && $y >= $ly && $y < $uy &&
           ($in_channel == 0 || [string match *channel* $name])} {
         lset cells $index [expr {[lindex $cells $index] + $area}]
+        if {[string match spare_* [$inst getName]]} {
+          lset spares $index [expr {[lindex $spares $index] + $area}]
+        }
       }
       incr index
     }
   }
 
   set result {}
-  foreach region $regions row_area $rows cell_area $cells {
+  foreach region $regions row_area $rows cell_area $cells spare_area $spares {
     set density [expr {$row_area > 0 ? $cell_area / $row_area : 0.0}]
-    lappend result [list [lindex $region 0] [expr {$row_area / $scale}] [expr {$cell_area / $scale}] $density]
+    lappend result [list [lindex $region 0] [expr {$row_area / $scale}] [expr {$cell_area / $scale}] $density \
+      [expr {$spare_area / $scale}]]
   }
   return $result
 }

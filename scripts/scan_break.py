@@ -41,7 +41,8 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--models", nargs="+", required=True)
-    parser.add_argument("--fault", choices=["open-si", "swap-links", "tie-se"], required=True)
+    parser.add_argument("--fault", choices=["open-si", "swap-links", "tie-se", "spare-chain", "spare-se"],
+                        required=True)
     args = parser.parse_args()
 
     models = scan_chains.read_models(args.models)
@@ -79,6 +80,33 @@ def main():
         text = set_pin(text, first, master(first), "SI", second_si)
         text = set_pin(text, second, master(second), "SI", first_si)
         note = f"SI links of {first} (chain 0) and {second} (chain 7) swapped"
+
+    elif args.fault in ("spare-chain", "spare-se"):
+        spares = sorted((n for n, (m, _) in netlist.instances.items()
+                         if scan_chains.SPARE.match(n) and scan_chains.SCAN_FLOP.match(m)),
+                        key=lambda n: [int(p) if p.isdigit() else p for p in re.split(r"(\d+)", n)])
+        if not spares:
+            sys.exit("scan break: no spare flop in the netlist")
+        spare = spares[0]
+        if args.fault == "spare-se":
+            text = set_pin(text, spare, master(spare), "SE", "scan_en")
+            note = f"SE of {spare} moved to scan_en"
+        else:
+            # in front of the middle flop of chain 2, its QN on a new net
+            chain = members(2)
+            victim = chain[len(chain) // 2]
+            victim_si = pin_text(text, victim, master(victim), "SI")
+            link = "selftest_spare_link"
+            text = set_pin(text, victim, master(victim), "SI", link)
+            text = set_pin(text, spare, master(spare), "SI", victim_si)
+            start, end = instance_span(text, spare, master(spare))
+            if re.search(r"\.QN\(", text[start:end]):
+                text = set_pin(text, spare, master(spare), "QN", link)
+            else:
+                text = text[:end - 2] + f",\n    .QN({link}));" + text[end:]
+            declarations = re.search(r"^\s*wire\b", text, re.M)
+            text = text[:declarations.start()] + f"\n wire {link};" + text[declarations.start():]
+            note = f"{spare} put on chain 2 in front of {victim} (flop {len(chain) // 2 + 1})"
 
     else:
         # a flop whose D differs from its SI, so that capture differs from shift

@@ -14,6 +14,12 @@ INVERTER   = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
 SCAN_FLOP  = re.compile(r"^SDF")
 PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL|ASYNC)")
+TIE_CELL   = re.compile(r"^TIE")
+
+# Spare cells are named spare_g<NN>_<kind><i>, and every input of a group sits
+# on its tie-low net spare_g<NN>_lo.
+SPARE      = re.compile(r"^spare_(g\d+)_")
+SPARE_TIED = ("D", "SI", "SE", "CLK")
 
 KEYWORDS = {"input", "output", "inout", "wire", "reg", "logic", "module", "endmodule", "assign"}
 
@@ -198,6 +204,7 @@ def read_netlist(path):
 class Graph:
     def __init__(self, netlist, models):
         self.netlist = netlist
+        self.models = models
         self.parent = {}
         for left, right in netlist.aliases:
             self.union(left, right)
@@ -302,13 +309,66 @@ class Graph:
 
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+def spares(graph):
+    """Tied spare scan flops, which stay off the chains, and the faults of
+    every spare: an input off its group's tie net, a load on an output, or a
+    tie net with a driver or load from outside the group."""
+    netlist = graph.netlist
+    faults = []
+    tied = set()
+    groups = defaultdict(list)
+    for name, (master, pins) in netlist.instances.items():
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE.match(name)
+        if not match:
+            faults.append(f"spares: {name} has no group in its name")
+            continue
+        group = match.group(1)
+        groups[group].append(name)
+        tie_name = f"spare_{group}_lo"
+        tie = graph.find(tie_name)
+        for pin, direction in graph.models.get(master, {}).items():
+            net = graph.pin_net.get((name, pin))
+            if direction != "output":
+                if net is None:
+                    faults.append(f"spares: {name}/{pin} is not connected")
+                elif net != tie:
+                    faults.append(f"spares: {name}/{pin} is on {net}, not on {tie_name}")
+            elif net is not None and TIE_CELL.match(master):
+                if net != tie:
+                    faults.append(f"spares: {name}/{pin} drives {net}, not {tie_name}")
+            elif net is not None:
+                loads = graph.loads.get(net, [])
+                if net == tie or loads:
+                    faults.append(f"spares: {name}/{pin} drives {net} ({len(loads)} loads)")
+        if SCAN_FLOP.match(master) and all(graph.pin_net.get((name, pin)) == tie for pin in SPARE_TIED):
+            tied.add(name)
+
+    for group, members in sorted(groups.items()):
+        tie_name = f"spare_{group}_lo"
+        tie = graph.find(tie_name)
+        drivers = graph.drivers.get(tie, [])
+        if [d for d, _ in drivers] != [f"spare_{group}_tielo"]:
+            names = ", ".join(d if d != "port" else p for d, p in drivers) or "nothing"
+            faults.append(f"spares: {tie_name} is driven by {names}, not by spare_{group}_tielo alone")
+        foreign = [i if i != "port" else p for i, p in graph.loads.get(tie, []) if i not in members]
+        if foreign:
+            faults.append(f"spares: {tie_name} has {len(foreign)} loads outside the group, first {foreign[0]}")
+    return tied, faults, sum(len(members) for members in groups.values()), len(groups)
+
+
+# -----------------------------------------------------------------------------
 # Chains
 # -----------------------------------------------------------------------------
 
-def trace(graph, chain_clocks, unscanned):
+def trace(graph, chain_clocks, unscanned, tied_spares):
     netlist = graph.netlist
     faults = []
-    scan_flops = {n for n, (m, _) in netlist.instances.items() if SCAN_FLOP.match(m)}
+    scan_flops = {n for n, (m, _) in netlist.instances.items() if SCAN_FLOP.match(m)} - tied_spares
     plain_flops = [n for n, (m, _) in netlist.instances.items() if PLAIN_FLOP.match(m)]
     on_chain = {}
     chains = []
@@ -344,8 +404,13 @@ def trace(graph, chain_clocks, unscanned):
                 faults.append(f"chain {index}: {instance} is already on chain {on_chain[instance]}")
                 break
             on_chain[instance] = index
-            members.append(instance)
             inversions += 1
+            # A spare is followed through, so that the rest of the chain is
+            # still traced, but it is not a member.
+            if SPARE.match(instance):
+                faults.append(f"chain {index}: spare {instance} is on the chain")
+            else:
+                members.append(instance)
             net = graph.pin_net.get((instance, "QN"))
             where = f"{instance}/QN"
             if net is None:
@@ -415,12 +480,17 @@ def main():
     graph = Graph(netlist, models)
     chain_clocks = args.chain_clocks.split(",")
     unscanned = [p for p in args.unscanned.split(",") if p]
-    chains, faults, scan_count, plain_count = trace(graph, chain_clocks, unscanned)
+    tied, spare_faults, spare_count, group_count = spares(graph)
+    chains, faults, scan_count, plain_count = trace(graph, chain_clocks, unscanned, tied)
+    if len(spare_faults) > 20:
+        spare_faults = spare_faults[:20] + [f"spares: {len(spare_faults) - 20} more faults"]
+    faults = spare_faults + faults
 
     lines = [f"netlist      {args.netlist}",
              f"instances    {len(netlist.instances)}",
              f"scan flops   {scan_count}",
              f"plain flops  {plain_count} (reset synchronizers)",
+             f"spare cells  {spare_count} in {group_count} groups, {len(tied)} tied scan flops left out",
              "",
              f"{'chain':<6} {'clock':<6} {'length':>7} {'inverts':>8}  {'first flop':<52} last flop"]
     for chain in chains:

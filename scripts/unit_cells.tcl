@@ -24,6 +24,9 @@ if {![llength [$block getInsts]]} {
 # alone and does not change from placement to route.
 proc stage_of {leaf master} {
   set cell [$master getName]
+  if {[regexp {^spare_g\d+_} $leaf]} {
+    return "spare cells"
+  }
   if {[regexp {^(clk_(root|hub|repeater|sector|tap|trunk|region|cluster|leaf)(_|$)|clkbuf_|clkload\d|delaybuf_)} $leaf]
       || [regexp {_delay_(g)?\d+_\d+$} $leaf]} {
     return "clock tree buffers"
@@ -112,7 +115,7 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 
 set stages {"clock tree buffers" "clock-gate copies" "scan-enable tree" "port buffers"
-            "repair buffers" "hold buffers"}
+            "repair buffers" "hold buffers" "spare cells"}
 set physical_rows {"well taps" "row end caps" "fill" "SRAM macros"}
 set units {}
 foreach row [dict keys $cells] {
@@ -160,7 +163,11 @@ foreach row $stages {
 }
 add_total "added by the flow" $stages
 
-add_total "placed cells (taps, fill, macros aside)" [concat $units $stages]
+set placed [concat $units $stages]
+lappend lines "Spare cells are not part of the planned size. Taps, fill and macros are"
+lappend lines "left out of both totals."
+add_total "placed cells without spares" [lsearch -all -inline -exact -not $placed "spare cells"]
+add_total "placed cells with spares" $placed
 
 add_row "physical and macros" cells "area um2"
 lappend lines $rule
