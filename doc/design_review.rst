@@ -12,10 +12,13 @@ lzs_decomp Design Review
 The plan was reviewed before design work, and each fault that the review could
 show with a failing case was fixed in the plan. Findings 1 to 10 and the minor
 findings 11.1 to 11.8 are those of the design review of the plan. Findings 12
-to 15 were found by a second reading of the plan. Bench runs are named
-``test=NAME``. ``make model`` runs the messages model and the dispatcher
-pipeline model of the context protocol. Flow runs are named by their stage and
-report, and a run that has not been made yet is marked planned.
+to 15 were found by a second reading of the plan. Findings 16 to 20 and the
+minor findings 21.1 to 21.5 are those of the review of the spare cells that
+release 1.1 adds to the plan (*lzs_decomp Block Specification*, section 11).
+Bench runs are named ``test=NAME``. ``make model`` runs the messages model and
+the dispatcher pipeline model of the context protocol. Flow runs are named by
+their stage and report, and a run that has not been made yet is marked
+planned.
 
 The status of each finding is one of: open, covered by a run and passing, or
 covered by a run and failing. The findings are listed in the following table.
@@ -275,6 +278,108 @@ covered by a run and failing. The findings are listed in the following table.
      - ``test=workload``, ``FIGURE tokens_per_cycle`` of at least 3.1 with the
        upstream answering in 14 cycles
      - covered by ``test=workload`` at a 14-cycle response, passing (3.22)
+   * - 16
+     - **Spare flops off the chains fail the scan checks.** The 84 spare
+       ``SDFHx1`` have tied pins and are on no chain. The tree stage's scan
+       reorder stops on its count of chained flops, the floorplan and scan
+       check fails on scan flops on no chain, and the scan shift simulation
+       reports them. Groups placed before stitching would also stop global
+       placement's count of flops per clock domain.
+     - serious
+     - Groups are placed after stitching. Every script that counts scan flops
+       leaves out ``spare_*`` flops whose CLK, D, SI and SE are on the group's
+       tie net, and fails on a spare on a chain or with an untied input.
+     - the floorplan check's self-test with two broken copies (a spare on a
+       chain, a spare with SI untied), both failing, and scan shift on the
+       rebuilt base
+     - open: R18
+   * - 17
+     - **The tree stage cannot run with dont_touch spare flops or open spare
+       gates.** A ``dont_touch`` spare flop stops the tree builder
+       (ODB-0370). The tree script's gate loops read the net on every
+       ``ICG*`` output, which is NULL on an open spare gate, so the stage
+       stops at the first one.
+     - serious
+     - Spare flops and clock gates are FIXED and left out of repair, without
+       ``dont_touch``. The gate loops skip ``spare_*`` cells and open outputs.
+     - the tree stage on a placement with spares, with no ODB-0370 and the
+       same count of gate copies as R17 (2,057)
+     - covered by the tree stage of R18, passing: 1,386 spares left out of
+       the tree, 2,057 gate copies, no ODB-0370
+   * - 18
+     - **The full rebuild does not fit six hours.** R17 took 299.5 minutes to
+       GDS and R17s 194 (route stage 107, local reroute 76). With the base's
+       sign-off beside the stateless edit, ``make signoff`` from an empty
+       build folder takes about 8.7 hours, and about 6.3 hours even with
+       reroutes in one start.
+     - serious
+     - The ECO stage's reroute of every signal net, and the stateless
+       revision's route stage and its restarts, reroute in one start only the
+       nets that the change touches and those whose pin access kept wires
+       block.
+       Six hours stays the aim, and the measured time is recorded.
+     - one ``make signoff`` from an empty build folder, with each step's time
+       and peak memory
+     - open: R18
+   * - 19
+     - **A sign-off beside a route does not fit in 47 GB.** Detailed routes
+       peak at 27 to 30 GB. The first route of R17s was stopped by the kernel
+       for want of memory at its 43rd pass while a sign-off of the base ran
+       beside it.
+     - serious
+     - Sign-off runs only beside steps that do not route.
+     - the same ``make signoff`` run, with peak memory per step
+     - open: R18
+   * - 20
+     - **The stateless revision's frozen exceptions will not match a rebuilt
+       base.** The exceptions name ``u_ingress.place5035``, a repair buffer of
+       the base that the edit removes. A rebuild renames such buffers, and a
+       ``make signoff`` from a clean clone failed on exactly this after a
+       whole run.
+     - serious
+     - The edit compares the cells that it removes with the exceptions and
+       stops before routing on a difference. The list is renewed with its
+       reason for release 1.1.
+     - the edit on R17 with ``place5035`` taken out of the exceptions, which
+       must stop before routing
+     - open: the check in the stateless edit is planned
+   * - 21.1
+     - A group takes about 6 um of row, so 70 to 100 groups are 1.3 to 1.9% of
+       the cell area, not 1%.
+     - minor
+     - Region densities count the spares, which add about 0.8 points per grid
+       cell, and stay within 70%.
+     - the spare stage's area share, and the region densities with spares
+     - area covered by the spare stage of R18: 84 groups, 1.85% of the cell
+       area; region densities open: R18
+   * - 21.2
+     - The freest sites after global placement are the rows kept for the
+       tree's gate copies and hold cells.
+     - minor
+     - Groups are placed after legalization and outside those rows.
+     - the spare stage, the tree stage and hold repair on the same placement
+     - spare and tree stages of R18 completed; hold repair open: R18
+   * - 21.3
+     - The tree's clock gates are SLVT, and a metal change cannot swap a
+       threshold voltage.
+     - minor
+     - The spare clock gate is the tree's own kind, ``ICGx2_ASAP7_75t_SL``.
+     - the spare stage's mix
+     - covered by the spare stage of R18: 42 of the 84 groups hold the gate
+   * - 21.4
+     - The mix had no hold cell. An SRAM input can lack about 35 ps of hold at
+       FF, and a pair of inverters gives only about 12 ps.
+     - minor
+     - Two ``HB4xp67`` per group.
+     - the spare stage's mix
+     - covered by the spare stage of R18: 168 hold cells in 84 groups
+   * - 21.5
+     - The spares move the placed cell count by about 2%, at the edge of the
+       sign-off record's tolerance.
+     - minor
+     - Release 1.1 is recorded anew.
+     - the sign-off record of release 1.1
+     - open: R18
 
 2. Surviving Mutants
 ====================

@@ -344,3 +344,27 @@ same rules from the revision's final database, by ``make eco-views`` into
 R17s. The pin order, the macro power
 assumptions and the SRAM estimates of sections 4, 6 and 7 hold for both
 revisions.
+
+10. Spare Cells
+===============
+
+From release 1.1 both revisions carry 84 groups of spare cells (1,386 cells
+in the spare stage of run R18), so that a later fix can be made in the metal
+layers alone, with every cell and fill cell left in place. The groups sit on a
+grid of about 15 um over the standard-cell rows of the south band and of the
+north band's three gaps, and none lies in a macro or pin channel. Each group
+holds simple gates, a buffer, two hold cells, one scan flop and, in every
+second group, a clock gate. Their mix, names and placement rules are given in
+the *lzs_decomp Block Specification* (section 11).
+
+Every input of a group is tied low by the group's own tie cell, and every
+output is open. The spares therefore draw only leakage. The spare flops and
+clock gates have their clock pins tied low, so they load no clock net, draw no
+clock power and are on no scan chain. No spare is on a timing path.
+
+A metal change connects the spares that it needs to the logic and renames
+them, so every cell whose name still begins with ``spare_`` is idle. A spare
+flop that comes into use is put on the nearest clock leaf of its clock gate
+and into the local scan chain between two of that chain's flops. Its chain
+then holds one flop more, and so one more inversion (section 8), as read from
+the new hand-off netlist.

@@ -45,6 +45,7 @@ match latency        6 cycles from ingress port to egress port
 history exchange     at most 140 cycles, one at a time
 SRAMs                8 ``fakeregfile_128x64``, 4 ``fakeram7_256x256``
 placed cells         62,432, routed in run R17 (section 2.1)
+spare cells          1,386 in 84 groups from release 1.1 (section 11)
 core                 215.136 x 142.560 um, die 219.456 x 146.880 um (section 6.4)
 routing              M1 to M7 for signals and clocks, M8 and M9 for power
 ==================== ==========================================================
@@ -561,6 +562,18 @@ the centre of their group. The tree is then built on the two clock ports only,
 and every gate sits as a leaf of that one tree. The SRAM gates drive their
 25 fF clock pins with ``ICGx4``.
 
+Sign-off holds the slew at every register clock pin to 60 ps at TT. The tree
+holds the SRAM clock pins to 100 ps at TT instead. The SRAM views are
+characterized for a clock-pin slew of 9 to 227 ps, and their access, setup
+and hold tables are flat over that range, so the access time is taken from
+the view at any slew inside it. A bar of 100 ps keeps the pins well inside the
+characterized range, with margin for the slow corner and for views
+characterized at real corners. Run R17 reads 80.5 ps at TT at an SRAM clock
+pin, and R17s 80.3 ps. The project's clock check (``make metrics``) compares
+the worst slew over every pin of the tree, SRAM clock pins included, with the
+60 ps bar at TT and prints the result as information only, so these figures
+appear there as over 60 ps. It does not judge the 100 ps bar.
+
 6.7 Power and IR drop
 ---------------------
 
@@ -712,3 +725,166 @@ found a packet counted both as a flush and as a decode error. From the freeze
 on, a change to ``rtl/`` needs a reason from a report, a review finding or a
 failing test, and that reason is written in its commit message. The benches,
 constraints and flow may still change.
+
+11. Spare Cells
+===============
+
+11.1 Purpose
+------------
+
+From release 1.1 the base revision carries groups of idle spare cells over
+the logic, so that a later fix can be made by rewiring alone. Every cell and
+fill cell then stays in its place and only wires and vias change, which the
+change's sign-off checks with the base layers frozen. Release 1.0 has no
+spares. The stateless revision is built on the new base, so both revisions
+carry the same groups. The spare stage (``make spares``) adds them to the
+legal placement, before the clock tree.
+
+11.2 Group
+----------
+
+Each group holds the cells listed in the following table, with the kind of
+fix that each serves. Every output is left open.
+
+========= ======================== ===== ==================================================
+Kind      Cell                     Count Fix served
+========= ======================== ===== ==================================================
+``inv``   ``INVx2_ASAP7_75t_L``    2     a gate in a decode
+``nand2`` ``NAND2x1_ASAP7_75t_L``  2     a gate in a decode
+``nor2``  ``NOR2x1_ASAP7_75t_L``   2     a gate in a decode
+``and2``  ``AND2x2_ASAP7_75t_L``   1     a gate in a decode
+``or2``   ``OR2x2_ASAP7_75t_L``    1     a gate in a decode
+``aoi22`` ``AOI22x1_ASAP7_75t_L``  1     a gate in a decode
+``oai22`` ``OAI22x1_ASAP7_75t_L``  1     a gate in a decode
+``xor2``  ``XOR2x1_ASAP7_75t_L``   1     a gate in a decode
+``buf``   ``BUFx4_ASAP7_75t_L``    1     a drive or slew fix
+``hold``  ``HB4xp67_ASAP7_75t_L``  2     a hold fix at an SRAM input
+``flop``  ``SDFHx1_ASAP7_75t_L``   1     a register bit
+``icg``   ``ICGx2_ASAP7_75t_SL``   1     an enable or a new gated branch, in every second
+                                         group (groups with an even number)
+``tielo`` ``TIELOx1_ASAP7_75t_L``  1     tie-off of every input of the group
+========= ======================== ===== ==================================================
+
+An SRAM input can lack about 35 ps of hold at FF, while a pair of inverters
+gives only about 12 ps, so each group holds two ``HB4xp67`` (section 4). The
+clock gate is SLVT, because the gates of the tree are SLVT and a metal change
+cannot swap a threshold voltage. A group takes 6.75 um of row with its 16
+cells, or 7.78 um with 17 cells when it holds a clock gate.
+
+11.3 Grid and count
+-------------------
+
+Fixes are expected in the units listed in the table below, and each of them
+must have groups within about 15 um of its cells. The groups therefore sit on
+a grid of 14 x 10 points at 15.37 x 14.26 um over the core, and every point
+that lies over a row of logic gets a group. Points over a macro, a pin channel
+or a macro channel get none. A cell is then at most half a grid cell's
+diagonal (10.5 um) from the nearest point, and a little farther from a group
+beside a macro or a channel. Of the 140 points, 84 qualify: 48 in the
+south band, 18 in the west gap, 12 in the middle gap and 6 in the east gap of
+the north band. That gives 84 groups, 42 of them with a clock gate.
+
+The spare stage measures, for each unit, the share of its cells whose nearest
+group point lies within 15 um, and fails below 95%. The spare stage of run
+R18 (placement) reads the figures listed in the following table.
+
+=================== ================ ====== ========= ========
+Unit                Region           Cells  Within    Farthest
+                                            15 um     (um)
+=================== ================ ====== ========= ========
+ingress dispatcher  west gap         13,011 100.0%    10.5
+bit parser 0        engine column 0  2,245  100.0%    10.3
+bit parser 1        engine column 1  2,246  100.0%    10.2
+bit parser 2        engine column 2  2,258  100.0%    10.3
+bit parser 3        engine column 3  2,275  100.0%    10.4
+copy engine 0       engine column 0  3,253  100.0%    10.5
+copy engine 1       engine column 1  3,240  100.0%    10.4
+copy engine 2       engine column 2  3,236  100.0%    10.4
+copy engine 3       engine column 3  3,351  100.0%    10.4
+swap sequencer      middle gap       3,921  100.0%    10.8
+egress merger       east gap         805    100.0%    10.2
+APB registers       south centre     2,250  100.0%    10.3
+=================== ================ ====== ========= ========
+
+The cell counts here include the buffers that placement repair put inside
+each unit's hierarchy, so they exceed the logic counts of section 2.1.
+
+In the same run the 84 groups hold 1,386 cells and 164.7 um2, which is 1.85%
+of the core's cell area. Region densities count the spares and must stay within 70%
+(section 5.4).
+
+11.4 Placement
+--------------
+
+The spare stage runs on the legal placement. It places the cells of each
+group, widest first, at the free sites nearest the group's point, and fails if
+a cell finds no site within 6 um of it (x and y distances summed). The rows
+that global placement keeps free for the tree's gate copies and hold cells
+(every sixth row of the west gap and every fifth of the middle gap) are not
+used, and neither are the pin channels and macro channels.
+
+Every spare is FIXED. The combinational spares, the tie cells and the tie
+nets are also ``dont_touch``. The spare flops and clock gates are not, because
+a ``dont_touch`` flop stops the tree builder (ODB-0370). With a tied clock pin
+and an open output they are on no clock net and no timing path, so repair and
+resizing leave them alone.
+
+11.5 Tie-offs and names
+-----------------------
+
+One ``TIELOx1`` per group drives a tie net that reaches every input of the
+group, clock pins, scan inputs and scan enables included. A spare flop or
+clock gate therefore loads no clock net and draws no clock power, and no
+spare flop is on a scan chain. A group draws only leakage.
+
+The names that the spare stage gives are listed in the following table, with
+group 7 as the example.
+
+============================ ========================== ==========================
+Object                       Pattern                    Example
+============================ ========================== ==========================
+spare cell                   ``spare_gNN_<kind><i>``    ``spare_g07_nand21``
+tie cell                     ``spare_gNN_tielo``        ``spare_g07_tielo``
+tie net                      ``spare_gNN_lo``           ``spare_g07_lo``
+============================ ========================== ==========================
+
+The index ``i`` counts from 0 within the kind, so ``spare_g07_nand21`` is the
+second NAND2 of group 7. A change can thus find the nearest idle cell of a
+kind by query. A change that puts a spare to use renames it, so every cell
+whose name begins with ``spare_`` stays idle. A ``spare_`` cell with an input
+off its group's tie net, or with a load on its output, is a fault. The flow
+stages and the project's own checks that count flops or clock gates (scan
+reorder, the tree stage's gate loops, the floorplan and scan check, scan
+shift) must leave idle spares out and fail on such a fault.
+
+11.6 Use in a metal change
+--------------------------
+
+A metal change rewires the spares that it takes from their tie net to the
+logic and connects their outputs. A spare flop's clock pin goes to the nearest
+leaf net of the right clock gate, and its scan input, scan enable and output
+join the local chain between two neighbouring flops of that chain. The chain
+then holds one flop more, and so one more inversion (section 8). A spare clock
+gate is connected to a leaf net in the same way, with its test enable on
+``scan_en``. After such a change the project's own skew check
+(``make metrics``) and the scan shift simulation (``make scan-shift``) are run
+again.
+
+11.7 Cell counts
+----------------
+
+Cell counts are reported with and without spares, and the spares are not part
+of the planned size of section 2.1. The figures of run R18 are listed in the
+following table. The counts leave out well taps, end caps and fill.
+
+========================= ===================== ===========
+Figure                    After the spare stage Routed
+========================= ===================== ===========
+cells without spares      56,707                see run R18
+spare cells               1,386                 see run R18
+cells with spares         58,093                see run R18
+worst region density      see run R18           see run R18
+========================= ===================== ===========
+
+The spares move the placed cell count by about 2%, so the sign-off record of
+release 1.1 is made anew.
