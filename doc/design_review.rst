@@ -292,7 +292,10 @@ covered by a run and failing. The findings are listed in the following table.
      - the floorplan check's self-test with two broken copies (a spare on a
        chain, a spare with SI untied), both failing, and scan shift on the
        rebuilt base
-     - open: R18
+     - the floorplan check's self-test covered, both copies failing (and two
+       more copies in scan shift's self-test); the tree stage's scan reorder
+       on R18 passed with the 84 spare flops left out; scan shift on the
+       routed R18 open
    * - 17
      - **The tree stage cannot run with dont_touch spare flops or open spare
        gates.** A ``dont_touch`` spare flop stops the tree builder
@@ -342,7 +345,9 @@ covered by a run and failing. The findings are listed in the following table.
        reason for release 1.1.
      - the edit on R17 with ``place5035`` taken out of the exceptions, which
        must stop before routing
-     - open: the check in the stateless edit is planned
+     - open: the check is in the stateless edit (``eco/layout.tcl``) and
+       has not yet run on a base; R17's routed database was not at hand when
+       it was written, so it is to be seen stopping on R18 with R17's list
    * - 21.1
      - A group takes about 6 um of row, so 70 to 100 groups are 1.3 to 1.9% of
        the cell area, not 1%.
