@@ -126,6 +126,10 @@ $(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/cts.odb flow/global_route.tcl flow/clock_ba
 FLOW_ROUTE_THREADS ?= 12
 FLOW_ECO_THREADS   ?= 14
 
+# Reroute of the ECO stage: full or held (flow/eco.tcl)
+FLOW_ECO_ROUTE ?= full
+export FLOW_ECO_ROUTE
+
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/grt.odb flow/detail_route.tcl $(FLOW_COMMON)
 	openroad -exit -no_init -no_splash -threads $(FLOW_ROUTE_THREADS) -log $(FLOW_BUILD)/detail_route.log \
 	  flow/detail_route.tcl
@@ -141,7 +145,7 @@ final: $(FLOW_BUILD)/6_final.odb
 $(FLOW_BUILD)/route.spef: $(FLOW_BUILD)/route.odb flow/extract.tcl $(FLOW_COMMON)
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/extract.log flow/extract.tcl
 
-$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.spef flow/eco.tcl flow/ports.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.spef flow/eco.tcl flow/held_route.tcl flow/ports.tcl $(FLOW_COMMON)
 	openroad -exit -no_init -no_splash -threads $(FLOW_ECO_THREADS) -log $(FLOW_BUILD)/eco.log flow/eco.tcl
 
 # Threshold swaps on the paths that the repair left under its margin. A swap
