@@ -144,20 +144,33 @@ Closed:
   masters, places and orientations). Later stages were not rebuilt.
 
 Open:
-- The release's `make signoff` found both revisions' stages up to their GDS
-  already built. R17's were built from an empty build folder from the same
-  file contents (about 5.0 hours, `runs/r17_signoff.rst`); R17s's edit and
-  route stage within `make signoff` runs of commits `50b7c76` and `a19465d`,
-  and its finish stage by `make eco-layout` at `3bcb288`, each from the same
-  contents as at `3ad6686`. A run from an empty build folder through both
-  revisions as one command was not made; summed from the stage times it
-  takes about 9.5 hours. R17's stages were not
-  compared with a second build (R16's were, through the tree stage).
-- The stateless revision's local reroute keeps every wire but those at and
-  around the markers, and the router then stops with DRT-1231 on pins of
-  kept nets far from them; each start reroutes the nets of the pins that the last one
-  named. R17s needed three starts; how many another edit needs is not known
-  (the make rule allows ten).
+- Release 1.1 (spare cells, both revisions rebuilt from an empty build
+  folder in one `make signoff`) is under way. Landed so far: the spare stage
+  (`make spares`, specification section 11: 84 groups, 1,386 cells, 1.85%
+  of cell area), the own checks that leave idle spares out and fail on a
+  busy one (each self-test seen to fail on its broken copies), the
+  stateless edit's check of its removed cells against the frozen
+  exceptions, and `make signoff` running the stateless edit beside the
+  base's checks and sign-off with each step's time and peak memory. Run R18
+  (`runs/r18_spares.rst`) rebuilt the base with spares from an empty build
+  folder through the tree stage and global route; its later stages, both
+  sign-offs and the stateless revision on it have not run.
+- Time from an empty build folder: `make signoff` from a clean clone of
+  commit `370a61b` rebuilt the base to GDS in 5.98 hours on this machine
+  (detailed route 2 h 48 min, ECO stage 1 h 43 min) and passed its sign-off
+  with R17's figures; its stateless part did not finish. The 5.0 hours
+  recorded for R17 were measured on an earlier machine. Both revisions have
+  not been built from an empty build folder in one command.
+- Reroutes in one start (the ECO stage's reroute of every signal net, the
+  stateless revision's route stage and local reroute) are not closed. The
+  ECO stage can route only the nets whose pins the repair changed, with
+  every other wire held (`make eco FLOW_ECO_ROUTE=held`, `flow/held_route.tcl`);
+  on a small test design the router was seen to check no corner spacing or
+  end-of-line rule against the held wires, so the held route checks the
+  area again and routes again the nets that a marker names. It has not run
+  on this block, and the default stays the full reroute. The stateless
+  route stage is unchanged. The cause of DRT-1231 at the pins of kept nets
+  has not been read on a routed database of this block.
 - The engines are not held in their columns: the columns need 75% density at
   the 52% core (R04).
 
