@@ -18,8 +18,8 @@ unchanged since), the spare stage and the tree stage at commit ``2f0d93b``
 margins of R17's flow stand: setup margin 25 ps and hold margin 8 ps at
 global route, 5 ps and 8 ps in the ECO stage.
 
-The run had reached the detailed route's ninth pass when this record was
-written. The ECO stage, threshold swaps, GDS, views, own checks and sign-off
+The detailed route had not ended when this record was written (3 h 39 min
+after its start, 22 passes). The ECO stage, threshold swaps, GDS, views, own checks and sign-off
 have not run on R18, so no sign-off figure of R18 exists yet.
 
 2. Spare cells
@@ -84,8 +84,13 @@ store words, which the ECO stage repairs, as it did R17's two.
 =================
 
 Its violation counts after each pass, at 12 threads with the rest of the
-machine partly busy, read 45,832 (28 minutes), 12,595, 11,048, ..., 708,
-..., 400, 286, 271.
+machine partly busy (CI twice, test routes of up to 10 GB), read::
+
+  45832 12595 11048 1581 708 471 400 286 271 159 99 47 33 26 25 17 17 17 12 12 12 4
+
+The first three passes took 28, 33 and 22 minutes and the later ones 5 to
+10 each. Its resident memory peaked at about 27 GB. R17's route, on the
+earlier machine, ended with 0 violations in 146 minutes.
 
 5. Not run
 ==========
