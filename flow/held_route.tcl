@@ -4,9 +4,11 @@
 
 # Sourced by a stage that has the routed database loaded, its edit made and
 # the listed nets' guides in place (global_route -end_incremental), then
-#   held_route $nets $reports/NAME_drc.rpt
-# Run on its own, it reads HELD_DB, routes the nets named one a line in
-# HELD_NETS and writes HELD_OUTPUT, with reports beside it.
+#   held_route $nets $reports/NAME
+# which writes NAME_roundN.rpt (router markers) and NAME_checkN.rpt (check
+# with the held wires back). Run on its own, it reads HELD_DB, routes the
+# nets named one a line in HELD_NETS and writes HELD_OUTPUT, with the
+# reports beside it.
 
 # Release rule, in database units: held metal on these layers within the
 # halo of a blocked pin is released, and a stored access point is clear when
@@ -212,15 +214,13 @@ proc held_round {nets drc_report release} {
     foreach iterm [$net getITerms] { $iterm clearPrefAccessPoints }
   }
 
-
-  # ----------------------------------------------------------------------------
   # Route
-  # ----------------------------------------------------------------------------
-
   puts "held route: [dict size $route] nets to route ([dict size $released] released),\
         [dict size $held] held"
   file delete -force $drc_report
   set start [clock seconds]
+  # The router keeps the design that pin_access or check_drc read in the
+  # last round, held nets regular, unless pin_access reads it again.
   if {!$release} { pin_access }
   set failed [catch {
     detailed_route \
@@ -245,10 +245,7 @@ proc held_round {nets drc_report release} {
     }
   }
 
-  # ----------------------------------------------------------------------------
-  # Checks
-  # ----------------------------------------------------------------------------
-
+  # Held wires unchanged, listed nets routed, no marker
   set changed {}
   dict for {name shapes} $held {
     set wire [[$block findNet $name] getWire]
@@ -285,12 +282,12 @@ proc held_route {nets report_prefix} {
     }
   }
 
-  # The router checks no corner spacing or end-of-line rule against special
-  # wires, so the routed area is checked again with the held wires back.
-  # Nets of a marker that names a routed net are routed in the next round,
-  # without the release rule, since their pins had wires.
-  # check_drc reuses the design that the router read, held nets special,
-  # until pin_access reads the database again.
+  # The router checks no corner spacing or end-of-line keep-out against a
+  # special wire, so the routed area is checked again with the held wires
+  # back. check_drc reuses the design that the router read, held nets
+  # special, until pin_access reads the database again. Nets of a marker
+  # that names a net of the round are routed in the next round, without the
+  # release rule, since their pins had wires.
   set routed   {}
   set released {}
   set minutes  0.0
@@ -303,6 +300,7 @@ proc held_route {nets report_prefix} {
       if {$name ni $routed} { lappend routed $name }
     }
 
+    # Check of the round's wires
     set die [$block getDieArea]
     set xs {}
     set ys {}
@@ -331,7 +329,7 @@ proc held_route {nets report_prefix} {
     close $file
     set markers 0
     set next {}
-    foreach marker [lrange [regexp -all -inline -line {^\s*srcs:.*$} $text] 0 end] {
+    foreach marker [regexp -all -inline -line {^\s*srcs:.*$} $text] {
       set names [lmap {- name} [regexp -all -inline {net:(\S+)} $marker] {set name}]
       set ours 0
       foreach name $names {

@@ -164,11 +164,13 @@ Open:
 - Reroutes in one start (the ECO stage's reroute of every signal net, the
   stateless revision's route stage and local reroute) are not closed. The
   ECO stage can route only the nets whose pins the repair changed, with
-  every other wire held (`make eco FLOW_ECO_ROUTE=held`, `flow/held_route.tcl`);
-  on a small test design the router was seen to check no corner spacing or
-  end-of-line rule against the held wires, so the held route checks the
-  area again and routes again the nets that a marker names. It has not run
-  on this block, and the default stays the full reroute. The stateless
+  every other wire held (`make eco FLOW_ECO_ROUTE=held`, `flow/held_route.tcl`),
+  but that is not ready: on a 17,612-cell test design (40 new buffers,
+  254 nets routed) the held wires came back identical and the router ended
+  with 0 markers, yet the router checks no corner spacing or end-of-line
+  rule against held wires, and a check with the wires back found 73 new
+  markers, then 30 and 16 after two more rounds, never none. It has not
+  run on this block, and the default stays the full reroute. The stateless
   route stage is unchanged. The cause of DRT-1231 at the pins of kept nets
   has not been read on a routed database of this block.
 - The engines are not held in their columns: the columns need 75% density at
