@@ -345,9 +345,11 @@ covered by a run and failing. The findings are listed in the following table.
        reason for release 1.1.
      - the edit on R17 with ``place5035`` taken out of the exceptions, which
        must stop before routing
-     - open: the check is in the stateless edit (``eco/layout.tcl``) and
-       has not yet run on a base; R17's routed database was not at hand when
-       it was written, so it is to be seen stopping on R18 with R17's list
+     - covered on R18's routed database (R17's was not at hand): with
+       ``u_ingress.place5035`` taken out of the list, the edit stopped before
+       writing its database ("removed cells not in [frozen] except:
+       u_ingress.place5035"); with the full list, all five exceptions
+       matched, since R18's placement repair gave the buffer the same name
    * - 21.1
      - A group takes about 6 um of row, so 70 to 100 groups are 1.3 to 1.9% of
        the cell area, not 1%.

@@ -150,8 +150,10 @@ reason = "the state register is only ever written with the six coded states S_ID
 # placement repair whose three loads the patch's logic takes over, so the edit
 # leaves it without a load as well. The names come from the base's synthesis
 # and repair, so they are taken from reports/eco_layout_cells.txt of the edit
-# on the base that is signed off (R17; the edit of R16 removed the first three
-# only).
+# on the base that is signed off. R18's rebuild with spare cells gave the
+# repair buffer the same name as R17's (the edit of R16 removed the first
+# three only). The edit stops before routing when its removed cells and this
+# list differ.
 [frozen]
 start  = "build/flow/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
