@@ -157,13 +157,13 @@ $(ECO_LAYOUT_BUILD)/edit.odb: $(ECO_LAYOUT_BUILD)/edits.tcl $(ECO_LAYOUT_START) 
 # the finish stage reroutes around them (eco/route_fix.tcl, one OpenROAD
 # session a start, at most ECO_FIX_STARTS starts), and fails on any that
 # stands.
-$(ECO_LAYOUT_BUILD)/route.odb: $(ECO_LAYOUT_BUILD)/edit.odb eco/route.tcl $(FLOW_COMMON)
+$(ECO_LAYOUT_BUILD)/route.odb: $(ECO_LAYOUT_BUILD)/edit.odb eco/route.tcl flow/worker_boundary.tcl $(FLOW_COMMON)
 	FLOW_BUILD=$(ECO_LAYOUT_BUILD) \
 	  openroad -exit -no_init -no_splash -threads $(ECO_ROUTE_THREADS) -log $(ECO_LAYOUT_BUILD)/route.log eco/route.tcl
 
 ECO_FIX_STARTS ?= 10
 
-$(ECO_LAYOUT_BUILD)/6_final.odb: $(ECO_LAYOUT_BUILD)/route.odb eco/route_fix.tcl eco/route_finish.tcl \
+$(ECO_LAYOUT_BUILD)/6_final.odb: $(ECO_LAYOUT_BUILD)/route.odb eco/route_fix.tcl eco/route_finish.tcl flow/worker_boundary.tcl \
                                  eco/route_repair.tcl $(FLOW_COMMON)
 	rm -f $(ECO_LAYOUT_BUILD)/route_fix_state.tcl $(ECO_LAYOUT_BUILD)/route_fix.odb $(ECO_LAYOUT_BUILD)/route_fix_*.log
 	start=1; while :; do \

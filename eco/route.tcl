@@ -20,71 +20,33 @@ if {![grt::have_routes]} {
 # Wires to reroute
 # ----------------------------------------------------------------------------
 
-# With the base's wires kept, the router stopped on R16's edit with DRT-1231
-# (u_swap/bank_data[401]_reg/SE without an access point), as the base's ECO
-# stage did before it reroutes every signal net from its guides. The same is
-# done here. A clock net keeps its wires unless the edit left it without
-# them or one of its pins with metal above M1 touches a worker boundary of
-# the router's first pass (every seventh global-route cell line).
+# The edit left every net that it touched without wires. Every net with a
+# pin on a worker boundary of the router's first three passes loses its wires as
+# well, clock nets included (R16's edit stopped with DRT-1231 at
+# u_swap/bank_data[401]_reg/SE otherwise), and every other wire is kept.
+source flow/worker_boundary.tcl
 set block [ord::get_db_block]
-set worker_cells 7
 
-proc worker_lines {coordinates} {
-  set lines {}
-  set index 0
-  foreach coordinate $coordinates {
-    if {$index % $::worker_cells == 0} { lappend lines $coordinate }
-    incr index
-  }
-  return $lines
-}
-
-proc touches_line {low high lines} {
-  foreach line $lines {
-    if {$line >= $low && $line <= $high} { return 1 }
-  }
-  return 0
-}
-
-proc has_routing_metal {mterm} {
-  foreach mpin [$mterm getMPins] {
-    foreach box [$mpin getGeometry] {
-      set layer [$box getTechLayer]
-      if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getName] ne "M1"} { return 1 }
-    }
-  }
-  return 0
-}
-
-set grid    [$block getGCellGrid]
-set columns [worker_lines [$grid getGridX]]
-set rows    [worker_lines [$grid getGridY]]
-
-set signal_count 0
-set clock_count 0
+set edited 0
+set kept   0
+set counts [dict create SIGNAL 0 CLOCK 0]
 foreach net [$block getNets] {
   set type [$net getSigType]
   if {$type in {POWER GROUND}} continue
   set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  if {$type eq "CLOCK"} {
-    set boundary 0
-    foreach iterm [$net getITerms] {
-      if {![has_routing_metal [$iterm getMTerm]]} continue
-      set box [$iterm getBBox]
-      if {[touches_line [$box xMin] [$box xMax] $columns] || [touches_line [$box yMin] [$box yMax] $rows]} {
-        set boundary 1
-        break
-      }
-    }
-    if {!$boundary} continue
-    incr clock_count
-  } else {
-    incr signal_count
+  if {$wire eq "NULL"} {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr edited }
+    continue
   }
+  if {[boundary_pin $net] eq ""} {
+    incr kept
+    continue
+  }
+  dict incr counts [expr {$type eq "CLOCK" ? "CLOCK" : "SIGNAL"}]
   odb::dbWire_destroy $wire
 }
-puts "eco: wires of $signal_count signal nets and $clock_count clock nets removed for the reroute"
+puts "eco: $edited nets of the edit to route, wires of [dict get $counts SIGNAL] signal and\
+      [dict get $counts CLOCK] clock nets on worker boundaries removed, $kept nets kept"
 global_connect
 
 # ----------------------------------------------------------------------------
@@ -97,12 +59,23 @@ global_connect
 # instead.
 file delete -force $reports/eco_layout_drc.rpt
 set route_start [clock seconds]
-detailed_route \
-  -droute_end_iter 20 \
-  -output_drc $reports/eco_layout_drc.rpt \
-  -drc_report_iter_step 10 \
-  -verbose 1
+utl::teeStringBegin
+set failed [catch {
+  detailed_route \
+    -droute_end_iter 20 \
+    -output_drc $reports/eco_layout_drc.rpt \
+    -drc_report_iter_step 10 \
+    -verbose 1
+} message]
+set output [utl::teeStringEnd]
 set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
+if {$failed} {
+  set stops [lsearch -all -inline [split $output "\n"] *DRT-1231*]
+  if {[llength $stops]} {
+    error "the router stopped on kept wires after [format %.1f $route_minutes] minutes: [join $stops {; }]"
+  }
+  error "the router stopped: $message"
+}
 
 set violations 0
 if {[file exists $reports/eco_layout_drc.rpt]} {

@@ -12,11 +12,13 @@
 # starts from route.odb and the route stage's markers, a later one from the
 # previous round's route_fix.odb and markers, up to three rounds.
 #
-# With the other wires kept, the router can stop with DRT-1231 on pins of
+# With the other wires kept, the router stopped with DRT-1231 on pins of
 # nets that kept their wires, far from the markers (on R17's edit two flops
-# of the dispatcher's queue, then three others). The start then ends with
-# exit code 3 after adding those pins to the state, and the next start
-# removes their nets' wires as well. In one session, a second start kept the
+# of the dispatcher's queue, then three others). Each round therefore also
+# removes the wires of every net with a pin on a worker boundary of the
+# router's first three passes (flow/worker_boundary.tcl). Should the router still
+# stop with DRT-1231, the start ends with exit code 3 after adding those
+# pins to the state, and the next start removes their nets' wires as well. In one session, a second start kept the
 # failed start's markers in the router's count (403, then 808 and 1,253), so
 # every start reads the database afresh. A start that meets DRT-1231 only at
 # pins whose nets it had already removed, or stops on anything else, fails.
@@ -84,8 +86,21 @@ dict for {name net} $nets {
     incr removed
   }
 }
+
+# Nets with a pin on a worker boundary of the router's first three passes, as in the
+# route stage
+source flow/worker_boundary.tcl
+set boundary 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [boundary_pin $net] eq ""} continue
+  odb::dbWire_destroy $wire
+  incr boundary
+}
 puts "route fix: round $fix_round, start $fix_starts, [llength $markers] markers,\
-      wires of $removed nets removed (halo [expr {2.0 * $fix_round}] um, [llength $fix_pins] pins)"
+      wires of $removed nets removed (halo [expr {2.0 * $fix_round}] um, [llength $fix_pins] pins)\
+      and of $boundary nets on worker boundaries"
 
 set report $reports/eco_layout_fix.rpt
 file delete -force $report

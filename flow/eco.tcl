@@ -105,30 +105,33 @@ global_route -end_incremental -congestion_report_file $reports/eco_congestion.rp
 # Reroute
 # ----------------------------------------------------------------------------
 
-# FLOW_ECO_ROUTE selects the reroute: "full" routes every signal net again
-# from its guides (R17: 103 minutes on this machine), "held" only the nets
-# whose pins the repair changed, with every other wire held
-# (flow/held_route.tcl), which has not yet run on this block.
+# FLOW_ECO_ROUTE selects the reroute. "full" routes every signal net again
+# from its guides (R17: 103 minutes on this machine). "kept" routes the nets
+# whose pins the repair changed and every net with a pin on a worker boundary
+# of the router's first three passes (flow/worker_boundary.tcl), and keeps every
+# other wire. "held" routes the first kind only, with every other wire held
+# as special wires (flow/held_route.tcl), and has not run on this block.
 set eco_route [expr {[info exists ::env(FLOW_ECO_ROUTE)] ? $::env(FLOW_ECO_ROUTE) : "full"}]
-if {$eco_route ni {full held}} { error "eco: FLOW_ECO_ROUTE is $eco_route, not full or held" }
+if {$eco_route ni {full kept held}} { error "eco: FLOW_ECO_ROUTE is $eco_route, not full, kept or held" }
+source [file dirname [info script]]/worker_boundary.tcl
 
-if {$eco_route eq "held"} {
-
-  set reroute {}
+# Nets that the repair changed
+if {$eco_route in {kept held}} {
+  set reroute [dict create]
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set name [$net getName]
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
     if {![dict exists $routed_pins $name] || [dict get $routed_pins $name] ne [net_pins $net]
         || [$net getWire] eq "NULL"} {
-      lappend reroute $name
+      dict set reroute $name "pins changed"
     }
   }
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getName] ni $reroute} {
-        lappend reroute [$net getName]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $reroute [$net getName]]} {
+        dict set reroute [$net getName] "changed cell"
       }
     }
   }
@@ -136,122 +139,100 @@ if {$eco_route eq "held"} {
   foreach line [split [read $report] \n] {
     foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
       if {[$block findNet $name] eq "NULL"} { error "net $name of the router's report is not in the database" }
-      if {$name ni $reroute} { lappend reroute $name }
+      if {![dict exists $reroute $name]} { dict set reroute $name "route violation" }
     }
   }
   close $report
-  puts "eco: [llength $reroute] nets to route"
+  puts "eco: [dict size $reroute] nets changed by the repair"
+}
+
+if {$eco_route eq "held"} {
 
   global_connect
   source [file dirname [info script]]/held_route.tcl
   set route_start [clock seconds]
-  held_route $reroute $reports/eco_held
+  held_route [dict keys $reroute] $reports/eco_held
   set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
 
 } else {
 
-  # The router's first pass rips up every worker, kept wires included, and
-  # stops with DRT-1231 where a kept wire ends on a pin's M2 metal across a
-  # worker boundary from the pin's access points. Every signal net is
-  # therefore routed again from its guides. A clock net keeps its wires unless
-  # a changed cell is on it, the last route reported it, or one of its pins
-  # with metal above M1 touches a worker boundary of that pass (every seventh
-  # global-route cell line from the origin).
-  set worker_cells 7
-
-  proc worker_lines {coordinates} {
-    set lines {}
-    set index 0
-    foreach coordinate $coordinates {
-      if {$index % $::worker_cells == 0} { lappend lines $coordinate }
-      incr index
-    }
-    return $lines
-  }
-
-  proc touches_line {low high lines} {
-    foreach line $lines {
-      if {$line >= $low && $line <= $high} { return 1 }
-    }
-    return 0
-  }
-
-  set grid    [$block getGCellGrid]
-  set columns [worker_lines [$grid getGridX]]
-  set rows    [worker_lines [$grid getGridY]]
-
-  set routing_pins [dict create]
-  proc has_routing_metal {mterm} {
-    global routing_pins
-    set key "[[$mterm getMaster] getName]/[$mterm getName]"
-    if {![dict exists $routing_pins $key]} {
-      set found 0
-      foreach mpin [$mterm getMPins] {
-        foreach box [$mpin getGeometry] {
-          set layer [$box getTechLayer]
-          if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getName] ne "M1"} { set found 1 }
+  # The router's first three passes route again every wire inside each of their
+  # workers, and stop with DRT-1231 where a kept wire ends on a pin's M2
+  # metal across a worker boundary from the pin's access points. "full"
+  # therefore routes every signal net again, and a clock net keeps its
+  # wires unless a changed cell is on it, the last route reported it, or one
+  # of its pins is on a worker boundary. "kept" removes the wires of the
+  # changed nets and of every net with a pin on a boundary, clock nets
+  # included.
+  if {$eco_route eq "full"} {
+    set reroute [dict create]
+    foreach inst $changed {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+          dict set reroute [$net getName] "changed cell"
         }
       }
-      dict set routing_pins $key $found
     }
-    return [dict get $routing_pins $key]
-  }
-
-  set clock_reroute [dict create]
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-        dict set clock_reroute [$net getName] "changed cell"
+    set report [open $reports/drt_drc.rpt]
+    foreach line [split [read $report] \n] {
+      foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "net $name of the router's report is not in the database" }
+        if {[$net getSigType] eq "CLOCK"} { dict set reroute [$net getName] "route violation" }
       }
     }
-  }
-  set report [open $reports/drt_drc.rpt]
-  foreach line [split [read $report] \n] {
-    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} { error "net $name of the router's report is not in the database" }
-      if {[$net getSigType] eq "CLOCK"} { dict set clock_reroute [$net getName] "route violation" }
-    }
-  }
-  close $report
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [dict exists $clock_reroute [$net getName]]} continue
-    foreach iterm [$net getITerms] {
-      if {![has_routing_metal [$iterm getMTerm]]} continue
-      set box [$iterm getBBox]
-      if {[touches_line [$box xMin] [$box xMax] $columns] || [touches_line [$box yMin] [$box yMax] $rows]} {
-        dict set clock_reroute [$net getName] "pin [$iterm getName] on a worker boundary"
-        break
-      }
-    }
+    close $report
   }
 
-  set signal_count 0
+  set counts [dict create SIGNAL 0 CLOCK 0 kept 0]
   foreach net [$block getNets] {
     set type [$net getSigType]
     if {$type in {POWER GROUND}} continue
-    if {$type eq "CLOCK" && ![dict exists $clock_reroute [$net getName]]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
+    set name [$net getName]
+    if {![dict exists $reroute $name] && ($eco_route eq "kept" || $type eq "CLOCK")} {
+      set pin [boundary_pin $net]
+      if {$pin eq ""} {
+        dict incr counts kept
+        continue
+      }
+      dict set reroute $name "pin $pin on a worker boundary"
+    }
     odb::dbWire_destroy $wire
-    if {$type ne "CLOCK"} { incr signal_count }
+    dict incr counts [expr {$type eq "CLOCK" ? "CLOCK" : "SIGNAL"}]
   }
-  puts "eco: $signal_count signal nets and [dict size $clock_reroute] clock nets rerouted"
-  dict for {name reason} $clock_reroute {
-    puts "eco: clock net $name rerouted, $reason"
+  puts "eco: [dict get $counts SIGNAL] signal nets and [dict get $counts CLOCK] clock nets rerouted,\
+        [dict get $counts kept] nets kept"
+  dict for {name reason} $reroute {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      puts "eco: clock net $name rerouted, $reason"
+    }
   }
 
   global_connect
 
   file delete -force $reports/eco_drc.rpt
   set route_start [clock seconds]
-  detailed_route \
-    -droute_end_iter 64 \
-    -output_drc $reports/eco_drc.rpt \
-    -drc_report_iter_step 10 \
-    -verbose 1
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route \
+      -droute_end_iter 64 \
+      -output_drc $reports/eco_drc.rpt \
+      -drc_report_iter_step 10 \
+      -verbose 1
+  } message]
+  set output [utl::teeStringEnd]
   set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
+  if {$failed} {
+    set stops [lsearch -all -inline [split $output "\n"] *DRT-1231*]
+    if {[llength $stops]} {
+      error "eco: the router stopped on kept wires after [format %.1f $route_minutes] minutes: [join $stops {; }]"
+    }
+    error "eco: the router stopped: $message"
+  }
 
 }
 

@@ -145,7 +145,7 @@ final: $(FLOW_BUILD)/6_final.odb
 $(FLOW_BUILD)/route.spef: $(FLOW_BUILD)/route.odb flow/extract.tcl $(FLOW_COMMON)
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/extract.log flow/extract.tcl
 
-$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.spef flow/eco.tcl flow/held_route.tcl flow/ports.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/route.spef flow/eco.tcl flow/held_route.tcl flow/worker_boundary.tcl flow/ports.tcl $(FLOW_COMMON)
 	openroad -exit -no_init -no_splash -threads $(FLOW_ECO_THREADS) -log $(FLOW_BUILD)/eco.log flow/eco.tcl
 
 # Threshold swaps on the paths that the repair left under its margin. A swap
