@@ -323,7 +323,10 @@ covered by a run and failing. The findings are listed in the following table.
        Six hours stays the aim, and the measured time is recorded.
      - one ``make signoff`` from an empty build folder, with each step's time
        and peak memory
-     - open: R18
+     - open: R18's detailed route took 287 minutes with other work beside
+       it. The kept reroute (``flow/worker_boundary.tcl``) ran R18's ECO stage
+       in one start through the router's first three passes, which took 61
+       minutes, nearly a full reroute's; the whole command has not run
    * - 19
      - **A sign-off beside a route does not fit in 47 GB.** Detailed routes
        peak at 27 to 30 GB. The first route of R17s was stopped by the kernel

@@ -2,9 +2,9 @@
 .. r18_spares.rst : base revision rebuilt with spare cells
 .. ===========================================================================
 
-=========================================
-R18 Base Revision with Spare Cells, Begun
-=========================================
+==========================================
+R18 Base Revision with Spare Cells, Routed
+==========================================
 
 1. Run
 ======
@@ -18,9 +18,10 @@ unchanged since), the spare stage and the tree stage at commit ``2f0d93b``
 margins of R17's flow stand: setup margin 25 ps and hold margin 8 ps at
 global route, 5 ps and 8 ps in the ECO stage.
 
-The detailed route had not ended when this record was written (3 h 39 min
-after its start, 22 passes). The ECO stage, threshold swaps, GDS, views, own checks and sign-off
-have not run on R18, so no sign-off figure of R18 exists yet.
+The detailed route ended with 0 violations after 44 passes and 4 h 47 min.
+The ECO stage was then run three times (section 5) and had not ended when
+this record was written, so the threshold swaps, GDS, views, own checks and
+sign-off have not run on R18, and no sign-off figure of R18 exists yet.
 
 2. Spare cells
 ==============
@@ -68,8 +69,9 @@ global route        8         0 overflow, setup     0 overflow, setup
 worst region        \-        66.0% routed          67.0% at global route
                                                     (north-west gap,
                                                     spares 36.1 um2)
-detailed route      12        146 min, 0            see section 4
-                              violations
+detailed route      12        146 min, 0            287 min, 0 violations
+                              violations            after 44 passes,
+                                                    27.7 GB peak
 =================== ========= ===================== =====================
 
 The tree stage ran with the 1,386 spares in place, without ODB-0370, and
@@ -86,14 +88,72 @@ store words, which the ECO stage repairs, as it did R17's two.
 Its violation counts after each pass, at 12 threads with the rest of the
 machine partly busy (CI twice, test routes of up to 10 GB), read::
 
-  45832 12595 11048 1581 708 471 400 286 271 159 99 47 33 26 25 17 17 17 12 12 12 4
+  45832 12595 11048 1581 708 471 400 286 271 159 99 47 33 26 25 17 17 17
+  12 12 12 4 4 4 4 4 4 3 3 3 3 2 2 2 2 1 1 1 1 1 1 1 1 0
 
-The first three passes took 28, 33 and 22 minutes and the later ones 5 to
-10 each. Its resident memory peaked at about 27 GB. R17's route, on the
-earlier machine, ended with 0 violations in 146 minutes.
+The first three passes took 28, 34 and 29 minutes, and the last, which
+reached 0, 29 minutes; the router's own last line reads 4 h 47 min elapsed
+and 27.7 GB peak, with 0 antenna violations. R17's route, on the earlier
+machine, ended with 0 violations in 146 minutes. About 1.5 hours went to
+passes 12 to 44, which cleared the last 47 violations a few at a time.
 
-5. Not run
+5. ECO stage
+============
+
+The ECO stage's repair on R18's extraction changed 21 cells (42 nets), far
+fewer than the 60,889 signal nets that its default reroute (``full``)
+routes again. Three runs were made, each at 14 threads:
+
+================== ================ ======================================
+Reroute            Nets rerouted    Result
+================== ================ ======================================
+full               60,889 signal,   first pass 30.4 min, 46,950
+                   181 clock        violations; stopped by hand after it
+                                    for the trial below
+kept, offset 0     1,683 signal,    passes 1 and 2: 18.6 min each, 14,546
+                   181 clock        and 1,370 violations; stopped at the
+                                    start of pass 3 with DRT-1231
+kept, offsets 0,   3,913 signal,    passes 1 to 10: 27.5, 24.1, 9.9, 8.0,
+-2 and -5          272 clock        3.8, 3.1, 3.4, 9.0, 8.8 and 6.1 min;
+                                    21,559, 1,985, 1,321, 280, 131, 116,
+                                    92, 47, 37 and 37 violations, the
+                                    11th at 34; no DRT-1231
+================== ================ ======================================
+
+``kept`` removes the wires of the nets that the repair changed and of
+every net with a pin whose metal above M1 touches a worker boundary of the
+router's first three passes (``flow/worker_boundary.tcl``), and keeps every
+other wire. The cause of DRT-1231 was read on R18: the pin
+``g_engine[1].u_engine/out_slots[69]_reg/SI`` of an ``SDFHx1`` (M2 pin
+metal from x = 196,535 to 196,664 nm) spans global-route line 345 (x =
+196,650 nm). Line 345 is a worker boundary of the third pass (workers of 7
+cells shifted by -5), and not of the first, so the first trial, which
+looked only at the first pass's boundaries, kept that pin's net. The second
+trial covers the three shifts and passed the third pass.
+
+The first three passes cost nearly what a full route's do (61 minutes
+here, against 90 in the base route and 30 for the first pass of ``full``),
+so they appear to route again the kept wires inside each worker as well.
+The later passes, which have far fewer violations to clear, had not ended
+when this was written.
+
+6. Stateless edit and its frozen exceptions
+===========================================
+
+The stateless edit (``eco/layout.tcl``) ran on R18's routed database
+before its ECO stage, with R17's exception list: all five exceptions
+matched R18's added and removed cells, since R18's placement repair gave
+the removed buffer the same name as R17's (``u_ingress.place5035``). With
+that name taken out of the list, the edit stopped before writing its
+database::
+
+  Error: layout.tcl, 485 eco: removed cells not in [frozen] except: u_ingress.place5035;
+  exceptions that match no added or removed cell:
+
+The list therefore stays as it was, with its reason renewed.
+
+7. Not run
 ==========
 
-The ECO stage, threshold swaps, GDS, views, own checks and sign-off of R18,
-and the stateless revision on R18.
+The end of the ECO stage, the threshold swaps, GDS, views, own checks and
+sign-off of R18, and the stateless revision's route and sign-off on R18.

@@ -151,28 +151,35 @@ Open:
   busy one (each self-test seen to fail on its broken copies), the
   stateless edit's check of its removed cells against the frozen
   exceptions, and `make signoff` running the stateless edit beside the
-  base's checks and sign-off with each step's time and peak memory. Run R18
-  (`runs/r18_spares.rst`) rebuilt the base with spares from an empty build
-  folder through the tree stage and global route; its later stages, both
-  sign-offs and the stateless revision on it have not run.
+  base's checks and sign-off with each step's time and peak memory. The
+  stateless edit was seen to stop before routing when its removed cells and
+  the frozen exceptions differ. Run R18 (`runs/r18_spares.rst`) rebuilt the
+  base with spares from an empty build folder through detailed route (0
+  violations after 44 passes, 4 h 47 min with other work beside it); its ECO
+  stage had not ended, and its later stages, both sign-offs and the
+  stateless revision on it have not run.
 - Time from an empty build folder: `make signoff` from a clean clone of
   commit `370a61b` rebuilt the base to GDS in 5.98 hours on this machine
   (detailed route 2 h 48 min, ECO stage 1 h 43 min) and passed its sign-off
   with R17's figures; its stateless part did not finish. The 5.0 hours
   recorded for R17 were measured on an earlier machine. Both revisions have
   not been built from an empty build folder in one command.
-- Reroutes in one start (the ECO stage's reroute of every signal net, the
-  stateless revision's route stage and local reroute) are not closed. The
-  ECO stage can route only the nets whose pins the repair changed, with
-  every other wire held (`make eco FLOW_ECO_ROUTE=held`, `flow/held_route.tcl`),
-  but that is not ready: on a 17,612-cell test design (40 new buffers,
-  254 nets routed) the held wires came back identical and the router ended
-  with 0 markers, yet the router checks no corner spacing or end-of-line
-  rule against held wires, and a check with the wires back found 73 new
-  markers, then 30 and 16 after two more rounds, never none. It has not
-  run on this block, and the default stays the full reroute. The stateless
-  route stage is unchanged. The cause of DRT-1231 at the pins of kept nets
-  has not been read on a routed database of this block.
+- Reroutes in one start are not closed. The router stopped with DRT-1231
+  where a kept wire ends on a pin's M2 metal across a worker boundary of its
+  first three passes (7 global-route cells, shifted by 0, -2 and -5) from
+  the pin's access points; on R18 the pin was the scan input of
+  `g_engine[1].u_engine/out_slots[69]_reg`, on a boundary of the third
+  pass. `make eco FLOW_ECO_ROUTE=kept` and the stateless route stage and
+  local reroute now remove the wires of the changed nets and of every net
+  with a pin on such a boundary (`flow/worker_boundary.tcl`, about 4,200
+  nets on R18) and keep the others. On R18's ECO stage it passed the three
+  passes in one start, but they took 61 minutes, nearly what a full
+  reroute's take, and the run had not ended when this was written. The
+  stateless route stage has not run in this form. The ECO stage's default
+  stays `full`. The held route (`FLOW_ECO_ROUTE=held`,
+  `flow/held_route.tcl`) left new spacing markers against held wires on a
+  17,612-cell test design (73, 30 and 16 over three rounds) and has not run
+  on this block.
 - The engines are not held in their columns: the columns need 75% density at
   the 52% core (R04).
 
