@@ -557,10 +557,12 @@ cluster at its edge, as sign-off's skew rule for port registers needs.
 
 Synthesis gives one gate to each enable, with up to 256 registers behind it.
 Before the tree is built, each gate with more than 12 registers is cloned, so
-that every copy (``ICGx2``) drives at most 12 registers placed together from
-the centre of their group. The tree is then built on the two clock ports only,
-and every gate sits as a leaf of that one tree. The SRAM gates drive their
-25 fF clock pins with ``ICGx4``.
+that every copy drives at most 12 registers placed together from the centre
+of their group. The tree is then built on the two clock ports only, and every
+gate sits as a leaf of that one tree. Once the tree is built, each leaf gate is
+sized by its count of registers: ``ICGx1`` up to 2, ``ICGx2`` up to 8 and
+``ICGx3`` above (leaf buffers ``BUFx2``, ``BUFx3`` and ``BUFx4`` up to 4, 8 and
+above). The SRAM gates drive their 25 fF clock pins with ``ICGx4``.
 
 Sign-off holds the slew at every register clock pin to 60 ps at TT. The tree
 holds the SRAM clock pins to 100 ps at TT instead. The SRAM views are
