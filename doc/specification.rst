@@ -363,6 +363,11 @@ south centre        within the band   APB registers, crossings, reset synchroniz
 The store row fills 133 um of the 197 um width. Its two channels and three
 gaps take the remaining 64 um.
 
+The table gives the plan from which the budgets of section 6 were derived.
+The frozen floorplan has a core 215.1 um wide, and its floorplan stage reports
+gaps of 42.8 um (west), 22.0 um (middle) and 8.7 um (east), with channels of
+4.3 um. Region densities are measured on that floorplan by ``make regions``.
+
 5.3 Pins
 --------
 
