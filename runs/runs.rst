@@ -51,12 +51,25 @@ R18   spares       global route 11.8    \-      -23.3   0        0     \-       
 R01 is the netlist as synthesized. The hold figures up to R05 are with ideal
 clocks and say little before the clock tree. From R06 on, setup is at SS and
 hold at FF, with propagated clocks. R07's DRC figure is the detailed router's
-own count when the work stopped, not a sign-off result. The figures of R08
-and R09 are the sign-off command's on extracted parasitics, and their DRC
-figure is the one routing short that the command reports (the DRC deck itself
-passed). R09 and R11 were signed off as routed, without their ECO stage,
-and R11's DRC figure is the sign-off's. R10, R12 and R13 stopped at global route.
-R11e is the ECO stage on R11, with the stage's own figures on its own
+own count when the work stopped, not a sign-off result. The figures of R08 and
+R09 are the sign-off command's on extracted parasitics, and their DRC figure
+is the one routing short that the command reports (the DRC deck itself
+passed). R09 and R11 were signed off as routed, without their ECO stage, and
+R11's DRC figure is the sign-off's. R10, R12, R13 and R15 stopped at global
+route. R11e is the ECO stage on R11, with the stage's own figures on its own
 extraction. R14's figures are the sign-off command's on its final database,
 after the ECO and threshold-swap stages, and its hold figure is the shift
-mode's (func: +7.4 ps). R15 stopped at global route. R16's figures are the sign-off command's on its final database, which passed sign-off in both modes (its hold figure holds in both). R16s is the stateless revision edited into R16, with the route stage's own figures; its sign-off fails equivalence on register names. R16s2 is the same edit with the patched RTL's register names, and its figures are the sign-off command's, which passed in both modes. R17 is the base rebuilt from an empty build folder with the decode counter fix in the bit parser (R16's flow), and its figures are the sign-off command's, which passed in both modes. R17s is the stateless revision's edit of R17 (81 cells added, 4 removed), routed clean by the local reroute after the route stage's 2 markers; its figures are the sign-off command's, which passed in both modes with the release bars. R18 is the base rebuilt with spare cells, with the global-route stage's own figures; its detailed route ended with 0 violations, and its ECO stage had not ended when the table was written. R04 is an experiment that was not kept.
+mode's (func: +7.4 ps). R16's figures are the sign-off command's on its final
+database, which passed sign-off in both modes (its hold figure holds in both).
+R16s is the stateless revision edited into R16, with the route stage's own
+figures; its sign-off fails equivalence on register names. R16s2 is the same
+edit with the patched RTL's register names, and its figures are the sign-off
+command's, which passed in both modes. R17 is the base rebuilt from an empty
+build folder with the decode counter fix in the bit parser (R16's flow), and
+its figures are the sign-off command's, which passed in both modes. R17s is
+the stateless revision's edit of R17 (81 cells added, 4 removed), routed clean
+by the local reroute after the route stage's 2 markers; its figures are the
+sign-off command's, which passed in both modes with the release bars. R18 is
+the base rebuilt with spare cells, with the global-route stage's own figures;
+its detailed route ended with 0 violations, and its ECO stage had not ended
+when the table was written. R04 is an experiment that was not kept.
