@@ -126,8 +126,9 @@ $(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/cts.odb flow/global_route.tcl flow/clock_ba
 FLOW_ROUTE_THREADS ?= 12
 FLOW_ECO_THREADS   ?= 14
 
-# Reroute of the ECO stage: full or held (flow/eco.tcl)
-FLOW_ECO_ROUTE ?= full
+# Reroute of the ECO stage: kept, full or held (flow/eco.tcl). R18's ECO
+# stage routed clean in one start with kept (136 minutes).
+FLOW_ECO_ROUTE ?= kept
 export FLOW_ECO_ROUTE
 
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/grt.odb flow/detail_route.tcl $(FLOW_COMMON)
