@@ -294,8 +294,8 @@ covered by a run and failing. The findings are listed in the following table.
        rebuilt base
      - the floorplan check's self-test covered, both copies failing (and two
        more copies in scan shift's self-test); the tree stage's scan reorder
-       on R18 passed with the 84 spare flops left out; scan shift on the
-       routed R18 open
+       on R18 passed with the 84 spare flops left out; scan shift passed on
+       the routed R18 with the spares left out of every chain
    * - 17
      - **The tree stage cannot run with dont_touch spare flops or open spare
        gates.** A ``dont_touch`` spare flop stops the tree builder
@@ -335,7 +335,9 @@ covered by a run and failing. The findings are listed in the following table.
      - serious
      - Sign-off runs only beside steps that do not route.
      - the same ``make signoff`` run, with peak memory per step
-     - open: R18
+     - covered for the base: in R18's ``make signoff`` the sign-off (14.3 GB
+       peak) ran beside the stateless edit (2.9 GB) only; the stateless
+       route and sign-off have not run in that command
    * - 20
      - **The stateless revision's frozen exceptions will not match a rebuilt
        base.** The exceptions name ``u_ingress.place5035``, a repair buffer of
@@ -360,8 +362,9 @@ covered by a run and failing. The findings are listed in the following table.
      - Region densities count the spares, which add about 0.8 points per grid
        cell, and stay within 70%.
      - the spare stage's area share, and the region densities with spares
-     - area covered by the spare stage of R18: 84 groups, 1.85% of the cell
-       area; region densities open: R18
+     - covered by R18: the spare stage's 84 groups are 1.85% of the cell
+       area, and the routed region densities with spares reach 67.1% at
+       worst (north-west gap, 36.1 um2 of spares), every region within 70%
    * - 21.2
      - The freest sites after global placement are the rows kept for the
        tree's gate copies and hold cells.

@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ==========================================
-R18 Base Revision with Spare Cells, Routed
+R18 Base Revision with Spare Cells, Signed
 ==========================================
 
 1. Run
@@ -19,9 +19,11 @@ margins of R17's flow stand: setup margin 25 ps and hold margin 8 ps at
 global route, 5 ps and 8 ps in the ECO stage.
 
 The detailed route ended with 0 violations after 44 passes and 4 h 47 min.
-The ECO stage was then run three times (section 5) and had not ended when
-this record was written, so the threshold swaps, GDS, views, own checks and
-sign-off have not run on R18, and no sign-off figure of R18 exists yet.
+The ECO stage ran three times (section 5); the third, with the reroute that
+keeps every wire off the changed nets and the router's worker boundaries
+(``FLOW_ECO_ROUTE=kept``), routed clean in one start. The threshold swaps,
+GDS, views, own checks and sign-off then ran in one ``make signoff`` at
+commit ``738514f``, whose base steps are reported here.
 
 2. Spare cells
 ==============
@@ -72,6 +74,16 @@ worst region        \-        66.0% routed          67.0% at global route
 detailed route      12        146 min, 0            287 min, 0 violations
                               violations            after 44 passes,
                                                     27.7 GB peak
+ECO stage           14        77 min (reroute 72,   142 min (reroute
+                              full), setup -9.1 ps, 136.5, kept), setup
+                              hold +7.1 ps, 23      -23.3 ps, hold +8.1
+                              cells changed         ps, 21 cells changed,
+                                                    30.7 GB peak
+threshold swaps     8         4 min, 22 cells,      8 min, 35 cells,
+                              setup +11.1 ps        setup +9.5 ps
+final stage, GDS    8         0.5 min               1.5 min
+views, own checks   2         16 min                views 12.8 min, own
+                                                    checks 12.6 min
 =================== ========= ===================== =====================
 
 The tree stage ran with the 1,386 spares in place, without ODB-0370, and
@@ -113,12 +125,29 @@ full               60,889 signal,   first pass 30.4 min, 46,950
 kept, offset 0     1,683 signal,    passes 1 and 2: 18.6 min each, 14,546
                    181 clock        and 1,370 violations; stopped at the
                                     start of pass 3 with DRT-1231
-kept, offsets 0,   3,913 signal,    passes 1 to 10: 27.5, 24.1, 9.9, 8.0,
--2 and -5          272 clock        3.8, 3.1, 3.4, 9.0, 8.8 and 6.1 min;
-                                    21,559, 1,985, 1,321, 280, 131, 116,
-                                    92, 47, 37 and 37 violations, the
-                                    11th at 34; no DRT-1231
+kept, offsets 0,   3,913 signal,    0 violations after 15 passes in one
+-2 and -5          272 clock        start, 136.5 min; no DRT-1231
 ================== ================ ======================================
+
+The third run's passes took 27.5, 24.1, 9.9, 8.0, 3.8, 3.1, 3.4, 9.0, 8.8
+and 6.1 minutes up to the tenth, and its violation counts read::
+
+  21559 1985 1321 280 131 116 92 47 37 37 34 34 1 1 0
+
+The stage's own figures on its extraction, before and after the repair and
+reroute, and after the threshold swaps (35 cells to SLVT), read (ps):
+
+=================== ========== ========== ========== ==========
+Point               Setup SS   Hold SS    Setup FF   Hold FF
+=================== ========== ========== ========== ==========
+routed, before ECO  -38.7      +25.8      +247.5     +3.6
+after ECO           -23.3      +26.1      +246.9     +8.1
+after swaps         +9.5       +26.1      +246.9     +8.1
+=================== ========== ========== ========== ==========
+
+Setup lost 50 ps from global route (+11.8 ps) to the routed extraction,
+against 22 ps in R17 (+17.4 to -4.5 ps). The paths were not read in this
+run. The swaps recovered it with 35 cells, against R17's 22.
 
 ``kept`` removes the wires of the nets that the repair changed and of
 every net with a pin whose metal above M1 touches a worker boundary of the
@@ -129,13 +158,14 @@ metal from x = 196,535 to 196,664 nm) spans global-route line 345 (x =
 196,650 nm). Line 345 is a worker boundary of the third pass (workers of 7
 cells shifted by -5), and not of the first, so the first trial, which
 looked only at the first pass's boundaries, kept that pin's net. The second
-trial covers the three shifts and passed the third pass.
+trial covers the three shifts and met no DRT-1231 in any pass.
 
 The first three passes cost nearly what a full route's do (61 minutes
 here, against 90 in the base route and 30 for the first pass of ``full``),
 so they appear to route again the kept wires inside each worker as well.
-The later passes, which have far fewer violations to clear, had not ended
-when this was written.
+The whole route took 136.5 minutes, against R17's 72 for ``full`` on the
+earlier machine, so keeping wires gave one start but no time on this
+block.
 
 6. Stateless edit and its frozen exceptions
 ===========================================
@@ -152,8 +182,56 @@ database::
 
 The list therefore stays as it was, with its reason renewed.
 
-7. Not run
+7. Sign-off
+===========
+
+``make signoff`` at commit ``738514f`` found every stage up to the GDS
+built, wrote the views (12.8 minutes) and ran the own checks, each passing:
+scan shift through every chain, reset simulation, metrics and regions. Its
+base step ran ``signoff run signoff/lzs_decomp.toml``, which ended SIGNOFF
+PASS in 20.5 minutes at 14.3 GB peak, the lock and record checks among its
+29:
+
+::
+
+  PASS  drc          3 of 3 items passed, 1046 s
+  PASS  ir           2 of 2 items passed, 1087 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS lzs_decomp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The routed block is shown below.
+
+.. image:: r18_routed.png
+
+The worst slack by mode and corner is given in the following
+table (ps), from the command's timing reports.
+
+====== ======== ======== ======== ======== ======== ========
+Mode   Setup SS Hold SS  Setup TT Hold TT  Setup FF Hold FF
+====== ======== ======== ======== ======== ======== ========
+func   +9.5     +26.1    +172.8   +15.5    +247.9   +8.1
+shift  +109.4   +26.1    +205.8   +15.5    +252.4   +8.1
+====== ======== ======== ======== ======== ======== ========
+
+``make metrics`` reads these register latencies of ``clk`` (ps) in
+``func``, within both limits at every corner:
+
+::
+
+  corner    mean      min      max     skew
+  SS       273.8    252.7    289.6     36.9
+  TT       214.5    202.2    225.7     23.6
+  FF       183.0    171.7    193.8     22.1
+
+The worst clock slew is 83.1 ps at TT, at the clock pin of context bank
+S1 (``g_store[1].u_store/u_ram``), within the 100 ps bar that specification
+section 11 sets for SRAM clock pins (R17: 80.5 ps). ``make regions`` reads
+67.1% in the north-west gap, the worst region, with its 36.1 um2 of spares
+counted, and every region within 70%. Utilization is 58.30% routed with
+spares counted, and the SLVT share 5.83% (5.89% without spares).
+
+8. Not run
 ==========
 
-The end of the ECO stage, the threshold swaps, GDS, views, own checks and
-sign-off of R18, and the stateless revision's route and sign-off on R18.
+The stateless revision's route and sign-off on R18 (R18s), and the release
+runs (``--record``, ``--release``) of R18.

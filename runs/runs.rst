@@ -45,7 +45,7 @@ R16s  stateless    routed       15.1    0       8.0     0        0     \-       
 R16s2 stateless    routed       15.1    0       8.0     0        0     9,732     62,745   r16s2_stateless_eco
 R17   decode fix   routed       11.1    0       7.1     0        0     9,707     62,432   r17_signoff
 R17s  stateless    routed       6.5     0       7.0     0        0     9,714     62,509   r17s_stateless_eco
-R18   spares       global route 11.8    \-      -23.3   0        0     \-        \-       r18_spares
+R18   spares       routed       9.5     0       8.1     0        0     9,874     63,831   r18_spares
 ===== ============ ============ ======= ======= ======= ======== ===== ========= ======== ======================
 
 R01 is the netlist as synthesized. The hold figures up to R05 are with ideal
@@ -70,6 +70,7 @@ its figures are the sign-off command's, which passed in both modes. R17s is
 the stateless revision's edit of R17 (81 cells added, 4 removed), routed clean
 by the local reroute after the route stage's 2 markers; its figures are the
 sign-off command's, which passed in both modes with the release bars. R18 is
-the base rebuilt with spare cells, with the global-route stage's own figures;
-its detailed route ended with 0 violations, and its ECO stage had not ended
-when the table was written. R04 is an experiment that was not kept.
+the base rebuilt with spare cells and its ECO stage rerouted with wires kept;
+its figures are the sign-off command's in both modes, with the 1,386 spare
+cells counted in area and cells (global route: setup +11.8 ps, hold -23.3 ps).
+R04 is an experiment that was not kept.

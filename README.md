@@ -153,11 +153,15 @@ Open:
   exceptions, and `make signoff` running the stateless edit beside the
   base's checks and sign-off with each step's time and peak memory. The
   stateless edit was seen to stop before routing when its removed cells and
-  the frozen exceptions differ. Run R18 (`runs/r18_spares.rst`) rebuilt the
-  base with spares from an empty build folder through detailed route (0
-  violations after 44 passes, 4 h 47 min with other work beside it); its ECO
-  stage had not ended, and its later stages, both sign-offs and the
-  stateless revision on it have not run.
+  the frozen exceptions differ. Run R18 (`runs/r18_spares.rst`), the base
+  rebuilt with spares from an empty build folder, passes the whole `signoff
+  run` of `signoff/lzs_decomp.toml` (SIGNOFF PASS in `func` and `shift`,
+  `make signoff` at commit `738514f`) and every own check: setup +9.5 ps at
+  SS, hold +15.5 ps at TT and +8.1 ps at FF, insertion 289.6 ps, register
+  skew 36.9 / 23.6 / 22.1 ps, worst region 67.1% with spares counted, 63,831
+  cells of which 1,386 are spares. Its detailed route took 4 h 47 min with
+  other work beside it and its ECO stage 142 minutes. The stateless revision
+  on R18 and the release runs of R18 have not run.
 - Time from an empty build folder: `make signoff` from a clean clone of
   commit `370a61b` rebuilt the base to GDS in 5.98 hours on this machine
   (detailed route 2 h 48 min, ECO stage 1 h 43 min) and passed its sign-off
@@ -172,11 +176,12 @@ Open:
   pass. `make eco FLOW_ECO_ROUTE=kept` and the stateless route stage and
   local reroute now remove the wires of the changed nets and of every net
   with a pin on such a boundary (`flow/worker_boundary.tcl`, about 4,200
-  nets on R18) and keep the others. On R18's ECO stage it passed the three
-  passes in one start, but they took 61 minutes, nearly what a full
-  reroute's take, and the run had not ended when this was written. The
-  stateless route stage has not run in this form. The ECO stage's default
-  stays `full`. The held route (`FLOW_ECO_ROUTE=held`,
+  nets on R18) and keep the others. R18's ECO stage routed clean in one
+  start this way (15 passes, 136.5 minutes), and `kept` is now the ECO
+  stage's default. It saved no time: the router's first three passes took
+  61 minutes, nearly what a full reroute's take, since they appear to route
+  the kept wires again inside each worker. The stateless route stage has not
+  run in this form. The held route (`FLOW_ECO_ROUTE=held`,
   `flow/held_route.tcl`) left new spacing markers against held wires on a
   17,612-cell test design (73, 30 and 16 over three rounds) and has not run
   on this block.
