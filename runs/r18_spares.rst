@@ -109,6 +109,15 @@ and 27.7 GB peak, with 0 antenna violations. R17's route, on the earlier
 machine, ended with 0 violations in 146 minutes. About 1.5 hours went to
 passes 12 to 44, which cleared the last 47 violations a few at a time.
 
+The router's marker reports after passes 10, 20, 30 and 40 were read
+afterwards. From the tenth pass on, 97 of 99 markers lie in one spot, x = 80
+to 100 um and y = 10 to 30 um, and 135 of the 151 nets that they name belong
+to engine 2's bit parser. The rest are spacings to the ``VSS`` and ``VDD``
+via stacks of the M5 straps on M3 and M4. Cells fill 49% to 63% of each
+5 um bin there, against 80% to 92% in the densest bins elsewhere, so the
+crowding is in the parser's wiring, not its cell area. R17s's two stubborn
+markers (``runs/r17s_stateless_eco.rst``) were in the same parser.
+
 5. ECO stage
 ============
 
@@ -146,8 +155,33 @@ after swaps         +9.5       +26.1      +246.9     +8.1
 =================== ========== ========== ========== ==========
 
 Setup lost 50 ps from global route (+11.8 ps) to the routed extraction,
-against 22 ps in R17 (+17.4 to -4.5 ps). The paths were not read in this
-run. The swaps recovered it with 35 cells, against R17's 22.
+against 22 ps in R17 (+17.4 to -4.5 ps). The swaps recovered it with 35
+cells, against R17's 22. The paths were read afterwards on ``grt.odb``
+(global-route estimate) and ``route.odb`` with its SPEF, at SS. The eight
+routed endpoints below 0 are all in engine 2's bit parser, and all eight
+paths start at its ``head_reg``, whose fan-out tree crosses the spot where
+the detailed route's last markers stood. The worst, ``head_reg`` to
+``token_error_reg``, went from +33.3 to -38.7 ps:
+
+=================================== =========== =========== ===========
+Part of the path                    Global      Routed      Slack lost
+                                    route (ps)  (ps)        (ps)
+=================================== =========== =========== ===========
+``head_reg`` and ``place7167``      134.9       136.1       1.2
+wire ``place7167/Y`` to
+``place7166/A`` (66 loads)          57.5        95.6        38.1
+``place7166`` (input slew 190 and
+297 ps)                             94.5        106.5       12.0
+twelve later stages                 688.7       709.4       20.7
+clock arrivals, launch and capture  \-          \-          -2.1
+setup time                          30.7        32.8        2.1
+total                               \-          \-          72.0
+=================================== =========== =========== ===========
+
+The two buffers of ``head_reg``'s fan-out tree stand 21.6 um apart, at x =
+100.0 and 78.4 um, y = 21 um, across the crowded spot, and the routed wire
+between them is slower by two thirds. The loss is in the wiring of that
+spot, not in the clock.
 
 ``kept`` removes the wires of the nets that the repair changed and of
 every net with a pin whose metal above M1 touches a worker boundary of the
