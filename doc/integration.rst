@@ -120,9 +120,10 @@ from the routed database by ``make pin-order`` and must not be edited by hand.
 ``make pin-order-check`` regenerates it from the database and fails if the
 committed table differs, so a pin that moves is seen. The current table is
 taken from the routed database of run R11, and the final databases of runs
-R16 and R17 match it. The stateless revision keeps the
+R16, R17 and R18 match it. The stateless revision keeps the
 ports, and its ECO must leave every pin in place, which ``make pin-order-check``
-on its final database shows.
+on its final database shows (``PIN_ORDER_DB=build/eco_layout/6_final.odb``,
+run on R18s).
 
 The edges and layers are set by the floorplan stage. It places the signal
 pins of each edge in the order of the interface specification's port table
@@ -171,8 +172,8 @@ all                    shift   0 to 3.0 ns      0 to 3.0 ns
 
 The block's clock insertion delay is limited to 350 ps at SS (target 300 ps),
 so that buses to the packet buffer and the IPsec engine, whose trees run 330 to
-350 ps, need no retiming. The routed tree of run R17 reads 290.6 ps at SS,
-with 42.1 ps of register skew.
+350 ps, need no retiming. The routed tree of run R18 reads 289.6 ps at SS,
+with 36.9 ps of register skew.
 
 5. Clocks and Resets
 ====================
@@ -261,15 +262,15 @@ cells twice the block's 5% cell derate at every corner (late 1.10, early
 The figures that rest on these views are listed in the following table.
 
 ============================== ==================== ========================================
-Figure                         R17, whole block     Dependence on the SRAM views
+Figure                         R18, whole block     Dependence on the SRAM views
 ============================== ==================== ========================================
-setup at SS                    +11.1 ps             SRAM read and store paths use the typical
+setup at SS                    +9.5 ps              SRAM read and store paths use the typical
                                                     access time, derated by 10%
-hold at FF                     +7.1 ps              the SRAM inputs' 50 ps hold is the
+hold at FF                     +8.1 ps              the SRAM inputs' 50 ps hold is the
                                                     typical view's, and the hold buffers in
                                                     front of them are sized to it
-power                          64.35 mW             macro power of section 6
-static IR drop                 1.36% / 1.11%        macro power of section 6
+power                          64.38 mW             macro power of section 6
+static IR drop                 1.36% / 1.13%        macro power of section 6
 ============================== ==================== ========================================
 
 No timed path runs from a port to an SRAM or from an SRAM to a port (checked
@@ -277,7 +278,7 @@ with OpenSTA on R11's placed database in ``func``), so the port arcs of the
 block's Liberty views do not depend on the SRAM views. For the integrator this
 means that the block's timing, power and IR figures must be run again with
 characterized SRAM views at every corner before the chip is signed off. The
-block's setup slack at SS is 11.1 ps in R17, so a slower real SRAM can make its
+block's setup slack at SS is 9.5 ps in R18, so a slower real SRAM can make its
 paths fail, and the chip's power budget should carry the block's power as an
 estimate.
 
@@ -340,8 +341,8 @@ apart from the SRAMs' typical view (section 7).
 
 The stateless revision has the same list of views. They are written by the
 same rules from the revision's final database, by ``make eco-views`` into
-``build/eco_layout/views``, and each passed its completeness check for run
-R17s. The pin order, the macro power
+``build/eco_layout/views``, and each passed its completeness check for runs
+R17s and R18s. The pin order, the macro power
 assumptions and the SRAM estimates of sections 4, 6 and 7 hold for both
 revisions.
 
