@@ -323,10 +323,15 @@ covered by a run and failing. The findings are listed in the following table.
        Six hours stays the aim, and the measured time is recorded.
      - one ``make signoff`` from an empty build folder, with each step's time
        and peak memory
-     - open: R18's detailed route took 287 minutes with other work beside
-       it. The kept reroute (``flow/worker_boundary.tcl``) ran R18's ECO stage
-       in one start through the router's first three passes, which took 61
-       minutes, nearly a full reroute's; the whole command has not run
+     - open: the release 1.1 stages add up to about 12 hours (README,
+       Status). R18's detailed route took 287 minutes with other work beside
+       it, most passes after the tenth on markers in engine 2's bit parser.
+       The kept reroute (``flow/worker_boundary.tcl``) ran R18's ECO stage
+       (136.5 minutes) and R18s's route stage (102 minutes, 0 markers) in one
+       start each, but the router's first three passes still sweep the whole
+       die. The router's incremental ripup mode, tried on R18s's edit, swept
+       at the same rate and stopped with DRT-1231. The whole command has not
+       run from an empty build folder
    * - 19
      - **A sign-off beside a route does not fit in 47 GB.** Detailed routes
        peak at 27 to 30 GB. The first route of R17s was stopped by the kernel
@@ -335,9 +340,11 @@ covered by a run and failing. The findings are listed in the following table.
      - serious
      - Sign-off runs only beside steps that do not route.
      - the same ``make signoff`` run, with peak memory per step
-     - covered for the base: in R18's ``make signoff`` the sign-off (14.3 GB
-       peak) ran beside the stateless edit (2.9 GB) only; the stateless
-       route and sign-off have not run in that command
+     - covered: in R18's ``make signoff`` the sign-off (14.3 GB peak) ran
+       beside the stateless edit (2.9 GB) only. In the ``--record`` run the
+       two sign-offs (15.0 and 16.4 GB) ran with no route beside them; R18s's
+       route (28.7 GB peak) ran by ``make eco-layout`` before it, with only
+       small jobs beside it
    * - 20
      - **The stateless revision's frozen exceptions will not match a rebuilt
        base.** The exceptions name ``u_ingress.place5035``, a repair buffer of

@@ -264,8 +264,19 @@ section 11 sets for SRAM clock pins (R17: 80.5 ps). ``make regions`` reads
 counted, and every region within 70%. Utilization is 58.30% routed with
 spares counted, and the SLVT share 5.83% (5.89% without spares).
 
-8. Not run
-==========
+8. Release runs
+===============
 
-The stateless revision's route and sign-off on R18 (R18s), and the release
-runs (``--record``, ``--release``) of R18.
+``make signoff SIGNOFF_ARGS=--record`` at commit ``4c73f32`` found every
+stage up to date by content and passed all thirteen steps. The base's run
+ended SIGNOFF PASS with 28 checks (22.4 minutes, 15.0 GB peak) and wrote its
+rows of ``runs/signoff.csv``, whose figures moved from R17's as follows:
+cell area 9,706.91 to 9,874.32 um2, setup 11.07 to 9.51 ps, hold 7.09 to 8.10
+ps, power 64.35 to 64.38 mW, wire length 734,380 to 740,525 um. The stateless
+revision's run is in ``runs/r18s_stateless_eco.rst``.
+
+9. Not checked
+==============
+
+The DRC deck ran on 66 of the die's 330 windows, as the command draws them.
+The detailed route's cost was not tried with the parsers given more room.

@@ -145,3 +145,34 @@ Check               Result
 
 The clock tree's worst slew at TT is 83.1 ps at ``g_store[1]``'s SRAM clock
 pin, within the 100 ps bar for SRAM clock pins, as for the base.
+
+5. Trial of the router's incremental mode
+=========================================
+
+The router's single-step interface was tried once on R18s's ``edit.odb``
+outside the flow, at 12 threads, with the 222 nets of the edit unrouted and
+every other wire kept (the boundary nets' wires too). The sequence was as
+follows, the first step in ripup mode 3, which routes only nets without
+wires, and the later ones in mode 0, which works only around markers:
+
+::
+
+  detailed_route -single_step_dr -output_drc drc.rpt -verbose 1
+  drt::detailed_route_step_drt 7  0 3 8  0 8 0.95  3 1
+  drt::detailed_route_step_drt 7 -2 8 8 32 8 0.975 0 1
+  ...
+  drt::step_end
+
+Pin access took 6.6 minutes. The first step then covered half the die in
+10.8 minutes at 25 GB, the rate of the route stage's first pass (20.7
+minutes for the whole die), and stopped on a kept wire:
+
+::
+
+  [ERROR DRT-1231] Pin u_ingress/queue_slots\[113\]_reg/D does not have access point
+
+This is the pin where R17s's local reroute had stopped first. On a small
+test design the same mode left every untouched wire in place, while each
+step in mode 0 rewired a few neighbours. The mode saves no time on this
+block, since every worker of the die is still built, so it was not taken
+into the flow.

@@ -46,6 +46,7 @@ R16s2 stateless    routed       15.1    0       8.0     0        0     9,732    
 R17   decode fix   routed       11.1    0       7.1     0        0     9,707     62,432   r17_signoff
 R17s  stateless    routed       6.5     0       7.0     0        0     9,714     62,509   r17s_stateless_eco
 R18   spares       routed       9.5     0       8.1     0        0     9,874     63,831   r18_spares
+R18s  stateless    routed       8.8     0       7.3     0        0     9,881     63,908   r18s_stateless_eco
 ===== ============ ============ ======= ======= ======= ======== ===== ========= ======== ======================
 
 R01 is the netlist as synthesized. The hold figures up to R05 are with ideal
@@ -73,4 +74,6 @@ sign-off command's, which passed in both modes with the release bars. R18 is
 the base rebuilt with spare cells and its ECO stage rerouted with wires kept;
 its figures are the sign-off command's in both modes, with the 1,386 spare
 cells counted in area and cells (global route: setup +11.8 ps, hold -23.3 ps).
-R04 is an experiment that was not kept.
+R18s is the same stateless edit on R18, routed clean in one start by the
+route stage with wires kept; its figures are the sign-off command's in both
+modes. R04 is an experiment that was not kept.
