@@ -226,23 +226,23 @@ characterized power view replaces both figures.
 6.2 Sign-off figures
 --------------------
 
-The figures of the sign-off of runs R17 (base revision) and R17s (stateless
-revision), both of the RTL with the decode counter fix, are listed in the
-following table. They were read by ``signoff run --release`` of each
-configuration within one ``make signoff SIGNOFF_ARGS=--release`` from a
-clean clone of commit ``3ad6686``. The power is that of the workload run in
-``func`` at the typical corner (0.70 V), and every figure below rests on the
-macro estimates above.
+The figures of the sign-off of runs R18 (base revision) and R18s (stateless
+revision), both of the RTL with the decode counter fix and with spare cells,
+are listed in the following table. They were read by ``signoff run
+--release`` of each configuration within one ``make signoff
+SIGNOFF_ARGS=--release`` at commit ``3e95b3f``. The power is that of the
+workload run in ``func`` at the typical corner (0.70 V), and every figure
+below rests on the macro estimates above.
 
 =================================== ========================================= =========================================
-Figure                              R17                                       R17s
+Figure                              R18                                       R18s
 =================================== ========================================= =========================================
-block power                         64.35 mW                                  64.07 mW
+block power                         64.38 mW                                  64.10 mW
 macros                              42.10 mW (24.00 mW assumed, 18.10 mW      41.84 mW
                                     from the views)
 static IR drop, ``VSS``             1.36% (9.54 mV), at engine 2's even       1.35% (9.46 mV), same place
                                     history bank
-static IR drop, ``VDD``             1.11% (7.79 mV), at a clock buffer in     1.11% (7.78 mV), same place
+static IR drop, ``VDD``             1.13% (7.93 mV), at a clock buffer in     1.13% (7.93 mV), same place
                                     the north band
 limit                               3% per rail                               3% per rail
 =================================== ========================================= =========================================

@@ -273,7 +273,10 @@ ended SIGNOFF PASS with 28 checks (22.4 minutes, 15.0 GB peak) and wrote its
 rows of ``runs/signoff.csv``, whose figures moved from R17's as follows:
 cell area 9,706.91 to 9,874.32 um2, setup 11.07 to 9.51 ps, hold 7.09 to 8.10
 ps, power 64.35 to 64.38 mW, wire length 734,380 to 740,525 um. The stateless
-revision's run is in ``runs/r18s_stateless_eco.rst``.
+revision's run is in ``runs/r18s_stateless_eco.rst``. ``make signoff
+SIGNOFF_ARGS=--release`` at commit ``3e95b3f`` passed all thirteen steps,
+and the base's run ended SIGNOFF PASS with 29 checks, lock and record
+compared (21.5 minutes, 15.1 GB), at the figures above.
 
 9. Not checked
 ==============

@@ -121,6 +121,16 @@ finish stage's worst path ends at an address input of engine 2's even
 history bank (``u_hist_even/u_ram/raddr_in[6]``), 0.7 ps below the base's
 worst.
 
+``make signoff SIGNOFF_ARGS=--release`` at commit ``3e95b3f`` then found
+every stage up to date again, passed all thirteen steps in 70 minutes, and
+both runs ended SIGNOFF PASS with the locked limits and the record
+compared, at the same figures:
+
+::
+
+  SIGNOFF PASS lzs_decomp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS lzs_decomp_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 4. Own Checks
 =============
 

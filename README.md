@@ -8,56 +8,74 @@ per engine per cycle, and leave as decompressed beats on the east edge. The
 block is built in ASAP7 at 900 MHz with 12 SRAMs (8 history banks, 4 context
 store banks) and an APB3 slave on its own 200 MHz clock.
 
-![Routed lzs_decomp: four context banks along the north edge, four history pairs under them, engine logic in the south band](runs/r17_routed.png)
+![Routed lzs_decomp: four context banks along the north edge, four history pairs under them, engine logic in the south band](runs/r18_routed.png)
 
-The picture is the routed block of run R17 (`runs/r17_signoff.rst`):
+The picture is the routed block of run R18 (`runs/r18_spares.rst`):
 context banks along the north edge, a history pair per engine under them,
 engine logic across the south band, ingress logic in the north-west gap.
 
 ## Targets and results
 
-The targets are those of the specification. Release 1.0 is made from
-commit `3ad6686`: one `make signoff SIGNOFF_ARGS=--release`, from a clean
-clone of that commit beside the specification's locked limits, whose build
-folder held both revisions' stages up to their GDS, wrote the views, ran the
-own checks and `signoff run --release` of both configurations, and both
-ended SIGNOFF PASS. The base revision is the RTL with the decode counter fix
-(commit `bf6aab3`), run R17 (`runs/r17_signoff.rst`); the stateless
-revision is its edit, run R17s (`runs/r17s_stateless_eco.rst`). Every
-figure below is from R17's or R17s's sign-off unless its row names another:
-the placement figures from run R05 (commit `69c7f85`), latency and exchange
-from the bench and unit bench.
+The targets are those of the specification. Release 1.1 adds 84 groups of
+spare cells (1,386 cells, 1.85% of cell area) to the base, so that the next
+fix can be made in metal only (specification section 11, integration notes
+section 10). Its base revision is run R18 (`runs/r18_spares.rst`), the RTL
+with the decode counter fix and R17's flow with the spare stage, rebuilt
+from an empty build folder. Its stateless revision is R18s
+(`runs/r18s_stateless_eco.rst`), the unchanged patch edited into R18's
+routed database. Every figure below is from R18's or R18s's sign-off
+(`make signoff SIGNOFF_ARGS=--release` at commit `3e95b3f`) unless its
+row names another: the placement figures from run R05 (commit `69c7f85`),
+latency and exchange from the bench and unit bench.
+
+Release 1.1 was not made by one `make signoff` from an empty build folder.
+R18's stages were built from an empty build folder by make targets in turn
+(its ECO stage three times, for the reroute trials), and `make signoff` at
+commit `738514f` wrote its views, ran its own checks and sign-off, and made
+the stateless edit. R18s's route, finish and stream stages ran by `make
+eco-layout` at commit `4bae623`. `make signoff SIGNOFF_ARGS=--record` at
+commit `4c73f32`, and then `SIGNOFF_ARGS=--release` at commit `3e95b3f`
+(70 minutes), found every stage of both revisions up to date by content,
+checked every view, ran every own check and both sign-off runs, and ended
+SIGNOFF PASS for both, the release run with the locked limits and the
+record compared (29 and 30 checks). The time that one command
+from an empty folder takes is given under Status.
+
+Release 1.0 is commit `3ad6686` (runs R17 and R17s, no spare cells). One
+`make signoff SIGNOFF_ARGS=--release` from a clean clone of that commit
+passed both sign-off runs when it was made. It has not been rebuilt since.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained throughput, 576-byte all-literal packets | at least 3.1 tokens per cycle | 3.22 in each revision | bench `test=workload`, R17 and R17s sign-off |
+| sustained throughput, 576-byte all-literal packets | at least 3.1 tokens per cycle | 3.22 in each revision | bench `test=workload`, R18 and R18s sign-off |
 | match latency, port to port | at most 6 cycles | 6 (138 probes) | bench `test=latency` |
 | exchange of a 2 KB history | at most 140 cycles | 133 | unit bench `swap_sequencer` |
 | core clock at SS, setup at placement | 1.111 ns, WNS no worse than -55 ps | WNS +0.1 ps, TNS 0 | R05 |
-| setup at SS, routed (sign-off) | not negative | +11.1 ps in `func`, +112.6 ps in `shift` | R17 |
-| hold at TT and FF, routed (sign-off) | not negative | +15.2 ps at TT, +7.1 ps at FF, in `func` and in `shift` | R17 |
-| clock insertion at SS | at most 350 ps | 290.6 ps | R17 |
-| register skew | within 80 ps at every corner | 42.1 / 25.3 / 23.6 ps at SS / TT / FF | R17 |
-| port registers from the mean clock arrival | within 55.6 ps | 23.2 ps | R17 |
-| clock-pin slew at TT | at most 60 ps | pass | R17 |
-| data slew | at most 320 ps | none over | R17 |
-| buffer at every switching port | every port | pass | R17 |
-| utilization by the 52% definition | 52% at the trial netlist; regions at most 70% | 52.06% at R05; 57.33% routed | R05, R17 |
-| region density | at most 70% | 66.0% in the north-west gap, every region within it | R17 |
-| hold cells at SRAM inputs | about one per input (2,216) | 70 in the budget's count | R17 |
-| scan shift through every chain, four-state reset | no mismatch, no X | pass on the routed netlist | R17 |
-| placed cells | about 50,000 planned; corrected to the routed count | 62,432 (52,249 cells of logic in the sign-off's count) | R17 |
-| SLVT share | at most 28% | 5.91% | R17 |
-| global route overflow, detailed route | none | 0 overflow, 0 violations | R17 |
-| static IR drop | at most 3% per rail | 1.36% worst rail | R17 |
-| DRC deck, LVS (metal traced to pins) | clean | pass, pass | R17 |
-| power, workload at TT | not limited | 64.3 mW (SRAMs at model estimates) | R17 |
-| gate-level simulation | every run passes | 24 of 24 | R17 |
-| coverage of lines and branches | 90% each | 100% and 99.83% | R17 sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 (the survivor proved output-equivalent, `make proof-mutant18`) | R17 sign-off |
+| setup at SS, routed (sign-off) | not negative | +9.5 ps in `func`, +109.4 ps in `shift` | R18 |
+| hold at TT and FF, routed (sign-off) | not negative | +15.5 ps at TT, +8.1 ps at FF, in `func` and in `shift` | R18 |
+| clock insertion at SS | at most 350 ps | 289.6 ps | R18 |
+| register skew | within 80 ps at every corner | 36.9 / 23.6 / 22.1 ps at SS / TT / FF | R18 |
+| port registers from the mean clock arrival | within 55.6 ps | 21.1 ps | R18 |
+| clock-pin slew at TT | at most 60 ps at registers, 100 ps at SRAMs | 41.2 ps at registers, 83.1 ps at an SRAM | R18 |
+| data slew | at most 320 ps | none over | R18 |
+| buffer at every switching port | every port | pass | R18 |
+| utilization by the 52% definition | 52% at the trial netlist; regions at most 70% | 52.06% at R05; 58.30% routed, spares counted | R05, R18 |
+| region density | at most 70% | 67.1% in the north-west gap with its spares, every region within it | R18 |
+| hold cells at SRAM inputs | about one per input (2,216) | 73 in the budget's count | R18 |
+| scan shift through every chain, four-state reset | no mismatch, no X | pass on the routed netlist | R18 |
+| placed cells | about 50,000 planned; corrected to the routed count | 63,831 with spares, 62,445 without (52,249 cells of logic in the sign-off's count) | R18 |
+| spare cells | a group within about 15 um of each unit that takes fixes | 84 groups, 1,386 cells, none on a chain or a timing path | R18 |
+| SLVT share | at most 28% | 5.83% (5.89% without spares) | R18 |
+| global route overflow, detailed route | none | 0 overflow, 0 violations | R18 |
+| static IR drop | at most 3% per rail | 1.36% worst rail | R18 |
+| DRC deck, LVS (metal traced to pins) | clean | pass, pass | R18 |
+| power, workload at TT | not limited | 64.4 mW (SRAMs at model estimates) | R18 |
+| gate-level simulation | every run passes | 24 of 24 | R18 |
+| coverage of lines and branches | 90% each | 100% and 99.83% | R18 sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 (the survivor proved output-equivalent, `make proof-mutant18`) | R18 sign-off |
 | stateless revision: bench, coverage, mutants | as the base | on the RTL with the fix: every run passes, 3.22 tokens per cycle, 100% / 99.83%, 28 of 30 and 20 of 20; the survivors, the copy engine's extension-take term (number 17 here, 18 in the base) and the dispatcher's victim term (20), are proved output-equivalent by `make proof-mutant18` and `make proof-mutant20`, rerun on the RTL with the fix | CI step `eco-function` at commit `50b7c76` |
-| stateless revision: edit of the routed base | at most 300 cells added or moved, four flops added | 81 added, 4 removed, none moved, four flops; 0 route violations after the local reroute | R17s |
-| stateless revision: sign-off | as the base | SIGNOFF PASS in both modes: setup +6.5 ps at SS (`shift` +110.5 ps), hold +15.5 ps at TT and +7.0 ps at FF; insertion 290.6 ps, skew 42.2 / 25.6 / 24.3 ps, worst region 66.1%, IR 1.35% worst rail, 64.1 mW, gatesim 24 of 24 | R17s |
+| stateless revision: edit of the routed base | at most 300 cells added or moved, four flops added | 81 added, 4 removed, none moved, four flops; 0 route violations in one start | R18s |
+| stateless revision: sign-off | as the base | SIGNOFF PASS in both modes: setup +8.8 ps at SS (`shift` +111.4 ps), hold +15.2 ps at TT and +7.3 ps at FF; insertion 289.4 ps, skew 36.7 / 23.5 / 22.1 ps, worst region 67.2%, IR 1.35% worst rail, 64.1 mW, gatesim 24 of 24 | R18s |
 
 The frozen floorplan has a die of 219.456 x 146.880 um (32,233.7 um2) and a
 core of 215.136 x 142.560 um.
@@ -85,21 +103,38 @@ Closed:
 - Flow stages from synthesis to GDS as make targets (`make gds`), the
   hand-off views (`make views`), and `make signoff`, which runs the flow, the
   own checks and the whole sign-off.
-- Sign-off of the base revision: R17's routed, filled GDS passes the whole
-  `signoff run` in `func` and `shift` (SIGNOFF PASS, and `--release` PASS
-  with the specification's locked limits compared),
-  and every own check passes on it: insertion 290.6 ps, register skew
-  42.1 ps at SS, every region within 70% (worst 66.0%), scan shift and reset
-  simulation (`runs/r17_signoff.rst`). R16, the same flow on the RTL before
-  the decode counter fix, passed as well (`runs/r16_signoff.rst`).
+- Sign-off of the base revision with spare cells: R18's routed, filled GDS
+  passes the whole `signoff run` in `func` and `shift` (SIGNOFF PASS, and
+  `--release` PASS with the specification's locked limits compared), and
+  every own check passes on it: insertion 289.6 ps, register skew 36.9 ps
+  at SS, every region within 70% with spares counted (worst 67.1%), scan
+  shift and reset simulation (`runs/r18_spares.rst`). R17, the same RTL
+  without spares, was release 1.0's base (`runs/r17_signoff.rst`), and R16,
+  on the RTL before the decode counter fix, passed as well
+  (`runs/r16_signoff.rst`).
+- Spare cells: the spare stage (`make spares`, specification section 11:
+  84 groups, 1,386 cells, 1.85% of cell area), and the own checks that
+  leave idle spares out and fail on a busy one (each self-test seen to fail
+  on its broken copies). A placement picture with the groups marked is
+  `runs/r18_spares.png`.
+- Reroutes in one start: the ECO stage (`FLOW_ECO_ROUTE=kept`, the default),
+  the stateless route stage and its local reroute remove the wires of the
+  changed nets and of every net with a pin whose metal above M1 touches a
+  worker boundary of the router's first three passes
+  (`flow/worker_boundary.tcl`), and keep every other wire. That boundary is
+  where the router stopped with DRT-1231 before. R18's ECO stage routed
+  clean in one start (136.5 minutes) and R18s's route stage as well (0
+  markers after 9 passes, 102 minutes), against R17s's 107 minutes, 2
+  markers and three starts of the local reroute (76 minutes).
 - The decode counter: a long offset of 0 leaves the bit parser as a match
   with the error set, so a bad EOP beat after it is counted in `CNT_DECODE`
   as well as `CNT_FRAMING` (interface specification, section 6.4; commit
   `bf6aab3`, bench run `test=decode_count`).
 - Hold in `shift`: the global-route and ECO stages time `scan_en`'s hold as
   the shift mode does (`runs/r16_signoff.rst`), which closed R14's -35.0 ps.
-- Hand-off views of R17 (`make views`: LEF, Liberty and SPEF per corner,
-  netlists, SDC per mode, GDS), each passing its completeness check.
+- Hand-off views of R18 and R18s (`make views`, `make eco-views`: LEF,
+  Liberty and SPEF per corner, netlists, SDC per mode, GDS), each passing
+  its completeness check.
 - The outline is fixed at the frozen die (219.456 x 146.880 um), and the
   floorplan check fails on any other.
 - Mutants: 29 of 30 and 20 of 20 are caught. The survivor, the copy engine's
@@ -114,6 +149,14 @@ Closed:
   (`make eco-rtl`), bench (`make eco-bench`), and its function sign-off
   (`signoff/lzs_decomp_eco.toml`, CI step `eco-function`). Its second
   surviving mutant is proved output-equivalent (`make proof-mutant20`).
+- Sign-off of the stateless revision on R18 (R18s,
+  `runs/r18s_stateless_eco.rst`): the edit of R18's routed database adds 81
+  cells (four of them flops on existing clock leaves and scan chains),
+  removes 4 and moves none; the route stage left no marker; the whole
+  `signoff run` of `signoff/lzs_decomp_eco.toml` passes (SIGNOFF PASS, and
+  `--release`), equivalence to the patched RTL and the frozen layout
+  included, and its views and own checks pass. R17s, the same edit of R17,
+  was release 1.0's (`runs/r17s_stateless_eco.rst`).
 - Sign-off of the stateless revision (R17s, `runs/r17s_stateless_eco.rst`):
   the edit of R17's routed database adds 81 cells (four of them flops on
   existing clock leaves and scan chains), removes 4 and moves none; the
@@ -129,6 +172,10 @@ Closed:
   with no violation and passes the whole `signoff run` of
   `signoff/lzs_decomp_eco.toml` (SIGNOFF PASS), equivalence to the patched
   RTL and the frozen layout included. Its views and own checks pass.
+- Release 1.1: `make signoff SIGNOFF_ARGS=--record` at commit `4c73f32`
+  and then `SIGNOFF_ARGS=--release` at commit `3e95b3f` passed every step, both
+  sign-off runs SIGNOFF PASS with the locked limits and the record
+  compared, on stages built as the targets section says.
 - Release 1.0: one `make signoff SIGNOFF_ARGS=--release` from a clean clone
   of commit `3ad6686` passed every step, both sign-off runs SIGNOFF PASS
   with the locked limits and the record compared. Before it, `make signoff
@@ -144,53 +191,51 @@ Closed:
   masters, places and orientations). Later stages were not rebuilt.
 
 Open:
-- Release 1.1 (spare cells, both revisions rebuilt from an empty build
-  folder in one `make signoff`) is under way. Landed so far: the spare stage
-  (`make spares`, specification section 11: 84 groups, 1,386 cells, 1.85%
-  of cell area), the own checks that leave idle spares out and fail on a
-  busy one (each self-test seen to fail on its broken copies), the
-  stateless edit's check of its removed cells against the frozen
-  exceptions, and `make signoff` running the stateless edit beside the
-  base's checks and sign-off with each step's time and peak memory. The
-  stateless edit was seen to stop before routing when its removed cells and
-  the frozen exceptions differ. Run R18 (`runs/r18_spares.rst`), the base
-  rebuilt with spares from an empty build folder, passes the whole `signoff
-  run` of `signoff/lzs_decomp.toml` (SIGNOFF PASS in `func` and `shift`,
-  `make signoff` at commit `738514f`) and every own check: setup +9.5 ps at
-  SS, hold +15.5 ps at TT and +8.1 ps at FF, insertion 289.6 ps, register
-  skew 36.9 / 23.6 / 22.1 ps, worst region 67.1% with spares counted, 63,831
-  cells of which 1,386 are spares. Its detailed route took 4 h 47 min with
-  other work beside it and its ECO stage 142 minutes. The stateless revision
-  on R18 and the release runs of R18 have not run.
-- Time from an empty build folder: `make signoff` from a clean clone of
-  commit `370a61b` rebuilt the base to GDS in 5.98 hours on this machine
-  (detailed route 2 h 48 min, ECO stage 1 h 43 min) and passed its sign-off
-  with R17's figures; its stateless part did not finish. The 5.0 hours
-  recorded for R17 were measured on an earlier machine. Both revisions have
-  not been built from an empty build folder in one command.
-- Reroutes in one start are not closed. The router stopped with DRT-1231
-  where a kept wire ends on a pin's M2 metal across a worker boundary of its
-  first three passes (7 global-route cells, shifted by 0, -2 and -5) from
-  the pin's access points; on R18 the pin was the scan input of
-  `g_engine[1].u_engine/out_slots[69]_reg`, on a boundary of the third
-  pass. `make eco FLOW_ECO_ROUTE=kept` and the stateless route stage and
-  local reroute now remove the wires of the changed nets and of every net
-  with a pin on such a boundary (`flow/worker_boundary.tcl`, about 4,200
-  nets on R18) and keep the others. R18's ECO stage routed clean in one
-  start this way (15 passes, 136.5 minutes), and `kept` is now the ECO
-  stage's default. It saved no time: the router's first three passes took
-  61 minutes, nearly what a full reroute's take, since they appear to route
-  the kept wires again inside each worker. The stateless route stage has not
-  run in this form. The held route (`FLOW_ECO_ROUTE=held`,
-  `flow/held_route.tcl`) left new spacing markers against held wires on a
-  17,612-cell test design (73, 30 and 16 over three rounds) and has not run
-  on this block.
+- One `make signoff` from an empty build folder within about 6 hours is not
+  reached, and both revisions have not been built by one command from an
+  empty folder. The stage times measured for release 1.1, each stage alone
+  unless said, add up to about 12 hours:
+
+  | stage | minutes | run |
+  |---|---|---|
+  | synthesis through placement | 20 | R18 |
+  | spare stage, tree, global route | 74 (from the build dates) | R18 |
+  | detailed route, 44 passes | 287 (other work beside it) | R18 |
+  | ECO stage, kept reroute | 142 | R18 |
+  | threshold swaps, final stage and GDS | 10 | R18 |
+  | views, own checks, sign-off | 46 | R18, `make signoff` at `738514f` |
+  | stateless synthesis and edit | 9 (beside the base's checks) | R18s |
+  | stateless route, finish, stream | 108 | R18s |
+  | stateless views, own checks, sign-off | 57 | R18s |
+
+  A clean clone of commit `370a61b` (R17's flow, no spares) had rebuilt the
+  base to GDS in 5.98 hours (detailed route 2 h 48 min, ECO stage 1 h 43
+  min). Two things limit it. The detailed route spends its passes after the
+  tenth on a few markers in one spot, engine 2's bit parser at x = 80 to
+  100 um and y = 10 to 30 um, where engines 1 and 2's parsers meet at the
+  south edge (97 of 99 markers from pass 10 on; R18's worst routed setup
+  paths also cross it). Every post-route reroute spends 40 to 60 minutes in
+  the router's first three passes, which sweep the whole die. Two attempts
+  at the second were measured, and neither saved time. Keeping every
+  unchanged wire (`kept`) gave one start, but its first three passes took
+  61 minutes in R18's ECO stage. The router's incremental ripup mode (its
+  single-step interface with mode 3, which routes only nets without wires)
+  was tried on R18s's edit, with every other wire kept: after 6.6 minutes
+of pin access its first pass
+  covered half the die in 10.8 minutes, the rate of a full pass, at 25 GB,
+  and it stopped with DRT-1231 at `u_ingress/queue_slots[113]_reg/D`, where
+  R17s's had. No third attempt was made. The next well-founded one is to
+  give the south band's parsers room before routing, judged at global route
+  and then by a full detailed route.
+- The held route (`FLOW_ECO_ROUTE=held`, `flow/held_route.tcl`) left new
+  spacing markers against held wires on a 17,612-cell test design (73, 30
+  and 16 over three rounds) and has not run on this block.
 - The engines are not held in their columns: the columns need 75% density at
   the 52% core (R04).
 
-Release 1.0: both revisions of the RTL with the decode counter fix are
-signed off (R17 and R17s, release bars passed in one `make signoff` at
-commit `3ad6686`). `signoff/pending` is empty.
+Release 1.1: both revisions with spare cells are signed off (R18 and
+R18s, release bars passed at commit `3e95b3f`). Release 1.0 is commit
+`3ad6686` (R17 and R17s). `signoff/pending` is empty.
 
 ## Layout of the repository
 
