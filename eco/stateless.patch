@@ -56,10 +56,10 @@ diff -ru a/rtl/ingress_dispatch.v b/rtl/ingress_dispatch.v
        assign action[c]         = head_valid & (action_send[c] | action_drop[c] | action_abort[c]);
 -      assign action_framing[c] = (in_idle & ~head_sop[c]) | in_reject | action_abort[c] |
 +      assign action_framing[c] = (in_idle & ~head_sop[c]) | action_abort[c] |
-                                  (action_send[c] & head_bad[c]);
+                                  (action_send[c] & head_bad[c]) |
+                                  (((in_discard & ~head_sop[c]) | in_drop) & head_bad[c]);
  
-       // no head of its own, so a beat at the port can be assigned at once
-@@ -551,7 +549,6 @@
+@@ -552,7 +550,6 @@
    reg                 swap_valid_last;
    wire                slow_fire;
    reg  [NE-1:0]       slow_engine;
@@ -67,7 +67,7 @@ diff -ru a/rtl/ingress_dispatch.v b/rtl/ingress_dispatch.v
    reg                 slow_swap;
    reg                 slow_clear;
    reg  [10:0]         slow_wptr;
-@@ -590,8 +587,7 @@
+@@ -591,8 +588,7 @@
  
    generate
      for (c = 0; c < CONTEXTS; c = c + 1) begin : g_route
@@ -77,7 +77,7 @@ diff -ru a/rtl/ingress_dispatch.v b/rtl/ingress_dispatch.v
      end
    endgenerate
  
-@@ -602,7 +598,6 @@
+@@ -603,7 +599,6 @@
    always @* begin : b_slow
      integer i;
      slow_engine = {NE{1'b0}};
@@ -85,7 +85,7 @@ diff -ru a/rtl/ingress_dispatch.v b/rtl/ingress_dispatch.v
      slow_swap   = 1'b0;
      slow_clear  = 1'b0;
      slow_wptr   = 11'd0;
-@@ -610,9 +605,8 @@
+@@ -611,9 +606,8 @@
      for (i = 0; i < CONTEXTS; i = i + 1) begin
        if (assign_pick[i]) begin
          slow_engine = location_idle[i] ? location[NE*i +: NE] : victim;
@@ -97,7 +97,7 @@ diff -ru a/rtl/ingress_dispatch.v b/rtl/ingress_dispatch.v
          slow_wptr   = table_wptr[11*i +: 11];
          slow_full   = table_full[i];
        end
-@@ -659,20 +653,21 @@
+@@ -660,20 +654,21 @@
      end
    end
  
@@ -124,7 +124,7 @@ diff -ru a/rtl/ingress_dispatch.v b/rtl/ingress_dispatch.v
        asg_load     <= 1'b0;
        asg_wptr     <= 11'd0;
        asg_full     <= 1'b0;
-@@ -682,15 +677,13 @@
+@@ -683,15 +678,13 @@
        asg_valid <= assign_engine;
        if (slow_fire) begin
          asg_ctx      <= slow_ctx;
@@ -141,7 +141,7 @@ diff -ru a/rtl/ingress_dispatch.v b/rtl/ingress_dispatch.v
          asg_load   <= fast_clear;
          asg_wptr   <= 11'd0;
          asg_full   <= 1'b0;
-@@ -699,6 +692,10 @@
+@@ -700,6 +693,10 @@
      end
    end
  
@@ -152,7 +152,7 @@ diff -ru a/rtl/ingress_dispatch.v b/rtl/ingress_dispatch.v
    always @(posedge clk) begin
      if (!rst_n) begin
        swap_valid       <= 1'b0;
-@@ -731,8 +728,8 @@
+@@ -732,8 +729,8 @@
        assign done_hit[c]      = busy[c] & |(packet_engine[NE*c +: NE] & done);
        assign ending_hit[c]    = |(packet_engine[NE*c +: NE] & ending);
        // A command ends only a packet in progress: one whose EOP beat has not
@@ -163,7 +163,7 @@ diff -ru a/rtl/ingress_dispatch.v b/rtl/ingress_dispatch.v
        assign command_abort[c] = command_hit[c] & busy[c] & packet_open[c] & ~ending_hit[c] &
                                  ~done_hit[c] & ~(winner[c] & action_abort[c]);
        assign assign_hit[c]    = (fast_fire & (in_ctx == c)) | (slow_fire & assign_pick[c]);
-@@ -769,7 +766,6 @@
+@@ -770,7 +767,6 @@
              P_DISCARD: state_after_beat = head_eop[c] ? P_IDLE : P_DISCARD;
              P_SEND:    state_after_beat = head_eop[c] ? P_IDLE : P_RUN;
              P_RUN:     state_after_beat = (head_sop[c] | head_eop[c]) ? P_IDLE : P_RUN;
@@ -171,7 +171,7 @@ diff -ru a/rtl/ingress_dispatch.v b/rtl/ingress_dispatch.v
              P_DROP:    state_after_beat = head_eop[c] ? P_IDLE : P_DISCARD;
              default:   state_after_beat = state;
            endcase
-@@ -783,7 +779,7 @@
+@@ -784,7 +780,7 @@
          if (end_early & (state_after_beat == P_SEND))
            state_next = P_DROP;
          if (assign_hit[c])
@@ -180,7 +180,7 @@ diff -ru a/rtl/ingress_dispatch.v b/rtl/ingress_dispatch.v
        end
  
        always @(posedge clk) begin
-@@ -805,7 +801,7 @@
+@@ -806,7 +802,7 @@
              drain[c] <= 1'b1;
            else if (drain_valid & (drain_ctx == c))
              drain[c] <= 1'b0;
@@ -189,7 +189,7 @@ diff -ru a/rtl/ingress_dispatch.v b/rtl/ingress_dispatch.v
              clear_pending[c] <= 1'b0;
            else if (reset_hit[c])
              clear_pending[c] <= 1'b1;
-@@ -876,7 +872,7 @@
+@@ -877,7 +873,7 @@
  
        assign abort_next[e]  = |aborting;
        assign flush_next[e]  = |flushing;
@@ -198,7 +198,7 @@ diff -ru a/rtl/ingress_dispatch.v b/rtl/ingress_dispatch.v
  
        always @(posedge clk) begin
          if (!rst_n) begin
-@@ -898,7 +894,7 @@
+@@ -899,7 +895,7 @@
              owner_ctx[4*e +: 4] <= slow_ctx;
            end
            if (assign_engine[e])
@@ -210,7 +210,7 @@ diff -ru a/rtl/ingress_dispatch.v b/rtl/ingress_dispatch.v
 diff -ru a/rtl/lzs_decomp.v b/rtl/lzs_decomp.v
 --- a/rtl/lzs_decomp.v
 +++ b/rtl/lzs_decomp.v
-@@ -156,6 +156,7 @@
+@@ -181,6 +181,7 @@
    wire                      swap_save;
    wire [3:0]                swap_save_ctx;
    wire [3:0]                swap_restore_ctx;
@@ -218,7 +218,7 @@ diff -ru a/rtl/lzs_decomp.v b/rtl/lzs_decomp.v
    wire [NUM_ENGINES-1:0]    swap_done;
  
    // history and store ports of the swap sequencer
-@@ -235,6 +236,7 @@
+@@ -260,6 +261,7 @@
      .swap_save        (swap_save),
      .swap_save_ctx    (swap_save_ctx),
      .swap_restore_ctx (swap_restore_ctx),
@@ -226,7 +226,7 @@ diff -ru a/rtl/lzs_decomp.v b/rtl/lzs_decomp.v
      .swap_done        (swap_done),
      .drain_valid      (drain_valid),
      .drain_ctx        (drain_ctx),
-@@ -311,6 +313,7 @@
+@@ -336,6 +338,7 @@
      .swap_save        (swap_save),
      .swap_save_ctx    (swap_save_ctx),
      .swap_restore_ctx (swap_restore_ctx),

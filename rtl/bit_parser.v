@@ -28,6 +28,11 @@ module bit_parser (
   localparam [1:0] KIND_EXTENSION = 2'd2;
   localparam [1:0] KIND_END       = 2'd3;
 
+  // A chain of length nibbles is counted whole before its match leaves, so
+  // the count must hold the longest chain of a packet. 2^32 - 1 nibbles of
+  // 15 take over 2 GiB of packet data.
+  localparam COUNT_BITS = 32;
+
   // ==========================================================================
   // State
   // ==========================================================================
@@ -55,7 +60,7 @@ module bit_parser (
   reg         scanning;
   reg         emitting;
   reg         released;
-  reg  [15:0] nibble_count;
+  reg  [COUNT_BITS-1:0] nibble_count;
   reg  [2:0]  nibble_recent;
   reg  [3:0]  last_nibble;
 
@@ -394,7 +399,7 @@ module bit_parser (
   assign hold_release  = scan_mode & ~released & chain_here;
   assign scan_step     = scan_mode & nibble_fits[0];
   assign scan_done     = scan_mode & scan_found;
-  assign count_zero    = (nibble_count == 16'd0) & (nibble_recent == 3'd0);
+  assign count_zero    = (nibble_count == {COUNT_BITS{1'b0}}) & (nibble_recent == 3'd0);
   assign emit_step     = active & slot_free & (emitting | (scanning & released & ~count_zero));
   assign finish        = slot_free & last_seen & ((decode_mode & ~token_fits) | (scan_mode & ~nibble_fits[0]));
   assign advance       = take_marker | (take_token & ~reserved_hit) | scan_step;
@@ -431,10 +436,10 @@ module bit_parser (
   wire        token_more_next;
   wire        token_error_next;
   wire [4:0]  token_length_next;
-  wire [15:0] count_total;
+  wire [COUNT_BITS-1:0] count_total;
   wire        in_chain;
 
-  assign count_total = nibble_count + {13'd0, nibble_recent};
+  assign count_total = nibble_count + {{(COUNT_BITS-3){1'b0}}, nibble_recent};
   assign in_chain    = scanning | emitting;
 
   // While the scan runs, only counted nibbles of 15 are replayed. A long
@@ -549,10 +554,10 @@ module bit_parser (
   // to the count in the next cycle. The total is formed from registers.
   always @(posedge clk) begin
     if (~scanning & ~emitting) begin
-      nibble_count  <= 16'd0;
+      nibble_count  <= {COUNT_BITS{1'b0}};
       nibble_recent <= 3'd0;
     end else begin
-      nibble_count  <= emit_step ? count_total - 16'd1 : count_total;
+      nibble_count  <= emit_step ? count_total - 1'b1 : count_total;
       nibble_recent <= scan_step ? scan_ones : 3'd0;
     end
 

@@ -414,7 +414,8 @@ module ingress_dispatch #(
       assign action_abort[c]   = in_run & head_sop[c];
       assign action[c]         = head_valid & (action_send[c] | action_drop[c] | action_abort[c]);
       assign action_framing[c] = (in_idle & ~head_sop[c]) | in_reject | action_abort[c] |
-                                 (action_send[c] & head_bad[c]);
+                                 (action_send[c] & head_bad[c]) |
+                                 (((in_discard & ~head_sop[c]) | in_drop) & head_bad[c]);
 
       // no head of its own, so a beat at the port can be assigned at once
       assign fast_ok[c] = ~busy[c] & ~drain[c] & (in_idle | in_discard) & queue_empty[c] & ~ireg_hit[c] &

@@ -124,6 +124,31 @@ module lzs_decomp #(
     regs_pclk_core_rst_n <= core_pclk_sync_rst_n;
   end
 
+  // Port handshakes and interrupt
+  // The units clear their port flops through the tree, two edges after the
+  // synchronizer. Each handshake is also gated with its synchronizer output,
+  // which falls with the reset port, so that no transfer is taken while the
+  // logic behind a port is in reset. The units see the same gating on the
+  // other side of each handshake, so they never count a transfer that the
+  // port refused.
+  wire ingress_valid;
+  wire ingress_ready;
+  wire ingress_credit_valid;
+  wire egress_valid;
+  wire egress_ready;
+  wire regs_psel;
+  wire regs_pready;
+  wire regs_irq;
+
+  assign ingress_valid   = in_valid & core_sync_rst_n;
+  assign in_ready        = ingress_ready & core_sync_rst_n;
+  assign in_credit_valid = ingress_credit_valid & core_sync_rst_n;
+  assign out_valid       = egress_valid & core_sync_rst_n;
+  assign egress_ready    = out_ready & core_sync_rst_n;
+  assign regs_psel       = apb_psel & apb_sync_rst_n;
+  assign apb_pready      = regs_pready & apb_sync_rst_n;
+  assign apb_irq         = regs_irq & apb_sync_rst_n;
+
   // ==========================================================================
   // Internal buses
   // ==========================================================================
@@ -201,15 +226,15 @@ module lzs_decomp #(
   ) u_ingress (
     .clk              (clk),
     .rst_n            (ingress_rst_n),
-    .in_valid         (in_valid),
-    .in_ready         (in_ready),
+    .in_valid         (ingress_valid),
+    .in_ready         (ingress_ready),
     .in_data          (in_data),
     .in_ctx           (in_ctx),
     .in_sop           (in_sop),
     .in_eop           (in_eop),
     .in_bytes         (in_bytes),
     .in_stateless     (in_stateless),
-    .in_credit_valid  (in_credit_valid),
+    .in_credit_valid  (ingress_credit_valid),
     .in_credit_ctx    (in_credit_ctx),
     .asg_valid        (asg_valid),
     .asg_ctx          (asg_ctx),
@@ -358,8 +383,8 @@ module lzs_decomp #(
     .ob_eop      (ob_eop),
     .ob_error    (ob_error),
     .ob_ctx      (ob_ctx),
-    .out_valid   (out_valid),
-    .out_ready   (out_ready),
+    .out_valid   (egress_valid),
+    .out_ready   (egress_ready),
     .out_data    (out_data),
     .out_ctx     (out_ctx),
     .out_sop     (out_sop),
@@ -381,15 +406,15 @@ module lzs_decomp #(
     .pclk            (pclk),
     .presetn         (regs_presetn),
     .pclk_core_rst_n (regs_pclk_core_rst_n),
-    .apb_psel        (apb_psel),
+    .apb_psel        (regs_psel),
     .apb_penable     (apb_penable),
     .apb_pwrite      (apb_pwrite),
     .apb_paddr       (apb_paddr),
     .apb_pwdata      (apb_pwdata),
     .apb_prdata      (apb_prdata),
-    .apb_pready      (apb_pready),
+    .apb_pready      (regs_pready),
     .apb_pslverr     (apb_pslverr),
-    .apb_irq         (apb_irq),
+    .apb_irq         (regs_irq),
     .clk             (clk),
     .rst_n           (regs_rst_n),
     .cmd_valid       (cmd_valid),
