@@ -29,6 +29,7 @@ help:
 	@echo "make model       protocol models (rumur), outside CI"
 	@echo "make cases       regenerate tests/cases from the reference model"
 	@echo "make unit        unit benches of the RTL"
+	@echo "make bench-long  the top-level bench's million-byte match"
 	@echo "make place       flow through detailed placement"
 	@echo "make signoff     every stage to GDS and the whole sign-off (hours)"
 	@echo "make proof-mutant18  proof that mutant 18 is output-equivalent (25 min)"
@@ -38,7 +39,7 @@ help:
 # CI: every step runs, and the run fails if any step failed
 # -----------------------------------------------------------------------------
 
-CI_STEPS ?= model unit eco function eco-function flow early floorplan
+CI_STEPS ?= model unit bench-long eco function eco-function flow early floorplan
 
 ci:
 	bash scripts/ci.sh $(CI_STEPS)
@@ -87,6 +88,7 @@ proof-mutant20: eco-rtl
 
 include flow/flow.mk
 include eco/eco.mk
+include tb/bench.mk
 -include model/protocol/protocol.mk
 -include tests/unit/unit.mk
 -include scripts/checks.mk

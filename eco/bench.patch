@@ -21,7 +21,7 @@ diff -ru a/tb/lzs_decomp_tb.sv b/tb/lzs_decomp_tb.sv
      endfunction
    endclass
  
-@@ -531,7 +533,13 @@
+@@ -537,7 +539,13 @@
          if (!error || got.size() != 0)
            fail($sformatf("context %0d packet %0d: rejected packet gave %0d bytes, error %0d", c, packet.id, got.size(), error));
        end else begin
@@ -35,7 +35,7 @@ diff -ru a/tb/lzs_decomp_tb.sv b/tb/lzs_decomp_tb.sv
          if (packet.file_known && (want.error != packet.file_error || !same_bytes(want.out, packet.file_out)))
            fail($sformatf("context %0d packet %0d: reference decoder and model file disagree", c, packet.id));
          whole = error == (want.error || packet.force_error) && same_bytes(got, want.out);
-@@ -951,6 +959,16 @@
+@@ -987,6 +995,16 @@
        gen_full[c] = 0;
      endfunction
  
@@ -52,7 +52,7 @@ diff -ru a/tb/lzs_decomp_tb.sv b/tb/lzs_decomp_tb.sv
      function void gen_advance(int c, int count);
        if (gen_pointer[c] + count >= WINDOW)
          gen_full[c] = 1;
-@@ -1061,7 +1079,8 @@
+@@ -1097,7 +1115,8 @@
        exp_packet packet = new_packet(c, data);
        beat_item beats[$];
        packet.stateless = stateless;
@@ -62,10 +62,10 @@ diff -ru a/tb/lzs_decomp_tb.sv b/tb/lzs_decomp_tb.sv
        make_beats(packet, data, stateless, beats);
        foreach (beats[i]) begin
          beats[i].gate = gate;
-@@ -1387,6 +1406,10 @@
-         "reset_both": test_reset_both();
+@@ -1424,6 +1443,10 @@
          "protocol":   test_protocol();
          "decode_count": test_decode_count();
+         "long_match": test_long_match();
 +        "stateless_offsets":  test_stateless_offsets();
 +        "stateless_history":  test_stateless_history();
 +        "stateless_commands": test_stateless_commands();
@@ -73,7 +73,7 @@ diff -ru a/tb/lzs_decomp_tb.sv b/tb/lzs_decomp_tb.sv
          default:      fail($sformatf("unknown test %s", test_name));
        endcase
        finish_run();
-@@ -1424,6 +1447,7 @@
+@@ -1461,6 +1484,7 @@
      endtask
  
      `include "lzs_decomp_tests.svh"
@@ -155,7 +155,28 @@ diff -ru a/tb/lzs_decomp_tests.svh b/tb/lzs_decomp_tests.svh
          if (misses != 0)
            fail($sformatf("reference decoder against %s.exp: %0d misses", names[i], misses));
          else
-@@ -781,10 +789,9 @@
+@@ -706,8 +714,8 @@
+     endtask
+ 
+     // A packet of total beats with in_stateless on its SOP beat and a byte
+-    // count of 0 or above 8 on its EOP beat. It is rejected, and the EOP beat
+-    // is a framing error of its own unless it is the SOP beat as well.
++    // count of 0 or above 8 on its EOP beat. It decodes from an empty history
++    // and ends as if its data had ended before the EOP beat.
+     task stateless_bad_eop(int c, int total, int bytes);
+       bytes_t data = literal_stream(40);
+       bytes_t sent;
+@@ -726,8 +734,7 @@
+       packet.stateless = 1;
+       packet.force_error = 1;
+       packet.framing_end = 1;
+-      packet.reject = 1;
+-      tally_framing += total > 1 ? 2 : 1;
++      tally_framing++;
+       foreach (beats[i])
+         up_queue[c].push_back(beats[i]);
+       expect_queue[c].push_back(packet);
+@@ -844,10 +851,9 @@
        void'(data.pop_back());
        void'(send_packet(13, data));
  
@@ -167,7 +188,7 @@ diff -ru a/tb/lzs_decomp_tests.svh b/tb/lzs_decomp_tests.svh
        gen_sync(14);
        wait_traffic("framing part 1", 50000);
        gen_sync(14);
-@@ -1138,10 +1145,9 @@
+@@ -1213,10 +1219,9 @@
          gate_open[gates[i]] = 1;
        wait_traffic("busy command", 20000);
  
@@ -179,7 +200,7 @@ diff -ru a/tb/lzs_decomp_tests.svh b/tb/lzs_decomp_tests.svh
        gen_sync(10);
        wait_traffic("stateless", 20000);
        gen_sync(10);
-@@ -1157,18 +1163,18 @@
+@@ -1232,18 +1237,18 @@
        apb_check(ADDR_STATUS, 32'h0, "STATUS after SNAP with bit 0 clear");
        check_counters("apb commands");
  
@@ -202,7 +223,7 @@ diff -ru a/tb/lzs_decomp_tests.svh b/tb/lzs_decomp_tests.svh
        for (int i = 0; i < 4; i++) begin
          apb_write(ADDR_IRQ_ENABLE, 32'(1 << i));
          pclk_wait(1);
-@@ -1177,9 +1183,9 @@
+@@ -1252,9 +1257,9 @@
        end
        apb_write(ADDR_IRQ_ENABLE, 32'hF);
        apb_write(ADDR_IRQ_STATUS, 32'h1);
@@ -215,7 +236,7 @@ diff -ru a/tb/lzs_decomp_tests.svh b/tb/lzs_decomp_tests.svh
        pclk_wait(1);
        if (apb_irq !== 1'b0)
          fail("apb_irq stays high after W1C");
-@@ -1744,8 +1750,8 @@
+@@ -1908,8 +1913,8 @@
        int c;
  
        // A stateless SOP waits while the engine that holds its context's
@@ -226,7 +247,7 @@ diff -ru a/tb/lzs_decomp_tests.svh b/tb/lzs_decomp_tests.svh
        c = resident[resident.size() - 1];
        gen_sync(c);
        writer = new;
-@@ -1755,7 +1761,6 @@
+@@ -1919,7 +1924,6 @@
        gen_advance(c, writer.produced);
        void'(send_packet(c, writer.to_bytes(0)));
        void'(send_packet(c, random_stream(c, 30, 1), 1));
@@ -234,7 +255,7 @@ diff -ru a/tb/lzs_decomp_tests.svh b/tb/lzs_decomp_tests.svh
        void'(send_packet(c, reaching_stream(c, 40)));
        wait_traffic("stateless SOP behind a busy engine", 20000);
        note_use(c);
-@@ -1773,7 +1778,6 @@
+@@ -1937,7 +1941,6 @@
          packet.by_command = 1;
          if (i == 0) begin
            void'(send_packet(c, random_stream(c, 30, 1), 1));
@@ -242,7 +263,7 @@ diff -ru a/tb/lzs_decomp_tests.svh b/tb/lzs_decomp_tests.svh
          end else begin
            void'(send_packet(c, random_stream(c, 30, 1)));
          end
-@@ -1872,20 +1876,19 @@
+@@ -2036,20 +2039,19 @@
          fail($sformatf("%s: no credit came back while two contexts had credits due", what));
      endfunction
  
@@ -272,7 +293,7 @@ diff -ru a/tb/lzs_decomp_tests.svh b/tb/lzs_decomp_tests.svh
        for (int i = 0; i < held.size(); i++) begin
          int gate;
          int c = held[i];
-@@ -1896,22 +1899,21 @@
+@@ -2060,22 +2062,21 @@
          for (int j = 2; j < 5 && j < up_queue[c].size(); j++)
            up_queue[c][j].prompt = 1;
        end
@@ -307,7 +328,7 @@ diff -ru a/tb/lzs_decomp_tests.svh b/tb/lzs_decomp_tests.svh
            tally_framing++;
          end
        end
-@@ -1919,8 +1921,8 @@
+@@ -2083,8 +2084,8 @@
        seen = 0;
        while (!seen && waited < 500) begin
          seen = 1;
@@ -318,7 +339,7 @@ diff -ru a/tb/lzs_decomp_tests.svh b/tb/lzs_decomp_tests.svh
              seen = 0;
          clk_wait(1);
          waited++;
-@@ -1933,21 +1935,22 @@
+@@ -2097,21 +2098,22 @@
        log_credit_ctx.delete();
        log_credit_cycle.delete();
        credit_log_on = 1;
@@ -346,7 +367,7 @@ diff -ru a/tb/lzs_decomp_tests.svh b/tb/lzs_decomp_tests.svh
        foreach (gates[i])
          gate_open[gates[i]] = 1;
        wait_traffic("credit order", 20000);
-@@ -1956,7 +1959,8 @@
+@@ -2120,7 +2122,8 @@
        check_credit_order("credit order");
        foreach (held[i])
          note_use(held[i]);
@@ -356,7 +377,7 @@ diff -ru a/tb/lzs_decomp_tests.svh b/tb/lzs_decomp_tests.svh
      endtask
  
      // --------------------------------------------------------------------------
-@@ -2017,8 +2021,8 @@
+@@ -2181,8 +2184,8 @@
        command_sweep(OP_FLUSH, SHAPE_ERROR, 20);
        command_sweep(OP_RESET, SHAPE_IDLE, 20);
        busy_history_cases();

@@ -38,6 +38,7 @@ run() {
   case $1 in
     model)         step model         make --no-print-directory model-test cases-check ;;
     unit)          step unit          make --no-print-directory unit ;;
+    bench-long)    step bench-long    make --no-print-directory bench-long ;;
     eco)           step eco           make --no-print-directory eco-bench eco-route-repair-selftest ;;
     function)      step function      signoff_step signoff/lzs_decomp.toml --only lock,design,bench,coverage,mutants -j 8 ;;
     eco-function)  step eco-function  eco_function_step ;;

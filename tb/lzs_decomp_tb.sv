@@ -269,6 +269,7 @@ module lzs_decomp_tb;
     bit          garbage_sideband = 0;
     longint      up_release_cycle = 0;
     int          up_release_delay = 0;
+    bit          offer_in_reset = 0;
     longint      beats_sent = 0;
 
     // sink
@@ -373,7 +374,8 @@ module lzs_decomp_tb;
       ripe_cycle.delete();
       ripe_ctx.delete();
       presented = null;
-      drive_in_valid = 0;
+      if (!offer_in_reset)
+        drive_in_valid = 0;
       -> inputs_event;
     endfunction
 
@@ -394,6 +396,10 @@ module lzs_decomp_tb;
       int start;
       int chosen;
       bit choose;
+
+      // a beat offered through a reset stays at the port as it was
+      if (offer_in_reset)
+        return;
 
       // the source drops its beat in reset
       if (upstream_in_reset())
@@ -648,15 +654,9 @@ module lzs_decomp_tb;
         core_low_edges = 0;
       end
 
-      // outputs in reset
-      if (rst_n !== 1'b1 && core_low_edges >= 4) begin
-        if (in_ready !== 1'b0)
-          fail("in_ready not low in core reset");
-        if (out_valid !== 1'b0)
-          fail("out_valid not low in core reset");
-        if (in_credit_valid !== 1'b0)
-          fail("in_credit_valid not low in core reset");
-      end
+      // ports in reset, at every edge after the fall
+      if (rst_n !== 1'b1 && core_low_edges >= 1 && (core_fall_time > 0.0 || core_low_edges >= 2))
+        check_core_ports("at a clk edge", 1);
       if (!core_live()) begin
         held = 0;
       end else begin
@@ -747,9 +747,45 @@ module lzs_decomp_tb;
       apb_sample_ready = apb_pready === 1'b1;
       apb_sample_rdata = apb_prdata;
       apb_sample_error = apb_pslverr === 1'b1;
-      // as for the core, from the third edge after the reset falls
-      if (presetn !== 1'b1 && apb_low_edges >= 4 && apb_psel && apb_penable && apb_pready === 1'b1)
-        fail("apb_pready high while presetn is low");
+      if (presetn !== 1'b1 && apb_low_edges >= 1 && (apb_fall_time > 0.0 || apb_low_edges >= 2))
+        check_apb_ports("at a pclk edge", 1);
+    endfunction
+
+    // ========================================================================
+    // Ports in reset
+    // ========================================================================
+    // The power-on reset falls at time 0 from an unknown start state, so it is
+    // judged from its second edge. Every later reset is judged from its fall.
+    function void check_core_ports(string moment, bit at_edge);
+      if (in_ready !== 1'b0)
+        fail($sformatf("in_ready not low %s while rst_n is low", moment));
+      if (out_valid !== 1'b0)
+        fail($sformatf("out_valid not low %s while rst_n is low", moment));
+      if (in_credit_valid !== 1'b0)
+        fail($sformatf("in_credit_valid not low %s while rst_n is low", moment));
+      if (at_edge && in_valid === 1'b1 && in_ready !== 1'b0)
+        fail("ingress beat taken while rst_n is low");
+      if (at_edge && out_valid !== 1'b0 && out_ready === 1'b1)
+        fail("egress beat sent while rst_n is low");
+    endfunction
+
+    function void check_apb_ports(string moment, bit at_edge);
+      if (apb_pready !== 1'b0)
+        fail($sformatf("apb_pready not low %s while presetn is low", moment));
+      if (apb_irq !== 1'b0)
+        fail($sformatf("apb_irq not low %s while presetn is low", moment));
+      if (at_edge && apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready !== 1'b0)
+        fail("APB access completed while presetn is low");
+    endfunction
+
+    function void check_core_fall();
+      if (core_fall_time > 0.0 && rst_n !== 1'b1)
+        check_core_ports("just after the fall", 0);
+    endfunction
+
+    function void check_apb_fall();
+      if (apb_fall_time > 0.0 && presetn !== 1'b1)
+        check_apb_ports("just after the fall", 0);
     endfunction
 
     // ========================================================================
@@ -1387,6 +1423,7 @@ module lzs_decomp_tb;
         "reset_both": test_reset_both();
         "protocol":   test_protocol();
         "decode_count": test_decode_count();
+        "long_match": test_long_match();
         default:      fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();
@@ -1450,6 +1487,21 @@ module lzs_decomp_tb;
   always @(posedge pclk) begin
     if (bench_key == BENCH_KEY)
       code.sample_pclk();
+  end
+
+  // one picosecond after a reset falls
+  always @(negedge rst_n) begin
+    if (bench_key == BENCH_KEY) begin
+      #(0.001);
+      code.check_core_fall();
+    end
+  end
+
+  always @(negedge presetn) begin
+    if (bench_key == BENCH_KEY) begin
+      #(0.001);
+      code.check_apb_fall();
+    end
   end
 
   initial begin

@@ -672,7 +672,70 @@
         gen_sync(c);
     endtask
 
+    // A flush ends a packet after its SOP beat, and the packet's EOP beat,
+    // with a byte count of 0 or above 8, follows delay cycles after the end.
+    task flush_before_bad_eop(int c, int bytes, int delay);
+      bytes_t data = literal_stream(20);
+      exp_packet packet = new_packet(c, data);
+      beat_item beats[$];
+      beat_item last = new;
+      int gate = new_gate();
+
+      make_beats(packet, data, 0, beats);
+      packet.may_cut = 1;
+      packet.must_error = 1;
+      packet.by_command = 1;
+      last.data = {rng.next(), rng.next()};
+      last.nbytes = bytes;
+      last.eop = 1;
+      last.owner = packet;
+      last.index = 1;
+      last.gate = gate;
+      up_queue[c].push_back(beats[0]);
+      up_queue[c].push_back(last);
+      expect_queue[c].push_back(packet);
+      tally_framing++;
+
+      wait_started(c, "flush ahead of a bad EOP beat");
+      command(OP_FLUSH, c);
+      wait_packet(packet, "flush ahead of a bad EOP beat");
+      clk_wait(delay);
+      gate_open[gate] = 1;
+      wait_traffic("flush ahead of a bad EOP beat", 2000);
+      gen_sync(c);
+    endtask
+
+    // A packet of total beats with in_stateless on its SOP beat and a byte
+    // count of 0 or above 8 on its EOP beat. It is rejected, and the EOP beat
+    // is a framing error of its own unless it is the SOP beat as well.
+    task stateless_bad_eop(int c, int total, int bytes);
+      bytes_t data = literal_stream(40);
+      bytes_t sent;
+      beat_item beats[$];
+      exp_packet packet = new_packet(c, data);
+
+      make_beats(packet, data, 1, beats);
+      while (beats.size() > total)
+        void'(beats.pop_back());
+      beats[total - 1].eop = 1;
+      beats[total - 1].nbytes = bytes;
+      for (int i = 0; i < total - 1; i++)
+        for (int k = 0; k < 8; k++)
+          sent.push_back(beats[i].data[8 * k +: 8]);
+      packet.data = sent;
+      packet.stateless = 1;
+      packet.force_error = 1;
+      packet.framing_end = 1;
+      packet.reject = 1;
+      tally_framing += total > 1 ? 2 : 1;
+      foreach (beats[i])
+        up_queue[c].push_back(beats[i]);
+      expect_queue[c].push_back(packet);
+    endtask
+
     task test_framing();
+      int delays[12] = '{0, 1, 2, 3, 5, 8, 13, 20, 40, 80, 140, 200};
+      int counts[4] = '{0, 9, 12, 15};
       lzs_writer writer;
       exp_packet packet;
       exp_packet errored;
@@ -830,6 +893,18 @@
       clk_wait(60);
       ready_force = 0;
       wait_traffic("overflow", 20000);
+      check_counters("framing, overflow");
+
+      // flush, then an EOP beat with a bad byte count
+      foreach (delays[i])
+        flush_before_bad_eop(i, i % 8 == 0 ? 0 : 8 + i % 8, delays[i]);
+      check_counters("framing, flush ahead of a bad EOP beat");
+
+      // stateless SOP, then an EOP beat with a bad byte count
+      for (int c = 0; c < CONTEXTS; c++)
+        stateless_bad_eop(c, 1 + c % 4, counts[c / 4]);
+      wait_traffic("framing, stateless packets with a bad EOP beat", 20000);
+      check_counters("framing, stateless packets with a bad EOP beat");
 
       // clean traffic on every context
       sync_generators();
@@ -840,8 +915,8 @@
       wait_credits("framing");
       check_counters("framing");
       apb_read(ADDR_IRQ_STATUS, rdata);
-      if (rdata !== 32'h7)
-        fail($sformatf("framing: IRQ_STATUS reads %08h, expected 00000007", rdata));
+      if (rdata !== 32'hF)
+        fail($sformatf("framing: IRQ_STATUS reads %08h, expected 0000000F", rdata));
     endtask
 
     // ==========================================================================
@@ -1447,6 +1522,92 @@
         fail($sformatf("decode error during an APB reset lost: IRQ_STATUS %08h", rdata));
     endtask
 
+    // Every engine copies a long match into a running egress and the source
+    // offers a beat when rst_n falls, at a phase between two clk edges. The
+    // source keeps the beat at the port until the reset ends.
+    task reset_phase_sweep(int which, int phases);
+      for (int k = 0; k < phases; k++) begin
+        real phase = period_ns * (real'(k) + 0.5) / real'(phases);
+        exp_packet copies[4];
+
+        for (int c = 0; c < 4; c++) begin
+          lzs_writer writer = new;
+          writer.literal(8'(rng.next()));
+          writer.match(1, 5000, 0);
+          writer.end_marker(0);
+          copies[c] = send_packet(c, writer.to_bytes(0));
+        end
+        ready_force = 1;
+        ready_forced_value = 1;
+        for (int c = 0; c < 4; c++)
+          wait_started(c, "reset between clk edges");
+        for (int c = 0; c < 4; c++)
+          if (copies[c].done)
+            fail($sformatf("bench: context %0d ended its match before the reset", c));
+
+        // offer and fall at one time
+        @(posedge clk);
+        #(phase);
+        offer_in_reset = 1;
+        drive_in_valid = 1;
+        drive_in_data = {rng.next(), rng.next()};
+        drive_in_ctx = 4'(CONTEXTS - 1);
+        drive_in_sop = 1;
+        drive_in_eop = 1;
+        drive_in_bytes = 4'd8;
+        drive_in_stateless = 0;
+        core_reset_assert();
+        if (which == RESET_BOTH)
+          apb_reset_assert();
+        #(core_reset_minimum());
+
+        offer_in_reset = 0;
+        upstream_reset();
+        core_reset_release();
+        if (which == RESET_BOTH)
+          apb_reset_release();
+        ready_force = 0;
+        wait_in_ready();
+        wait_core_status_clear();
+      end
+      $display("reset between clk edges: %0d phases", phases);
+    endtask
+
+    // A read is between its setup and access edges and apb_irq is high when
+    // presetn falls, at a phase between two pclk edges.
+    task apb_phase_sweep(int phases);
+      logic [31:0] rdata;
+      bit error;
+      bit completed;
+
+      for (int k = 0; k < phases; k++) begin
+        real phase = PCLK_PERIOD_NS * (real'(k) + 0.5) / real'(phases);
+
+        apb_write(ADDR_IRQ_ENABLE, 32'hF);
+        command(OP_FLUSH, CONTEXTS - 1);
+        pclk_wait(2);
+        if (apb_irq !== 1'b1)
+          fail("apb_irq low with IRQ_STATUS.CMD_DONE set and enabled");
+
+        @(negedge pclk);
+        fork
+          apb_transfer(0, ADDR_ID, 0, rdata, error, completed);
+          begin
+            @(posedge pclk);
+            #(phase);
+            apb_reset_assert();
+            #(apb_reset_minimum());
+            apb_reset_release();
+          end
+        join
+        if (completed)
+          fail($sformatf("APB read completed after presetn fell %0.3f ns past its setup edge", phase));
+        apb_read_now(ADDR_ID, ID_VALUE, "ID just after an APB reset between pclk edges");
+        apb_check(ADDR_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after an APB reset between pclk edges");
+      end
+      $display("APB reset between pclk edges: %0d phases", phases);
+    endtask
+
     task reset_sweeps(int which);
       real step = period_ns;
       int trials = 48;
@@ -1477,6 +1638,7 @@
       garbage_sideband = 1;
       quiet_mix();
       apb_check(ADDR_ID, ID_VALUE, "ID after power-on");
+      reset_phase_sweep(RESET_CORE, 16);
       reset_in_traffic(RESET_CORE);
       quiet_mix();
       reset_sweeps(RESET_CORE);
@@ -1487,6 +1649,7 @@
       garbage_sideband = 1;
       quiet_mix();
       apb_check(ADDR_ID, ID_VALUE, "ID after power-on");
+      apb_phase_sweep(10);
       reset_in_traffic(RESET_APB);
       quiet_mix();
       interrupt_across_reset();
@@ -1499,6 +1662,7 @@
       garbage_sideband = 1;
       quiet_mix();
       apb_check(ADDR_ID, ID_VALUE, "ID after power-on");
+      reset_phase_sweep(RESET_BOTH, 8);
       reset_in_traffic(RESET_BOTH);
       quiet_mix();
 
@@ -2084,8 +2248,67 @@
       wait_packet(packet, "decode error ahead of an empty EOP beat");
     endtask
 
+    // A literal and a failing long-offset match open a packet whose beats
+    // carry no EOP. The error ends the packet, and its EOP beat, with a byte
+    // count of 0 or above 8, follows 300 cycles later, behind filler beats.
+    // The EOP beat is dropped and still counts as a framing error.
+    task error_before_late_eop(int c, int kind, int fillers, int bytes);
+      lzs_writer writer = new;
+      decode_result want;
+      bytes_t data;
+      beat_item beats[$];
+      beat_item last = new;
+      exp_packet packet;
+      int gate = new_gate();
+      string what = "long offset of 0";
+
+      if (kind == KIND_OFFSET)
+        what = "offset error";
+      what = $sformatf("%s ahead of an EOP beat of %0d bytes after %0d fillers", what, bytes, fillers);
+
+      writer.literal(8'(rng.next()));
+      writer.match(kind == KIND_OFFSET ? 500 : 0, 3, 1);
+      writer.end_marker(0);
+      while (writer.size() < 64 * (1 + fillers))
+        writer.literal(8'(rng.next()));
+      data = writer.to_bytes(0);
+      while (data.size() > 8 * (1 + fillers))
+        void'(data.pop_back());
+      want = decode_packet(ref_hist[c], data);
+      if (want.kind != kind || want.out.size() != 1)
+        fail($sformatf("bench: context %0d stream decodes to kind %0d with %0d bytes", c, want.kind, want.out.size()));
+
+      packet = new_packet(c, data);
+      make_beats(packet, data, 0, beats);
+      beats[beats.size() - 1].eop = 0;
+      last.data = {rng.next(), rng.next()};
+      last.nbytes = bytes;
+      last.eop = 1;
+      last.owner = packet;
+      last.index = beats.size();
+      last.gate = gate;
+      foreach (beats[i])
+        up_queue[c].push_back(beats[i]);
+      up_queue[c].push_back(last);
+      expect_queue[c].push_back(packet);
+      tally_framing++;
+
+      wait_packet(packet, what);
+      while (beats[beats.size() - 1].taken_cycle < 0 && cycle < 1000000)
+        clk_wait(1);
+      pclk_wait(20);
+      apb_write(ADDR_IRQ_STATUS, 32'hF);
+      clk_wait(300);
+      gate_open[gate] = 1;
+      wait_traffic(what, 2000);
+      pclk_wait(20);
+      apb_check(ADDR_IRQ_STATUS, 32'h2, {"IRQ_STATUS, ", what});
+      check_counters(what);
+    endtask
+
     task test_decode_count();
-      watchdog_ns = 100000.0;
+      int counts[3] = '{0, 9, 15};
+      watchdog_ns = 200000.0;
       quiet_mix();
 
       // EOP beat right behind the data, and 40 cycles later
@@ -2098,5 +2321,43 @@
       error_before_empty_eop(4, KIND_RESERVED, 40);
       wait_traffic("decode count, reserved offset", 5000);
       check_counters("decode count, reserved offset");
+
+      // EOP beat long after the error, in an idle engine with ten bytes of history
+      void'(send_packet(5, literal_stream(10)));
+      wait_traffic("decode count, history", 5000);
+      for (int kind = KIND_OFFSET; kind <= KIND_RESERVED; kind++)
+        for (int fillers = 0; fillers <= 40; fillers += 40)
+          foreach (counts[i])
+            error_before_late_eop(5, kind, fillers, counts[i]);
       wait_credits("decode count");
+    endtask
+
+    // ==========================================================================
+    // long_match: one match of a million bytes, outside the sign-off runs
+    // ==========================================================================
+
+    // The length code holds 66,666 nibbles of 15, more than a 16-bit count.
+    task test_long_match();
+      lzs_writer writer = new;
+      exp_packet packet;
+      bytes_t data;
+      longint start;
+
+      watchdog_ns = 600000.0;
+      quiet_mix();
+      void'(send_packet(1, literal_stream(20)));
+      wait_traffic("long match, history", 5000);
+
+      writer.match(1, 1000000, 0);
+      writer.end_marker(0);
+      data = writer.to_bytes(0);
+      if (data.size() != 33337)
+        fail($sformatf("bench: the long match takes %0d bytes, expected 33337", data.size()));
+      packet = send_packet(1, data);
+      start = cycle;
+      wait_packet(packet, "long match", 400000);
+      $display("long match: ended after %0d cycles, error %0d", cycle - start, packet.got_error);
+      wait_traffic("long match", 5000);
+      wait_credits("long match");
+      check_counters("long match");
     endtask
