@@ -217,7 +217,7 @@ ECO_LAYOUT_VIEWS  := SHELL=$(SHELL) FLOW_BUILD=$(ECO_LAYOUT_BUILD) \
                      VIEWS_NETLIST=$(ECO_LAYOUT_BUILD)/6_final.v \
                      VIEWS_PORTS=$(ECO_LAYOUT_BUILD)/1_synth.v
 
-.PHONY: eco-views eco-scan-shift eco-reset-sim eco-metrics eco-regions
+.PHONY: eco-views eco-scan-shift eco-reset-sim eco-reset-sim-netlist eco-metrics eco-regions
 
 # The views are made by views.mk alone. With the whole Makefile the sub-make
 # would look at the layout's parents again, which a -o given here does not
@@ -232,6 +232,10 @@ eco-scan-shift:
 eco-reset-sim: $(ECO_BUILD)/rtl.stamp
 	$(MAKE) --no-print-directory reset-sim RESET_RTL="$(ECO_VERILOG)" \
 	  RESET_BUILD=$(ECO_LAYOUT_CHECKS)/reset_sim
+
+eco-reset-sim-netlist:
+	$(MAKE) --no-print-directory reset-sim-netlist RESET_NETLIST=$(ECO_LAYOUT_BUILD)/6_final.v \
+	  RESET_NETLIST_BUILD=$(ECO_LAYOUT_CHECKS)/reset_sim_netlist
 
 eco-metrics:
 	$(MAKE) --no-print-directory metrics METRICS_DB=$(ECO_LAYOUT_BUILD)/6_final.odb \

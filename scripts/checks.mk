@@ -6,7 +6,8 @@ CHECKS_BUILD := build/checks
 CHECKS_SIM   := sim/ICGx1_ASAP7_75t_R.v sim/ICGx2_ASAP7_75t_L.v sim/ICGx4_ASAP7_75t_L.v \
                 $(foreach size,1 2 3 4,sim/ICGx$(size)_ASAP7_75t_SL.v) sim/fakeram7_256x256.v sim/fakeregfile_128x64.v
 
-.PHONY: scan-netlist scan-shift scan-shift-selftest reset-sim reset-sim-selftest
+.PHONY: scan-netlist scan-shift scan-shift-selftest reset-sim reset-sim-selftest reset-sim-netlist \
+        reset-sim-netlist-selftest
 
 # -----------------------------------------------------------------------------
 # Cell models from the kit's Liberty
@@ -118,38 +119,74 @@ scan-shift-selftest: $(CHECKS_CELLS)
 	@echo "scan-shift-selftest: PASS, scan-shift failed on every broken copy"
 
 # -----------------------------------------------------------------------------
-# Four-state reset simulation of the RTL
+# Four-state reset simulation
 # -----------------------------------------------------------------------------
 
-RESET_RTL    ?= $(sort $(wildcard rtl/*.v))
-RESET_BUILD  ?= $(CHECKS_BUILD)/reset_sim
-RESET_CASES  := core apb both
-RESET_PHASES := 1.7 4.3
+# reset-sim runs the bench on the RTL, reset-sim-netlist on a flat netlist
+# with the cell models of scan shift. The bench reads nothing but the ports,
+# so both runs judge the same outputs: low from the fall of each reset and at
+# every edge while it is low, known after the release, and the handshakes
+# ready again. In the netlist every flop and latch of the cells starts at X,
+# scan flops and clock gates are held in functional use by scan_mode and
+# scan_en at 0, and spares take their tie cells' values. Unit boundaries and
+# internal nets are not checked in either run.
+RESET_RTL           ?= $(sort $(wildcard rtl/*.v))
+RESET_BUILD         ?= $(CHECKS_BUILD)/reset_sim
+RESET_NETLIST       ?= build/flow/6_final.v
+RESET_NETLIST_BUILD ?= $(CHECKS_BUILD)/reset_sim_netlist
+RESET_CASES         := core apb both
+RESET_PHASES        := 1.7 4.3
+
+# Build and run every case, in the folder $(1) from the sources $(2); the
+# step is named $(3). A failing case is reported and the others still run.
+define reset_sim_run
+	@for file in $(2) tests/checks/reset_sim_tb.v; do \
+	  test -f $$file || { echo "$(3): FAIL $$file not found"; exit 1; }; \
+	done
+	timeout 1800 iverilog -g2005 -o $(1)/reset_sim.vvp -s reset_sim_tb \
+	  tests/checks/reset_sim_tb.v $(2) > $(1)/build.log 2>&1 \
+	  || { tail -20 $(1)/build.log; echo "$(3): FAIL build"; exit 1; }
+	@failed=""; \
+	for reset in $(RESET_CASES); do \
+	  for phase in $(RESET_PHASES); do \
+	    log=$(1)/$$reset-$$phase.log; \
+	    timeout 600 vvp -n $(1)/reset_sim.vvp +reset=$$reset +pclk_phase=$$phase > $$log 2>&1; \
+	    status=$$?; \
+	    grep '^reset sim' $$log | sed "s/^reset sim: $$reset:/reset sim: $$reset, pclk phase $$phase ns:/"; \
+	    if [ $$status -ne 0 ] || ! grep -q "^reset sim: $$reset: PASS" $$log; then \
+	      echo "$(3): FAIL $$reset reset, pclk phase $$phase ns (exit $$status)"; \
+	      failed="$$failed $$reset/$$phase"; \
+	    fi; \
+	  done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "$(3): FAIL in$$failed"; exit 1; fi
+endef
 
 reset-sim:
 	@for tool in iverilog vvp timeout; do \
 	  command -v $$tool > /dev/null || { echo "reset-sim: FAIL $$tool not found"; exit 1; }; \
 	done
-	@for file in $(RESET_RTL) $(CHECKS_SIM) tests/checks/reset_sim_tb.v; do \
-	  test -f $$file || { echo "reset-sim: FAIL $$file not found"; exit 1; }; \
-	done
 	@rm -rf $(RESET_BUILD)
 	@mkdir -p $(RESET_BUILD)
-	iverilog -g2005 -o $(RESET_BUILD)/reset_sim.vvp -s reset_sim_tb \
-	  tests/checks/reset_sim_tb.v $(RESET_RTL) $(CHECKS_SIM) > $(RESET_BUILD)/build.log 2>&1 \
-	  || { cat $(RESET_BUILD)/build.log; echo "reset-sim: FAIL build"; exit 1; }
-	@for reset in $(RESET_CASES); do \
-	  for phase in $(RESET_PHASES); do \
-	    log=$(RESET_BUILD)/$$reset-$$phase.log; \
-	    timeout 300 vvp -n $(RESET_BUILD)/reset_sim.vvp +reset=$$reset +pclk_phase=$$phase > $$log 2>&1; \
-	    status=$$?; \
-	    grep '^reset sim' $$log | sed "s/^reset sim: $$reset:/reset sim: $$reset, pclk phase $$phase ns:/"; \
-	    if [ $$status -ne 0 ] || ! grep -q "^reset sim: $$reset: PASS" $$log; then \
-	      echo "reset-sim: FAIL $$reset reset, pclk phase $$phase ns (exit $$status)"; exit 1; \
-	    fi; \
-	  done; \
+	$(call reset_sim_run,$(RESET_BUILD),$(RESET_RTL) $(CHECKS_SIM),reset-sim)
+	@echo "reset-sim: PASS, RTL"
+
+# Cells with no pins and no model (taps and fill, in a netlist written
+# straight from a database) get empty modules. Any other cell without a
+# model stops the build.
+reset-sim-netlist: $(CHECKS_CELLS)
+	@for tool in iverilog vvp timeout; do \
+	  command -v $$tool > /dev/null || { echo "reset-sim-netlist: FAIL $$tool not found"; exit 1; }; \
 	done
-	@echo "reset-sim: PASS"
+	@test -f $(RESET_NETLIST) || { echo "reset-sim-netlist: FAIL $(RESET_NETLIST) not found"; exit 1; }
+	@rm -rf $(RESET_NETLIST_BUILD)
+	@mkdir -p $(RESET_NETLIST_BUILD)
+	@awk '$$NF == "();" { print $$1 }' $(RESET_NETLIST) | sort -u | while read -r master; do \
+	  grep -qE "^module $$master *[(;]" $(CHECKS_CELLS) $(CHECKS_SIM) || printf 'module %s;\nendmodule\n' $$master; \
+	done > $(RESET_NETLIST_BUILD)/stubs.v
+	$(call reset_sim_run,$(RESET_NETLIST_BUILD),$(RESET_NETLIST) $(CHECKS_CELLS) $(CHECKS_SIM) \
+	  $(RESET_NETLIST_BUILD)/stubs.v,reset-sim-netlist)
+	@echo "reset-sim-netlist: PASS, $(RESET_NETLIST)"
 
 # Copies of two units, each with one control flop's reset removed
 RESET_SELFTEST := $(CHECKS_BUILD)/reset_selftest
@@ -175,6 +212,40 @@ reset-sim-selftest:
 	    || { echo "reset-sim-selftest: FAIL $$flop failed without the expected message"; exit 1; }; \
 	done
 	@echo "reset-sim-selftest: PASS, reset-sim failed on both broken units"
+
+# Two broken copies of a netlist, each with one pin of a reset flop tied high.
+# The egress unit's tree flop then never resets, so egress outputs must be
+# unknown after the release. The APB synchronizer's second stage then falls
+# one pclk edge late, so apb_pready must be high right after the fall.
+RESET_NETLIST_SELFTEST := $(CHECKS_BUILD)/reset_netlist_selftest
+
+reset-sim-netlist-selftest: $(CHECKS_CELLS)
+	@test -f $(RESET_NETLIST) || { echo "reset-sim-netlist-selftest: FAIL $(RESET_NETLIST) not found"; exit 1; }
+	@mkdir -p $(RESET_NETLIST_SELFTEST)
+	@for fault in egress_rst_n_reg:D u_apb_reset/second_stage_reg:RESETN; do \
+	  instance=$${fault%%:*}; \
+	  pin=$${fault##*:}; \
+	  name=$$(echo $$instance | tr / _)_$$pin; \
+	  awk -v instance="$$instance" -v pin="$$pin" -v tie="1'b1" ' \
+	    $$2 == instance || $$2 == "\\" instance { inside = 1 } \
+	    inside && sub("\\." pin "\\([^)]*\\)", "." pin "(" tie ")") { count++ } \
+	    inside && /;$$/ { inside = 0 } \
+	    { print } \
+	    END { exit count == 1 ? 0 : 1 }' $(RESET_NETLIST) > $(RESET_NETLIST_SELFTEST)/$$name.v \
+	    || { echo "reset-sim-netlist-selftest: FAIL no single $$pin pin of $$instance in $(RESET_NETLIST)"; exit 1; }; \
+	  if $(MAKE) --no-print-directory reset-sim-netlist RESET_NETLIST=$(RESET_NETLIST_SELFTEST)/$$name.v \
+	    RESET_NETLIST_BUILD=$(RESET_NETLIST_SELFTEST)/$$name > $(RESET_NETLIST_SELFTEST)/$$name.log 2>&1; then \
+	    echo "reset-sim-netlist-selftest: FAIL reset-sim-netlist passed with $$instance/$$pin tied high"; exit 1; \
+	  fi; \
+	  case $$name in \
+	    egress_rst_n_reg_D)                 expected="out_(valid|sop|eop|error) is x" ;; \
+	    u_apb_reset_second_stage_reg_RESETN) expected="apb_pready is not 0 1 ps after the fall" ;; \
+	  esac; \
+	  grep -E "$$expected" $(RESET_NETLIST_SELFTEST)/$$name.log | head -3; \
+	  grep -qE "$$expected" $(RESET_NETLIST_SELFTEST)/$$name.log \
+	    || { echo "reset-sim-netlist-selftest: FAIL $$instance/$$pin failed without the expected message"; exit 1; }; \
+	done
+	@echo "reset-sim-netlist-selftest: PASS, reset-sim-netlist failed on both broken copies"
 
 # -----------------------------------------------------------------------------
 # Pin order and cell counts of a database

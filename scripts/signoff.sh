@@ -75,6 +75,7 @@ fi
 base_checks() {
   run_step scan-shift  make --no-print-directory scan-shift
   run_step reset-sim   make --no-print-directory reset-sim
+  run_step reset-sim-netlist make --no-print-directory reset-sim-netlist
   run_step metrics     make --no-print-directory metrics METRICS_SPEF_DIR=build/flow/views
   run_step regions     make --no-print-directory regions
   run_step command bash -c "signoff run signoff/lzs_decomp.toml $signoff_args | tee /dev/stderr | tail -n 1 | grep -Eq '^SIGNOFF ($verdicts)( |\$)'"
@@ -89,6 +90,7 @@ wait "$base_job"
 if [ "$edit_ok" -eq 1 ] && run_step eco-layout make --no-print-directory eco-layout eco-views; then
   run_step eco-scan-shift  make --no-print-directory eco-scan-shift
   run_step eco-reset-sim   make --no-print-directory eco-reset-sim
+  run_step eco-reset-sim-netlist make --no-print-directory eco-reset-sim-netlist
   run_step eco-metrics     make --no-print-directory eco-metrics
   run_step eco-regions     make --no-print-directory eco-regions
 
