@@ -77,8 +77,8 @@ their slots still full, and the block drops them and counts them in
 ``CNT_OVERFLOW``. A core reset of the block alone loses any beat in flight,
 and the upstream then restarts with ``CTX_CREDITS`` credits per context.
 
-``in_ready`` is low only while the core is in reset and for up to 5 cycles
-after ``rst_n`` rises. The upstream must respect it, but credits, not
+``in_ready`` is low only while ``rst_n`` is low and for up to 5 cycles after
+it rises. The upstream must respect it, but credits, not
 ``in_ready``, pace the traffic.
 
 3.2 Response budget
@@ -193,9 +193,12 @@ Reset       Minimum low time
 
 Each reset may be applied alone. A core reset clears every context and
 history, and APB accesses to core registers complete with ``apb_pslverr``
-while it lasts. An APB reset leaves the core decompressing. After ``rst_n``
-rises, a beat may be sent in the first cycle that ``in_ready`` is high. An APB
-access may start in the first ``pclk`` cycle after ``presetn`` rises.
+while it lasts. ``in_ready``, ``out_valid`` and ``in_credit_valid`` are low
+from the fall of ``rst_n``, and ``apb_pready`` and ``apb_irq`` from the fall
+of ``presetn``, until each reset ends. An APB reset leaves the core
+decompressing. After ``rst_n`` rises, a beat may be sent in the first cycle
+that ``in_ready`` is high. An APB access may start in the first ``pclk`` cycle
+after ``presetn`` rises.
 
 6. Power
 ========

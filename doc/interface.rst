@@ -122,7 +122,9 @@ error: an offset error, a token cut off by the end of the data, or data that
 ends without an end marker. On a decode error the packet's output is exactly
 the bytes of every complete token before the failing one, and these bytes stay
 in the history. A match whose length code is cut off gives no bytes, however
-long its length had grown. The length of a match is not limited.
+long its length had grown. A length code holds at most 2^32 - 1 nibbles of
+15, so a match is at most 15 x 2^32 + 7 bytes long. Such a code alone takes
+over 2 GiB of packet data.
 
 4. Ingress
 ==========
@@ -131,8 +133,8 @@ long its length had grown. The length of a match is not limited.
 -------------
 
 A beat is transferred on a rising ``clk`` edge with ``in_valid`` and
-``in_ready`` both high. ``in_ready`` is low while the core is in reset and for
-the cycles of the reset tree after ``rst_n`` rises (section 7), and high
+``in_ready`` both high. ``in_ready`` is low while ``rst_n`` is low and for
+the cycles of the reset tree after it rises (section 7), and high
 otherwise. The block never holds back a beat in any other case, because
 credits pace the traffic.
 
@@ -186,12 +188,15 @@ beat without ``in_sop``, no packet in progress dropped, credit returned, ``CNT_F
                                                decode error
 ``in_sop`` beat with ``in_stateless`` set      the packet is rejected: its beats are dropped through EOP,
                                                it ends with ``out_error`` and no bytes, ``CNT_FRAMING`` +1,
-                                               IRQ FRAMING, and no history moves (base revision only,
-                                               section 9)
+                                               IRQ FRAMING, no history moves, and a pending context
+                                               reset stays pending (base revision only, section 9)
 beats of a packet that ended early             dropped through its EOP beat, or until the next SOP beat
 ============================================== ===========================================================
 
-A single beat with both ``in_sop`` and ``in_eop`` is a whole packet.
+A single beat with both ``in_sop`` and ``in_eop`` is a whole packet. Every EOP
+beat with ``in_bytes`` 0 or above 8 that reaches the head of its queue is
+counted in ``CNT_FRAMING``, also when it is dropped there, and no beat is
+counted more than once.
 
 4.4 Packet assignment and order
 -------------------------------
@@ -200,12 +205,12 @@ A packet is assigned to an engine when its SOP beat is at the head of its
 context's queue, the context has no packet in progress, and the context's
 previous packet has fully left the egress port. The engine that already holds
 the context's history is used when it is idle, and while that engine is busy
-the context waits for it. Otherwise an idle engine is
-taken, one without a history first, else the one whose history was used least
-recently, and its history is exchanged with the context's history in the
-context store (at most 140 cycles). Packets of one context therefore leave in
-the order in which they arrived, and packets of different contexts may
-overtake each other.
+the context waits for it. Otherwise an idle engine is taken, one without a
+history first, else the one least recently assigned a packet (a rejected
+packet does not count), and its history is exchanged with the context's
+history in the context store (at most 140 cycles). Packets of one context
+therefore leave in the order in which they arrived, and packets of different
+contexts may overtake each other.
 
 5. Egress
 =========
@@ -246,9 +251,10 @@ Registers are 32 bits wide at word addresses. A write to a read-only register
 is ignored without ``apb_pslverr``, a read of a write-only field returns 0, and an access to an
 address not in the map completes with ``apb_pslverr`` and reads 0. Reserved
 bits read 0 and ignore writes. Every access completes with ``apb_pready`` high
-in its access phase (no wait states), except while the APB side is in reset,
-from the third ``pclk`` edge after ``presetn`` falls until the release of
-section 7.1, when ``apb_pready`` is low and no access completes.
+in its access phase (no wait states), except from the fall of ``presetn``
+until the release of section 7.1, when ``apb_pready`` is low and no access
+completes. A read returns the register as it stood at the ``pclk`` edge that
+ends its setup phase.
 
 Registers marked "core" reach the ``clk`` domain. While the core is in reset,
 an access to a core register completes at once with ``apb_pslverr`` and reads
@@ -365,9 +371,10 @@ rise.
 -------------------------------
 
 A core reset alone clears all contexts, histories, queues, engines and
-counters. From the third ``clk`` edge after ``rst_n`` falls until the end of
-the reset, ``in_ready``, ``out_valid`` and ``in_credit_valid`` are low, and APB
-accesses to core registers complete with ``apb_pslverr``.
+counters. While ``rst_n`` is low, ``in_ready``, ``out_valid`` and
+``in_credit_valid`` are low. From the third ``clk`` edge after ``rst_n`` falls
+until the end of the reset, APB accesses to core registers complete with
+``apb_pslverr``.
 ``STATUS.CORE_RESET`` reads 1 from within 3 ``pclk`` cycles of the assertion
 until 3 ``pclk`` cycles after the release. The APB side's pending command and
 snapshot are cancelled, and no command runs because of the reset. A beat that
@@ -375,6 +382,7 @@ the upstream had in flight is lost, and the upstream restarts with
 CTX_CREDITS credits per context.
 
 An APB reset alone clears the APB registers and leaves the core decompressing.
+While ``presetn`` is low, ``apb_pready`` and ``apb_irq`` are low.
 A command or snapshot in progress is abandoned by the APB side, and no command
 runs twice or unasked. Interrupt events gathered in the core are kept and are
 sent after the reset.

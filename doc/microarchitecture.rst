@@ -46,6 +46,13 @@ then in one flop per unit, and each unit uses that flop's output as a
 synchronous reset. Assertion therefore reaches the units two clock edges after
 the synchronizer, and release four edges after ``rst_n``.
 
+Because the units see the reset two edges late, the top gates the port
+handshakes with the synchronizer outputs, which fall with the ports. In the
+core domain ``in_ready``, ``in_credit_valid`` and ``out_valid`` are ANDed with
+the ``u_core_reset`` output, and so are ``in_valid`` and ``out_ready`` on their
+way into the units. In the APB domain ``apb_pready`` and ``apb_irq`` are ANDed
+with the ``u_apb_reset`` output, and so is ``apb_psel``.
+
 3. Internal Interfaces
 ======================
 
@@ -216,7 +223,8 @@ bytes, eop, bad), with a bypass, so that a beat taken at the ingress port in
 cycle 0 is in the parser's window at the end of cycle 1. It decodes one token
 per cycle from a window of two 64-bit words (up to 84 valid bits), including
 the first nibble of an extended length. A match with an extended length is
-held in the token register until its last nibble has arrived. The parser
+held in the token register until its last nibble has arrived, and its
+nibbles of 15 are counted in 32 bits meanwhile. The parser
 checks for each bit position of its two-word window whether a chain of
 nibbles of 15 ends within the valid data, so a match whose chain ends in the
 window leaves in its decode cycle like a short one. A chain that runs across

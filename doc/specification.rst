@@ -174,9 +174,9 @@ A context's next packet is assigned when its SOP beat is at the head of the
 queue, the context is not busy and its drain flag is clear. An idle engine that
 owns the context's history is taken without an exchange. When the queue is
 empty, such a packet is assigned in the cycle its SOP beat arrives. Otherwise
-the dispatcher takes an idle engine with no history, else the idle engine whose
-history was used least recently, and queues an exchange with the swap
-sequencer. The engine then waits for ``swap_done`` before it decodes, and its
+the dispatcher takes an idle engine with no history, else the idle engine
+least recently assigned a packet (a rejected packet does not count), and
+queues an exchange with the swap sequencer. The engine then waits for ``swap_done`` before it decodes, and its
 input FIFO takes the packet's first beats meanwhile.
 
 3.3 History ownership and exchanges
@@ -640,7 +640,11 @@ registered tree of two stages. The units therefore enter reset two edges after
 the port falls and leave it four edges after the port rises. ``in_ready``,
 ``out_valid`` and ``in_credit_valid`` must be low for the whole time that
 ``rst_n`` is low, so they must be forced low from the core synchronizer's
-output, which falls with the port.
+output, which falls with the port. ``in_valid`` and ``out_ready`` are gated
+with the same output on their way into the units, so that the units never
+take a transfer that the ports refused. On the APB side ``apb_pready`` and
+``apb_irq`` are forced low from the APB synchronizer's output, and
+``apb_psel`` is gated with it, in the same way.
 
 The minimum lengths of the interface specification (section 7.1) are
 explained in the following table. Both clocks must run during a reset.
