@@ -124,9 +124,9 @@ sign-off verdict                FAIL (shift hold) PASS
 
 The clock figures are ``scripts/check_clock.tcl`` on the final database
 with the ECO stage's extraction (``make metrics``), the regions
-``scripts/check_regions.tcl`` (``make regions``), and scan shift and reset
-simulation ``make scan-shift`` and ``make reset-sim`` on the final netlist,
-all of which pass. The clock tree's worst slew, 82.8 ps at an SRAM clock pin
+``scripts/check_regions.tcl`` (``make regions``), scan shift ``make
+scan-shift`` on the final netlist, and the reset simulation ``make
+reset-sim`` on the RTL (it had no netlist run then), all of which pass. The clock tree's worst slew, 82.8 ps at an SRAM clock pin
 at SS, is over the 60 ps bar that the clock check prints for information.
 
 7. Not checked

@@ -219,12 +219,11 @@ The list therefore stays as it was, with its reason renewed.
 7. Sign-off
 ===========
 
-``make signoff`` at commit ``738514f`` found every stage up to the GDS
-built, wrote the views (12.8 minutes) and ran the own checks, each passing:
-scan shift through every chain, reset simulation, metrics and regions. Its
-base step ran ``signoff run signoff/lzs_decomp.toml``, which ended SIGNOFF
-PASS in 20.5 minutes at 14.3 GB peak, the lock and record checks among its
-29:
+``make signoff`` at commit ``738514f`` found every stage up to the GDS built,
+wrote the views (12.8 minutes) and ran the own checks, each passing: scan
+shift through every chain, reset simulation (on the RTL), metrics and regions.
+Its base step ran ``signoff run signoff/lzs_decomp.toml``, which ended SIGNOFF
+PASS in 20.5 minutes at 14.3 GB peak, the lock and record checks among its 29:
 
 ::
 

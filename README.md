@@ -16,6 +16,20 @@ engine logic across the south band, ingress logic in the north-west gap.
 
 ## Targets and results
 
+The RTL at this commit carries three mends made after release 1.1 (commit
+`f086c2c`): the port handshakes (`in_ready`, `out_valid`, `in_credit_valid`,
+`apb_pready`) and `apb_irq` are low from the fall of their reset, a bad EOP
+beat dropped at the head of its queue is counted in `CNT_FRAMING`, and the
+bit parser counts length nibbles in 32 bits, so that a match of a million
+bytes and more comes out whole. Their layout, run R19 and its stateless
+revision, is not finished, and neither revision of the mended RTL is
+signed off. The layout figures in the table below are release 1.1's, of the
+RTL before the mends. On the mended RTL the sign-off's function groups pass
+(`signoff run --only lock,design,bench,coverage,mutants` at `f086c2c` with
+the bench of `5a70a6b`): 3.22 tokens per cycle, lines 100%, branches
+99.83%, mutants 29 of 30 and 20 of 20 with the same survivor, which `make
+proof-mutant18` proves output-equivalent again (1,083 s).
+
 The targets are those of the specification. Release 1.1 adds 84 groups of
 spare cells (1,386 cells, 1.85% of cell area) to the base, so that the next
 fix can be made in metal only (specification section 11, integration notes
@@ -62,7 +76,7 @@ passed both sign-off runs when it was made. It has not been rebuilt since.
 | utilization by the 52% definition | 52% at the trial netlist; regions at most 70% | 52.06% at R05; 58.30% routed, spares counted | R05, R18 |
 | region density | at most 70% | 67.1% in the north-west gap with its spares, every region within it | R18 |
 | hold cells at SRAM inputs | about one per input (2,216) | 73 in the budget's count | R18 |
-| scan shift through every chain, four-state reset | no mismatch, no X | pass on the routed netlist | R18 |
+| scan shift through every chain, four-state reset | no mismatch, no X | scan shift passes on the routed netlist; the reset simulation passed on the RTL only, under a check that allowed three edges after the fall | R18 |
 | placed cells | about 50,000 planned; corrected to the routed count | 63,831 with spares, 62,445 without (52,249 cells of logic in the sign-off's count) | R18 |
 | spare cells | a group within about 15 um of each unit that takes fixes | 84 groups, 1,386 cells, none on a chain or a timing path | R18 |
 | SLVT share | at most 28% | 5.83% (5.89% without spares) | R18 |
@@ -108,7 +122,8 @@ Closed:
   `--release` PASS with the specification's locked limits compared), and
   every own check passes on it: insertion 289.6 ps, register skew 36.9 ps
   at SS, every region within 70% with spares counted (worst 67.1%), scan
-  shift and reset simulation (`runs/r18_spares.rst`). R17, the same RTL
+  shift on the routed netlist and reset simulation on the RTL
+  (`runs/r18_spares.rst`). R17, the same RTL
   without spares, was release 1.0's base (`runs/r17_signoff.rst`), and R16,
   on the RTL before the decode counter fix, passed as well
   (`runs/r16_signoff.rst`).
@@ -142,7 +157,8 @@ Closed:
   (SBY, about 25 minutes, outside CI; rerun on the RTL with the fix).
 - Own checks, each seen to fail on a bad input by its self-test target: scan
   shift through every chain (`make scan-shift`), four-state reset simulation
-  (`make reset-sim`), utilization, SLVT share, insertion and skew
+  on the RTL and on a netlist (`make reset-sim`, `make reset-sim-netlist`,
+  each with its own self-test), utilization, SLVT share, insertion and skew
   (`make metrics`), region density and hold cells per SRAM (`make regions`),
   the floorplan and scan check, and the pin order (`make pin-order-selftest`).
 - Stateless revision: specification (interface section 9), RTL patch
@@ -191,6 +207,21 @@ Closed:
   masters, places and orientations). Later stages were not rebuilt.
 
 Open:
+- Layout and sign-off of the mended RTL. R19, a new base run from an empty
+  build folder with R18's flow, had reached the detailed route when this
+  commit was made (global route: 0 overflow, setup +18.8 ps, hold -11.1 ps
+  at FF on three context bank inputs, which the ECO stage repairs). Its
+  stateless revision, the regenerated patch edited into R19, has not run.
+- The four-state reset simulation has not run on a routed netlist of either
+  revision. `make signoff` now runs it on both final netlists
+  (`reset-sim-netlist`, `eco-reset-sim-netlist`). It passed on netlists
+  written from R19's scan, placement and tree-stage databases.
+- The integration notes do not yet give the largest skew between the `clk`
+  and `pclk` edges that the shift timing tolerates. It is to be read from
+  the shift-mode sign-off of R19.
+- No test reaches the framing term of a bad one-beat packet dropped in
+  `P_DROP` (a flush in the cycle between its assignment and its beat's move
+  to the engine). A mutant there would likely survive.
 - One `make signoff` from an empty build folder within about 6 hours is not
   reached, and both revisions have not been built by one command from an
   empty folder. The stage times measured for release 1.1, each stage alone
@@ -234,7 +265,8 @@ of pin access its first pass
   the 52% core (R04).
 
 Release 1.1: both revisions with spare cells are signed off (R18 and
-R18s, release bars passed at commit `3e95b3f`). Release 1.0 is commit
+R18s, release bars passed at commit `3e95b3f`), on the RTL before the three
+mends. The mended RTL is not laid out or signed off yet. Release 1.0 is commit
 `3ad6686` (R17 and R17s). `signoff/pending` is empty.
 
 ## Layout of the repository
@@ -268,14 +300,15 @@ Debian, and `make model` needs Debian's `rumur`.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the CI test command: `make ci` after installing packages |
-| `make ci` | reference model tests, case check, unit benches, the stateless revision's bench (`make eco-bench`) and its route repair's self-test (`make eco-route-repair-selftest`), sign-off function checks with coverage and mutants for both revisions, flow through placement, early sign-off, floorplan check |
+| `make ci` | reference model tests, case check, unit benches, the top-level bench's million-byte match (`make bench-long`), the stateless revision's bench (`make eco-bench`) and its route repair's self-test (`make eco-route-repair-selftest`), sign-off function checks with coverage and mutants for both revisions, flow through placement, early sign-off, floorplan check |
 | `make unit` | unit benches |
 | `make model` | protocol models (rumur), outside CI |
 | `make place` | synthesis, floorplan, power grid, scan, placement |
 | `make gds` | every stage to the routed, repaired (ECO) and filled database and its GDS |
 | `make views` | LEF, Liberty and SPEF per corner, netlists and SDC per mode |
 | `make signoff` | both revisions to GDS, their views and own checks, and `signoff run` of both configurations (hours, outside CI; stages whose inputs kept their content are not redone; `SIGNOFF_ARGS=--record` or `--release` goes to both runs) |
-| `make scan-shift`, `make reset-sim` | scan shift through every chain on the final netlist; four-state reset simulation |
+| `make scan-shift`, `make reset-sim`, `make reset-sim-netlist` | scan shift through every chain on the final netlist; four-state reset simulation on the RTL and on the final netlist (`RESET_NETLIST`): handshake and interrupt outputs low from each reset's fall and at every edge while it is low, and known after the release |
+| `make bench-long` | the top-level bench's `+test=long_match` (a match of offset 1 and length 1,000,000), outside the sign-off's 12 runs |
 | `make congestion` | picture of the global router's congestion map from `grt.odb` |
 | `make metrics`, `make regions` | utilization, SLVT share, insertion and skew per corner and mode; region density and hold cells per SRAM |
 | `make pin-order`, `make pin-order-check` | pin table of the final database into `doc/pin_order.rst`; its comparison with the committed table |
