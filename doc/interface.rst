@@ -196,7 +196,9 @@ beats of a packet that ended early             dropped through its EOP beat, or 
 A single beat with both ``in_sop`` and ``in_eop`` is a whole packet. Every EOP
 beat with ``in_bytes`` 0 or above 8 that reaches the head of its queue is
 counted in ``CNT_FRAMING``, also when it is dropped there, and no beat is
-counted more than once.
+counted more than once for its own fault. The count of an ``in_sop`` beat
+that arrives while a packet is in progress is that of the packet it ends, so
+such a beat that is also a bad EOP beat is counted again at its engine.
 
 4.4 Packet assignment and order
 -------------------------------

@@ -30,6 +30,9 @@ module ingress_dispatch_tb;
   localparam int E_AWAIT = 3;
   localparam int E_ENDED = 4;
 
+  // dispatcher state of a context ended while its SOP beat waits
+  localparam [2:0] P_DROP = 3'd5;
+
   // ==========================================================================
   // Clock, reset and DUT
   // ==========================================================================
@@ -215,6 +218,7 @@ module ingress_dispatch_tb;
   int       egress_percent;
   int       swap_min;
   int       swap_max;
+  bit [NE-1:0] ready_hold;
 
   // engine models
   int       eng_state[NE];
@@ -268,6 +272,7 @@ module ingress_dispatch_tb;
   int       count_resident;
   int       count_abort_seen;
   bit       abort_taken_last;
+  int       drop_cycles[CONTEXTS];
 
   // latency probes, keyed by packet * 256 + beat
   int       lat_asg_edge[CONTEXTS];
@@ -408,6 +413,12 @@ module ingress_dispatch_tb;
 
     if (!in_ready && edge_count > 8)
       fail("in_ready low out of reset");
+
+    // The drop test reads the context state only to prove that its packets
+    // reach the dispatcher's drop state, which has no port of its own.
+    for (int c = 0; c < CONTEXTS; c++)
+      if (dut.packet_state[3*c +: 3] == P_DROP)
+        drop_cycles[c]++;
 
     // ------------------------------------------------------------------------
     // Upstream: credits, overflow refunds, beats taken
@@ -764,7 +775,7 @@ module ingress_dispatch_tb;
     // ------------------------------------------------------------------------
 
     for (int e = 0; e < NE; e++) begin
-      beat_ready_q[e]        <= fifo_count[e] < FIFO;
+      beat_ready_q[e]        <= fifo_count[e] < FIFO && !ready_hold[e];
       abort_open_q[e]        <= eng_state[e] == E_SWAP || eng_state[e] == E_RUN;
       hist_wptr_q[11*e +: 11] <= 11'(eng_ptr[e]);
       hist_full_q[e]         <= eng_full[e];
@@ -1189,6 +1200,89 @@ module ingress_dispatch_tb;
     check_packets("commands");
   endtask
 
+  // One packet ended by a command while its SOP beat waits at the queue head
+  // of an assigned context. The resident case takes the SOP beat through the
+  // fast path and times the command for the one cycle in which a bad EOP
+  // beat cannot yet go to the engine. The held case keeps every engine not
+  // ready, so the SOP beat waits until the command has landed.
+  task automatic drop_case(string what, int ctx, int beats, int eop_bytes, int op, bit held, int behind = 0);
+    int  framing_base = count_framing;
+    int  flush_base   = count_flush;
+    int  bad_base     = count_bad_seen;
+    int  drops_base   = drop_cycles[ctx];
+    bit  bad          = eop_bytes == 0 || eop_bytes > 8;
+    int  expected     = 0;
+    int  gid;
+    int  waited;
+
+    if (held) begin
+      ready_hold = '1;
+      gid = send_packet(ctx, beats, 0, bad);
+      upstream[ctx][beats-1].bytes = eop_bytes;
+      for (int k = 0; k < behind; k++) begin
+        void'(send_packet(ctx, 1, 0, 1));
+        upstream[ctx][beats+k].bytes = 15 - k;
+      end
+      waited = 0;
+      while (outstanding[ctx] == 0 && waited < 400) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (outstanding[ctx] == 0)
+        fail($sformatf("%s: context %0d not assigned", what, ctx));
+      wait_edges(beats + behind + 2);
+      send_command(op, ctx);
+      wait_edges(6);
+      ready_hold = '0;
+    end else begin
+      int start = edge_count + 4;
+      gid = send_packet(ctx, beats, 0, bad, 0, start);
+      upstream[ctx][beats-1].bytes = eop_bytes;
+      send_command(op, ctx, start + 1);
+    end
+    wait_quiet(what, 2000);
+
+    // every bad EOP beat counts once, the flushed packet in CNT_FLUSH only
+    if (bad)
+      expected++;
+    expected += behind;
+    $display("  %s", what);
+    expect_count("  ev_framing", count_framing - framing_base, expected);
+    expect_count("  ev_flush", count_flush - flush_base, 1);
+    expect_count("  bad EOP beats at engines", count_bad_seen - bad_base, behind);
+    $display("    %-32s %0d", "cycles in the drop state", drop_cycles[ctx] - drops_base);
+    if (drop_cycles[ctx] == drops_base)
+      fail($sformatf("%s: context %0d never in the drop state", what, ctx));
+    if (packets[gid].status != S_NONE || packets[gid].seen != 0)
+      fail($sformatf("%s: flushed packet %0d reached an engine, status %0d", what, gid, packets[gid].status));
+  endtask
+
+  // commands that end a packet whose SOP beat is still queued
+  task automatic test_drop();
+    $display("drop");
+    send_percent    = 100;
+    process_percent = 100;
+    egress_percent  = 100;
+
+    // histories of contexts 2 and 3 resident in idle engines
+    void'(send_packet(2, 1));
+    void'(send_packet(3, 1));
+    wait_quiet("drop warm-up", 2000);
+
+    drop_case("resident, bad one-beat (0 bytes), flush", 2, 1, 0, 1, 0);
+    drop_case("resident, bad one-beat (9 bytes), flush", 3, 1, 9, 1, 0);
+    drop_case("resident, bad one-beat (15 bytes), reset", 2, 1, 15, 2, 0);
+    drop_case("swap, bad one-beat (0 bytes), flush", 9, 1, 0, 1, 1);
+    drop_case("swap, bad one-beat (12 bytes), reset", 10, 1, 12, 2, 1);
+    drop_case("held, good one-beat, flush", 3, 1, 5, 1, 1);
+    drop_case("held, good one-beat, reset", 11, 1, 8, 2, 1);
+    drop_case("held, 3 beats, bad EOP (0 bytes), flush", 2, 3, 0, 1, 1);
+    drop_case("held, 3 beats, bad EOP (10 bytes), reset", 12, 3, 10, 2, 1);
+    drop_case("held, 3 beats, good EOP, flush", 3, 3, 1, 1, 1);
+    drop_case("held, bad one-beat, two bad behind, flush", 13, 1, 0, 1, 1, 2);
+    check_packets("drop");
+  endtask
+
   // random traffic on all contexts
   task automatic test_random(int rounds, int contexts);
     int strays = 0;
@@ -1287,6 +1381,7 @@ module ingress_dispatch_tb;
     swap_max            = 30;
     swap_left           = 0;
     swap_active         = 0;
+    ready_hold          = '0;
     pending_valid       = 0;
     taken_last          = 0;
     for (int c = 0; c < CONTEXTS; c++) begin
@@ -1298,6 +1393,7 @@ module ingress_dispatch_tb;
       outstanding[c]       = 0;
       last_sop_gid[c]      = -1;
       last_drain_gid[c]    = -1;
+      drop_cycles[c]       = 0;
     end
     for (int e = 0; e < NE; e++) begin
       eng_state[e]    = E_IDLE;
@@ -1321,6 +1417,8 @@ module ingress_dispatch_tb;
       test_framing();
     if (test == "commands" || test == "all")
       test_commands();
+    if (test == "drop" || test == "all")
+      test_drop();
     if (test == "random" || test == "all")
       test_random(rounds, contexts);
 

@@ -19,7 +19,7 @@ UNIT_swap_sequencer_RUNS   := +seed=1|+seed=2
 UNIT_memory_models_FILES   := $(UNIT_MEM) $(UNIT_SIM)
 UNIT_memory_models_RUNS    := +seed=1
 UNIT_ingress_dispatch_FILES := rtl/ingress_dispatch.v
-UNIT_ingress_dispatch_RUNS  := +test=latency|+test=framing|+test=commands|+test=random +seed=1|+test=random +seed=11 +contexts=5|+test=random +seed=21 +contexts=3
+UNIT_ingress_dispatch_RUNS  := +test=latency|+test=framing|+test=commands|+test=drop|+test=random +seed=1|+test=random +seed=11 +contexts=5|+test=random +seed=21 +contexts=3
 UNIT_egress_merge_FILES    := rtl/egress_merge.v
 UNIT_egress_merge_RUNS     := +seed=1|+seed=2
 UNIT_apb_regs_FILES        := rtl/apb_regs.v rtl/core_regs.v rtl/bit_sync.v rtl/reset_sync.v
