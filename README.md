@@ -219,9 +219,10 @@ Open:
 - The integration notes do not yet give the largest skew between the `clk`
   and `pclk` edges that the shift timing tolerates. It is to be read from
   the shift-mode sign-off of R19.
-- No test reaches the framing term of a bad one-beat packet dropped in
-  `P_DROP` (a flush in the cycle between its assignment and its beat's move
-  to the engine). A mutant there would likely survive.
+- The top-level bench does not reach the framing term of a packet dropped
+  in `P_DROP` (a command in the cycle between its assignment and its first
+  beat's move to the engine). The dispatcher's unit bench does
+  (`+test=drop`).
 - One `make signoff` from an empty build folder within about 6 hours is not
   reached, and both revisions have not been built by one command from an
   empty folder. The stage times measured for release 1.1, each stage alone
