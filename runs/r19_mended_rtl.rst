@@ -1,0 +1,77 @@
+.. ===========================================================================
+.. r19_mended_rtl.rst : base revision of the mended RTL, from empty
+.. ===========================================================================
+
+=======================================
+R19 Base Revision of the Mended RTL
+=======================================
+
+1. Run
+======
+
+R19 is the RTL of commit ``f086c2c`` laid out by ``make gds`` from an empty
+build folder with R18's flow, unchanged: synthesis, floorplan, scan, power
+grid and placement at 8 threads, the spare stage, the tree stage and global
+route at 8, the detailed route at its fixed 12. The RTL differs from R18's in
+three mends. The port handshakes and ``apb_irq`` are ANDed with the reset
+synchronizers' outputs (five AND gates at the top, and three more on
+``in_valid``, ``out_ready`` and ``apb_psel``), the dispatcher counts a bad
+EOP beat dropped at the head of its queue, and each bit parser counts length
+nibbles in 32 bits instead of 16. The stateless patch was regenerated for
+the same edit on this RTL.
+
+A new run was taken rather than an edit of R18's routed database with its
+spare cells, because that database was not on the machine and each parser
+needs 16 more flops and the adder and zero test that go with them, more than
+the spare groups near the parsers hold.
+
+2. Stages
+=========
+
+The stages are compared with R18 in the following table.
+
+=================== ========= ===================== =====================
+Stage               Threads   R18                   R19
+=================== ========= ===================== =====================
+synthesis through   8         20 min                18 min
+placement
+placement slack     8         -2.1 ps               +0.4 ps
+spare stage         8         1.9 min, 1,386 cells  1.1 min, 1,386 cells
+                              (58,093 core cells)   (58,472 core cells)
+tree and repair     8         setup +13.2 ps, hold  setup +12.2 ps, hold
+                              +6.6 ps; 2,057 gate   +8.9 ps; 2,060 gate
+                              copies                copies, 725 hold
+                                                    buffers
+global route        8         0 overflow, setup     0 overflow, setup
+                              +11.8 ps, hold        +18.8 ps, hold
+                              -23.3 ps              -11.1 ps (3 context
+                                                    bank inputs)
+detailed route      12        287 min, 0            running
+                              violations after 44
+                              passes
+=================== ========= ===================== =====================
+
+The global router's final report, with 878,481 um of wire:
+
+::
+
+  M2   474031  241458  50.94%  0 / 0 / 0
+  M3   724618  345377  47.66%  0 / 0 / 0
+  M4   599263  201295  33.59%  0 / 0 / 0
+  M5   725579  183348  25.27%  0 / 0 / 0
+  M6   688705  237831  34.53%  0 / 0 / 0
+  M7   712711   64377   9.03%  0 / 0 / 0
+
+The three hold misses at FF are context bank 3 inputs from the swap
+sequencer's store words (``u_swap/store_word[24]_reg`` to
+``g_store[3].u_store/u_ram``), the kind of miss that R18's ECO stage
+repaired. The congestion map from ``grt.odb`` (``make congestion``):
+
+.. image:: r19_congestion.png
+
+3. Not done
+===========
+
+The detailed route, the ECO stage, the threshold swaps, GDS, views, own
+checks and sign-off of R19 have not completed, and the stateless revision
+on R19 has not run.
