@@ -46,9 +46,12 @@ global route        8         0 overflow, setup     0 overflow, setup
                               +11.8 ps, hold        +18.8 ps, hold
                               -23.3 ps              -11.1 ps (3 context
                                                     bank inputs)
-detailed route      12        287 min, 0            running
-                              violations after 44
-                              passes
+spare stage through 8         74 min (from the      44 min
+global route                  build dates)
+detailed route      12        287 min, 0            115 min, 0 violations
+                              violations after 44   after 30 passes,
+                              passes, other work    27.7 GB peak
+                              beside it
 =================== ========= ===================== =====================
 
 The global router's final report, with 878,481 um of wire:
@@ -69,9 +72,32 @@ repaired. The congestion map from ``grt.odb`` (``make congestion``):
 
 .. image:: r19_congestion.png
 
-3. Not done
+3. Detailed route
+==================
+
+The detailed route ran with little else on the machine (a CI run of 26
+minutes and short simulations beside its first passes). Its violation
+counts after each pass read::
+
+  47081 13718 11811 1931 657 396 326 294 182 161 97 70 70 25 1 1 1 1 1 1 1
+  1 1 1 1 1 1 1 1 0
+
+The first three passes took 15.0, 19.7 and 14.3 minutes. The router's last
+line reads 1 h 55 min elapsed and 27.7 GB peak, with 0 antenna violations.
+R18's 287 minutes were measured with CI and test routes beside it, so its
+minutes are not a measure of the flow alone.
+
+The marker report after pass 10 was read. 94 of its 97 markers lie at x =
+80 to 100 um and y = 0 to 40 um, the spot of engine 2's bit parser where
+R18's last markers were, and 63 of the nets that they name belong to that
+parser and 13 are ``VSS``. By type they are 37 end-of-line keep-outs, 22
+metal spacings, 22 shorts and 10 end-of-line spacings, 49 of them on M2.
+The spot is therefore the same with the mended RTL. The last marker stood
+for 15 passes, about 12 minutes.
+
+4. Not done
 ===========
 
-The detailed route, the ECO stage, the threshold swaps, GDS, views, own
+The ECO stage, the threshold swaps, GDS, views, own
 checks and sign-off of R19 have not completed, and the stateless revision
 on R19 has not run.
