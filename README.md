@@ -208,10 +208,13 @@ Closed:
 
 Open:
 - Layout and sign-off of the mended RTL. R19, a new base run from an empty
-  build folder with R18's flow, had reached the detailed route when this
-  commit was made (global route: 0 overflow, setup +18.8 ps, hold -11.1 ps
-  at FF on three context bank inputs, which the ECO stage repairs). Its
-  stateless revision, the regenerated patch edited into R19, has not run.
+  build folder with R18's flow (`runs/r19_mended_rtl.rst`), is routed: 0
+  overflow at global route (setup +18.8 ps, hold -11.1 ps at FF on three
+  context bank inputs, which the ECO stage repairs), and 0 violations after
+  30 passes of the detailed route in 115 minutes. Its ECO stage, views,
+  own checks and sign-off have not finished. The stateless edit of the
+  regenerated patch maps onto R19's synthesized netlist and is proved equal
+  to the patched RTL (`make eco-edits`), and its layout has not run.
 - The four-state reset simulation has not run on a routed netlist of either
   revision. `make signoff` now runs it on both final netlists
   (`reset-sim-netlist`, `eco-reset-sim-netlist`). It passed on netlists
