@@ -129,7 +129,63 @@ after ECO           +10.1      +26.9      +238.1     +6.9
 
 The threshold swap stage found no path to swap.
 
-5. Not done
+5. Views, own checks and sign-off
+=================================
+
+``make views`` (7.6 minutes) and the own checks (9.7 minutes) ran on the
+final database. Every own check passes:
+
+=============================== ======================== ==============
+Check                           R19                      R18
+=============================== ======================== ==============
+scan shift, 8 chains            pass                     pass
+reset simulation, RTL           pass (rule from the      pass (third
+                                fall)                    edge)
+reset simulation, netlist       pass on ``6_final.v``    not run
+utilization, spares counted     58.64%                   58.30%
+SLVT share                      5.66% of 64,169 cells    5.83%
+insertion at SS                 299.2 ps                 289.6 ps
+register skew SS / TT / FF      47.6 / 30.2 / 23.8 ps    36.9 / 23.6 /
+                                                         22.1 ps
+SRAM clock-pin slew at TT       84.8 ps                  83.1 ps
+worst region                    67.2% (north-west gap)   67.1%
+hold cells at SRAM inputs       22                       73
+=============================== ======================== ==============
+
+``signoff run signoff/lzs_decomp.toml`` (13 minutes, 15.0 GB) ended SIGNOFF
+FAIL. Every check of the ``func`` mode passes: setup +10.1 ps at SS,
+hold +6.9 ps at FF, the new gated outputs +138.8 ps at SS
+(``u_core_reset/second_stage_reg`` to ``in_credit_valid``), gatesim 24 of
+24, LVS, DRC, IR 1.36%, 64.5 mW. The ``shift`` mode fails its slack
+check::
+
+  fail output_setup/shift/SS: -3.2379 ns (at least 0), rst_n to in_credit_valid;
+       5 of 125 endpoints miss
+  fail setup/shift/SS: -0.45397 ns (at least 0), rst_n to
+       u_ingress/packet_state[29]_reg/D; 290 of 41810 endpoints miss
+
+In ``scan_mode`` each ``reset_sync`` passes its reset port straight through,
+so the new gates put ``rst_n`` and ``presetn`` on combinational paths to the
+handshake outputs and, through the ``in_valid``, ``out_ready`` and
+``apb_psel`` gates, into the units. The shift constraints bound every path
+of a reset port by the 1 ns ``set_max_delay`` of an asynchronous input,
+which no path that ends at an output with the 3 ns shift budget can meet.
+In ``func`` the gates read the synchronizer's flop, and no such path exists.
+The record check also fails, because the design's figures moved
+(``runs/signoff.csv`` holds R18's).
+
+A trial that narrowed each reset port's bound in ``constraints/shift.sdc``
+to the synchronizers and the first tree flops passed the slack check, but
+the sign-off then failed its constrained and sdc checks: a port with its
+hold cut must be bounded by ``set_max_delay`` on all its paths, and a port
+timed against the test clock must take the 3 ns shift input budget. The
+trial was not kept. The fault is in the RTL's test-mode structure. The
+mend in view is for the gates to read the synchronizer's second flop,
+which the bypass does not touch, rather than its bypassed output, so that
+no reset port reaches them combinationally in either mode. That change
+needs a new layout.
+
+6. Not done
 ===========
 
-The stateless revision on R19 has not run.
+The stateless revision on R19 has not run, and R19 is not signed off.

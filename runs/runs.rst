@@ -47,6 +47,7 @@ R17   decode fix   routed       11.1    0       7.1     0        0     9,707    
 R17s  stateless    routed       6.5     0       7.0     0        0     9,714     62,509   r17s_stateless_eco
 R18   spares       routed       9.5     0       8.1     0        0     9,874     63,831   r18_spares
 R18s  stateless    routed       8.8     0       7.3     0        0     9,881     63,908   r18s_stateless_eco
+R19   mended RTL   routed       10.1    0       6.9     0        0     9,933     64,169   r19_mended_rtl
 ===== ============ ============ ======= ======= ======= ======== ===== ========= ======== ======================
 
 R01 is the netlist as synthesized. The hold figures up to R05 are with ideal
@@ -76,4 +77,8 @@ its figures are the sign-off command's in both modes, with the 1,386 spare
 cells counted in area and cells (global route: setup +11.8 ps, hold -23.3 ps).
 R18s is the same stateless edit on R18, routed clean in one start by the
 route stage with wires kept; its figures are the sign-off command's in both
-modes. R04 is an experiment that was not kept.
+modes. R19 is the base of the RTL with the three port mends, from an empty
+build folder with R18's flow; its figures are the sign-off command's in
+``func``, and its ``shift`` mode fails on the reset ports' paths through the
+new port gates (-3,237.9 ps), so it is not signed off. R04 is an experiment
+that was not kept.

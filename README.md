@@ -211,14 +211,23 @@ Open:
   build folder with R18's flow (`runs/r19_mended_rtl.rst`), is routed: 0
   overflow at global route (setup +18.8 ps, hold -11.1 ps at FF on three
   context bank inputs, which the ECO stage repairs), and 0 violations after
-  30 passes of the detailed route in 115 minutes. Its ECO stage, views,
-  own checks and sign-off have not finished. The stateless edit of the
+  30 passes of the detailed route in 115 minutes, and `make gds` took
+  4 h 9 min from the empty folder. Every own check passes on it, the reset
+  simulation on its final netlist included, and every `func` check of
+  `signoff run` passes (setup +10.1 ps at SS, hold +6.9 ps at FF). The
+  `shift` mode fails: in `scan_mode` the synchronizers pass the reset ports
+  straight through, so the new port gates put `rst_n` and `presetn` on
+  combinational paths to the handshake outputs and into the units, and no
+  such path meets the 1 ns bound of an asynchronous input (-3.24 ns to
+  `in_credit_valid`). R19 is therefore not signed off. The mend in view is
+  for the gates to read the synchronizer's second flop rather than its
+  bypassed output, which needs a new layout. The stateless edit of the
   regenerated patch maps onto R19's synthesized netlist and is proved equal
   to the patched RTL (`make eco-edits`), and its layout has not run.
-- The four-state reset simulation has not run on a routed netlist of either
-  revision. `make signoff` now runs it on both final netlists
-  (`reset-sim-netlist`, `eco-reset-sim-netlist`). It passed on netlists
-  written from R19's scan, placement and tree-stage databases.
+- The four-state reset simulation passes on R19's final netlist, which is
+  not signed off. It has not run on a signed-off netlist of either revision.
+  `make signoff` runs it on both final netlists (`reset-sim-netlist`,
+  `eco-reset-sim-netlist`).
 - The integration notes do not yet give the largest skew between the `clk`
   and `pclk` edges that the shift timing tolerates. It is to be read from
   the shift-mode sign-off of R19.
