@@ -185,6 +185,8 @@ which the bypass does not touch, rather than its bypassed output, so that
 no reset port reaches them combinationally in either mode. That change
 needs a new layout.
 
+.. image:: r19_routed.png
+
 6. Not done
 ===========
 
