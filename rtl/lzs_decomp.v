@@ -63,6 +63,7 @@ module lzs_decomp #(
 
   // core clock
   wire                   core_sync_rst_n;
+  wire                   core_gate_rst_n;
   reg                    core_rst_common_n;
   reg                    ingress_rst_n;
   reg  [NUM_ENGINES-1:0] engine_rst_n;
@@ -74,7 +75,8 @@ module lzs_decomp #(
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_mode  (scan_mode),
-    .sync_rst_n (core_sync_rst_n)
+    .sync_rst_n (core_sync_rst_n),
+    .gate_rst_n (core_gate_rst_n)
   );
 
   always @(posedge clk) begin
@@ -91,6 +93,7 @@ module lzs_decomp #(
 
   // APB clock
   wire apb_sync_rst_n;
+  wire apb_gate_rst_n;
   reg  apb_rst_common_n;
   reg  regs_presetn;
 
@@ -98,7 +101,8 @@ module lzs_decomp #(
     .clk        (pclk),
     .rst_n      (presetn),
     .scan_mode  (scan_mode),
-    .sync_rst_n (apb_sync_rst_n)
+    .sync_rst_n (apb_sync_rst_n),
+    .gate_rst_n (apb_gate_rst_n)
   );
 
   always @(posedge pclk) begin
@@ -117,7 +121,8 @@ module lzs_decomp #(
     .clk        (pclk),
     .rst_n      (rst_n),
     .scan_mode  (scan_mode),
-    .sync_rst_n (core_pclk_sync_rst_n)
+    .sync_rst_n (core_pclk_sync_rst_n),
+    .gate_rst_n ()
   );
 
   always @(posedge pclk) begin
@@ -126,9 +131,9 @@ module lzs_decomp #(
 
   // Port handshakes and interrupt
   // The units clear their port flops through the tree, two edges after the
-  // synchronizer. Each handshake is also gated with its synchronizer output,
-  // which falls with the reset port, so that no transfer is taken while the
-  // logic behind a port is in reset. The units see the same gating on the
+  // synchronizer. Each handshake is also gated with the synchronizer's second
+  // stage, which falls with the reset port, so that no transfer is taken while
+  // the logic behind a port is in reset. The units see the same gating on the
   // other side of each handshake, so they never count a transfer that the
   // port refused.
   wire ingress_valid;
@@ -140,14 +145,14 @@ module lzs_decomp #(
   wire regs_pready;
   wire regs_irq;
 
-  assign ingress_valid   = in_valid & core_sync_rst_n;
-  assign in_ready        = ingress_ready & core_sync_rst_n;
-  assign in_credit_valid = ingress_credit_valid & core_sync_rst_n;
-  assign out_valid       = egress_valid & core_sync_rst_n;
-  assign egress_ready    = out_ready & core_sync_rst_n;
-  assign regs_psel       = apb_psel & apb_sync_rst_n;
-  assign apb_pready      = regs_pready & apb_sync_rst_n;
-  assign apb_irq         = regs_irq & apb_sync_rst_n;
+  assign ingress_valid   = in_valid & core_gate_rst_n;
+  assign in_ready        = ingress_ready & core_gate_rst_n;
+  assign in_credit_valid = ingress_credit_valid & core_gate_rst_n;
+  assign out_valid       = egress_valid & core_gate_rst_n;
+  assign egress_ready    = out_ready & core_gate_rst_n;
+  assign regs_psel       = apb_psel & apb_gate_rst_n;
+  assign apb_pready      = regs_pready & apb_gate_rst_n;
+  assign apb_irq         = regs_irq & apb_gate_rst_n;
 
   // ==========================================================================
   // Internal buses

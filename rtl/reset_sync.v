@@ -6,7 +6,8 @@ module reset_sync (
   input  clk,
   input  rst_n,
   input  scan_mode,
-  output sync_rst_n
+  output sync_rst_n,
+  output gate_rst_n
 );
 
   reg first_stage;
@@ -24,5 +25,9 @@ module reset_sync (
 
   // scan bypass
   assign sync_rst_n = scan_mode ? rst_n : second_stage;
+
+  // Port gates read the second stage in every mode. Behind the bypass they
+  // would put the reset port on combinational paths to outputs in scan.
+  assign gate_rst_n = second_stage;
 
 endmodule
