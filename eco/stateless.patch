@@ -210,7 +210,7 @@ diff -ru a/rtl/ingress_dispatch.v b/rtl/ingress_dispatch.v
 diff -ru a/rtl/lzs_decomp.v b/rtl/lzs_decomp.v
 --- a/rtl/lzs_decomp.v
 +++ b/rtl/lzs_decomp.v
-@@ -186,6 +186,7 @@
+@@ -189,6 +189,7 @@
    wire                      swap_save;
    wire [3:0]                swap_save_ctx;
    wire [3:0]                swap_restore_ctx;
@@ -218,7 +218,7 @@ diff -ru a/rtl/lzs_decomp.v b/rtl/lzs_decomp.v
    wire [NUM_ENGINES-1:0]    swap_done;
  
    // history and store ports of the swap sequencer
-@@ -265,6 +266,7 @@
+@@ -268,6 +269,7 @@
      .swap_save        (swap_save),
      .swap_save_ctx    (swap_save_ctx),
      .swap_restore_ctx (swap_restore_ctx),
@@ -226,7 +226,7 @@ diff -ru a/rtl/lzs_decomp.v b/rtl/lzs_decomp.v
      .swap_done        (swap_done),
      .drain_valid      (drain_valid),
      .drain_ctx        (drain_ctx),
-@@ -341,6 +343,7 @@
+@@ -344,6 +346,7 @@
      .swap_save        (swap_save),
      .swap_save_ctx    (swap_save_ctx),
      .swap_restore_ctx (swap_restore_ctx),

@@ -135,7 +135,10 @@ module lzs_decomp #(
   // stage, which falls with the reset port, so that no transfer is taken while
   // the logic behind a port is in reset. The units see the same gating on the
   // other side of each handshake, so they never count a transfer that the
-  // port refused.
+  // port refused. The register block keeps its select while it is itself in
+  // reset, where it only samples read data, because in scan_mode its release
+  // and the gate's fall on one edge and a read started before them would
+  // otherwise complete unsampled.
   wire ingress_valid;
   wire ingress_ready;
   wire ingress_credit_valid;
@@ -150,7 +153,7 @@ module lzs_decomp #(
   assign in_credit_valid = ingress_credit_valid & core_gate_rst_n;
   assign out_valid       = egress_valid & core_gate_rst_n;
   assign egress_ready    = out_ready & core_gate_rst_n;
-  assign regs_psel       = apb_psel & apb_gate_rst_n;
+  assign regs_psel       = apb_psel & (apb_gate_rst_n | ~regs_presetn);
   assign apb_pready      = regs_pready & apb_gate_rst_n;
   assign apb_irq         = regs_irq & apb_gate_rst_n;
 
