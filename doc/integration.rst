@@ -299,7 +299,10 @@ gate is open while ``scan_en`` is 1. In capture, ``scan_mode`` stays 1 and
 
 Both stages of each reset synchronizer are left off the chains, because the
 kit's asynchronous flop has no scan pins. In ``scan_mode`` the synchronizers
-are bypassed, so ``rst_n`` and ``presetn`` drive the resets directly.
+are bypassed, so ``rst_n`` and ``presetn`` drive the reset trees directly. The
+port handshakes and ``apb_irq`` stay gated by the synchronizers' second stages,
+so the ports pass transfers in scan only once the reset port has been high for
+two edges of its clock.
 
 Every scan flop of the kit has only an inverted output, so the chains invert
 at each flop. A bit shifted through a chain of odd length leaves it inverted.

@@ -47,11 +47,14 @@ synchronous reset. Assertion therefore reaches the units two clock edges after
 the synchronizer, and release four edges after ``rst_n``.
 
 Because the units see the reset two edges late, the top gates the port
-handshakes with the synchronizer outputs, which fall with the ports. In the
-core domain ``in_ready``, ``in_credit_valid`` and ``out_valid`` are ANDed with
-the ``u_core_reset`` output, and so are ``in_valid`` and ``out_ready`` on their
-way into the units. In the APB domain ``apb_pready`` and ``apb_irq`` are ANDed
-with the ``u_apb_reset`` output, and so is ``apb_psel``.
+handshakes with each synchronizer's second stage (``gate_rst_n``), which falls
+with the port. In the core domain ``in_ready``, ``in_credit_valid`` and
+``out_valid`` are ANDed with ``u_core_reset``'s second stage, and so are
+``in_valid`` and ``out_ready`` on their way into the units. In the APB domain
+``apb_pready`` and ``apb_irq`` are ANDed with ``u_apb_reset``'s second stage,
+and so is ``apb_psel``. The gates take the second stage in ``scan_mode`` too,
+not the bypassed output, so that no reset port has a combinational path to an
+output or into a unit in the test modes.
 
 3. Internal Interfaces
 ======================

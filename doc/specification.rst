@@ -640,11 +640,13 @@ registered tree of two stages. The units therefore enter reset two edges after
 the port falls and leave it four edges after the port rises. ``in_ready``,
 ``out_valid`` and ``in_credit_valid`` must be low for the whole time that
 ``rst_n`` is low, so they must be forced low from the core synchronizer's
-output, which falls with the port. ``in_valid`` and ``out_ready`` are gated
-with the same output on their way into the units, so that the units never
+second stage, which falls with the port. ``in_valid`` and ``out_ready`` are
+gated with the same stage on their way into the units, so that the units never
 take a transfer that the ports refused. On the APB side ``apb_pready`` and
-``apb_irq`` are forced low from the APB synchronizer's output, and
-``apb_psel`` is gated with it, in the same way.
+``apb_irq`` are forced low from the APB synchronizer's second stage, and
+``apb_psel`` is gated with it, in the same way. The gates read the second
+stage in ``scan_mode`` as well, because the bypassed output would put the
+reset ports on combinational paths to outputs in the shift mode.
 
 The minimum lengths of the interface specification (section 7.1) are
 explained in the following table. Both clocks must run during a reset.
@@ -675,7 +677,8 @@ specification (section 7.2) gives the behaviour at the ports.
 
 Scan replaces every flop except both stages of each reset synchronizer, because
 ``DFFASRHQNx1`` has no scan pins. In ``scan_mode`` each synchronizer's output
-is bypassed from its reset port, so the resets are controlled from the pins.
+to its reset tree is bypassed from its reset port, so the resets are
+controlled from the pins. The port gates of section 7.2 keep the second stage.
 The platform bars the scan flops (``SDFH*``, ``SDFL*``) by default, and the
 flow allows them for scan insertion. Every scan flop of the kit has only an
 inverted output, so the chains invert at each flop.

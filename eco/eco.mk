@@ -217,7 +217,7 @@ ECO_LAYOUT_VIEWS  := SHELL=$(SHELL) FLOW_BUILD=$(ECO_LAYOUT_BUILD) \
                      VIEWS_NETLIST=$(ECO_LAYOUT_BUILD)/6_final.v \
                      VIEWS_PORTS=$(ECO_LAYOUT_BUILD)/1_synth.v
 
-.PHONY: eco-views eco-scan-shift eco-reset-sim eco-reset-sim-netlist eco-metrics eco-regions
+.PHONY: eco-views eco-scan-shift eco-reset-sim eco-reset-sim-netlist eco-metrics eco-regions eco-scan-skew
 
 # The views are made by views.mk alone. With the whole Makefile the sub-make
 # would look at the layout's parents again, which a -o given here does not
@@ -244,3 +244,7 @@ eco-metrics:
 eco-regions:
 	$(MAKE) --no-print-directory regions METRICS_DB=$(ECO_LAYOUT_BUILD)/6_final.odb \
 	  METRICS_DIR=$(ECO_LAYOUT_BUILD)/metrics
+
+eco-scan-skew:
+	$(MAKE) --no-print-directory scan-skew METRICS_DB=$(ECO_LAYOUT_BUILD)/6_final.odb \
+	  METRICS_DIR=$(ECO_LAYOUT_BUILD)/metrics METRICS_SPEF_DIR=$(ECO_LAYOUT_BUILD)/views

@@ -31,7 +31,7 @@ export METRICS_SPEF_DIR METRICS_UTILIZATION METRICS_UTILIZATION_TOLERANCE \
        METRICS_UTILIZATION_LIMIT METRICS_SLVT_LIMIT METRICS_INSERTION_LIMIT \
        METRICS_SKEW_LIMIT METRICS_TYPICAL_SLEW METRICS_REGION_LIMIT METRICS_HOLD_FACTOR
 
-.PHONY: metrics regions metrics-selftest regions-selftest
+.PHONY: metrics regions scan-skew metrics-selftest regions-selftest scan-skew-selftest
 
 # ----------------------------------------------------------------------------
 # Utilization, SLVT share, insertion delay, skew and clock slew
@@ -66,6 +66,23 @@ regions:
 	rm -f $(METRICS_DIR)/regions.rpt
 	METRICS_DB=$(METRICS_DB) METRICS_REPORT=$(METRICS_DIR)/regions.rpt \
 	  $(METRICS_OPENROAD) -log $(METRICS_DIR)/regions.log scripts/check_regions.tcl
+
+# ----------------------------------------------------------------------------
+# clk/pclk skew tolerated in scan shift, at each corner
+# ----------------------------------------------------------------------------
+
+scan-skew:
+	mkdir -p $(METRICS_DIR)
+	rm -f $(METRICS_DIR)/scan_skew_*.rpt
+	status=0; \
+	for corner in $(METRICS_CORNERS); do \
+	  SKEW_DB=$(METRICS_DB) SKEW_CORNER=$$corner SKEW_SPEF=$(METRICS_SPEF_DIR)/lzs_decomp_$$corner.spef \
+	  SKEW_SDC=$(METRICS_SDC_SHIFT) SKEW_REPORT=$(METRICS_DIR)/scan_skew_$$corner.rpt \
+	    $(METRICS_OPENROAD) -log $(METRICS_DIR)/scan_skew_$$corner.log scripts/scan_skew.tcl \
+	    || status=1; \
+	done; \
+	grep -h "^tolerated\|^FAIL" $(METRICS_DIR)/scan_skew_*.rpt || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Self-tests: each check must fail on a bad input
@@ -138,3 +155,21 @@ regions-selftest: $(METRICS_SELFTEST)/broken.odb
 	  > $(METRICS_SELFTEST)/regions.log 2>&1 && touch $(METRICS_SELFTEST)/regions.log.passed || true
 	$(call metrics_expect_fail,$(METRICS_SELFTEST)/regions.log,"FAIL density: .* limit 50%" "FAIL hold cells: 6648 at the SRAM inputs")
 	@echo "region density and hold count failed on the bad input, as they must"
+
+# A missing SPEF, and a clk that arrives 200 ps after pclk at the ports
+scan-skew-selftest:
+	mkdir -p $(METRICS_SELFTEST)
+	rm -f $(METRICS_SELFTEST)/skew_*.passed
+	printf 'set_clock_latency -source 200 [get_clocks clk]\n' | cat $(METRICS_SDC_SHIFT) - \
+	  > $(METRICS_SELFTEST)/shift_late_clk.sdc
+	SKEW_DB=$(METRICS_DB) SKEW_CORNER=fast SKEW_SPEF=$(METRICS_SELFTEST)/missing.spef \
+	  SKEW_SDC=$(METRICS_SDC_SHIFT) SKEW_REPORT=$(METRICS_SELFTEST)/skew_missing.rpt \
+	  $(METRICS_OPENROAD) scripts/scan_skew.tcl \
+	  > $(METRICS_SELFTEST)/skew_missing.log 2>&1 && touch $(METRICS_SELFTEST)/skew_missing.log.passed || true
+	$(call metrics_expect_fail,$(METRICS_SELFTEST)/skew_missing.log,"FAIL scan skew: .*missing.spef cannot be read")
+	SKEW_DB=$(METRICS_DB) SKEW_CORNER=fast SKEW_SPEF=$(METRICS_SPEF_DIR)/lzs_decomp_fast.spef \
+	  SKEW_SDC=$(METRICS_SELFTEST)/shift_late_clk.sdc SKEW_REPORT=$(METRICS_SELFTEST)/skew_late.rpt \
+	  $(METRICS_OPENROAD) scripts/scan_skew.tcl \
+	  > $(METRICS_SELFTEST)/skew_late.log 2>&1 && touch $(METRICS_SELFTEST)/skew_late.log.passed || true
+	$(call metrics_expect_fail,$(METRICS_SELFTEST)/skew_late.log,"FAIL scan skew: the paths between the clocks fail under these constraints")
+	@echo "the scan skew measurement failed on both bad inputs, as it must"

@@ -78,6 +78,7 @@ base_checks() {
   run_step reset-sim-netlist make --no-print-directory reset-sim-netlist
   run_step metrics     make --no-print-directory metrics METRICS_SPEF_DIR=build/flow/views
   run_step regions     make --no-print-directory regions
+  run_step scan-skew   make --no-print-directory scan-skew METRICS_SPEF_DIR=build/flow/views
   run_step command bash -c "signoff run signoff/lzs_decomp.toml $signoff_args | tee /dev/stderr | tail -n 1 | grep -Eq '^SIGNOFF ($verdicts)( |\$)'"
 }
 base_checks &
@@ -93,6 +94,7 @@ if [ "$edit_ok" -eq 1 ] && run_step eco-layout make --no-print-directory eco-lay
   run_step eco-reset-sim-netlist make --no-print-directory eco-reset-sim-netlist
   run_step eco-metrics     make --no-print-directory eco-metrics
   run_step eco-regions     make --no-print-directory eco-regions
+  run_step eco-scan-skew   make --no-print-directory eco-scan-skew
 
   # Its configuration reads the patched RTL and bench from build/eco
   run_step eco-command bash -c "make --no-print-directory eco-design && signoff run signoff/lzs_decomp_eco.toml $signoff_args | tee /dev/stderr | tail -n 1 | grep -Eq '^SIGNOFF ($verdicts)( |\$)'"
