@@ -85,6 +85,34 @@ for {set round 1} {$round <= 4} {incr round} {
   if {$changed == 0} break
 }
 
+# The reroute can leave a pin a few ps over the slew limit that repair_design
+# met at global route. Its driver goes to SLVT, in the same footprint.
+set slew_report [with_output_to_variable text_slew {report_check_types -max_slew -violators}]
+foreach line [split $text_slew \n] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} continue
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set inst [[sta::sta_to_db_pin $driver] getInst]
+    if {$inst eq "NULL" || [lsearch -exact $swapped [$inst getName]] >= 0} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t)_L$} $master -> stem]} continue
+    if {[regexp {^(DFF|SDF|ICG)} $master] || [is_spare $inst]} continue
+    set fast [$db findMaster ${stem}_SL]
+    if {$fast eq "NULL"} continue
+    $inst swapMaster $fast
+    if {[hold_slack_through $inst] < $hold_margin} {
+      $inst swapMaster [$db findMaster $master]
+      continue
+    }
+    lappend swapped [$inst getName]
+    puts "eco_vt: [$inst getName] to SLVT for the slew at $name"
+  }
+}
+foreach corner $flow_corners {
+  read_spef -corner $corner $build/eco.spef
+}
+
 # ----------------------------------------------------------------------------
 # Database and report
 # ----------------------------------------------------------------------------
@@ -94,6 +122,7 @@ write_db $build/eco_vt.odb
 set text [corner_slacks]
 append text [format "%-28s %10d\n" "setup violations" [sta::endpoint_violation_count max]]
 append text [format "%-28s %10d\n" "hold violations" [sta::endpoint_violation_count min]]
+append text [format "%-28s %10d\n" "slew violations" [sta::max_slew_violation_count]]
 append text [format "%-28s %10d\n" "cells to SLVT" [llength $swapped]]
 write_report $reports/eco_vt.rpt $text
 write_report $reports/eco_vt_cells.txt "[join $swapped \n]\n"
@@ -101,4 +130,7 @@ puts -nonewline $text
 
 if {[sta::endpoint_violation_count max] > 0 || [sta::endpoint_violation_count min] > 0} {
   error "eco_vt: timing violations remain after the swaps"
+}
+if {[sta::max_slew_violation_count] > 0} {
+  error "eco_vt: slew violations remain after the swaps"
 }

@@ -27,7 +27,7 @@ FLOW_PLACED ?= $(FLOW_BUILD)/spares.odb
 export FLOW_BUILD FLOW_NETLIST FLOW_DONT_USE FLOW_SDC FLOW_SHIFT_SDC FLOW_UTILIZATION \
        FLOW_UTILIZATION_TOLERANCE FLOW_HALO FLOW_PLACE_DENSITY
 
-.PHONY: synth floorplan scan pdn place spares spares-picture place-report congestion cts route eco final gds check-floorplan \
+.PHONY: synth floorplan scan pdn place spares spares-picture place-report routed-picture congestion cts route eco final gds check-floorplan \
         check-floorplan-selftest flow-checks-selftest flow-ci early
 
 # ----------------------------------------------------------------------------
@@ -178,8 +178,18 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb flow/config.mk
 
 place-report: $(FLOW_BUILD)/place.odb
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/report_place.log flow/report_place.tcl
+	rm -f $(FLOW_BUILD)/reports/place.png
 	FLOW_PICTURE_DB=$< FLOW_PICTURE=$(FLOW_BUILD)/reports/place.png QT_QPA_PLATFORM=offscreen \
-	  $(FLOW_OPENROAD) flow/picture.tcl
+	  $(FLOW_OPENROAD) -gui flow/picture.tcl > $(FLOW_BUILD)/place_picture.log 2>&1
+	test -s $(FLOW_BUILD)/reports/place.png
+
+# Routed picture, supply nets hidden
+routed-picture: $(FLOW_BUILD)/6_final.odb
+	mkdir -p $(FLOW_BUILD)/reports
+	rm -f $(FLOW_BUILD)/reports/routed.png
+	FLOW_PICTURE_DB=$< FLOW_PICTURE=$(FLOW_BUILD)/reports/routed.png QT_QPA_PLATFORM=offscreen \
+	  $(FLOW_OPENROAD) -gui flow/picture.tcl > $(FLOW_BUILD)/routed_picture.log 2>&1
+	test -s $(FLOW_BUILD)/reports/routed.png
 
 # Spare groups marked on the placement. The viewer reports a failed image
 # only as a warning, so the picture's presence is tested.
