@@ -32,8 +32,11 @@ specification's port table.
 ==================================== ==========================================================
 Port or item                         Requirement
 ==================================== ==========================================================
-``clk``                              900 MHz from the chip's clock tree, 100 MHz in scan shift
-``pclk``                             200 MHz, with no relation to ``clk``, 100 MHz in scan shift
+``clk``                              900 MHz from the chip's clock tree; in scan, the test clock
+                                     at up to 100 MHz (section 8)
+``pclk``                             200 MHz, with no relation to ``clk`` in functional use; in
+                                     scan, the same test clock as ``clk``, with the edge skew of
+                                     section 8
 ``rst_n``, ``presetn``               active low, asserted asynchronously, held for the minimum
                                      lengths of section 5
 upstream credit counters             one per context, reset by ``rst_n`` to ``CTX_CREDITS`` (3)
@@ -178,8 +181,8 @@ with 36.9 ps of register skew.
 5. Clocks and Resets
 ====================
 
-``clk`` runs at 900 MHz and ``pclk`` at 200 MHz. They need no relation to each
-other. ``rst_n`` and ``presetn`` are active low and may be asserted
+``clk`` runs at 900 MHz and ``pclk`` at 200 MHz. In functional use they need
+no relation to each other. In scan both come from one test clock (section 8). ``rst_n`` and ``presetn`` are active low and may be asserted
 asynchronously, and each is released inside the block through its own
 synchronizers. The minimum lengths are listed in the following table, with
 both clocks running.
@@ -296,6 +299,31 @@ For shift, ``scan_mode`` and ``scan_en`` are 1 and both clocks run at up to
 100 MHz from their ports. ``scan_en`` is timed against both clocks. Every clock
 gate is open while ``scan_en`` is 1. In capture, ``scan_mode`` stays 1 and
 ``scan_en`` is 0. In functional use both are tied to 0.
+
+In shift and capture, ``clk`` and ``pclk`` must be driven from one test clock.
+The shift constraints (``lzs_decomp_shift.sdc`` of the hand-off views) time
+every path between the two clocks as a single-cycle path of that clock, so
+the edges at the two ports must stay close. The paths between the clocks
+leave the margins in the following table (run R20, ``make scan-skew``), which
+bound the skew between the edges at ``clk`` and ``pclk`` that the block's
+shift timing tolerates. The margins are beyond the 8 ps hold uncertainty of
+those constraints. The fast corner binds, so the chip must keep ``pclk``'s
+edge within 14 ps before and 96 ps after ``clk``'s at the ports. The
+freedom of section 5 applies to functional use only.
+
+====================== ================= =================
+Corner                 ``pclk`` after    ``pclk`` before
+                       ``clk``, at most  ``clk``, at most
+====================== ================= =================
+SS                     150.5 ps          90.1 ps
+TT                     116.6 ps          44.6 ps
+FF                     96.8 ps           14.2 ps
+====================== ================= =================
+
+The late limit is the hold slack of the ``clk`` to ``pclk`` paths (the
+snapshot acknowledge into its synchronizer), and the early limit is that of
+the ``pclk`` to ``clk`` paths (the interrupt acknowledge into its
+synchronizer). Setup between the clocks has more than 9.5 ns to spare.
 
 Both stages of each reset synchronizer are left off the chains, because the
 kit's asynchronous flop has no scan pins. In ``scan_mode`` the synchronizers
