@@ -48,6 +48,7 @@ R17s  stateless    routed       6.5     0       7.0     0        0     9,714    
 R18   spares       routed       9.5     0       8.1     0        0     9,874     63,831   r18_spares
 R18s  stateless    routed       8.8     0       7.3     0        0     9,881     63,908   r18s_stateless_eco
 R19   mended RTL   routed       10.1    0       6.9     0        0     9,933     64,169   r19_mended_rtl
+R20   gate stage   routed       8.8     0       8.0     0        0     9,931     64,187   r20_gate_stage
 ===== ============ ============ ======= ======= ======= ======== ===== ========= ======== ======================
 
 R01 is the netlist as synthesized. The hold figures up to R05 are with ideal
@@ -80,5 +81,8 @@ route stage with wires kept; its figures are the sign-off command's in both
 modes. R19 is the base of the RTL with the three port mends, from an empty
 build folder with R18's flow; its figures are the sign-off command's in
 ``func``, and its ``shift`` mode fails on the reset ports' paths through the
-new port gates (-3,237.9 ps), so it is not signed off. R04 is an experiment
-that was not kept.
+new port gates (-3,237.9 ps), so it is not signed off. R20 is the base of
+the RTL whose port gates read the synchronizers' second stages, from an empty
+build folder with R19's flow and a slew swap added to the threshold swap
+stage; its figures are the sign-off command's in both modes. R04 is an
+experiment that was not kept.

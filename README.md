@@ -16,19 +16,21 @@ engine logic across the south band, ingress logic in the north-west gap.
 
 ## Targets and results
 
-The RTL at this commit carries three mends made after release 1.1 (commit
-`f086c2c`): the port handshakes (`in_ready`, `out_valid`, `in_credit_valid`,
-`apb_pready`) and `apb_irq` are low from the fall of their reset, a bad EOP
-beat dropped at the head of its queue is counted in `CNT_FRAMING`, and the
-bit parser counts length nibbles in 32 bits, so that a match of a million
-bytes and more comes out whole. Their layout, run R19 and its stateless
-revision, is not finished, and neither revision of the mended RTL is
-signed off. The layout figures in the table below are release 1.1's, of the
-RTL before the mends. On the mended RTL the sign-off's function groups pass
-(`signoff run --only lock,design,bench,coverage,mutants` at `f086c2c` with
-the bench of `5a70a6b`): 3.22 tokens per cycle, lines 100%, branches
-99.83%, mutants 29 of 30 and 20 of 20 with the same survivor, which `make
-proof-mutant18` proves output-equivalent again (1,083 s).
+The RTL at this commit carries the mends made after release 1.1: the port
+handshakes (`in_ready`, `out_valid`, `in_credit_valid`, `apb_pready`) and
+`apb_irq` are low from the fall of their reset, a bad EOP beat dropped at
+the head of its queue is counted in `CNT_FRAMING`, and the bit parser counts
+length nibbles in 32 bits, so that a match of a million bytes and more comes
+out whole (commit `f086c2c`). The port gates read each reset synchronizer's
+second stage, which `scan_mode` does not bypass (commit `b3fdcf7`), and the
+register block keeps its select while it is itself in reset (commit
+`c700f1d`). The base revision of this RTL is run R20
+(`runs/r20_gate_stage.rst`), whose figures are given under Status. Its
+stateless revision has not been laid out, so the table below still gives
+release 1.1's figures (R18 and R18s, the RTL before the mends) unless a row
+names R20. On this RTL the sign-off's function groups pass (`signoff run
+--only lock,design,bench,coverage,mutants` at `c700f1d`): 3.22 tokens per
+cycle in each revision, mutants with the same survivors as before.
 
 The targets are those of the specification. Release 1.1 adds 84 groups of
 spare cells (1,386 cells, 1.85% of cell area) to the base, so that the next
@@ -76,7 +78,7 @@ passed both sign-off runs when it was made. It has not been rebuilt since.
 | utilization by the 52% definition | 52% at the trial netlist; regions at most 70% | 52.06% at R05; 58.30% routed, spares counted | R05, R18 |
 | region density | at most 70% | 67.1% in the north-west gap with its spares, every region within it | R18 |
 | hold cells at SRAM inputs | about one per input (2,216) | 73 in the budget's count | R18 |
-| scan shift through every chain, four-state reset | no mismatch, no X | scan shift passes on the routed netlist; the reset simulation passed on the RTL only, under a check that allowed three edges after the fall | R18 |
+| scan shift through every chain, four-state reset | no mismatch, no X | scan shift and the reset simulation (outputs low from the fall) pass on R20's routed netlist, and the reset simulation on the RTL; on R18 the reset simulation ran on the RTL only, under a check that allowed three edges after the fall | R20, R18 |
 | placed cells | about 50,000 planned; corrected to the routed count | 63,831 with spares, 62,445 without (52,249 cells of logic in the sign-off's count) | R18 |
 | spare cells | a group within about 15 um of each unit that takes fixes | 84 groups, 1,386 cells, none on a chain or a timing path | R18 |
 | SLVT share | at most 28% | 5.83% (5.89% without spares) | R18 |
@@ -103,6 +105,18 @@ its commit message.
 ## Status
 
 Closed:
+- Sign-off of the base revision of the mended RTL: R20's routed, filled GDS
+  (`runs/r20_gate_stage.rst`, RTL `c700f1d`, flow `83bf812`) passes the
+  whole `signoff run` in `func` and `shift` (SIGNOFF PASS: setup +8.8 ps at
+  SS, hold +8.0 ps at FF, `shift` setup +110.8 ps), and every own check
+  passes on it: scan shift and the four-state reset simulation on its final
+  netlist, the reset simulation on the RTL, insertion 289.4 ps, register
+  skew 45.9 / 34.2 / 31.3 ps at SS / TT / FF, worst region 67.4%, SLVT
+  5.86%, hold cells 17. `make gds` took 2 h 48 min from an empty folder.
+- Scan clocks: the integration notes (sections 2, 5 and 8) require one test
+  clock on `clk` and `pclk` in scan and give the edge skew that R20's shift
+  timing tolerates (`make scan-skew`: at FF, `pclk` up to 96.8 ps after
+  `clk` and 14.2 ps before it).
 - Protocol models of the context protocol (`make model`).
 - Specification (`doc/`): interface, microarchitecture, block specification
   with budgets, floorplan and the corrected cell count by unit, integration
@@ -207,38 +221,34 @@ Closed:
   masters, places and orientations). Later stages were not rebuilt.
 
 Open:
-- Layout and sign-off of the mended RTL. R19, a new base run from an empty
-  build folder with R18's flow (`runs/r19_mended_rtl.rst`), is routed: 0
-  overflow at global route (setup +18.8 ps, hold -11.1 ps at FF on three
-  context bank inputs, which the ECO stage repairs), and 0 violations after
-  30 passes of the detailed route in 115 minutes, and `make gds` took
-  4 h 9 min from the empty folder. Every own check passes on it, the reset
-  simulation on its final netlist included, and every `func` check of
-  `signoff run` passes (setup +10.1 ps at SS, hold +6.9 ps at FF). The
-  `shift` mode fails: in `scan_mode` the synchronizers pass the reset ports
-  straight through, so the new port gates put `rst_n` and `presetn` on
-  combinational paths to the handshake outputs and into the units, and no
-  such path meets the 1 ns bound of an asynchronous input (-3.24 ns to
-  `in_credit_valid`). R19 is therefore not signed off. The mend in view is
-  for the gates to read the synchronizer's second flop rather than its
-  bypassed output, which needs a new layout. The stateless edit of the
-  regenerated patch maps onto R19's synthesized netlist and is proved equal
-  to the patched RTL (`make eco-edits`), and its layout has not run.
-- The four-state reset simulation passes on R19's final netlist, which is
-  not signed off. It has not run on a signed-off netlist of either revision.
-  `make signoff` runs it on both final netlists (`reset-sim-netlist`,
-  `eco-reset-sim-netlist`).
-- The integration notes do not yet give the largest skew between the `clk`
-  and `pclk` edges that the shift timing tolerates. It is to be read from
-  the shift-mode sign-off of R19.
+- The stateless revision of the mended RTL. Its edit maps onto R20's
+  synthesized netlist and is proved equal to the patched RTL (`make
+  eco-edits`: 26, 21 and 16 cells), and its bench and function sign-off
+  pass, but its layout (`make eco-layout`, about 2 hours) and sign-off have
+  not run, nor has the reset simulation on its netlist. Release 1.1's R18s
+  stays the signed-off stateless revision until then.
+- `runs/signoff.csv` holds R18's figures, so the record check of a
+  `--record` run on R20 is still to be made with both revisions, and no
+  release run of the mended RTL has been made.
+- The integration notes' clock insertion (section 4) and sign-off figures
+  (section 6) are still release 1.1's (R18 and R18s).
+- R19 (`runs/r19_mended_rtl.rst`), the first layout of the mended RTL, is
+  not signed off: its port gates read the bypassed synchronizer output, and
+  its `shift` mode failed by 3.24 ns. R20 replaces it.
 - The top-level bench does not reach the framing term of a packet dropped
   in `P_DROP` (a command in the cycle between its assignment and its first
   beat's move to the engine). The dispatcher's unit bench does
   (`+test=drop`).
-- One `make signoff` from an empty build folder within about 6 hours is not
-  reached, and both revisions have not been built by one command from an
-  empty folder. The stage times measured for release 1.1, each stage alone
-  unless said, add up to about 12 hours:
+- One `make signoff` from an empty build folder within about 6 hours has
+  not been shown, and both revisions have not been built by one command from
+  an empty folder. R20's `make gds` took 2 h 48 min from the empty folder
+  (detailed route 68 minutes in 22 passes, the ECO stage's reroute 42
+  minutes), its views 8 minutes and its sign-off run 11 minutes, and R19's
+  took 4 h 9 min, both with little else on the machine. With R18s's 108
+  minutes for the stateless route and about an hour for its checks, that
+  would come to about 5.5 hours, which has not been run as one command. The
+  stage times measured for release 1.1, each stage alone unless said, add up
+  to about 12 hours:
 
   | stage | minutes | run |
   |---|---|---|
@@ -278,8 +288,9 @@ of pin access its first pass
   the 52% core (R04).
 
 Release 1.1: both revisions with spare cells are signed off (R18 and
-R18s, release bars passed at commit `3e95b3f`), on the RTL before the three
-mends. The mended RTL is not laid out or signed off yet. Release 1.0 is commit
+R18s, release bars passed at commit `3e95b3f`), on the RTL before the
+mends. The base revision of the mended RTL (R20) passes `signoff run`, and
+its stateless revision is not laid out yet. Release 1.0 is commit
 `3ad6686` (R17 and R17s). `signoff/pending` is empty.
 
 ## Layout of the repository
@@ -323,7 +334,7 @@ Debian, and `make model` needs Debian's `rumur`.
 | `make scan-shift`, `make reset-sim`, `make reset-sim-netlist` | scan shift through every chain on the final netlist; four-state reset simulation on the RTL and on the final netlist (`RESET_NETLIST`): handshake and interrupt outputs low from each reset's fall and at every edge while it is low, and known after the release |
 | `make bench-long` | the top-level bench's `+test=long_match` (a match of offset 1 and length 1,000,000), outside the sign-off's 12 runs |
 | `make congestion` | picture of the global router's congestion map from `grt.odb` |
-| `make metrics`, `make regions` | utilization, SLVT share, insertion and skew per corner and mode; region density and hold cells per SRAM |
+| `make metrics`, `make regions`, `make scan-skew` | utilization, SLVT share, insertion and skew per corner and mode; region density and hold cells per SRAM; `clk`/`pclk` edge skew tolerated in scan shift per corner |
 | `make pin-order`, `make pin-order-check` | pin table of the final database into `doc/pin_order.rst`; its comparison with the committed table |
 | `make unit-cells` | cell counts by unit of a database (`UNIT_CELLS_DB`) |
 | `make eco-rtl`, `make eco-bench`, `make eco-layout` | the stateless revision: patched RTL, its bench, and its edit of the routed base (edit, route stage, finish stage with the local reroute of the router's last markers, stream) |
