@@ -113,6 +113,9 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Loads that the edit hangs on nets of the base, by net
+set base_symbols [dict create]
+set new_loads [dict create]
 foreach step $eco_edits {
   set rest [lassign $step kind]
   switch $kind {
@@ -121,6 +124,7 @@ foreach step $eco_edits {
       set net [[find_iterm $name $pin] getNet]
       if {$net eq "NULL"} { error "eco: $name/$pin has no net" }
       dict set nets $symbol $net
+      dict set base_symbols $symbol 1
     }
     detach {
       # A register output keeps its scan chain: the scan input it drives,
@@ -147,6 +151,7 @@ foreach step $eco_edits {
     connect {
       lassign $rest name pin symbol
       connect [find_iterm $name $pin] [net_of $symbol]
+      if {[dict exists $base_symbols $symbol]} { dict lappend new_loads [[net_of $symbol] getName] [find_iterm $name $pin] }
       if {[dict exists $clones $name]} {
         foreach copy [dict get $clones $name] {
           connect [$copy findITerm $pin] [net_of $symbol]
@@ -159,6 +164,7 @@ foreach step $eco_edits {
       if {$inst eq "NULL"} { error "eco: cannot create $name ($master)" }
       foreach {pin symbol} $pins {
         connect [$inst findITerm $pin] [net_of $symbol]
+        if {[dict exists $base_symbols $symbol]} { dict lappend new_loads [[net_of $symbol] getName] [$inst findITerm $pin] }
       }
       lappend added $inst
     }
@@ -304,6 +310,45 @@ for {set pass 0} {$pass < 8} {incr pass} {
   }
 }
 
+# A base net whose new loads lie far from its driver gets a buffer at the
+# driver that takes those loads, so that the driver, which keeps its size,
+# sees one pin in place of the long wire. On R20 the edit hung two gates
+# 50 um away on a NAND2x1 of the ingress queue count, which read -28.9 ps at
+# SS on global-route estimates without it. The repair below may size the
+# buffer.
+set far_limit [expr {20 * [$block getDbUnitsPerMicron]}]
+set far_buffers 0
+dict for {name loads} $new_loads {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "NULL" || [$driver getPlacementStatus] eq "NONE"} continue
+  lassign [$driver getLocation] dx dy
+  set far {}
+  foreach iterm [lsort -unique $loads] {
+    if {[$iterm getNet] ne $net} continue
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $dx) + abs($y - $dy) > $far_limit} { lappend far $iterm }
+  }
+  if {![llength $far]} continue
+  incr far_buffers
+  set prefix [file dirname [string map {\\[ [ \\] ]} [$driver getName]]]
+  set prefix [expr {$prefix eq "." ? "" : "$prefix/"}]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "${prefix}eco_far_$far_buffers"]
+  set far_net [net_of "eco_far_net_$far_buffers"]
+  connect [$buffer findITerm A] $net
+  connect [$buffer findITerm Y] $far_net
+  foreach iterm $far { connect $iterm $far_net }
+  $buffer setLocation $dx $dy
+  $buffer setPlacementStatus PLACED
+  lappend added $buffer
+  puts "eco: [$net getName]: [llength $far] new loads over 20 um from [$driver getName] moved behind [$buffer getName]"
+}
+puts "eco: $far_buffers buffers for far loads of base nets"
+
 # Only added cells move: every cell of the base is locked while they are
 # legalized into the free sites around their start.
 proc legalize_added {} {
@@ -397,6 +442,16 @@ report_checks -path_delay max -corner slow -through [get_nets $eco_nets] -group_
   -format full_clock_expanded > $reports/eco_layout_setup_patch.rpt
 report_checks -path_delay min -corner fast -through [get_nets $eco_nets] -group_path_count 5 \
   -format full_clock_expanded > $reports/eco_layout_hold_patch.rpt
+# Paths through every signal net whose pins the edit changed, base nets that
+# gained or lost a load included: a base net with a new load far away slows
+# paths that pass no added cell.
+set touched_nets {}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} { lappend touched_nets [get_nets -quiet $name] }
+}
+report_checks -path_delay max -corner slow -through $touched_nets -group_path_count 5 \
+  -format full_clock_expanded -fields {cap fanout} > $reports/eco_layout_setup_touched.rpt
 
 # ----------------------------------------------------------------------------
 # Cells added, removed and moved against the routed base

@@ -145,22 +145,20 @@ reason = "the state register is only ever written with the six coded states S_ID
 # Edit of the base's routed database
 # -----------------------------------------------------------------------------
 
-# _22151_ and _22152_ are the gates of the reject register's next state, which
-# the edit leaves without a load. place5035 is a buffer of the base's
-# placement repair whose three loads the patch's logic takes over, so the edit
+# _21713_ and _21714_ are the gates of the reject register's next state, which
+# the edit leaves without a load. place3705 is a buffer of the base's
+# placement repair whose loads the patch's logic takes over, so the edit
 # leaves it without a load as well. The names come from the base's synthesis
 # and repair, so they are taken from reports/eco_layout_cells.txt of the edit
-# on the base that is signed off. R18's rebuild with spare cells gave the
-# repair buffer the same name as R17's (the edit of R16 removed the first
-# three only). The edit stops before routing when its removed cells and this
-# list differ.
+# on the base that is signed off (R20). The edit stops before routing when its
+# removed cells and this list differ.
 [frozen]
 start  = "build/flow/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["u_swap.queue_restore[*]_reg",
           "u_ingress.asg_reject_reg",
-          "u_ingress._22151_", "u_ingress._22152_",
-          "u_ingress.place5035"]
+          "u_ingress._21713_", "u_ingress._21714_",
+          "u_ingress.place3705"]
 reason = "The stateless revision is edited into a copy of the base's routed database. Macros, ports, pins and their order, the outline, the clock tree and every placed cell of the base stay. The four restore flops of the swap queue are new sinks, each on the clock leaf of the queue flop beside it. The registered reject is removed, with the two gates of its next state and a buffer of the base's placement repair whose loads the patch's logic takes over. The added logic moves and resizes no base cell."
 
 # Placement apart from at most 300 cells added or moved
@@ -169,10 +167,10 @@ figure = "cells_added_or_moved"
 value  = "cells_added + cells_moved"
 max    = 300
 
-# The base has 11,658 registers and the edit removes the reject register, so
-# exactly the four restore flops are added when 11,661 remain.
+# The base has 11,722 registers and the edit removes the reject register, so
+# exactly the four restore flops are added when 11,725 remain.
 [[goal]]
 figure = "registers_added"
-value  = "registers - 11657"
+value  = "registers - 11721"
 min    = 4
 max    = 4
