@@ -123,10 +123,10 @@ from the routed database by ``make pin-order`` and must not be edited by hand.
 ``make pin-order-check`` regenerates it from the database and fails if the
 committed table differs, so a pin that moves is seen. The current table is
 taken from the routed database of run R11, and the final databases of runs
-R16, R17 and R18 match it. The stateless revision keeps the
+R16, R17, R18 and R20 match it. The stateless revision keeps the
 ports, and its ECO must leave every pin in place, which ``make pin-order-check``
 on its final database shows (``PIN_ORDER_DB=build/eco_layout/6_final.odb``,
-run on R18s).
+run on R18s and R20s).
 
 The edges and layers are set by the floorplan stage. It places the signal
 pins of each edge in the order of the interface specification's port table
@@ -175,8 +175,8 @@ all                    shift   0 to 3.0 ns      0 to 3.0 ns
 
 The block's clock insertion delay is limited to 350 ps at SS (target 300 ps),
 so that buses to the packet buffer and the IPsec engine, whose trees run 330 to
-350 ps, need no retiming. The routed tree of run R18 reads 289.6 ps at SS,
-with 36.9 ps of register skew.
+350 ps, need no retiming. The routed tree of run R20 reads 289.4 ps at SS,
+with 45.9 ps of register skew (R20s: 289.4 ps and 45.8 ps).
 
 5. Clocks and Resets
 ====================
@@ -215,10 +215,10 @@ the following table. Both assumptions are the specification's estimates on
 the abstract models.
 
 ====================== ===== ================ =========== ================ ================
-Macro                  Count Role             Assumption  Views (R17)      Used in IR (R17)
+Macro                  Count Role             Assumption  Views (R20)      Used in IR (R20)
 ====================== ===== ================ =========== ================ ================
-``fakeram7_256x256``   4     context store    3 mW each   0.60 to 0.64 mW  3.60 to 3.64 mW
-``fakeregfile_128x64`` 8     engine histories 1.5 mW each 1.94 to 1.97 mW  3.44 to 3.47 mW
+``fakeram7_256x256``   4     context store    3 mW each   0.60 to 0.63 mW  3.60 to 3.63 mW
+``fakeregfile_128x64`` 8     engine histories 1.5 mW each 1.94 to 1.96 mW  3.44 to 3.46 mW
 ====================== ===== ================ =========== ================ ================
 
 Sign-off runs the sustained workload on the final netlist, takes each
@@ -232,23 +232,23 @@ characterized power view replaces both figures.
 6.2 Sign-off figures
 --------------------
 
-The figures of the sign-off of runs R18 (base revision) and R18s (stateless
-revision), both of the RTL with the decode counter fix and with spare cells,
-are listed in the following table. They were read by ``signoff run
---release`` of each configuration within one ``make signoff
-SIGNOFF_ARGS=--release`` at commit ``3e95b3f``. The power is that of the
-workload run in ``func`` at the typical corner (0.70 V), and every figure
-below rests on the macro estimates above.
+The figures of the sign-off of runs R20 (base revision) and R20s (stateless
+revision), both of the mended RTL and with spare cells, are listed in the
+following table. They were read by ``signoff run --release`` of each
+configuration within one ``make signoff SIGNOFF_ARGS=--release`` at commit
+``4fdcaf7``. The power is that of the workload run in ``func`` at the
+typical corner (0.70 V), and every figure below rests on the macro
+estimates above.
 
 =================================== ========================================= =========================================
-Figure                              R18                                       R18s
+Figure                              R20                                       R20s
 =================================== ========================================= =========================================
-block power                         64.38 mW                                  64.10 mW
-macros                              42.10 mW (24.00 mW assumed, 18.10 mW      41.84 mW
+block power                         64.46 mW                                  64.18 mW
+macros                              42.07 mW (24.00 mW assumed, 18.07 mW      41.80 mW
                                     from the views)
 static IR drop, ``VSS``             1.36% (9.54 mV), at engine 2's even       1.35% (9.46 mV), same place
                                     history bank
-static IR drop, ``VDD``             1.13% (7.93 mV), at a clock buffer in     1.13% (7.93 mV), same place
+static IR drop, ``VDD``             1.13% (7.88 mV), at a clock buffer in     1.13% (7.88 mV), same place
                                     the north band
 limit                               3% per rail                               3% per rail
 =================================== ========================================= =========================================
@@ -268,14 +268,14 @@ cells twice the block's 5% cell derate at every corner (late 1.10, early
 The figures that rest on these views are listed in the following table.
 
 ============================== ==================== ========================================
-Figure                         R18, whole block     Dependence on the SRAM views
+Figure                         R20, whole block     Dependence on the SRAM views
 ============================== ==================== ========================================
-setup at SS                    +9.5 ps              SRAM read and store paths use the typical
+setup at SS                    +8.8 ps              SRAM read and store paths use the typical
                                                     access time, derated by 10%
-hold at FF                     +8.1 ps              the SRAM inputs' 50 ps hold is the
+hold at FF                     +8.0 ps              the SRAM inputs' 50 ps hold is the
                                                     typical view's, and the hold buffers in
                                                     front of them are sized to it
-power                          64.38 mW             macro power of section 6
+power                          64.46 mW             macro power of section 6
 static IR drop                 1.36% / 1.13%        macro power of section 6
 ============================== ==================== ========================================
 
@@ -284,7 +284,7 @@ with OpenSTA on R11's placed database in ``func``), so the port arcs of the
 block's Liberty views do not depend on the SRAM views. For the integrator this
 means that the block's timing, power and IR figures must be run again with
 characterized SRAM views at every corner before the chip is signed off. The
-block's setup slack at SS is 9.5 ps in R18, so a slower real SRAM can make its
+block's setup slack at SS is 8.8 ps in R20, so a slower real SRAM can make its
 paths fail, and the chip's power budget should carry the block's power as an
 estimate.
 
@@ -376,7 +376,7 @@ apart from the SRAMs' typical view (section 7).
 The stateless revision has the same list of views. They are written by the
 same rules from the revision's final database, by ``make eco-views`` into
 ``build/eco_layout/views``, and each passed its completeness check for runs
-R17s and R18s. The pin order, the macro power
+R17s, R18s and R20s. The pin order, the macro power
 assumptions and the SRAM estimates of sections 4, 6 and 7 hold for both
 revisions.
 
@@ -384,7 +384,7 @@ revisions.
 ===============
 
 From release 1.1 both revisions carry 84 groups of spare cells (1,386 cells
-in the spare stage of run R18), so that a later fix can be made in the metal
+in the spare stage of runs R18 and R20), so that a later fix can be made in the metal
 layers alone, with every cell and fill cell left in place. The groups sit on a
 grid of about 15 um over the standard-cell rows of the south band and of the
 north band's three gaps, and none lies in a macro or pin channel. Each group

@@ -140,5 +140,7 @@ interrupt acknowledge into its own). The integration notes give the table.
 5. Not done
 ===========
 
-The stateless revision on R20 has not run, and ``runs/signoff.csv`` still
-holds R18's figures, so no release run was made.
+When this record was written, the stateless revision on R20 had not run
+and ``runs/signoff.csv`` still held R18's figures, so no release run was
+made. Both were done later: R20s (``runs/r20s_stateless_eco.rst``) gives
+the stateless edit, the record run and the release run of both revisions.

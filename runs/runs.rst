@@ -49,6 +49,7 @@ R18   spares       routed       9.5     0       8.1     0        0     9,874    
 R18s  stateless    routed       8.8     0       7.3     0        0     9,881     63,908   r18s_stateless_eco
 R19   mended RTL   routed       10.1    0       6.9     0        0     9,933     64,169   r19_mended_rtl
 R20   gate stage   routed       8.8     0       8.0     0        0     9,931     64,187   r20_gate_stage
+R20s  stateless    routed       9.5     0       7.9     0        0     9,938     64,271   r20s_stateless_eco
 ===== ============ ============ ======= ======= ======= ======== ===== ========= ======== ======================
 
 R01 is the netlist as synthesized. The hold figures up to R05 are with ideal
@@ -84,5 +85,8 @@ build folder with R18's flow; its figures are the sign-off command's in
 new port gates (-3,237.9 ps), so it is not signed off. R20 is the base of
 the RTL whose port gates read the synchronizers' second stages, from an empty
 build folder with R19's flow and a slew swap added to the threshold swap
-stage; its figures are the sign-off command's in both modes. R04 is an
-experiment that was not kept.
+stage; its figures are the sign-off command's in both modes. R20s is the
+stateless edit on R20, with a buffer at the driver of each base net whose
+new loads lie over 20 um away, routed clean in one start by the route stage
+with wires kept; its figures are the sign-off command's in both modes. R04
+is an experiment that was not kept.
